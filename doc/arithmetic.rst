@@ -16,7 +16,7 @@ the upper half of the word. Sums and differences of two 16-bit values are
 formed at 17 bits before any scaling or saturation.
 
 Every ``sat16`` that clips sets the sticky ``SAT`` flag and the saturation
-bit of the ping's line headers.
+bit of the ping's line headers. Clipping in ``sat16u`` and ``sat8u`` does not.
 
 Complex products
 ----------------
@@ -112,7 +112,7 @@ Magnitude and gain
 ------------------
 
 For a range output y[r] = (yr, yi), with ``ar = |yr|`` and ``ai = |yi|`` at 17
-bits (|-32768| = 32768), ``mx = max(ar, ai)`` and ``mn = min(ar, ai)``:
+bits (the magnitude of -32768 is 32768), ``mx = max(ar, ai)`` and ``mn = min(ar, ai)``:
 
 * ``mag = mx + (mn >> 2) + (mn >> 3)``
 * ``line[r] = sat16u((mag * G[r >> 3] + 128) >> 8)``

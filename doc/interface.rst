@@ -52,7 +52,9 @@ has had x[2438] on both sides. An ``smp_ping`` that comes sooner is ignored,
 its word is used as an ordinary word, and ``FLAGS.PING_EARLY`` is set. Samples
 outside an accepted ping, and samples after x[2438], are discarded. While
 ``CTRL.RUN`` is 0 every sample is discarded and a ping is ignored without a
-flag.
+flag. Clearing ``CTRL.RUN`` ends the current ping: no further block of it is
+formed, a block already taken by the engine is finished, the ping's lines are
+not sent and the tracker is not updated.
 
 The chip sustains 2.5 MS/s per side with a ping period of at least 2,439
 samples. The block of a side that completes while the previous block of the
@@ -107,8 +109,12 @@ A write takes effect once edge 56 has sampled data bit 0. A read is requested
 at edge 24 and its data are captured at edge 32. Edges beyond the frame's
 length are ignored, and ``spi_miso`` then drives 0 until ``spi_cs_n`` rises. An
 unknown command ignores the frame and leaves ``spi_miso`` at high impedance.
-A frame that ends early makes no write; a read that ends early has no effect.
-``spi_cs_n`` must stay high for at least 100 ns between frames.
+A write frame that ends before edge 56 makes no write. A read frame that ends
+before edge 24 has no effect; one that ends later is still performed (a window
+read while the engine runs sets ``ACCESS_ERR``) and its data are not sent.
+``spi_cs_n`` must stay high for at least 100 ns between frames. It changes 0 to
+45 ns after a rising ``spi_sclk`` edge, and falls at least 55 ns before the
+frame's first rising edge.
 
 Registers
 ---------
@@ -138,7 +144,7 @@ addr     name            acc   reset       content
                                            saturation, 8 at most
 0x000D   ALTITUDE        RO    0           [14:0] altitude, Q11.4
 0x000E   PING_COUNT      RO    0           [15:0] pings accepted since reset
-0x000F   BLOCK_CYCLES    RC    0           [15:0] largest block time, see below
+0x000F   BLOCK_CYCLES    RO    0           [15:0] largest block time, see below
 =======  ==============  ====  ==========  ============================================
 
 ``irq`` is high while any bit of FLAGS AND IRQ_ENABLE is set. A write of 1 to a
@@ -174,15 +180,15 @@ JTAG
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 0001 and resets to IDCODE. ``tdo`` changes on the falling edge of ``tck``.
 
-===========  ======  ============  ==============================================
-instruction  code    register      effect
-===========  ======  ============  ==============================================
-EXTEST       0000    boundary      outputs driven from the boundary register
-IDCODE       0001    ID, 32 bits   0x1C1AB001
-SAMPLE       0010    boundary      capture pads; preload update latches
-MBIST        1000    BIST, 12 bits start memory BIST, read its result
-BYPASS       1111    bypass        also every other code
-===========  ======  ============  ==============================================
+===========  ======  ==============  ==============================================
+instruction  code    register        effect
+===========  ======  ==============  ==============================================
+EXTEST       0000    boundary        outputs driven from the boundary register
+IDCODE       0001    ID, 32 bits     0x1C1AB001
+SAMPLE       0010    boundary        capture pads; preload update latches
+MBIST        1000    BIST, 12 bits   start memory BIST, read its result
+BYPASS       1111    bypass          also every other code
+===========  ======  ==============  ==============================================
 
 The IDCODE manufacturer field is 0x000, to be replaced by the customer's
 JEDEC code at integration.
@@ -195,8 +201,8 @@ u_line_stbd.
 Boundary register
 -----------------
 
-The boundary register has 50 cells. Cell 0 is next to ``tdo`` and is shifted out
-first. Input cells observe the pad. Output cells capture the core's value and,
+The boundary register has 50 cells. Cell 0 (``spi_sclk``) is shifted out first,
+and cell 49 (``test_mode``) is next to ``tdi``. Input cells observe the pad. Output cells capture the core's value and,
 in EXTEST, drive the pad from their update latch. The control cell drives
 ``spi_miso``'s enable (1 drives).
 
@@ -238,7 +244,8 @@ through two-flop synchronizers. The SPI logic is held by ``rst_n`` directly.
 reset       minimum    first transfer after release
 ==========  =========  ================================================================
 rst_n       200 ns     sample words at the first two smp_clk edges after the release
-                       are ignored, from the fourth edge on they are taken; a register
+                       are ignored, a word at the third edge may or may not be taken,
+                       and from the fourth edge on they are taken; a register
                        access is served once clk has had three edges; an SPI frame is
                        accepted if its first rising SCLK edge comes after the release
 trst_n      100 ns     TMS is sampled from the first rising TCK edge after the release
@@ -267,7 +274,8 @@ not yet passed                                 the side's next line header carri
 host access to a memory window while the       dropped, a read returns 0, ``ACCESS_ERR``
 engine runs                                    is set
 host write of FLAGS and a flag event           the event wins
-SPI frame against ``rst_n``                    a frame begun in reset is ignored to its end
+SPI frame against ``rst_n``                    a frame that has had a rising SCLK edge
+                                               while ``rst_n`` was low is ignored to its end
 BIST against functional traffic                BIST waits for the hold, granted between
                                                blocks with the tracker and resampler idle;
                                                sample writes are then masked

@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan alone and working concrete cases through it: area and pad counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Only faults that could be shown
+with a failing case are listed. Findings DR-1 to DR-11 come from the first
+reading and R2-1 to R2-4 from a second reading of the revised plan. Every fix
+is part of the Specification chapter. An entry under "covered by" that is
+marked planned names a run that has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Pings closer than 2,439 samples. With a ping every 2,048 samples, the
+       next ping's starboard block 0 completes 8 sample periods before this
+       ping's starboard block 8, so one of them starts late and loses staged
+       samples. A front end that stops after 2,303 samples never completes
+       the last blocks.
+     - high
+     - The shortest ping period is 2,439 samples. An earlier ``smp_ping`` is
+       ignored and sets the sticky ``PING_EARLY``.
+     - Bench run ``edges``: pings 2,439 samples apart at 2.5 MS/s, and an
+       early ``smp_ping``. Planned.
+   * - DR-2
+     - Ping edges. Port block 7 yields y[1799..2055] and starboard block 8
+       y[1927..2183]. Words r >> 2 for r >= 2048 wrap onto words 0 to 33 and
+       overwrite the start of the line before the tracker reads it. Starboard
+       block 0 reads x[-129..-1], which after reset or BIST hold unknown or
+       March data, and these reach valid outputs through saturation (in
+       simulation as X, and then in the altitude).
+     - high
+     - Only 0 <= r <= 2047 is written. The load enters samples from before
+       ``smp_ping`` as 0, and the model does the same.
+     - Bench run ``edges``: first ping after reset against the model, with
+       echoes in the first 136 slant samples that a wrap would overwrite.
+       Bench run ``mbist``: first ping after BIST and reload against the
+       model. Planned.
+   * - DR-3
+     - 17-bit multiplier operand. In a forward stage a - c needs 17 bits
+       (x[0] = 20,000 and x[256] = -20,000 give 40,000), so a 16 x 16 product
+       wraps or saturates whatever the schedule. The fused replica stage has
+       the same fault on its sum and difference.
+     - high
+     - Every multiplier operand is 16 bits. Forward stages scale, round and
+       saturate at the pre-add. The model is bit exact to this.
+     - Bench run ``fullscale``: full-scale opposite samples with scaled and
+       unscaled stages, against the model. Planned.
+   * - DR-4
+     - SPI reset by ``spi_cs_n``. Clearing the request toggle at CS high makes
+       the ``clk`` side see a second toggle after every frame and make a
+       transfer with reset values. A ``rst_n`` release in mid-frame starts a
+       transfer with a misaligned bit count.
+     - high
+     - Toggle and holding registers are reset by ``rst_n`` only. CS high
+       clears only the bit counter, the shift register and the MISO enable. A
+       frame that has had an SCLK edge in reset is ignored to its end.
+     - Bench run ``spi``: frames back to back, one ``clk`` transfer per
+       complete frame, every register read back. Bench run ``resets``:
+       ``rst_n`` released at each bit of a frame. Planned.
+   * - DR-5
+     - Line port timing. Output registers on ``clk`` with an enable are timed
+       from any ``clk`` edge to the next ``line_clk`` edge, 8.474 ns against
+       the 15 ns output delay, about -6.8 ns on all ten outputs.
+     - medium
+     - Output registers on a ``clk``/4 phase clock that rises one ``clk``
+       period after ``line_clk``: 25.4 ns less the path difference for setup,
+       8.5 ns for hold, no exception.
+     - Sign-off timing in ``func``, line port output budget. Planned.
+   * - DR-6
+     - Unload against resampler reads. One lane write a cycle would hold a
+       single-port line memory for up to 257 cycles, while the resampler needs
+       two reads for every output byte, one byte every four cycles.
+     - medium
+     - Four samples packed into one masked 64-bit write, at most one write
+       every four cycles, and fixed slots for the tracker and resampler
+       reads.
+     - Bench run ``workload``: 2.5 MS/s with the resampler running during
+       unloads, and an assertion that ``line_valid`` never drops inside a
+       line. Planned.
+   * - DR-7
+     - BIST started during a block, which is 92 to 97% of the time at full
+       load. ``A_BIST_EN`` rises while functional enables are high, against
+       the macro's datasheet. The engine then reads March data, samples are
+       lost without a flag, and the tracker and host memories keep March
+       data.
+     - medium
+     - BIST requests a hold, granted at a block boundary, and sample writes
+       are masked. Every wrapper holds its enables low for a cycle either side
+       of each ``A_BIST_EN`` change. Leaving BIST needs ``rst_n`` and a reload
+       of replica, twiddle and gain.
+     - Bench run ``mbist``: BIST started through the TAP during a block, with
+       the wrappers' assertions on the enable rule at every macro. Planned.
+   * - DR-8
+     - Tracker reacquisition. After a full search finds the bottom 1,000
+       samples from the altitude, with shift 3 and gate 64, the filtered
+       altitude is still 875 samples away and the next gated search misses.
+       Reacquiring takes about 21 full searches, 105 pings at a miss limit
+       of 4.
+     - medium
+     - A detection from a full search loads the altitude directly and clears
+       the miss count. The tracker leaves reset in full search.
+     - Bench run ``track``: a bottom step beyond the gate, lock regained on
+       the next ping. Planned.
+   * - DR-9
+     - Idle power. About 1,100 ungated flops (BIST collars, wrapper read
+       registers, registers, BIST controller) take about 4.5 mW at 118 MHz
+       against about 25 mW at full load, 18% against the 15% limit.
+     - medium
+     - BIST controller and collars behind a BIST-only gate, register banks
+       gated on their write strobes, line-memory wrappers gated by their
+       users. The bench gives an idle and a full-load window.
+     - Own idle-power script on the final netlist, idle over full-load
+       standard-cell power. Planned.
+   * - DR-10
+     - Outline. 2,160 um of abutting pads leave about 1,450 um of core inside
+       the 35 um core ring, but about 0.5 mm2 of cells and 0.885 mm2 of
+       macros at 52% need a core of about 1,630 um and a die of about
+       2,340 um. The first plan's core of 1,500 um and its nearly pad-limited
+       die were wrong.
+     - medium
+     - The outline is the core at 52% plus the ring plus 320 um a side, with
+       pads at an even pitch and fillers. The floorplan is drawn at the real
+       core and fixed at RTL freeze.
+     - Floorplan script and ``scripts/check_floorplan.py`` for utilization
+       and outline; a die area goal is added at RTL freeze. Planned.
+   * - DR-11
+     - Size bar. The locked ``cells = 62000`` with ``size_ratio = 1.0`` lets a
+       netlist of 1.9 times the 31,000-cell estimate pass the size check,
+       where ``cells = 31000`` would stop at 46,500.
+     - medium
+     - None in the limits. The count is an estimate that synthesis settings
+       alone move by half, so the locked bar is a ceiling at twice the
+       estimate. The size target is judged from the synthesis count.
+       Utilization is not bound in the limits because sign-off's figure counts
+       the bounding box, and the project's own script measures it.
+     - Synthesis count recorded with the first synthesis run and in the
+       README. Planned.
+   * - R2-1
+     - Power window. Over a ping the engine and the resampler are active
+       together for only about 4,500 of 115,100 cycles, so a drop signed off
+       on an average over the ping could hide a drop over 2% during the
+       overlap.
+     - medium
+     - The power window is taken from the overlap, where the engine processes
+       blocks while the resampler sends lines.
+     - Bench run ``workload``: the window lies within one block and inside a
+       line, and ``STATUS`` shows the engine busy around it. Sign-off static IR
+       drop on that activity. Planned.
+   * - R2-2
+     - Scan capture between domains. In test the ``smp_clk`` and ``spi_sclk``
+       domains run on ``clk``, but ``func`` treats their paths to the ``clk``
+       domain as asynchronous and a shift mode with ``scan_en`` = 1 times only
+       shift paths. No mode would time these capture paths, which could miss
+       setup or hold on the tester.
+     - medium
+     - The ``shift`` mode leaves ``scan_en`` free, so capture paths between
+       the domains that share ``clk`` in test are timed at 40 ns for setup
+       and hold, with hold repair.
+     - Sign-off timing in ``shift``. Planned.
+   * - R2-3
+     - BIST restart. The ``rst_n`` pulse that ends BIST would start it again
+       while the TAP still holds the MBIST instruction, and the synchronizer's
+       reset value would look like a fresh low.
+     - medium
+     - Exit order: another instruction or a TAP reset, then ``rst_n``, then
+       the reload. The controller starts only on a request rise seen low since
+       ``rst_n``, and ignores the synchronizer's reset value.
+     - Bench run ``mbist``: ``rst_n`` with MBIST still loaded starts nothing,
+       and a later MBIST load after the exit order runs again. Planned.
+   * - R2-4
+     - Next ping over the last starboard block. A new ping's samples are
+       written from staging address 0. With pings 2,439 or 2,440 samples apart
+       at 2.5 MS/s, its x[0] and x[1] land at addresses 0 and 1 after 47 and
+       94 cycles, while an oldest-first load of starboard block 8 (addresses
+       391 to 511, then 0 to 390) reaches address 0 about 125 cycles after it
+       starts. x[2048] and x[2049] of that block are lost.
+     - high
+     - A load starts at the address that the side's next sample will be
+       written to: the oldest sample for every block except the starboard's
+       last block of a ping, which is read from address 0.
+     - Bench run ``edges``: pings exactly 2,439 samples apart at 2.5 MS/s,
+       against the model. Planned.
+
+The review also recomputed the following and found them sound:
+
+* the pad count (54 signal and 20 supply pads, 74 in all, with 49 boundary
+  cells and one control cell) and the 2,160 um pad-limited edge
+* the bank parity mapping, with the operands in opposite banks at stages 0, 4
+  and 8
+* decimation in frequency followed by decimation in time, with no reorder pass
+* the replica word layout against the last forward stage, and the valid
+  outputs 0 to 256 of a block
+* the cycle totals of 5,587 and 5,843 against 6,041 cycles, with at most 12
+  displaced reads
+* the 256-deep SRAM read path (about 2.3 ns left) and the 512-deep one (1.1 ns
+  or less, which needs a bare output register)
+* MISO launched on the rising edge (55 ns), and the sample port (28 ns left)
+* the IR drop limit of 1.6% as 2% at 1.25 times the power
