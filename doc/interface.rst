@@ -237,7 +237,8 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and resets every flip-flop outside the TAP
-and the boundary register. Its release reaches the clk and smp_clk domains
+and the boundary register, except the SPI bit counter, which only ``spi_cs_n``
+high clears so that a frame running at the release can be told apart. Its release reaches the clk and smp_clk domains
 through two-flop synchronizers. The SPI logic is held by ``rst_n`` directly.
 
 ==========  =========  ================================================================
