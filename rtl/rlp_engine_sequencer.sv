@@ -70,6 +70,7 @@ module rlp_engine_sequencer #(
   logic [4:0]  stage;
   logic [8:0]  count;
   logic [12:0] position;
+  logic [8:0]  load_last;
   logic [11:0] base;
   logic [17:0] schedule;
   logic [3:0]  twiddle_shift;
@@ -87,6 +88,10 @@ module rlp_engine_sequencer #(
   logic [8:0]  load_index [1:3];
 
   logic        take;
+  logic        rotate;
+  logic [8:0]  first_index;
+  logic [12:0] first_position;
+  logic        wrap;
   logic        load_active;
   logic        load_accept;
   logic        one_multiplier_fused;
@@ -112,10 +117,17 @@ module rlp_engine_sequencer #(
   assign blk_ack = take;
   assign idle = mode == MODE_IDLE;
 
-  // staging reads, oldest sample first, samples before the ping entered as zero
+  // staging reads, count is the operand n and position the sample b + n
+  // the starboard's last block starts at address 0 and not at its oldest sample,
+  // because the next ping's first samples are written there while it loads
+  // samples before the ping entered as zero
+  assign rotate = blk_side & blk_last;
+  assign first_index = rotate ? 9'd0 - blk_base[8:0] : 9'd0;
+  assign first_position = {blk_base[11], blk_base} + {4'd0, first_index};
+  assign wrap = count == 9'd511;
   assign load_active = (mode == MODE_LOAD) & issuing;
   assign stg_rd_addr = position[8:0];
-  assign position_next = position + 13'd1;
+  assign position_next = wrap ? position - 13'd511 : position + 13'd1;
   assign load_accept = load_active & (position[12] | stg_rd_ack);
 
   // issue, one butterfly or output a cycle
@@ -177,6 +189,7 @@ module rlp_engine_sequencer #(
       stage <= 5'd0;
       count <= 9'd0;
       position <= 13'd0;
+      load_last <= 9'd0;
       busy <= 1'b0;
       stg_rd_req <= 1'b0;
       base <= 12'd0;
@@ -198,9 +211,10 @@ module rlp_engine_sequencer #(
           if (take) begin
             mode <= MODE_LOAD;
             issuing <= 1'b1;
-            count <= 9'd0;
-            position <= {blk_base[11], blk_base};
-            stg_rd_req <= !blk_base[11];
+            count <= first_index;
+            position <= first_position;
+            load_last <= first_index - 9'd1;
+            stg_rd_req <= !first_position[12];
             busy <= 1'b1;
             base <= blk_base;
             stg_rd_side <= blk_side;
@@ -217,10 +231,10 @@ module rlp_engine_sequencer #(
         MODE_LOAD: begin
           if (issuing) begin
             if (load_accept) begin
-              issuing <= count != 9'd511;
+              issuing <= count != load_last;
               count <= count + 9'd1;
               position <= position_next;
-              stg_rd_req <= (count != 9'd511) & !position_next[12];
+              stg_rd_req <= (count != load_last) & !position_next[12];
             end
           end else if (load_drained) begin
             mode <= MODE_TRANSFORM;
