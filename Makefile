@@ -1,0 +1,100 @@
+include tools/tools.mk
+
+BUILD := build/cinnabar
+STAMPS := $(BUILD)/stamps
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/func.sdc
+MODES := func shift mbist bscan
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+NETLIST := $(BUILD)/synth/cinnabar.v
+
+# A stage is redone when the content of its inputs or the tools' versions
+# change: its stamp is named after a hash of its own inputs and of the stamp
+# of the stage before it.
+hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+SYNTH_HASH := $(shell echo '$(TOOL_VERSIONS)' $(call hash,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk) | sha256sum | cut -c1-16)
+FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(call hash,flow/settings.tcl flow/setup.tcl flow/floorplan.tcl) | sha256sum | cut -c1-16)
+SWAP_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,flow/scan_swap.tcl) | sha256sum | cut -c1-16)
+PDN_HASH := $(shell echo $(SWAP_HASH) $(call hash,flow/pdn.tcl) | sha256sum | cut -c1-16)
+PLACE_HASH := $(shell echo $(PDN_HASH) $(call hash,flow/place.tcl) | sha256sum | cut -c1-16)
+STITCH_HASH := $(shell echo $(PLACE_HASH) $(call hash,flow/scan_stitch.tcl) | sha256sum | cut -c1-16)
+EQUIV_HASH := $(shell echo $(STITCH_HASH) $(call hash,tools/eqcheck.yaml) | sha256sum | cut -c1-16)
+
+SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+SWAP_STAMP := $(STAMPS)/scan_swap-$(SWAP_HASH)
+PDN_STAMP := $(STAMPS)/pdn-$(PDN_HASH)
+PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
+STITCH_STAMP := $(STAMPS)/scan_stitch-$(STITCH_HASH)
+EQUIV_STAMP := $(STAMPS)/equivalence-$(EQUIV_HASH)
+
+.PHONY: synth floorplan scan_swap pdn place scan_stitch equivalence constraints-check \
+    floorplan-check floorplan-check-fails early picture ci-flow clean-flow
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+scan_swap: $(SWAP_STAMP)
+pdn: $(PDN_STAMP)
+place: $(PLACE_STAMP)
+scan_stitch: $(STITCH_STAMP)
+equivalence: $(EQUIV_STAMP)
+
+$(STAMPS):
+	mkdir -p $@
+
+$(SYNTH_STAMP): | $(STAMPS)
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth,$(SDC),$(RTL))
+	rm -f $(STAMPS)/synth-* && touch $@
+
+# layout stage: stamp, stage before, script
+define layout_stage
+$(1): | $(2)
+	$$(call place_and_route,$(3),$(BUILD),$(NETLIST),$(SDC),$(BUILD)/$(notdir $(basename $(3))).log)
+	rm -f $(STAMPS)/$(notdir $(basename $(3)))-* && touch $$@
+endef
+$(eval $(call layout_stage,$(FLOORPLAN_STAMP),$(SYNTH_STAMP),flow/floorplan.tcl))
+$(eval $(call layout_stage,$(SWAP_STAMP),$(FLOORPLAN_STAMP),flow/scan_swap.tcl))
+$(eval $(call layout_stage,$(PDN_STAMP),$(SWAP_STAMP),flow/pdn.tcl))
+$(eval $(call layout_stage,$(PLACE_STAMP),$(PDN_STAMP),flow/place.tcl))
+$(eval $(call layout_stage,$(STITCH_STAMP),$(PLACE_STAMP),flow/scan_stitch.tcl))
+
+# the placed netlist, scan chains stitched, against the RTL
+$(EQUIV_STAMP): | $(STITCH_STAMP)
+	rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/in
+	$(call write_reference,$(BUILD)/equivalence/in/ref.v,$(RTL))
+	$(call strip_scan_outputs,$(BUILD)/placed.v,$(BUILD)/equivalence/in/net.v)
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
+	$(call equivalence,$(realpath $(BUILD))/equivalence)
+	rm -f $(STAMPS)/equivalence-* && touch $@
+
+# every mode's constraints on the placed design: no unconstrained endpoint,
+# no name that matches nothing, every supply connected
+constraints-check: $(STITCH_STAMP)
+	for mode in $(MODES); do \
+	    $(call place_and_route,flow/check.tcl,$(BUILD),$(NETLIST),constraints/$$mode.sdc,$(BUILD)/check_$$mode.log) \
+	        || { echo "constraints-check: $$mode failed, see $(BUILD)/check_$$mode.log"; exit 1; }; \
+	    if grep -E 'STA-0(36[0-9]|47[0-9])' $(BUILD)/check_$$mode.log; then \
+	        echo "constraints-check: $$mode names objects that do not exist"; exit 1; fi; \
+	done
+
+floorplan-check: $(STITCH_STAMP)
+	python3 scripts/check_floorplan.py $(BUILD)/placed.def flow/settings.tcl
+
+# the check must reject a layout whose macro faces another macro's back
+floorplan-check-fails:
+	python3 scripts/check_floorplan.py tests/cases/bad_floorplan/placed.def flow/settings.tcl \
+	    > $(BUILD)/bad_floorplan.log; test $$? -eq 1
+	grep -q 'FAIL: pins of .*u_replica/u_macro face' $(BUILD)/bad_floorplan.log
+
+early: $(STITCH_STAMP)
+	signoff run signoff/cinnabar.toml --early $(BUILD)/placed.def
+
+picture: $(STITCH_STAMP)
+	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	    FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(BUILD) openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+ci-flow: constraints-check floorplan-check floorplan-check-fails equivalence early
+
+clean-flow:
+	rm -rf $(BUILD)

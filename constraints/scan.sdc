@@ -1,0 +1,7 @@
+# scan pins in shift
+# the tester drives scan_in and strobes scan_out a quarter of the 40 ns shift
+# period from the clock edge at the pin
+set_input_delay -clock clk -max 10.0 [get_ports scan_in*]
+set_input_delay -clock clk -min 0.0 [get_ports scan_in*]
+set_output_delay -clock clk -max 10.0 [get_ports scan_out*]
+set_output_delay -clock clk -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,174 @@
+Floorplan
+=========
+
+Cinnabar-RLP is laid out flat in a square die with a ring of 74 pads, a
+TopMetal1/TopMetal2 core ring inside it and eleven SRAMs placed along the
+data flow. The floorplan script sizes the core from the synthesized netlist,
+so the outline follows the design until it is frozen. The figures below are
+those of the current netlist.
+
+Die and core
+------------
+
+The core is sized for 52% utilization after placement, counted as standard
+cells (without fill and decap) plus macros over the core area. Every flop
+that the scan swap will reach is counted at the size of ``sg13g2_sdfrbp_1``
+(68.9 um2), and placement repair is expected to add 8% to the cell area
+(port, tie and fan-out buffers). A core side smaller than the macro plan
+needs (1,595 um) is raised to it.
+
+=====================================================  ==============
+Quantity                                               Value
+=====================================================  ==============
+standard cells, flops at scan flop size                539,604 um2
+the same with 8% placement repair                      582,772 um2
+SRAMs (2 x 512x32, 5 x 256x32, 3 x 512x64, 256x16)     885,317 um2
+core at 52%                                            1,680.5 x 1,682.1 um
+core ring space (two 10 um lines, 5 um gaps)           35 um
+pad cells                                              180 um
+bond pads                                              70 um
+seal ring offset                                       70 um
+die (core + 2 x 355 um)                                2,393 x 2,393 um
+pad-limited die (19 pads of 80 um abutting)            2,160 um
+=====================================================  ==============
+
+The die is therefore core-limited, and the pads stand at an even pitch with
+I/O fillers between them. The core's width is a multiple of the 0.48 um site
+and its height a multiple of the 3.78 um row.
+
+Pad ring
+--------
+
+Each side's pads are spread over the row between the corner cells, which is
+1,753 um long: 92.3 um of pitch for the 19 pads on north and south and
+97.4 um for the 18 on east and west. Pads never abut, because some supply
+pads break the kit's rules next to another pad. Bond pads sit outside the
+pad cells. The order runs counter-clockwise from the north-west corner.
+
+=====  ===================  =================================================
+Side   Direction of order   Pads
+=====  ===================  =================================================
+west   north to south       smp_clk, smp_valid, VDD, VSS, smp_data[0:3],
+                            IOVDD, IOVSS, smp_data[4:11]
+south  west to east         smp_data[12:15], VDD, VSS, smp_word[0:1],
+                            smp_ping, IOVDD, IOVSS, clk, rst_n, VDD, VSS,
+                            scan_in[0:3]
+east   south to north       line_clk, line_data[0:3], VDD, VSS,
+                            line_data[4:7], IOVDD, IOVSS, line_valid,
+                            line_start, irq, scan_en, test_mode
+north  east to west         spi_sclk, spi_cs_n, spi_mosi, spi_miso, VDD, VSS,
+                            tck, tms, tdi, tdo, IOVDD, IOVSS, trst_n, VDD,
+                            VSS, scan_out[0:3]
+=====  ===================  =================================================
+
+Macros
+------
+
+Samples enter on the west, pass the transform engine in the middle and leave
+as lines on the east. Every SRAM has all its signal pins on one long edge,
+and each is turned so that this edge faces logic. Macros are found by master
+and instance name, snapped to the site and row grid, and fixed.
+
+==============================  ===========  ======  ========================
+Instance                        Orientation  Pins    Place
+==============================  ===========  ======  ========================
+u_stage_port, u_stage_stbd      R90          east    west edge, above and
+                                                     below the twiddle memory
+u_twiddle                       R90          east    west end of the channel
+u_bank0, u_bank1 (pair A)       R0           south   above the channel
+u_bank2, u_bank3 (pair B)       MX           north   below the channel
+u_replica                       MX           north   south edge, under pair B
+u_line_port                     R0           south   north edge
+u_tvg                           R0           south   north-east corner
+u_line_stbd                     R270         west    east edge
+==============================  ===========  ======  ========================
+
+The bank quad is centred in x, and its channel, 200 um high, lies at 42% of
+the core height. It holds the read and write crossbars, multipliers and
+butterfly. The twiddle memory stands 90 um back from the quad, which halved
+the global router's crowded edges at the channel's west mouth against a
+60 um gap. The replica faces the channel across 296 um of engine logic under
+pair B. The magnitude, tracker and resampler logic fills the space between
+the quad and the line memories near the line port pads.
+
+Keep-outs
+---------
+
+Rows end 20 um short of every macro, and a hard placement blockage covers the
+same halo. A gap between two macros narrower than 40 um is blocked, so that
+the placer leaves its mouth to the router. Row pieces under 40 um are
+removed.
+
+Power grid
+----------
+
+=============================  ========  =======  ========  ================
+Part                           Layer     Width    Pitch     Note
+=============================  ========  =======  ========  ================
+core ring, VDD outer           TM1/TM2   10 um    5 um gap  5 um off the core
+mesh                           TopMetal1 5 um     120 um    vertical
+mesh                           TopMetal2 5 um     120 um    horizontal
+pad straps                     TM1/TM2   20 um    per pad   pad rail to ring
+SRAM straps                    Metal5    3 um     20 um     across Metal4 pins
+engine straps                  Metal5    1.6 um   40 um     over the quad
+rails                          Metal1    0.44 um  3.78 um   along the rows
+=============================  ========  =======  ========  ================
+
+The six VDD and six VSS pads feed the ring through straps drawn by the
+script, because the pads' own supply rails lie 20 um inside the pad cells,
+out of reach of the ring. VDD is the outer ring line, so a VDD strap leaves
+its pad on TopMetal2 and ends on that line, while a VSS strap crosses it on
+the other layer. Each strap slides along its pad until it clears the other
+net's shapes, and the supply terminals of the design are the pads' rails.
+
+Metal5 runs east to west by the technology, which suits the SRAMs turned
+R0 and MX, whose Metal4 pins run north to south. The turned SRAMs and the
+engine straps need Metal5 north to south, across Metal4 pins and Metal1
+rails that run east to west. The grid is therefore built in two passes, with
+Metal5 turned for the second and turned back before any signal is routed.
+TopMetal2 lines wider than 5 um keep 5 um from their neighbours (the ring
+lines and the pad straps). Signals route on Metal2 to Metal5, and Metal1
+only inside the cells.
+
+Placement and scan
+------------------
+
+After the floorplan every flop outside ``u_tap`` and ``u_bsr`` becomes
+``sg13g2_sdfrbp_1`` with its scan enable on the ``scan_en`` pad's net and its
+scan input on its own output until the chains are stitched. Global placement
+is timing-driven at a target density of 0.62, followed by electrical repair,
+which also builds the ``scan_en`` buffer tree.
+
+The chains are stitched by location after that placement. The scan flops
+are split into four upright strips of equal count, and each strip is walked
+from the south, where the ``scan_in`` pads are, to the north, where the
+``scan_out`` pads are, in 60 um bands that turn at each end, with the flops
+of one clock branch kept together in a band. A lockup latch
+(``sg13g2_dllrq_1``, reset tied high, gated by the clock of the flop before
+it) sits wherever the chain passes to another branch. A synchronizer's first
+stage is always followed directly by its second, so it feeds nothing else
+and no chain ends on it. Each chain ends on the input of its ``scan_out``
+boundary cell, in place of the core's constant.
+
+Results
+-------
+
+Placed on the current netlist, at the slow corner with ideal clocks, OCV
+derates and uncertainty.
+
+==============================================  ==========================
+Figure                                          Value
+==============================================  ==========================
+utilization, placed                             51.9%
+worst setup slack: func, mbist, bscan           +0.37 ns
+worst setup slack: shift (40 ns)                +1.10 ns
+scan chains                                     1,065, 1,066, 1,065, 1,065
+lockup latches                                  211
+cells in macro halos                            0
+equivalence, placed netlist against the RTL     proved
+==============================================  ==========================
+
+Hold is repaired after the clock tree and is not judged here. ``make
+floorplan-check`` holds the placed layout to these targets, and ``make
+floorplan-check-fails`` shows that the check rejects a layout whose replica
+faces the backs of the lower bank pair (``tests/cases/bad_floorplan``).
