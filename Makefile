@@ -1,4 +1,5 @@
 include tools/tools.mk
+include scripts/own.mk
 
 BUILD := build/cinnabar
 STAMPS := $(BUILD)/stamps
@@ -28,7 +29,9 @@ PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
 STITCH_STAMP := $(STAMPS)/scan_stitch-$(STITCH_HASH)
 EQUIV_STAMP := $(STAMPS)/equivalence-$(EQUIV_HASH)
 
-.PHONY: synth floorplan scan_swap pdn place scan_stitch equivalence constraints-check \
+ci model-test bench-check: export TMPDIR := /tmp
+
+.PHONY: ci model-test bench-check synth floorplan scan_swap pdn place scan_stitch equivalence constraints-check \
     floorplan-check floorplan-check-fails early picture ci-flow clean-flow
 
 synth: $(SYNTH_STAMP)
@@ -98,3 +101,12 @@ ci-flow: constraints-check floorplan-check floorplan-check-fails equivalence ear
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# continuous integration: the README's test command
+ci: model-test bench-check ci-flow own-selftest own-fourstate
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+bench-check:
+	signoff run signoff/cinnabar.toml --only lock,design,bench

@@ -1,0 +1,299 @@
+Own sign-off checks
+===================
+
+The sign-off command judges timing, the electrical limits, the layout, DRC,
+LVS, the testbench and equivalence. The targets of the Specification chapter
+that it does not measure are held by the short scripts below, which run on
+the final layout and netlist next to it. Each script prints one line for
+every fault and a summary, and exits with 1 on a fault or when it cannot
+run: a missing file, an unread section or line, a tool that fails or runs
+past its time-out. The make targets are in ``scripts/own.mk``, and the
+simulator command of the simulations is in ``tools/sim.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 24 20
+
+   * - target
+     - rule
+     - script
+     - make target
+   * - TopMetal2 spacing
+     - 5 um between TopMetal2 shapes where one is wider than 5 um and they
+       run side by side for more than 50 um
+     - ``check_tm2_spacing.py``
+     - ``own-tm2-spacing``
+   * - spare cells
+     - every cell centre within 150 um of a spare cell, spare area 1.0% to
+       2.5% of the cell area, every spare input tied
+     - ``check_spares.py``
+     - ``own-spares``
+   * - decap
+     - decap in at least 50% of the row area left free by the cells
+     - ``check_decap.py``
+     - ``own-decap``
+   * - clock-path slew
+     - slew at every clock pin within the SDC's
+       ``set_max_transition -clock_path``, in every mode and corner
+     - ``check_clock_slew.tcl``
+     - ``own-clock-slew``
+   * - reset to known outputs
+     - no control output X later than 100 ``clk`` cycles after reset
+     - ``fourstate_reset.py``
+     - ``own-fourstate``, ``own-fourstate-netlist``
+   * - idle power
+     - idle standard-cell power at most 15% of full load
+     - ``idle_power.py``
+     - ``own-idle-power``
+   * - scan
+     - four chains that shift, balanced within one flop, holding every scan
+       flop
+     - ``scan_shift.py``
+     - ``own-scan-shift``
+
+``make own-checks`` runs all of them on the final views, and
+``make own-selftest`` runs every check on its bad inputs and on matching good
+inputs. The self-test fails unless each check fails on its bad input with the
+expected reason and passes on its good input, and it needs about ten seconds.
+
+The final views are taken from ``build/cinnabar/final`` (``cinnabar.gds``,
+``cinnabar.def``, ``cinnabar.v`` and ``cinnabar_CORNER.spef`` for each
+corner). Each path can be set on the make command line (``OWN_GDS``,
+``OWN_DEF``, ``OWN_NETLIST``, ``OWN_FINAL``, ``OWN_TECH_LEF``,
+``OWN_IDLE_ACTIVITY``, ``OWN_FULL_ACTIVITY``, and ``OWN_POWER_SPEF``, which
+is left empty for a pre-layout power estimate).
+
+TopMetal2 spacing
+-----------------
+
+``check_tm2_spacing.py GDS TOPCELL`` merges every TopMetal2 shape (layer
+134/0) under the top cell. The parts wider than 5 um are found by shrinking
+the merged shapes by 2.5 um on each side and growing them back, so a line of
+exactly 5 um does not count as wide. Every pair of facing edges closer than
+5 um whose projection onto each other is longer than 50 um is then reported
+if one of the two edges lies on a wide part. Notches within one shape count
+like gaps between shapes. Each violation is printed with both edges in um.
+The rule covers the power ring, mesh and pad straps as well as any signal
+that reaches TopMetal2.
+
+The bad input is written by ``tests/cases/bad_tm2_spacing/make_gds.py``: two
+10 um lines 4 um apart over 100 um, and a 6 um line 3 um from a 2 um line over
+200 um. Both are reported. Its good input holds the cases just inside the
+rule: wide lines exactly 5 um apart, 5 um lines 2 um apart, wide lines 3 um
+apart over exactly 50 um, and a wide line drawn as two abutting halves.
+
+Not covered: the edges are judged without regard to what lies between them,
+so a short shape between two long ones does not shield them. Inductor
+regions are not excluded, since the chip has none.
+
+Spare cells
+-----------
+
+Spare cells are the instances whose names start with ``spare_``, written
+``spare_<group>_<cell>``, so that ``spare_12_nand2`` belongs to group 12. A
+group holds gates, a mux, a scan flop and the tie cells that hold their
+inputs. ``check_spares.py DEF LEF...`` reads the placed DEF and the LEF of
+every cell in it. Every other standard cell (LEF class CORE, without fill and
+decap) must have its centre within 150 um of the centre of a spare cell. The
+spare area must lie between 1.0% and 2.5% of the standard-cell area, spares
+included, against the specification's 1.5%. Every input pin of a spare cell
+must be on a net that holds a tie cell. The script
+reports the farthest cell, the spare share and each uncovered cell and untied
+pin, and it fails on any cell that is not placed.
+
+``tests/cases/bad_spares/make_def.py`` places about 7,300 kit cells over a
+600 um block and writes four cases. ``far.def`` has all nine groups in one
+corner, ``large.def`` four times the spare area, and ``untied.def`` one group
+without its tie net. Each fails for its own reason. ``good.def``, with the
+groups on a 200 um grid, passes with the farthest cell at 141 um and a share
+of 1.8%.
+
+Not covered: the distance is measured between centres, not along the route
+an ECO would take. The check does not judge which cells a group holds.
+
+Decap
+-----
+
+``check_decap.py DEF LEF...`` takes the row area from the DEF's rows and the
+LEF's site, and subtracts the area of every placed standard cell other than
+fill and decap. Decap cells (``sg13g2_decap_*``) must cover at least 50% of
+the rest. The script prints the row, cell, free, decap and fill areas.
+
+``tests/cases/bad_decap/make_def.py`` writes 100 rows with cells on 40% of
+their area and decap in 45% (``bad.def``) or 60% (``good.def``) of the free
+space, the rest being fill. The first fails and the second passes. A DEF
+read with the technology LEF alone fails, because its cells are unknown.
+
+Not covered: overlaps and placement legality, which the sign-off placement
+check judges. Rows under macros must have been cut by the flow, or they count
+as free space.
+
+Clock-path slew
+---------------
+
+``check_clock_slew.tcl`` runs in OpenROAD for one mode and one corner, and the
+make target runs it for each of the modes ``func``, ``shift``, ``mbist`` and
+``bscan`` at the slow, typical and fast corners. It reads the technology and
+cell LEF, the DEF, the corner's Liberty of the cells, pads and SRAMs, the
+corner's SPEF and the mode's SDC, with every clock propagated. The limits are
+recorded as the SDC sets them, so a limit set through a variable or a sourced
+file is seen as well. Every pin that carries a clock (ports, buffers,
+inverters, clock gates, muxes and the clock pins of flops, latches and SRAMs)
+is written with its slew and limit to
+``build/own/clock_slew/MODE-CORNER.txt``. The run fails on a pin over its
+limit, and on a clock net whose driver has no parasitics.
+
+The constraints set no ``set_max_transition -clock_path`` in any mode, so the
+check reports the worst clock slew of each mode and corner and judges none. It
+starts to judge as soon as such a limit is added.
+
+``tests/cases/bad_clock_slew`` writes a clock tree of a buffer, a clock mux, a
+clock gate and 16 flops with a 0.5 ns clock-path limit. With 1.5 pF on the
+gated clock net (``heavy.spef``) 17 pins are over the limit at the slow corner
+and the run fails. With 20 fF (``light.spef``) the worst slew is 0.44 ns and it
+passes. A missing SPEF fails the run.
+
+Not covered: pins inside hard macros, and the path from the board to the
+``clk`` pad, which the SDC's driving cell stands for.
+
+Reset to known outputs
+----------------------
+
+``fourstate_reset.py`` runs ``tb/fourstate_tb.sv`` around ``cinnabar`` in the
+simulator's four-state mode, on the RTL of ``design.json`` or, with
+``--netlist``, on a netlist with the kit's cell models. All flops start at X.
+``rst_n`` is held low for 200 ns and ``trst_n`` for 100 ns from time zero,
+``clk``, ``smp_clk`` and ``tck`` run, and every other input rests at its idle
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - value
+   * - ``smp_valid``, ``smp_data``, ``smp_word``, ``smp_ping``
+     - 0
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 0
+   * - ``spi_sclk``, ``spi_mosi``
+     - 0
+   * - ``spi_cs_n``, ``tms``, ``tdi``
+     - 1
+
+From the 100th ``clk`` cycle after the later release to the 500th,
+``line_clk``, ``line_valid``, ``line_start``, ``irq``, ``spi_miso``, ``tdo``
+and ``scan_out[3:0]`` are sampled at both ``clk`` edges and must never be X.
+``spi_miso`` and ``tdo`` may float while their enables are low, so only X
+counts against them, and an X enable shows as X at the pad. The RTL takes the
+two kit cells that it instantiates, ``sg13g2_slgcp_1`` and ``sg13g2_mux2_1``,
+from behavioural models in ``tests/fixtures``, and the SRAMs and pads from the
+kit's models with ``FUNCTIONAL`` defined. The simulator command is
+``SIM_RUN`` in ``tools/sim.mk``.
+
+The bad input is ``tests/cases/bad_fourstate_reset/plusargs``, which leaves
+``rst_n`` high from time zero. ``line_clk``, ``line_valid``, ``line_start``
+and ``irq`` then stay X and the run fails. The self-test also shows that a
+simulator that exits with an error and a run past its time-out both fail.
+
+Not covered: ``line_data``, which is data, and outputs during the first 100
+cycles. On the RTL an ``if`` or ``case`` on an X condition takes a branch and
+can hide an X, so the run on the netlist, whose cell models carry X through,
+is the one that holds the target.
+
+Idle power
+----------
+
+``scripts/activity_window.py NETLIST`` runs the bench's workload on the
+netlist and requires ``BENCH PASS``. It reads the windows that the bench
+prints as ``FIGURE idle_start_ns``, ``idle_end_ns``, ``full_start_ns`` and
+``full_end_ns``, and simulates each window again, dumping it alone to
+``idle.vcd`` and ``full.vcd`` under the scope ``activity_tb/bench/dut``.
+
+``idle_power.py`` reads the netlist, the ``func`` SDC, the typical Liberty,
+the SPEF when it is given, and one activity file (VCD, or SAIF by its suffix)
+for each window into OpenSTA. Standard-cell power is the sum of the
+sequential, combinational and clock groups, so the SRAMs and pads are left
+out. Idle must be at most 15% of full load. A window whose activity file
+annotates fewer than 90% of the pins fails, because the power of the rest
+would be guessed. Without a SPEF the script says that its figures are a
+pre-layout estimate.
+
+``tests/cases/bad_idle_power/make_case.py`` writes a gated 48-flop shift
+register and three activity files of 1,000 cycles. With the gate closed in
+the idle window the ratio is 1.1% and the check passes. ``busy.vcd``, an
+idle window in which the gate stayed open and the data kept moving, gives
+100% and fails.
+
+Not covered: glitches, which the activity files of a zero-delay simulation do
+not hold, and the SRAMs' share of the power budget.
+
+Scan shift
+----------
+
+``scan_shift.py NETLIST`` holds ``test_mode`` and ``scan_en`` at 1, ``rst_n``
+high, ``trst_n`` low and ``spi_cs_n`` low, runs ``clk`` at 40 ns and drives a
+random pattern into ``scan_in[3:0]`` for twice the number of scan flops
+(``sg13g2_sdf*``) plus 64 cycles. A chain's length is the delay at which
+``scan_out[k]`` repeats ``scan_in[k]``, or its inverse, from then to the end
+of the run. A chain with no such delay is broken. The four lengths must differ
+by at most one flop and add up to the number of scan flops, without the
+spare flops (``spare_*``), which are tied off. Lockup latches add no cycle.
+The netlist starts at X, so a chain also has to clear the unknown state
+within its length.
+
+``tests/cases/bad_scan_shift/make_netlist.py`` writes a netlist of kit cells
+with the chip's scan ports, a spare flop and chains of 5, 5, 4 and 5 flops,
+one with a lockup latch, which passes. Its copy with chain 2 cut after its
+second flop fails as broken, and a copy with chains of 5, 5, 3 and 5 fails as
+unbalanced.
+
+Not covered: capture, which the sign-off timing and the equivalence check
+cover for the shift mode, and the order of the flops along a chain.
+
+Results
+-------
+
+No layout has been routed yet. The layout checks have run on the placed
+design with its power grid, and the simulations on the RTL, the synthesized
+netlist and the placed netlist with its scan chains stitched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - data
+     - result
+   * - TopMetal2 spacing
+     - placed DEF with the power grid, streamed to GDS without the pad cells'
+       own shapes
+     - pass: 110 shapes, 82 wide parts, no violation
+   * - spare cells
+     - placed DEF
+     - fail: no spare cells yet
+   * - decap
+     - placed DEF
+     - fail: 0% of 1,122,402 um2 free (rows 1,705,013 um2, cells
+       582,611 um2)
+   * - clock-path slew
+     - placed DEF before the clock tree, every mode at the slow corner, no
+       SPEF
+     - fail: clock nets without parasitics. No mode sets a clock-path limit.
+   * - reset to known outputs
+     - RTL, synthesized netlist, placed netlist
+     - pass on all three
+   * - idle power
+     - placed netlist with the workload's windows, no SPEF and no clock tree
+       (pre-layout estimate)
+     - pass: idle 2.360 mW is 14.9% of 15.855 mW
+   * - scan shift
+     - placed netlist, 4,261 scan flops
+     - pass: chains of 1,065, 1,066, 1,065 and 1,065 flops
+
+The placed DEF names via rules (``viagen56``, ``viagen67``) that the kit's
+technology LEF lacks, so OpenROAD reads it only with the flow platform's
+technology LEF (``OWN_TECH_LEF``). The idle power passes by 0.1% of full
+load before the clock tree is built, and the tree of the ungated branch will
+add to idle. In the idle window 56% of the standard-cell power is in
+``u_sample_in`` and 25% in ``u_regs``.
