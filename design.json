@@ -73,11 +73,11 @@
   "bench": {
     "top": "cinnabar_tb",
     "files": [
-      "tb/cinnabar_tb.sv",
+      "tb/sample_source.sv",
+      "tb/spi_master.sv",
       "tb/jtag_master.sv",
       "tb/line_monitor.sv",
-      "tb/sample_source.sv",
-      "tb/spi_master.sv"
+      "tb/cinnabar_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -86,7 +86,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=track",
+      "+test=cases",
+      "+test=resets",
+      "+test=spi",
+      "+test=collisions",
+      "+test=mbist",
+      "+test=jtag"
     ]
   },
   "spec": "doc/specification.rst",
