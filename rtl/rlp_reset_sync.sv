@@ -18,8 +18,7 @@ module rlp_reset_sync (
     end
   end
 
-  // The pad reset is also gated in directly, so that the output falls at once
-  // even before the flops have cleared. Scan test takes the pad reset alone.
-  assign rst_n = test_mode ? rst_n_async : (rst_n_async & release_second);
+  // scan test takes the pad reset alone
+  assign rst_n = test_mode ? rst_n_async : release_second;
 
 endmodule
