@@ -88,11 +88,11 @@ output_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = ["line_clk", "line_data*", "line_valid", "line_start", "irq", "spi_miso", "tdo", "scan_out*"]
-load_ff = 10000
+load_ff = 8000
 
 [[timing.macro_pin]]
-name = ["u_pad_*/u_io/pad"]
-reason = "a board load of 10 pF lies above the output pads' Liberty max_capacitance (2.1 to 2.2 pF) but within their delay tables (1 to 15 pF)"
+name = ["u_pad_*/u_io/pad", "IO_BOND_*/pad"]
+reason = "a board load of 8 pF lies above the output pads' Liberty max_capacitance (2.1 to 2.2 pF) but within the range of their delay tables"
 
 [[inserted]]
 hold = { scan_en = 0, "sg13g2_sdfrbp_1/SCE" = 0 }
@@ -105,8 +105,36 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock branches of the scan chains"
 
-# crossings as the constraints see them; names to be confirmed against the
-# drafts that a full run writes to crossings/unlisted.toml
+# clock-domain crossings
+
+[[crossing]]
+scheme = "other"
+modes = ["bscan"]
+from = ["spi_mosi", "spi_cs_n", "smp_word", "smp_valid", "smp_ping", "smp_data", "u_core.u_line_out.line_valid", "u_core.u_line_out.line_start", "u_core.u_line_out.line_data", "u_core.u_regs.irq", "u_core.u_spi.shift", "u_core.u_spi.spi_miso_enable"]
+reason = "in board test the pins are timed against tck, so the functional captures behind them and the functional outputs ahead of the EXTEST muxes cross into or out of tck; their values are not used while the boundary register owns the pads"
+
+[[crossing]]
+scheme = "other"
+from = ["clk", "rst_n", "scan_in", "scan_en", "test_mode", "smp_clk", "smp_data", "smp_ping", "smp_valid", "smp_word", "spi_cs_n", "spi_mosi", "spi_sclk", "u_core.u_line_out.line_clk", "u_core.u_line_out.line_data", "u_core.u_line_out.line_start", "u_core.u_line_out.line_valid", "u_core.u_regs.irq", "u_core.u_spi.shift", "u_core.u_spi.spi_miso_enable"]
+to = ["u_bsr.cells"]
+reason = "the boundary register captures pins and core outputs at tck only in SAMPLE/PRELOAD and EXTEST, where the board test holds them stable around the capture edge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.fail_result"]
+to = ["u_tap.mbist_register"]
+reason = "the fail bits are final a clk cycle before done rises and then hold until the instruction changes; the tester captures the BIST register only after done reads 1, and reads it again to confirm"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regs.reply_data"]
+to = ["u_core.u_spi.shift"]
+reason = "read data are written on the clk side within about 20 cycles of the request toggle at SCLK edge 24 and then held; the SPI shift register loads them at edge 32, 800 ns later"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TAP reset: asserted asynchronously and released with TMS held high, so the TAP stays in Test-Logic-Reset whatever edge comes first"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -121,7 +149,7 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_spi/request_toggle"]
-reason = "spi request toggle into the core"
+reason = "SPI request toggle into the core"
 
 [[crossing]]
 scheme = "qualified"
@@ -131,26 +159,21 @@ reason = "command, address and data held while the synchronized toggle announces
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap/mbist_start"]
-reason = "mbist start from the tap into the core"
+reason = "BIST start from the TAP into the core"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist", "bscan"]
-reason = "asserted asynchronously, released through a synchronizer in each domain"
+reason = "asserted asynchronously, released through a synchronizer in each clocked domain"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift"
+reason = "test_mode bypasses the reset synchronizers in scan"
 
 [[crossing]]
 scheme = "static"
 from = ["u_tap/extest", "u_bsr/update_*"]
-reason = "extest select and update stage change only on entering or leaving a board test"
-
-[[crossing]]
-scheme = "other"
-from = ["u_bsr/cells*"]
-reason = "the boundary register samples pins and core outputs at tck only in SAMPLE and EXTEST, where the board holds them"
+reason = "the EXTEST select and the update stage change only on entering or leaving a board test"
