@@ -38,3 +38,7 @@ strip_scan_outputs = python3 -c 'import re, sys; text = open(sys.argv[1]).read()
     rest = re.sub(r"sg13g2_IOPad\w+ \\u_pad_scan_out_\d/u_io\s*\(.*?\);", "", rest, flags=re.S); \
     rest = re.sub(r"sg13g2_sdfrbp_1 .*?\);", lambda m: re.sub(r"\.SCE\([^)]*\)", ".SCE(1\x27b0)", m.group(0)), rest, flags=re.S); \
     open(sys.argv[2], "w").write(head + ");" + rest)' $(1) $(2)
+
+# KLayout batch script: script, log, -rd settings
+klayout_batch = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
+    $(pinned) klayout -n sg13g2 -zz -r $(1) $(foreach setting,$(3),-rd $(setting)) > $(2) 2>&1
