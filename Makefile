@@ -102,6 +102,9 @@ ci-flow: constraints-check floorplan-check floorplan-check-fails equivalence ear
 clean-flow:
 	rm -rf $(BUILD)
 
+# layout stages after the stitched placement
+include flow/backend.mk
+
 # continuous integration: the README's test command
 ci: model-test bench-check ci-flow own-selftest own-fourstate
 
@@ -109,4 +112,4 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 bench-check:
-	signoff run signoff/cinnabar.toml --only lock,design,bench
+	signoff run signoff/cinnabar.toml --only lock,design,bench,mutants --out build/signoff/ci-bench

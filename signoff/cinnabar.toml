@@ -7,6 +7,12 @@ synth = "build/cinnabar/synth/cinnabar.v"
 def = "build/cinnabar/final/cinnabar.def"
 gds = "build/cinnabar/final/cinnabar.gds"
 
+# the layout is made with the flow platform's views of the kit, which carry
+# the via generate rules and the bond pad that the pad ring uses
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -177,3 +183,10 @@ reason = "test_mode bypasses the reset synchronizers in scan"
 scheme = "static"
 from = ["u_tap/extest", "u_bsr/update_*"]
 reason = "the EXTEST select and the update stage change only on entering or leaving a board test"
+
+# full load: the engine processes the next ping's blocks while the resampler
+# sends the lines, the window the workload run prints
+[power]
+workload = "test=workload"
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
