@@ -104,6 +104,7 @@ clean-flow:
 
 # layout stages after the stitched placement
 include flow/backend.mk
+include flow/handoff.mk
 
 # continuous integration: the README's test command
 ci: model-test bench-check ci-flow own-selftest own-fourstate
@@ -113,3 +114,11 @@ model-test:
 
 bench-check:
 	signoff run signoff/cinnabar.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off
+# command, then the project's own checks on the same views
+signoff: $(GDS_STAMP)
+	status=0; signoff run signoff/cinnabar.toml || status=1; \
+	    $(MAKE) own-checks || status=1; exit $$status
+
+.PHONY: signoff

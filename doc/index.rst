@@ -18,3 +18,5 @@ per side per ping to the host.
    verification
    design_review
    integration
+   pad_map
+   signoff

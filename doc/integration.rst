@@ -100,31 +100,51 @@ stable.
 Hand-off views
 --------------
 
-The Makefile builds these views from the final database.
+``make handoff`` writes the views below into ``build/cinnabar/handoff`` from
+the final layout. The timing models and the constraints cover the die as it
+was routed, with the clocks propagated through the built tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
-   * - view
-     - contents
-   * - GDS
-     - top cell ``cinnabar`` with the seal ring and metal fill merged
-   * - LEF
-     - abstract of the die: outline, pad pins and obstructions
-   * - Liberty
-     - timing model of the die at the slow, typical and fast corners, made
-       from the ``func`` constraints
-   * - netlist
-     - final Verilog netlist with the scan chains, for simulation and
-       equivalence
-   * - LVS netlist
-     - netlist that the layout was checked against, pads and macros as
-       instances
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - one file each for ``func``, ``shift``, ``mbist`` and ``bscan``
+   * - file
+     - use
+   * - ``cinnabar.gds``
+     - the mask layout, with seal ring and fill, top cell ``cinnabar``
+   * - ``cinnabar.v``
+     - final netlist with the scan chains, for simulation and equivalence
+   * - ``cinnabar.cdl``
+     - LVS netlist against the kit's CDL of cells, pads and SRAMs
+   * - ``cinnabar_<corner>.spef``
+     - extracted parasitics at the slow, typical and fast corners
+   * - ``cinnabar_<mode>.sdc``
+     - flat constraints of ``func``, ``shift``, ``mbist`` and ``bscan``
+   * - ``cinnabar_<corner>.lib``
+     - timing model of the die at each corner, from the ``func`` constraints
+   * - ``cinnabar.lef``
+     - abstract of the die: outline, pins on the bond pads, obstructions
+   * - ``pad_map.csv``
+     - pad map for the board, as in the Pad map chapter
+
+The supplies appear as four nets, VDD, VSS, IOVDD and IOVSS, with their bond
+pads as pins. The bond pads are left out of the LVS netlist, because they
+hold no devices and the kit has no CDL for them. Decap and fill cells are
+included.
+
+Each timing model is written with one corner loaded and no driving cell on
+the inputs, so the board's drivers are not counted into its arcs. The models
+leave out the exceptions that end at outputs or pass through pins, and give
+the pads' own load limits (about 2.1 pF) on the outputs, below the 8 pF board
+load. The line port is timed against ``clk``, since a forwarded clock cannot
+be expressed in a model. The constraints files hold the budgets of
+``line_clk``. All three SPEF files of the flow come from one extraction, so
+the typical and fast models use the slow corner's parasitics; the sign-off
+command extracts each corner afresh.
+
+The abstract covers every layer over the die, the bond pads included. It
+serves for outline, pins and placement in a package or a multi-die
+assembly, never for routing over the die.
 
 Clocks, ports and modes
 -----------------------
