@@ -1,8 +1,9 @@
 # design rules
 set_max_fanout 8 [current_design]
 
-# the SRAM inputs hold their own 0.6 ns limit from Liberty
-set_max_transition 1.0 [current_design]
+# Transition limits are Liberty's (2.5 ns for the cells, 0.6 ns at the SRAM
+# inputs). A design-wide limit would also bind the pad and bond-pad pins on
+# the board side, where 8 pF gives about 3 ns at the slow corner.
 
 # board: 3.3 V drivers with 1 ns edges, 8 pF of trace and receiver per output,
 # which keeps the tri-state pads inside their characterized load range

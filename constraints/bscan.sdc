@@ -5,6 +5,10 @@ source constraints/clocks.sdc
 # so that the clock muxes pass the functional clocks
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# the same values on the input pads' core pins, since a check that takes a pad
+# as a box does not carry a port's value through it
+set_case_analysis 0 [get_pins u_pad_test_mode/u_io/p2c]
+set_case_analysis 0 [get_pins u_pad_scan_en/u_io/p2c]
 
 source constraints/board.sdc
 source constraints/jtag.sdc
@@ -29,4 +33,5 @@ set_output_delay -clock tck -min 0.0 $extest_outputs
 # In extest the pads show the update stage. The core's own values reach them
 # only outside the test, so they are held to one tck period.
 set_max_delay -ignore_clock_latency 100.0 -from [get_clocks {clk line_phase spi_sclk}] -to $extest_outputs
+# and they carry no hold requirement against the tester's strobe
 set_false_path -hold -from [get_clocks {clk line_phase spi_sclk}] -to $extest_outputs

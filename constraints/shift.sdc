@@ -9,10 +9,14 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# In shift, test_mode selects clk in the clock muxes, opens the clock gates and
-# bypasses the reset synchronizers, and scan_en selects every scan input.
+# In test, test_mode selects clk in the clock muxes, opens the clock gates and
+# bypasses the reset synchronizers. scan_en is left free, so that both the
+# shift paths and the capture paths between the domains that share clk in
+# test are timed at 40 ns, for setup and for hold.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# the same value on the input pad's core pin, since a check that takes a pad
+# as a box does not carry a port's value through it
+set_case_analysis 1 [get_pins u_pad_test_mode/u_io/p2c]
 
 source constraints/board.sdc
 source constraints/scan.sdc
@@ -32,9 +36,12 @@ set_max_delay -ignore_clock_latency 20.0 -to $ignored_outputs
 set_false_path -hold -to $ignored_outputs
 
 # tap against the shifting core
-# The tap stays in reset while the chains shift. Its mbist start and the
-# boundary register's captures of core outputs are held to one tck period.
+# The tap stays in reset while the chains shift, so its mbist start into the
+# core is held to one tck period and has no hold requirement.
 set_max_delay -ignore_clock_latency 100.0 -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# The boundary register's captures of core outputs are held to one tck
+# period and have no hold requirement.
 set_max_delay -ignore_clock_latency 100.0 -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

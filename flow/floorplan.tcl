@@ -119,6 +119,28 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] $pad_cells
 remove_io_rows
 
+# Signal ports sit on their bond pads' Metal5, which the pad stack holds
+# under the bonding surface, so that no signal shape lies above the top
+# signal layer.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $moved $port_layer {*}$box
+        }
+        $moved setPlacementStatus FIRM
+    }
+}
+
 # macros, from the data flow: samples enter on the west, the bank quad sits
 # around the butterfly channel, line memories line the north and east edges
 proc place_sram {size name_pattern x y orientation} {

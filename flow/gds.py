@@ -106,6 +106,9 @@ NO_FILL = 23
 SLIT = 24
 NO_METAL_FILL = (160, 0)
 TILE_UM = 40.0
+# manufacturing grid, in database units of 1 nm; distances below keep one
+# grid step over the rule, for the snap of the fill onto it
+GRID_DBU = 5
 METAL_FILL = [(4.0, 2.0), (2.0, 1.0), (1.0, 0.6)]
 
 
@@ -135,6 +138,13 @@ def fill(layout, top, area, patterns):
         top.fill_region(area, cell.cell_index(), box, None, left, pya.Vector(), None)
         placed += top.child_instances() - before
         area = left
+        # fill_region places each polygon's pattern freely: onto the grid
+        for instance in list(top.each_inst()):
+            if instance.cell_index == cell.cell_index():
+                grid = GRID_DBU
+                shift = instance.trans.disp
+                instance.trans = pya.Trans(instance.trans.rot, instance.trans.is_mirror(),
+                                           round(shift.x / grid) * grid, round(shift.y / grid) * grid)
     return placed
 
 
@@ -182,7 +192,7 @@ def finish():
         if index is not None:
             devices.insert(top.shapes(index))
     free = inside - outlines.sized(um(1.5)) - region(layout, top, TRANS).sized(um(1.1))
-    free -= devices.sized(um(1.1))
+    free -= devices.sized(um(1.105))
     tile = um(TILE_UM)
     board = pya.Region()
     box = free.bbox()
@@ -194,7 +204,7 @@ def finish():
     activ_cell = fill_pattern(layout, "ACTIV_FILL", (ACTIV[0], FILLER), 3.4, 3.4)
     count = fill(layout, top, free & board, [(activ_cell, 3.4, 3.4, 1.6)])
     log(f"Activ fill: {count} arrays")
-    gatpoly_area = free - region(layout, top, (ACTIV[0], FILLER)).sized(um(1.1))
+    gatpoly_area = free - region(layout, top, (ACTIV[0], FILLER)).sized(um(1.105))
     gatpoly_cell = fill_pattern(layout, "GATPOLY_FILL", (GATPOLY[0], FILLER), 5.0, 1.4)
     count = fill(layout, top, gatpoly_area, [(gatpoly_cell, 5.0, 1.4, 0.8)])
     log(f"GatPoly fill: {count} arrays")
@@ -204,7 +214,7 @@ def finish():
     no_metal = region(layout, top, NO_METAL_FILL)
     for number, name in METALS:
         metal = region(layout, top, (number, 0))
-        area = inside - metal.sized(um(0.42)) - trans - no_metal
+        area = inside - metal.sized(um(0.425)) - trans - no_metal
         area -= region(layout, top, (number, NO_FILL)) + region(layout, top, (number, SLIT))
         # squares of three sizes, so that the gaps between routes get some
         patterns = [(fill_pattern(layout, f"{name.upper()}_FILL_{size:g}", (number, FILLER), size, size),
@@ -214,7 +224,7 @@ def finish():
 
     # TopMetal1 and TopMetal2: 3 um from the layer's metal, and TopMetal2
     # fill 5 um from it, which keeps it clear of the wide ring and mesh lines
-    for (number, name), distance in zip(TOP_METALS, (3.0, 5.0)):
+    for (number, name), distance in zip(TOP_METALS, (3.005, 5.005)):
         metal = region(layout, top, (number, 0))
         area = inside - metal.sized(um(distance)) - region(layout, top, TRANS).sized(um(4.9)) - no_metal
         area -= region(layout, top, (number, NO_FILL)) + region(layout, top, (number, SLIT))

@@ -4,6 +4,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # supply nets of cells, SRAMs and pads
+# The pad ring's abutted rails came in as nets of their own (*_RING); they are
+# the same supplies, so their pins go back to VDD, VSS, IOVDD and IOVSS.
+foreach net [$block getNets] {
+    if {[string match *_RING [$net getName]]} {
+        odb::dbNet_destroy $net
+    }
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}

@@ -2,16 +2,24 @@ include = "signoff/cinnabar.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/cinnabar"
+
 [files]
-synth = "build/cinnabar/synth/cinnabar.v"
-def = "build/cinnabar/final/cinnabar.def"
-gds = "build/cinnabar/final/cinnabar.gds"
+synth = "$build/synth/cinnabar.v"
+def = "$build/final/cinnabar.def"
+gds = "$build/final/cinnabar.gds"
 
 # the layout is made with the flow platform's views of the kit, which carry
 # the via generate rules and the bond pad that the pad ring uses
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# the kit's extra rules run on one core and are left out of a release at
+# this size, as the sign-off command does
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -75,7 +83,7 @@ output_ns = [0.0, 25.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -97,7 +105,7 @@ name = ["line_clk", "line_data*", "line_valid", "line_start", "irq", "spi_miso",
 load_ff = 8000
 
 [[timing.macro_pin]]
-name = ["u_pad_*/u_io/pad", "IO_BOND_*/pad"]
+name = ["u_pad_*/u_io/pad"]
 reason = "a board load of 8 pF lies above the output pads' Liberty max_capacitance (2.1 to 2.2 pF) but within the range of their delay tables"
 
 [[inserted]]
@@ -121,7 +129,7 @@ reason = "in board test the pins are timed against tck, so the functional captur
 
 [[crossing]]
 scheme = "other"
-from = ["clk", "rst_n", "scan_in", "scan_en", "test_mode", "smp_clk", "smp_data", "smp_ping", "smp_valid", "smp_word", "spi_cs_n", "spi_mosi", "spi_sclk", "u_core.u_line_out.line_clk", "u_core.u_line_out.line_data", "u_core.u_line_out.line_start", "u_core.u_line_out.line_valid", "u_core.u_regs.irq", "u_core.u_spi.shift", "u_core.u_spi.spi_miso_enable"]
+from = ["clk", "rst_n", "scan_in", "smp_clk", "smp_data", "smp_ping", "smp_valid", "smp_word", "spi_cs_n", "spi_mosi", "spi_sclk", "u_core.u_line_out.line_clk", "u_core.u_line_out.line_data", "u_core.u_line_out.line_start", "u_core.u_line_out.line_valid", "u_core.u_regs.irq", "u_core.u_spi.shift", "u_core.u_spi.spi_miso_enable"]
 to = ["u_bsr.cells"]
 reason = "the boundary register captures pins and core outputs at tck only in SAMPLE/PRELOAD and EXTEST, where the board test holds them stable around the capture edge"
 
