@@ -271,7 +271,9 @@ memory in one cycle                            the next cycle
 engine line write and resampler or tracker     fixed slots: clk cycle 0 of every four writes,
 read of a line memory                          1 and 2 are resampler reads, 3 tracker reads
 block write to a line that the resampler has   the write is made, ``LINE_OVERRUN`` is set and
-not yet passed                                 the side's next line header carries it
+not yet passed                                 the side's next line header to be sent carries
+                                               it, which is the overrun line itself when it
+                                               has not started
 host access to a memory window while the       dropped, a read returns 0, ``ACCESS_ERR``
 engine runs                                    is set
 host write of FLAGS and a flag event           the event wins
@@ -285,6 +287,14 @@ EXTEST against functional outputs              EXTEST drives every output pad; t
 TAP reset during BIST                          the instruction leaves MBIST, BIST stops and
                                                the hold is released; ``rst_n`` and a reload of
                                                the replica, twiddle and gain memories follow
+MBIST withdrawn before the hold is granted     BIST never starts and operation goes on
+                                               without ``rst_n``; a ping whose samples are all
+                                               in finishes with its lines
+hold granted with a ping in progress           the ping is abandoned: its remaining blocks
+                                               and its lines are dropped and the tracker is
+                                               not updated
+host access to a memory window during BIST     not served: a write is lost and a read
+                                               returns 0, without ``ACCESS_ERR``
 =============================================  ==============================================
 
 Memory BIST

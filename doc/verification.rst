@@ -18,7 +18,7 @@ module              function
 ``cinnabar_tb``     clocks, resets, the runs, register and TAP sequences
 ``sample_source``   plays ``samples.hex`` on the sample port at a chosen rate
 ``spi_master``      SPI frames in mode 0, also cut short or with extra edges
-``jtag_master``     IEEE 1149.1 state sequences, IR and DR shifts
+``jtag_master``     IEEE 1149.1 state sequences, IR and DR shifts, also paused
 ``line_monitor``    checks every line byte against ``expected.hex``
 ==================  ===========================================================
 
@@ -66,7 +66,8 @@ with the same value since the last MBIST are not written again, since
 number of lines, then ``FLAGS`` exactly (``PING_DONE``, ``SAT`` when a header
 of the case has its saturation bit, and any flag that the run expects),
 ``PING_COUNT``, ``ALTITUDE`` against the last header, ``STATUS`` idle and
-``irq`` low.
+``irq`` low. A write of ones to ``FLAGS`` must then leave it 0, since no event
+is left.
 
 Runs
 ----
@@ -98,15 +99,19 @@ Runs
    * - ``cases``
      - Cases ``fullscale_scaled`` and ``fullscale_unscaled`` with ``rst_n``
        between them (header saturation bit and ``FLAGS.SAT``). Case
-       ``short``: ``rst_n`` at x[1200] (no line, ``PING_COUNT`` 0), ``rst_n``
-       in the port line (the line ends, no further line), ping words at every
-       ``smp_clk`` edge after the release while ``RUN`` is 0 (no flag, no
-       ping) and an SPI frame 50 ns after it (served), then a whole ping with
-       ``trst_n`` pulses in its samples and its line, every byte. ``BYPASS``
-       survives each ``rst_n``. Case ``edges`` after a ping of noise that
-       ``rst_n`` ends, so both staging memories hold stale samples.
+       ``short``: MBIST loaded and replaced by ``BYPASS`` while starboard
+       block x[1153] is in the engine (``STATUS`` shows the engine busy and
+       no hold, so BIST never starts), ``rst_n`` at x[1200] (no line,
+       ``PING_COUNT`` 0), ``rst_n`` in the port line (the line ends, no
+       further line), ping words at every ``smp_clk`` edge after the release
+       while ``RUN`` is 0 (no flag, no ping) and an SPI frame 50 ns after it
+       (served), then a whole ping with ``trst_n`` pulses in its samples and
+       its line, every byte. ``BYPASS`` survives each ``rst_n``. Case
+       ``edges`` after a ping of noise that ``rst_n`` ends, so both staging
+       memories hold stale samples.
      - Signal processing, Forward transform and Samples and framing;
-       Interface, Resets; DR-2, DR-3
+       Interface, Resets and Collisions (BIST against functional
+       traffic); DR-2, DR-3
    * - ``resets``
      - ``rst_n`` 200 ns and ``trst_n`` 100 ns from the start state. ``rst_n``
        released after each of the 56 edges of a write frame (ignored, the
@@ -127,26 +132,33 @@ Runs
        ``irq`` against ``IRQ_ENABLE`` and W1C.
      - Interface, SPI, Registers and Memory windows; DR-4
    * - ``collisions``
-     - ``RUN`` cleared in a ping (the engine stops and the windows are served
-       again, no line). A ping at 5 MS/s sets ``BLOCK_DROP`` and still gives
-       two well-framed lines (bytes not compared). After ``rst_n`` a ping at
-       2.5 MS/s gives two lines and no drop.
-     - Interface, Sample port and Collisions
+     - ``RUN`` cleared just after port block 1 went to the engine: a window
+       write and a window read made while the engine finishes the block are
+       dropped (read 0, ``ACCESS_ERR``), and once ``STATUS`` shows the
+       engine idle the windows are served and show that the write was not
+       made. No line follows. Two pings back to back at 5 MS/s set
+       ``BLOCK_DROP`` and still give four well-framed lines (bytes not
+       compared), and ``LINE_OVERRUN`` is set exactly when a header carries
+       the overrun bit. After ``rst_n`` a ping at 2.5 MS/s gives two lines
+       and no drop.
+     - Interface, Sample port, Memory windows and Collisions
    * - ``mbist``
      - MBIST loaded while starboard block 0 is in the engine: hold granted,
        ``done`` within 12,000 ``clk`` cycles, all eleven fail bits 0, no line
        and no ping completed while held. ``rst_n`` with MBIST still loaded
        starts nothing (memories kept, ``done`` low). MBIST loaded again
-       after another instruction runs within the bound. ``trst_n`` during
-       MBIST releases the hold. After ``rst_n`` and a reload, case ``short``
-       matches the model.
+       after another instruction runs within the bound. A third start reads
+       ``done`` 0 at once, and ``trst_n`` during that run releases the hold.
+       After ``rst_n`` and a reload, case ``short`` matches the model.
      - Interface, Memory BIST and Collisions; DR-2, DR-7, R2-3
    * - ``jtag``
      - ``IDCODE`` after ``trst_n`` and after five TMS-high clocks from
        Shift-DR and Shift-IR, IR capture 0001, ``BYPASS`` for 1111 and eight
-       unused codes, a 50-cell boundary register, SAMPLE capture of every
-       input pad and EXTEST drive of every output pad (``spi_miso`` with its
-       enable cell) over 14 patterns of a binary code, EXTEST holding the
+       unused codes, IR and DR shifts that stop in Pause-IR and Pause-DR, an
+       IR update without a shift (``IDCODE``, from the captured 0001), a
+       50-cell boundary register, SAMPLE capture of every input pad and
+       EXTEST drive of every output pad (``spi_miso`` with its enable cell)
+       over 14 patterns of a binary code, EXTEST holding the
        pads while the core runs, and the pads back to the core after
        ``trst_n``.
      - Interface, JTAG and Boundary register
@@ -171,3 +183,22 @@ figure                 meaning
 ``full_start_ns``      start of the window of full load
 ``full_end_ns``        end of the window of full load
 =====================  ================================================
+
+Limits
+------
+
+Some logic cannot be reached from the ports in a functional simulation, and
+the testbench does not try:
+
+* The compare and fail logic of the memory collars. The memory models have no
+  faults, so a collar that never compares reads the same as one that passed.
+* The ``test_mode`` = 1 paths (clock muxes, clock-gate test enables and the
+  reset bypass), which only the scan shift simulation of the stitched netlist
+  exercises.
+* A ``smp_clk`` reset synchronizer whose second flop misses the asynchronous
+  assertion. The sample side is then reset at its next ``smp_clk`` edge, and
+  the words that it still holds reach the clk side only while ``RUN`` is 0,
+  so the ports show no difference.
+* Two block times ending in the same cycle, since the engine finishes one
+  block at a time, and the miss counter's stop at 255, which needs more pings
+  than a run can afford.

@@ -477,11 +477,14 @@ module cinnabar_tb;
     spi.read(IRQ_ENABLE, seen);
     if (seen === 32'd0 && irq !== 1'b0)
       fail($sformatf("irq is %b with IRQ_ENABLE clear after case %s", irq, case_name));
+
+    // no event is left, so a clear must hold
+    clear_flags($sformatf("after case %s", case_name));
   endtask
 
-  task automatic clear_flags();
+  task automatic clear_flags(input string when);
     write_reg(FLAGS, 32'h3F);
-    check_reg(FLAGS, 32'd0, "FLAGS after writing ones");
+    check_reg(FLAGS, 32'd0, $sformatf("FLAGS cleared %s", when));
   endtask
 
   // workload: back-to-back pings at 2.5 MS/s per side
@@ -591,6 +594,21 @@ module cinnabar_tb;
     monitor.restart(0);
   endtask
 
+  // MBIST loaded just after starboard block completes at sample index, and
+  // BYPASS loaded before the engine can have finished it. The hold is
+  // granted only between blocks, so BIST never starts and the memories
+  // keep their contents.
+  task automatic withdraw_mbist(input int index);
+    logic [31:0] seen;
+    source.wait_position(index);
+    delay_until(source.capture_time(index, 3) + 500.0);
+    load_instruction(MBIST);
+    load_instruction(BYPASS);
+    read_reg(STATUS, seen);
+    if ((seen & (ENGINE_BUSY | HOLD_GRANTED)) !== ENGINE_BUSY)
+      fail($sformatf("STATUS 0x%08h after MBIST was loaded and withdrawn in a block, expected the engine busy and no hold", seen));
+  endtask
+
   task automatic test_cases();
     bit ok;
     int aborted_before;
@@ -616,10 +634,10 @@ module cinnabar_tb;
     run_case("short", ok);
     if (!ok)
       return;
-    load_instruction(BYPASS);
     fork
       source.play_ping(0, RATE_2M5);
       begin
+        withdraw_mbist(source.ping_first[0] + 1153);
         source.wait_position(source.ping_first[0] + 1200);
         pulse_reset();
         source.abort = 1'b1;
@@ -1110,6 +1128,8 @@ module cinnabar_tb;
 
   task automatic test_collisions();
     logic [31:0] seen;
+    logic [31:0] status;
+    logic [3:0]  overrun_bits;
 
     // memories other than one twiddle word keep their start state, because
     // no byte is compared here
@@ -1122,12 +1142,24 @@ module cinnabar_tb;
     write_reg(THRESHOLD, 32'h4000);
     write_reg(CTRL, 32'd1);
 
-    // RUN cleared in a ping: the engine stops and the windows are served
+    // RUN cleared in a ping, just after port block 1 went to the engine:
+    // the block is finished, the windows stay closed until the engine is
+    // idle and are then served
     fork
       source.play(0, 1500, RATE_2M5, 1'b1);
       begin
-        source.wait_position(800);
+        source.wait_position(770);
         write_reg(CTRL, 32'd0);
+        write_reg(16'h1000, 32'h1234_5678);
+        read_reg(16'h1000, seen);
+        read_reg(STATUS, status);
+        if (status[0] !== 1'b1) begin
+          fail("engine idle too soon after RUN was cleared in a ping, so the window accesses were not made in a block");
+        end else begin
+          check_equal(seen, 32'd0, "twiddle word 0 read with RUN clear and the engine busy");
+          check_reg(FLAGS, ACCESS_ERR, "FLAGS after window accesses with RUN clear and the engine busy", ACCESS_ERR);
+        end
+        write_reg(FLAGS, ACCESS_ERR);
         wait_status(ENGINE_BUSY, 32'd0, 100000.0, "engine after RUN was cleared in a ping");
         check_reg(16'h1000, 32'h7FFF_0000, "twiddle word 0 with RUN cleared in a ping");
       end
@@ -1135,18 +1167,26 @@ module cinnabar_tb;
     check_reg(FLAGS, 32'd0, "FLAGS after RUN was cleared in a ping", ~(PING_DONE | SAT));
     check_quiet(100000.0, "RUN cleared in a ping");
 
-    // above 2.5 MS/s blocks are dropped; only the line framing is checked
+    // Above 2.5 MS/s blocks are dropped and the second ping's blocks
+    // overtake the first ping's lines, so only the framing and the overrun
+    // bits are checked.
     pulse_reset();
     write_reg(THRESHOLD, 32'h4000);
     write_reg(CTRL, 32'd1);
     monitor.restart(0);
-    source.play(0, 2439, RATE_5M, 1'b1);
-    wait_lines(2, 1.0e6, "ping at 5 MS/s");
-    check_quiet(20000.0, "ping at 5 MS/s");
+    source.add_extra_ping(2439);
+    source.play(0, 2 * 2439, RATE_5M, 1'b1);
+    source.clear_extra_pings();
+    wait_lines(4, 1.0e6, "two pings at 5 MS/s");
+    check_quiet(20000.0, "two pings at 5 MS/s");
     spi.read(FLAGS, seen);
     if (seen[5] !== 1'b1)
-      fail($sformatf("BLOCK_DROP not set by a ping at 5 MS/s, FLAGS 0x%08h", seen));
-    check_reg(PING_COUNT, 32'd1, "PING_COUNT after a ping at 5 MS/s");
+      fail($sformatf("BLOCK_DROP not set by pings at 5 MS/s, FLAGS 0x%08h", seen));
+    check_reg(PING_COUNT, 32'd2, "PING_COUNT after two pings at 5 MS/s");
+    overrun_bits = {monitor.header[3][0][6], monitor.header[2][0][6], monitor.header[1][0][6], monitor.header[0][0][6]};
+    $display("line overrun at 5 MS/s: flag %b, header bits %b (starboard 1, port 1, starboard 0, port 0)", seen[2], overrun_bits);
+    if (seen[2] !== (|overrun_bits))
+      fail($sformatf("LINE_OVERRUN is %b, but the headers carry %b", seen[2], overrun_bits));
 
     // back at 2.5 MS/s after rst_n: two lines and no drop
     pulse_reset();
@@ -1193,7 +1233,9 @@ module cinnabar_tb;
     realtime started;
     realtime last_low;
     logic [31:0] seen;
+    logic first;
     int lines_before;
+    int last;
 
     allow(5.0e5);
     power_on(500.0, 100.0);
@@ -1250,9 +1292,14 @@ module cinnabar_tb;
     $display("MBIST done within %0.0f clk cycles of Update-IR", ($realtime - started) / period_ns);
     check_bist_result("with the engine idle");
 
-    // trst_n during MBIST releases the hold
+    // trst_n during MBIST releases the hold; done of the last run is
+    // cleared by the new start
     load_instruction(IDCODE);
     load_instruction(MBIST);
+    jtag.poll_dr(first);
+    jtag.to_idle();
+    if (first !== 1'b0)
+      fail($sformatf("MBIST started again after a finished run: done reads %b", first));
     wait_status(HOLD_GRANTED, HOLD_GRANTED, 20000.0, "hold for the third MBIST");
     jtag.pulse_trst(100.0);
     wait_status(HOLD_GRANTED, 32'd0, 20000.0, "hold after trst_n in MBIST");
@@ -1264,6 +1311,26 @@ module cinnabar_tb;
     monitor.restart(0);
     monitor.check_bytes = 1'b1;
     play_case(RATE_2M5, RATE_2M5);
+    check_case_end();
+
+    // MBIST loaded and withdrawn while the last block of a ping is in the
+    // engine: the hold is never granted, and the ping finishes
+    pulse_reset();
+    setup_registers();
+    monitor.restart(0);
+    last = source.ping_first[0] + source.ping_length[0] - 1;
+    fork
+      source.play_ping(0, RATE_2M5);
+      begin
+        source.wait_position(last);
+        delay_until(source.capture_time(last, 3) + 1000.0);
+        load_instruction(MBIST);
+        load_instruction(IDCODE);
+        read_reg(STATUS, seen);
+        if ((seen & (ENGINE_BUSY | HOLD_GRANTED)) !== ENGINE_BUSY)
+          fail($sformatf("STATUS 0x%08h after MBIST was loaded and withdrawn in the last block of a ping", seen));
+      end
+    join
     check_case_end();
   endtask
 
@@ -1369,6 +1436,18 @@ module cinnabar_tb;
     jtag.steps(1'b0, 2);
     jtag.reset_by_mode();
     check_idcode("after five TMS-high clocks in Shift-IR");
+
+    // shifts that pass through Pause-IR and Pause-DR
+    jtag.shift_paused(1'b1, 128'hF, 4, 1, out);
+    if (out[3:0] !== 4'b0001)
+      fail($sformatf("IR captured %b in a shift with a pause, expected 0001", out[3:0]));
+    check_bypass("loaded by a shift with a pause");
+    jtag.update_unshifted(1'b1);
+    jtag.shift_paused(1'b0, '0, 32, 12, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read with a pause: 0x%08h, expected 0x%08h", out[31:0], IDCODE_VALUE));
+    jtag.update_unshifted(1'b0);
+    check_idcode("after an IR update without a shift");
 
     // SAMPLE: 50 cells between tdi and tdo
     load_instruction(SAMPLE);

@@ -153,6 +153,38 @@ module jtag_master (
     steps(1'b0, 1);
   endtask
 
+  // as shift_ir and shift_dr, with a stay in Pause after bit pause_at and
+  // after the last bit
+  task automatic shift_paused(input bit ir, input logic [127:0] data, input int length, input int pause_at,
+                              output logic [127:0] captured);
+    logic out;
+    captured = '0;
+    to_idle();
+    steps(1'b1, ir ? 2 : 1);
+    steps(1'b0, 2);
+    for (int i = 0; i < length; i++) begin
+      step(i == pause_at || i == length - 1, data[i], out);
+      captured[i] = out;
+      if (i == pause_at && i != length - 1) begin
+        steps(1'b0, 3);
+        steps(1'b1, 1);
+        steps(1'b0, 1);
+      end
+    end
+    steps(1'b0, 2);
+    steps(1'b1, 2);
+    steps(1'b0, 1);
+  endtask
+
+  // Capture, Exit1 and Update with no shift in between
+  task automatic update_unshifted(input bit ir);
+    to_idle();
+    steps(1'b1, ir ? 2 : 1);
+    steps(1'b0, 1);
+    steps(1'b1, 2);
+    steps(1'b0, 1);
+  endtask
+
   // Capture-DR and one shift, for polling bit 0 of a data register
   // without passing through Run-Test/Idle
   task automatic poll_dr(output logic first);
