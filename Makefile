@@ -122,3 +122,11 @@ signoff: $(GDS_STAMP)
 	    $(MAKE) own-checks || status=1; exit $$status
 
 .PHONY: signoff
+
+# the small layout picture that the README shows, from the final DEF
+layout-picture: $(FINISH_STAMP)
+	PICTURE_DEF=$(BUILD)/final/cinnabar.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=4.0 \
+	    QT_QPA_PLATFORM=offscreen FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(BUILD) \
+	    openroad -exit flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1
+
+.PHONY: layout-picture

@@ -11,4 +11,9 @@ foreach size $sram_sizes {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 1.0 $::env(PICTURE_PNG)
+# um per pixel: 1 for the stage pictures, coarser for the small committed one
+set resolution 1.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)
