@@ -25,7 +25,7 @@ place_and_route = FLOW_RESULTS=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
 
 # equivalence: job folder (real path, inputs below it in in/)
 equivalence = sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBERTY),'$(lib)'))|' \
-    tools/eqcheck.yaml > $(1)/job.yaml && cd $(1) && $(pinned) eqcheck --config job.yaml > run.log 2>&1
+    tools/equivalence.yaml > $(1)/job.yaml && cd $(1) && $(pinned) eqcheck --config job.yaml > run.log 2>&1
 
 comma = ,
 
