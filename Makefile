@@ -19,7 +19,7 @@ SWAP_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,flow/scan_swap.tcl) | sh
 PDN_HASH := $(shell echo $(SWAP_HASH) $(call hash,flow/pdn.tcl) | sha256sum | cut -c1-16)
 PLACE_HASH := $(shell echo $(PDN_HASH) $(call hash,flow/place.tcl) | sha256sum | cut -c1-16)
 STITCH_HASH := $(shell echo $(PLACE_HASH) $(call hash,flow/scan_stitch.tcl) | sha256sum | cut -c1-16)
-EQUIV_HASH := $(shell echo $(STITCH_HASH) $(call hash,tools/eqcheck.yaml) | sha256sum | cut -c1-16)
+EQUIV_HASH := $(shell echo $(STITCH_HASH) $(call hash,tools/equivalence.yaml) | sha256sum | cut -c1-16)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
