@@ -81,7 +81,7 @@ name = ["tdo"]
 output_ns = [0.0, 25.0]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [5.0, 10.0]
 
