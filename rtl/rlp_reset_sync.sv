@@ -18,7 +18,15 @@ module rlp_reset_sync (
     end
   end
 
-  // scan test takes the pad reset alone
-  assign rst_n = test_mode ? rst_n_async : release_second;
+  // Scan test takes the pad reset alone. A kit mux keeps synthesis from adding
+  // a consensus term (pad reset AND second flop), through which the raw reset
+  // would reach every flop of the domain in functional mode as well.
+  (* keep *)
+  sg13g2_mux2_1 u_bypass (
+    .A0 (release_second),
+    .A1 (rst_n_async),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule
