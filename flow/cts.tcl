@@ -37,7 +37,7 @@ timing_summary $report tree
 # repair: design rules, setup at the slow corner, then hold at both corners.
 # Hold into the SRAMs gets its margin as extra hold uncertainty on their clock
 # pins, so that the rest of the logic is not padded with it.
-repair_design
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins

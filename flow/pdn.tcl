@@ -177,6 +177,32 @@ foreach {pad_master pin net_name} {sg13g2_IOPadVdd vdd VDD sg13g2_IOPadVss vss V
     }
 }
 
+# the I/O supplies are fed at their own pads only: a pin on each pad's rail,
+# on the highest layer that carries one
+foreach {pad_master pin net_name} {sg13g2_IOPadIOVdd iovdd IOVDD sg13g2_IOPadIOVss iovss IOVSS} {
+    set net [$block findNet $net_name]
+    set terminal [odb::dbBTerm_create $net $net_name]
+    $terminal setIoType INOUT
+    $terminal setSigType [$net getSigType]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $pad_master} continue
+        set rail {}
+        foreach layer_name {TopMetal2 TopMetal1 Metal5 Metal4 Metal3} {
+            set layer [[ord::get_db_tech] findLayer $layer_name]
+            if {![catch {pad_rail $inst $pin $layer} rail]} {
+                break
+            }
+            set rail {}
+        }
+        if {$rail eq ""} {
+            error "pdn: no $pin rail in [plain_name $inst]"
+        }
+        set bpin [odb::dbBPin_create $terminal]
+        odb::dbBox_create $bpin $layer [$rail xMin] [$rail yMin] [$rail xMax] [$rail yMax]
+        $bpin setPlacementStatus FIRM
+    }
+}
+
 # second pass with Metal5 turned north to south, against its preferred
 # direction, for straps that must cross east-west shapes: the Metal4 pins of
 # the turned SRAMs (staging, twiddle, starboard line memory) and the Metal1

@@ -29,7 +29,7 @@ proc overflow_count {file} {
 estimate_parasitics -global_routing
 timing_summary $report global_route
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins

@@ -37,6 +37,10 @@ set cts_root_buffer sg13g2_buf_16
 # for which 0.03 ns carries to sign-off. The SRAMs' extra goes on as hold
 # uncertainty at their clock pins, so that other paths are not padded with it.
 set setup_margin 0.05
+# capacitance and slew repair keep 20% below Liberty's limits, because the
+# extracted wires come out heavier than the estimates (338 fF against 300 on
+# one flop output in sign-off run R004)
+set repair_margin 20
 set hold_margin 0.03
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
