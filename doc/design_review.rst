@@ -7,8 +7,9 @@ the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Only faults that could be shown
 with a failing case are listed. Findings DR-1 to DR-11 come from the first
 reading and R2-1 to R2-4 from a second reading of the revised plan. Every fix
-is part of the Specification chapter. An entry under "covered by" that is
-marked planned names a run that has not been made yet.
+is part of the Specification chapter. The column "covered by" names the bench
+runs of the Verification chapter, unit tests, the own checks and the run
+records that cover each fix.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,9 @@ marked planned names a run that has not been made yet.
      - high
      - The shortest ping period is 2,439 samples. An earlier ``smp_ping`` is
        ignored and sets the sticky ``PING_EARLY``.
-     - Bench run ``edges``: pings 2,439 samples apart at 2.5 MS/s, and an
-       early ``smp_ping``. Planned.
+     - Bench run ``workload``: pings exactly 2,439 samples apart at
+       2.5 MS/s against the model, and early pings that set
+       ``PING_EARLY``.
    * - DR-2
      - Ping edges. Port block 7 yields y[1799..2055] and starboard block 8
        y[1927..2183]. Words r >> 2 for r >= 2048 wrap onto words 0 to 33 and
@@ -40,10 +42,11 @@ marked planned names a run that has not been made yet.
      - high
      - Only 0 <= r <= 2047 is written. The load enters samples from before
        ``smp_ping`` as 0, and the model does the same.
-     - Bench run ``edges``: first ping after reset against the model, with
-       echoes in the first 136 slant samples that a wrap would overwrite.
-       Bench run ``mbist``: first ping after BIST and reload against the
-       model. Planned.
+     - Bench run ``cases``: case ``edges`` against the model after a ping
+       of noise that ``rst_n`` ends, so both staging memories hold stale
+       samples, with echoes at r = 3 to 135 and strong echoes at r = 2,052
+       to 2,170 that a wrap would bring into the line. Bench run ``mbist``:
+       case ``short`` after BIST and the reload against the model.
    * - DR-3
      - 17-bit multiplier operand. In a forward stage a - c needs 17 bits
        (x[0] = 20,000 and x[256] = -20,000 give 40,000), so a 16 x 16 product
@@ -52,8 +55,9 @@ marked planned names a run that has not been made yet.
      - high
      - Every multiplier operand is 16 bits. Forward stages scale, round and
        saturate at the pre-add. The model is bit exact to this.
-     - Bench run ``fullscale``: full-scale opposite samples with scaled and
-       unscaled stages, against the model. Planned.
+     - Bench run ``cases``: cases ``fullscale_scaled`` and
+       ``fullscale_unscaled`` (x[0] = 20,000 against x[256] = -20,000,
+       full-scale patterns) against the model.
    * - DR-4
      - SPI reset by ``spi_cs_n``. Clearing the request toggle at CS high makes
        the ``clk`` side see a second toggle after every frame and make a
@@ -63,9 +67,11 @@ marked planned names a run that has not been made yet.
      - Toggle and holding registers are reset by ``rst_n`` only. CS high
        clears only the bit counter, the shift register and the MISO enable. A
        frame that has had an SCLK edge in reset is ignored to its end.
-     - Bench run ``spi``: frames back to back, one ``clk`` transfer per
-       complete frame, every register read back. Bench run ``resets``:
-       ``rst_n`` released at each bit of a frame. Planned.
+     - Bench run ``spi``: frames back to back with a read of ``ID`` after
+       each, every register read back, ``spi_cs_n`` high in a frame. Bench
+       run ``resets``: ``rst_n`` released after each of the 56 edges of a
+       write frame and in 10 read frames, and a frame begun in reset
+       ignored.
    * - DR-5
      - Line port timing. Output registers on ``clk`` with an enable are timed
        from any ``clk`` edge to the next ``line_clk`` edge, 8.474 ns against
@@ -74,7 +80,9 @@ marked planned names a run that has not been made yet.
      - Output registers on a ``clk``/4 phase clock that rises one ``clk``
        period after ``line_clk``: 25.4 ns less the path difference for setup,
        8.5 ns for hold, no exception.
-     - Sign-off timing in ``func``, line port output budget. Planned.
+     - Sign-off timing in ``func`` at every corner, line port output
+       budget (runs R003 and R004). Setup and hold were met in every mode
+       and corner in run R003.
    * - DR-6
      - Unload against resampler reads. One lane write a cycle would hold a
        single-port line memory for up to 257 cycles, while the resampler needs
@@ -83,9 +91,10 @@ marked planned names a run that has not been made yet.
      - Four samples packed into one masked 64-bit write, at most one write
        every four cycles, and fixed slots for the tracker and resampler
        reads.
-     - Bench run ``workload``: 2.5 MS/s with the resampler running during
-       unloads, and an assertion that ``line_valid`` never drops inside a
-       line. Planned.
+     - Bench run ``workload``: 2.5 MS/s with the resampler sending lines
+       while blocks unload, every byte against the model, and the line
+       monitor's framing checks (2,052 bytes a line, ``line_start`` on the
+       first only, ``line_valid`` low and ``line_data`` 0 between lines).
    * - DR-7
      - BIST started during a block, which is 92 to 97% of the time at full
        load. ``A_BIST_EN`` rises while functional enables are high, against
@@ -97,8 +106,10 @@ marked planned names a run that has not been made yet.
        are masked. Every wrapper holds its enables low for a cycle either side
        of each ``A_BIST_EN`` change. Leaving BIST needs ``rst_n`` and a reload
        of replica, twiddle and gain.
-     - Bench run ``mbist``: BIST started through the TAP during a block, with
-       the wrappers' assertions on the enable rule at every macro. Planned.
+     - Bench run ``mbist``: MBIST loaded while starboard block 0 is in the
+       engine, hold granted, all eleven fail bits 0, no line and no ping
+       while held, and case ``short`` after the reload. The enable rule is
+       asserted in the SRAM wrappers' unit test.
    * - DR-8
      - Tracker reacquisition. After a full search finds the bottom 1,000
        samples from the altitude, with shift 3 and gate 64, the filtered
@@ -108,8 +119,9 @@ marked planned names a run that has not been made yet.
      - medium
      - A detection from a full search loads the altitude directly and clears
        the miss count. The tracker leaves reset in full search.
-     - Bench run ``track``: a bottom step beyond the gate, lock regained on
-       the next ping. Planned.
+     - Bench run ``track``: case ``track`` against the model, with a
+       bottom step of 1,000 samples regained on the next ping and the full
+       search after two pings without a bottom.
    * - DR-9
      - Idle power. About 1,100 ungated flops (BIST collars, wrapper read
        registers, registers, BIST controller) take about 4.5 mW at 118 MHz
@@ -118,8 +130,9 @@ marked planned names a run that has not been made yet.
      - BIST controller and collars behind a BIST-only gate, register banks
        gated on their write strobes, line-memory wrappers gated by their
        users. The bench gives an idle and a full-load window.
-     - Own idle-power script on the final netlist, idle over full-load
-       standard-cell power. Planned.
+     - Own idle-power check on the final netlist with extracted
+       parasitics, layout of commit 8d02bf7: idle 3.98 mW against
+       34.56 mW at full load, 11.5% (limit 15%).
    * - DR-10
      - Outline. 2,160 um of abutting pads leave about 1,450 um of core inside
        the 35 um core ring, but about 0.5 mm2 of cells and 0.885 mm2 of
@@ -130,8 +143,10 @@ marked planned names a run that has not been made yet.
      - The outline is the core at 52% plus the ring plus 320 um a side, with
        pads at an even pitch and fillers. The floorplan is drawn at the real
        core and fixed at RTL freeze.
-     - Floorplan script and ``scripts/check_floorplan.py`` for utilization
-       and outline; a die area goal is added at RTL freeze. Planned.
+     - ``scripts/check_floorplan.py`` in CI, 51.7% utilization at
+       placement. The outline fixed at RTL freeze, a core of 1,680.0 x
+       1,682.1 um and a die of 2,393 um square (Floorplan chapter, section
+       Die and core).
    * - DR-11
      - Size bar. The locked ``cells = 62000`` with ``size_ratio = 1.0`` lets a
        netlist of 1.9 times the 31,000-cell estimate pass the size check,
@@ -142,8 +157,8 @@ marked planned names a run that has not been made yet.
        estimate. The size target is judged from the synthesis count.
        Utilization is not bound in the limits because sign-off's figure counts
        the bounding box, and the project's own script measures it.
-     - Synthesis count recorded with the first synthesis run and in the
-       README. Planned.
+     - The synthesis count in run R001: 30,037 cells with two multipliers
+       and 24,683 with one, pads and macros included.
    * - R2-1
      - Power window. Over a ping the engine and the resampler are active
        together for only about 4,500 of 115,100 cycles, so a drop signed off
@@ -152,9 +167,9 @@ marked planned names a run that has not been made yet.
      - medium
      - The power window is taken from the overlap, where the engine processes
        blocks while the resampler sends lines.
-     - Bench run ``workload``: the window lies within one block and inside a
-       line, and ``STATUS`` shows the engine busy around it. Sign-off static IR
-       drop on that activity. Planned.
+     - Sign-off's power and IR-drop checks take the workload run's window
+       of full load (``FIGURE full_start_ns`` to ``full_end_ns``), in which
+       the bench checks that the engine is busy and a line is being sent.
    * - R2-2
      - Scan capture between domains. In test the ``smp_clk`` and ``spi_sclk``
        domains run on ``clk``, but ``func`` treats their paths to the ``clk``
@@ -165,7 +180,9 @@ marked planned names a run that has not been made yet.
      - The ``shift`` mode leaves ``scan_en`` free, so capture paths between
        the domains that share ``clk`` in test are timed at 40 ns for setup
        and hold, with hold repair.
-     - Sign-off timing in ``shift``. Planned.
+     - Sign-off timing in ``shift`` (run R004). The shift mode's
+       constraints leave ``scan_en`` free since commit 773d64b, so capture
+       paths are timed at 40 ns for setup and hold.
    * - R2-3
      - BIST restart. The ``rst_n`` pulse that ends BIST would start it again
        while the TAP still holds the MBIST instruction, and the synchronizer's
@@ -174,8 +191,9 @@ marked planned names a run that has not been made yet.
      - Exit order: another instruction or a TAP reset, then ``rst_n``, then
        the reload. The controller starts only on a request rise seen low since
        ``rst_n``, and ignores the synchronizer's reset value.
-     - Bench run ``mbist``: ``rst_n`` with MBIST still loaded starts nothing,
-       and a later MBIST load after the exit order runs again. Planned.
+     - Bench run ``mbist``: ``rst_n`` with MBIST still loaded starts
+       nothing, and MBIST loaded again after another instruction runs within
+       the bound.
    * - R2-4
      - Next ping over the last starboard block. A new ping's samples are
        written from staging address 0. With pings 2,439 or 2,440 samples apart
@@ -187,8 +205,10 @@ marked planned names a run that has not been made yet.
      - A load starts at the address that the side's next sample will be
        written to: the oldest sample for every block except the starboard's
        last block of a ping, which is read from address 0.
-     - Bench run ``edges``: pings exactly 2,439 samples apart at 2.5 MS/s,
-       against the model. Planned.
+     - The engine's unit test, with a staging model that overwrites from
+       address 0 when the next ping follows at the shortest period. Bench run
+       ``workload``: pings exactly 2,439 samples apart at 2.5 MS/s against
+       the model.
 
 The review also recomputed the following and found them sound:
 

@@ -3,9 +3,9 @@ Floorplan
 
 Cinnabar-RLP is laid out flat in a square die with a ring of 74 pads, a
 TopMetal1/TopMetal2 core ring inside it and eleven SRAMs placed along the
-data flow. The floorplan script sizes the core from the synthesized netlist,
-so the outline follows the design until it is frozen. The figures below are
-those of the current netlist.
+data flow. The floorplan script sizes the core from the synthesized netlist.
+The RTL is frozen (Specification chapter, section RTL freeze), and the figures
+below are those of the frozen netlist.
 
 Die and core
 ------------
@@ -20,21 +20,24 @@ needs (1,595 um) is raised to it.
 =====================================================  ==============
 Quantity                                               Value
 =====================================================  ==============
-standard cells, flops at scan flop size                539,604 um2
-the same with 8% placement repair                      582,772 um2
+standard cells, flops at scan flop size                538,841 um2
+the same with 8% placement repair                      581,948 um2
 SRAMs (2 x 512x32, 5 x 256x32, 3 x 512x64, 256x16)     885,317 um2
-core at 52%                                            1,680.5 x 1,682.1 um
+core at 52%                                            1,680.0 x 1,682.1 um
 core ring space (two 10 um lines, 5 um gaps)           35 um
 pad cells                                              180 um
 bond pads                                              70 um
 seal ring offset                                       70 um
 die (core + 2 x 355 um)                                2,393 x 2,393 um
+die area                                               5.73 mm2
 pad-limited die (19 pads of 80 um abutting)            2,160 um
 =====================================================  ==============
 
-The die is therefore core-limited, and the pads stand at an even pitch with
-I/O fillers between them. The core's width is a multiple of the 0.48 um site
-and its height a multiple of the 3.78 um row.
+The square core for 52% is 1,679.8 um on a side. Its width is rounded up to
+a multiple of the 0.48 um site and its height to a multiple of the 3.78 um
+row, which brings the expected utilization to 51.9%. The die is therefore
+core-limited, and the pads stand at an even pitch with I/O fillers between
+them.
 
 Pad ring
 --------
@@ -102,17 +105,17 @@ removed.
 Power grid
 ----------
 
-=============================  ========  =======  ========  ================
-Part                           Layer     Width    Pitch     Note
-=============================  ========  =======  ========  ================
-core ring, VDD outer           TM1/TM2   10 um    5 um gap  5 um off the core
-mesh                           TopMetal1 5 um     120 um    vertical
-mesh                           TopMetal2 5 um     120 um    horizontal
-pad straps                     TM1/TM2   20 um    per pad   pad rail to ring
-SRAM straps                    Metal5    3 um     20 um     across Metal4 pins
-engine straps                  Metal5    1.6 um   40 um     over the quad
-rails                          Metal1    0.44 um  3.78 um   along the rows
-=============================  ========  =======  ========  ================
+=============================  =========  =======  ========  ==================
+Part                           Layer      Width    Pitch     Note
+=============================  =========  =======  ========  ==================
+core ring, VDD outer           TM1/TM2    10 um    5 um gap  5 um off the core
+mesh                           TopMetal1  5 um     120 um    vertical
+mesh                           TopMetal2  5 um     120 um    horizontal
+pad straps                     TM1/TM2    20 um    per pad   pad rail to ring
+SRAM straps                    Metal5     3 um     20 um     across Metal4 pins
+engine straps                  Metal5     1.6 um   40 um     over the quad
+rails                          Metal1     0.44 um  3.78 um   along the rows
+=============================  =========  =======  ========  ==================
 
 The six VDD and six VSS pads feed the ring through straps drawn by the
 script, because the pads' own supply rails lie 20 um inside the pad cells,
@@ -153,13 +156,30 @@ boundary cell, in place of the core's constant.
 Results
 -------
 
-Placed on the current netlist, at the slow corner with ideal clocks, OCV
-derates and uncertainty.
+Cell area is counted without fill and decap, and utilization adds the macros
+and divides by the 1,680.0 x 1,682.1 um core. The placed figure is that of
+``scripts/check_floorplan.py``.
+
+=======================================  ===========  ==========  ===========
+Stage                                    cells (um2)  over the    utilization
+                                                      netlist
+=======================================  ===========  ==========  ===========
+netlist, flops at scan flop size         538,841      .           .
+floorplan, with the repair allowance     581,948      8%          51.9%
+placed                                   574,831      6.7%        51.7%
+routed (run R003)                        653,166      21%         54.4%
+=======================================  ===========  ==========  ===========
+
+Placement stays within the repair allowance. In the routed design decap
+fills 94.9% of the row space left free by the cells.
+
+The first placement (run R002, commit f1f84d9) was made on a core of
+1,680.5 x 1,682.1 um before the freeze. Its figures are at the slow corner
+with ideal clocks, OCV derates and uncertainty.
 
 ==============================================  ==========================
 Figure                                          Value
 ==============================================  ==========================
-utilization, placed                             51.9%
 worst setup slack: func, mbist, bscan           +0.37 ns
 worst setup slack: shift (40 ns)                +1.10 ns
 scan chains                                     1,065, 1,066, 1,065, 1,065

@@ -391,14 +391,38 @@ section Registers).
 Multipliers
 ~~~~~~~~~~~
 
-``rlp_engine`` has the parameter ``ENGINE_MULTIPLIERS``, 1 or 2, planned 2. A
-complex multiplier is four 16 x 16 products. The first multiplier carries the
-twiddle product in every stage and one replica product in forward stage 8. The
-second serves only the other replica product of that stage. Both values meet
-the 6,000-cycle budget, so the parameter sizes the chip without changing its
-throughput. It is set after the first synthesis to the value whose cell count
-lies nearest 31,000. The counts for both values are to be recorded at the first
-synthesis.
+``rlp_engine`` has the parameter ``ENGINE_MULTIPLIERS``, 1 or 2. A complex
+multiplier is four 16 x 16 products. The first multiplier carries the twiddle
+product in every stage and one replica product in forward stage 8. The second
+serves only the other replica product of that stage. Both values meet the
+6,000-cycle budget, so the parameter sizes the chip without changing its
+throughput. It takes the value whose cell count lies nearest the estimate of
+31,000 cells. The first synthesis (run R001, commit f1f84d9) gave 30,037 cells
+with 2 and 24,683 with 1, pads and macros included, so the parameter is set to
+2. The results with two multipliers are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - result
+     - value
+     - source
+   * - cells, synthesis of the frozen RTL
+     - 29,906
+     - synthesis
+   * - registers, synthesis of the frozen RTL
+     - 4,390
+     - synthesis
+   * - cycles from ``blk_req`` to the last output
+     - 5,548
+     - engine unit test
+   * - cycles from completion in staging to the last line-memory write
+       (``BLOCK_CYCLES``)
+     - 5,573
+     - bench run ``workload``
+
+The testbench's block time leaves 427 cycles of the budget of 6,000.
 
 Arithmetic
 ----------
@@ -825,13 +849,23 @@ need 2,160 um of die edge, which would leave about 1,450 um of core inside the
 seal ring, bond pads, pad cells and a 35 um core ring. The macros cover
 0.885 mm2 and the cells about 0.5 mm2 (about 3,500 scan flops at 69 um2 and
 27,500 other cells at 9 um2), so 52% utilization needs a core of about
-1,630 um. With the 35 um ring and 320 um a side for pads, bond pads and seal
-ring, the die is about 2,340 um, and it is core-limited. The outline is fixed
-at RTL freeze as the core at 52% plus the ring plus 320 um a side, from the
-scan netlist's area and the growth seen from synthesis to routing. The pads
-stand at an even pitch with fillers between them. Utilization is standard
-cells without fill and decap, plus macros, over the core area. The Floorplan
-chapter derives the die and core and gives the placement.
+1,630 um, and the die is core-limited. The pads stand at an even pitch with
+fillers between them. Utilization is standard cells without fill and decap,
+plus macros, over the core area.
+
+The outline was fixed at RTL freeze. The flow sizes the core from the
+netlist, with every flop that becomes a scan flop counted at its scan size.
+The frozen netlist has 538,841 um2 of cells, which with an 8% allowance for
+placement repair and the 885,317 um2 of macros gives a core of 1,680.0 x
+1,682.1 um at 52%. Each side adds 355 um (70 um seal ring, 70 um bond pad,
+180 um pad cell and 35 um core ring), so the die is 2,393 x 2,393 um,
+5.73 mm2. The Floorplan chapter derives the die and core and gives the
+placement.
+
+The cells grow beyond the netlist's area. The placed design holds
+574,831 um2 of cells, 51.7% utilization, and the routed design of run R003
+holds 653,166 um2 without fill and decap, 21% over the netlist's scan-sized
+area. Decap fills 94.9% of the row space left free in the routed design.
 
 The macros follow the data flow from west to east. The staging memories stand
 on the west edge beside the sample port pads, the four banks form a quad
@@ -869,13 +903,13 @@ Targets
      - sign-off timing in ``func``
    * - size
      - about 31,000 cells with ``ENGINE_MULTIPLIERS`` set
-     - synthesis count, recorded with the run
+     - synthesis count, run R001
    * - utilization
      - 52%
      - ``scripts/check_floorplan.py`` on the placed design
    * - outline
-     - core at 52% plus ring plus 320 um a side, about 2,340 um square
-     - ``scripts/check_floorplan.py``, and a die area goal from RTL freeze
+     - core at 52% plus 355 um a side, 2,393 um square at RTL freeze
+     - the floorplan of the frozen netlist
    * - static IR drop
      - 2% per rail at 1.25 times full load
      - sign-off drop at 1.6% with the workload's activity
@@ -903,3 +937,10 @@ Targets
    * - sign-off
      - SIGNOFF PASS in every mode at slow, typical and fast
      - ``signoff run``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8be5f59, and the files in ``rtl/`` have not
+changed since. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and the reason is written with the change.
