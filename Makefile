@@ -113,7 +113,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 bench-check:
-	signoff run signoff/cinnabar.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run signoff/cinnabar.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off
 # command, then the project's own checks on the same views

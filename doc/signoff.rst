@@ -187,7 +187,7 @@ and ``scan_out[3:0]`` are sampled at both ``clk`` edges and must never be X.
 ``spi_miso`` and ``tdo`` may float while their enables are low, so only X
 counts against them, and an X enable shows as X at the pad. The RTL takes the
 two kit cells that it instantiates, ``sg13g2_slgcp_1`` and ``sg13g2_mux2_1``,
-from behavioural models in ``tests/fixtures``, and the SRAMs and pads from the
+from the project's own behavioural models in ``tb/cells``, and the SRAMs and pads from the
 kit's models with ``FUNCTIONAL`` defined. The simulator command is
 ``SIM_RUN`` in ``tools/sim.mk``.
 

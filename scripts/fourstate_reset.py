@@ -40,8 +40,8 @@ def file_list(netlist):
         files.append(KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v")
         files.append(Path(netlist).resolve())
     else:
-        files.append(ROOT / "tests/fixtures/sg13g2_slgcp_1.v")
-        files.append(ROOT / "tests/fixtures/sg13g2_mux2_1.v")
+        files.append(ROOT / "tb/cells/sg13g2_slgcp_1.v")
+        files.append(ROOT / "tb/cells/sg13g2_mux2_1.v")
         design = json.loads((ROOT / "design.json").read_text())
         files += [ROOT / name for name in design["files"]]
     files.append(ROOT / "tb/fourstate_tb.sv")
