@@ -20,6 +20,11 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+# the bond pads of the supply pads carry their pad's supply
+add_global_connection -net VDD -inst_pattern {IO_BOND_u_pad_vdd_.*} -pin_pattern {^pad$}
+add_global_connection -net VSS -inst_pattern {IO_BOND_u_pad_vss_.*} -pin_pattern {^pad$}
+add_global_connection -net IOVDD -inst_pattern {IO_BOND_u_pad_iovdd_.*} -pin_pattern {^pad$}
+add_global_connection -net IOVSS -inst_pattern {IO_BOND_u_pad_iovss_.*} -pin_pattern {^pad$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
