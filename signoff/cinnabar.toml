@@ -123,6 +123,12 @@ reason = "lockup latches between clock branches of the scan chains"
 
 [[crossing]]
 scheme = "other"
+modes = ["shift"]
+from = ["spi_mosi", "spi_cs_n", "smp_word", "smp_valid", "smp_ping", "smp_data"]
+reason = "in scan test the tester holds the functional inputs while it shifts and captures, and the shift constraints bound these inputs to 20 ns"
+
+[[crossing]]
+scheme = "other"
 modes = ["bscan"]
 from = ["spi_mosi", "spi_cs_n", "smp_word", "smp_valid", "smp_ping", "smp_data", "u_core.u_line_out.line_valid", "u_core.u_line_out.line_start", "u_core.u_line_out.line_data", "u_core.u_regs.irq", "u_core.u_spi.shift", "u_core.u_spi.spi_miso_enable"]
 reason = "in board test the pins are timed against tck, so the functional captures behind them and the functional outputs ahead of the EXTEST muxes cross into or out of tck; their values are not used while the boundary register owns the pads"
