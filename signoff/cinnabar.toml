@@ -182,6 +182,13 @@ from = ["u_tap/mbist_start"]
 reason = "BIST start from the TAP into the core"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "mbist", "bscan"]
+reason = "the SPI slave has no free-running clock to synchronize a release with, so rst_n clears it directly; SCLK runs only inside a frame, and a frame that has had a rising SCLK edge while rst_n was low is ignored to its end by the armed flag"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist", "bscan"]
