@@ -18,7 +18,8 @@ OWN_IDLE_ACTIVITY ?= $(OWN)/activity/idle.vcd
 OWN_FULL_ACTIVITY ?= $(OWN)/activity/full.vcd
 # set empty for a pre-layout estimate on the synthesized netlist
 OWN_POWER_SPEF ?= $(call OWN_SPEF,typ_1p20V_25C)
-OWN_TECH_LEF ?= $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the flow platform's technology LEF holds the via rules that the layout uses
+OWN_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 OWN_LEF = $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(OWN_KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
     $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
