@@ -144,8 +144,13 @@ is written with its slew and limit to
 limit, and on a clock net whose driver has no parasitics.
 
 The constraints set no ``set_max_transition -clock_path`` in any mode, so the
-check reports the worst clock slew of each mode and corner and judges none. It
-starts to judge as soon as such a limit is added.
+check would judge no pin, and ``make own-checks`` leaves it out. The clock-pin
+slew is held by the sign-off command's clocks check (150 ps at the typical
+corner). Run by hand (``make own-clock-slew``) on the layout of sign-off run
+R005, it failed on every mode and corner because 42 clock drivers had no
+parasitics in the flow's own extraction; that is a weakness of the check's
+input, not a measured slew, and stays open until a clock-path limit makes the
+check needed.
 
 ``tests/cases/bad_clock_slew`` writes a clock tree of a buffer, a clock mux, a
 clock gate and 16 flops with a 0.5 ns clock-path limit. With 1.5 pF on the

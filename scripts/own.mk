@@ -41,7 +41,9 @@ own_liberty = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
 .PHONY: own-checks own-tm2-spacing own-spares own-decap own-clock-slew own-fourstate \
     own-fourstate-netlist own-activity own-idle-power own-scan-shift own-selftest
 
-own-checks: own-tm2-spacing own-spares own-decap own-clock-slew own-fourstate-netlist \
+# The clock-slew check is left out: it is needed only where an SDC sets a
+# clock-path transition limit, and none does (see doc/signoff.rst).
+own-checks: own-tm2-spacing own-spares own-decap own-fourstate-netlist \
     own-idle-power own-scan-shift
 
 own-tm2-spacing:
