@@ -81,8 +81,8 @@ records that cover each fix.
        period after ``line_clk``: 25.4 ns less the path difference for setup,
        8.5 ns for hold, no exception.
      - Sign-off timing in ``func`` at every corner, line port output
-       budget (runs R003 and R004). Setup and hold were met in every mode
-       and corner in run R003.
+       budget. Setup and hold were met in every mode and corner in runs
+       R003 to R006; run R006 passed every check.
    * - DR-6
      - Unload against resampler reads. One lane write a cycle would hold a
        single-port line memory for up to 257 cycles, while the resampler needs
@@ -180,9 +180,10 @@ records that cover each fix.
      - The ``shift`` mode leaves ``scan_en`` free, so capture paths between
        the domains that share ``clk`` in test are timed at 40 ns for setup
        and hold, with hold repair.
-     - Sign-off timing in ``shift`` (run R004). The shift mode's
-       constraints leave ``scan_en`` free since commit 773d64b, so capture
-       paths are timed at 40 ns for setup and hold.
+     - Sign-off timing in ``shift``. The shift mode's constraints leave
+       ``scan_en`` free since commit 773d64b, so capture paths are timed at
+       40 ns for setup and hold; every shift-mode item passed in runs R004
+       to R006.
    * - R2-3
      - BIST restart. The ``rst_n`` pulse that ends BIST would start it again
        while the TAP still holds the MBIST instruction, and the synchronizer's
