@@ -941,6 +941,9 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8be5f59, and the files in ``rtl/`` have not
-changed since. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, and the reason is written with the change.
+The RTL is frozen at commit 8be5f59. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and the reason is written
+with the change. One change has followed: commit 9a3b4d9 builds the reset
+synchronizers' test bypass from an instantiated kit mux, because the
+synthesized multiplexer carried a consensus term through which the raw reset
+reached every flop of the clk domain (crossing check of sign-off run R004).
