@@ -91,3 +91,8 @@ against = "pin"
 [[goal]]
 figure = "bench_max_block_cycles"
 max = 6000
+
+# outline fixed at RTL freeze: core at 52% utilization, square die
+[[goal]]
+figure = "die_area_um2"
+max = 5730000
