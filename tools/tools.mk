@@ -19,6 +19,10 @@ synthesize = $(pinned) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2
 write_reference = gatesyn ref --top cinnabar $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
     --remove-port scan_out --threads 4 -o $(1) $(2) > $(1).log 2>&1
 
+# reference of the RTL with every port, for a netlist before scan stitching
+write_full_reference = gatesyn ref --top cinnabar $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
+    --threads 4 -o $(1) $(2) > $(1).log 2>&1
+
 # layout stage: script, results folder, netlist, SDC, log
 place_and_route = FLOW_RESULTS=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
     $(pinned) laypnr -exit $(1) > $(5) 2>&1
