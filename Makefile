@@ -71,6 +71,23 @@ $(EQUIV_STAMP): | $(STITCH_STAMP)
 	$(call equivalence,$(realpath $(BUILD))/equivalence)
 	rm -f $(STAMPS)/equivalence-* && touch $@
 
+# the synthesized netlist against the RTL as it stood before the BIST collar
+# moved into a module of its own, the one change of that commit
+FROZEN_RTL_COMMIT := 017e617
+FROZEN := $(BUILD)/equivalence_frozen
+
+equivalence-frozen: $(SYNTH_STAMP)
+	rm -rf $(FROZEN) && mkdir -p $(FROZEN)/in/rtl
+	for file in $$(git show $(FROZEN_RTL_COMMIT):design.json | python3 -c \
+	        'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
+	    git show $(FROZEN_RTL_COMMIT):$$file > $(FROZEN)/in/rtl/$$(basename $$file) || exit 1; done
+	$(call write_full_reference,$(FROZEN)/in/ref.v,$(FROZEN)/in/rtl/*.sv)
+	cp $(NETLIST) $(FROZEN)/in/net.v
+	cp -r $(BUILD)/synth/stages $(FROZEN)/in/stages
+	$(call equivalence,$(realpath $(BUILD))/equivalence_frozen)
+
+.PHONY: equivalence-frozen
+
 # every mode's constraints on the placed design: no unconstrained endpoint,
 # no name that matches nothing, every supply connected
 constraints-check: $(STITCH_STAMP)

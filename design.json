@@ -2,6 +2,7 @@
   "top": "cinnabar",
   "files": [
     "rtl/cinnabar.sv",
+    "rtl/rlp_bist_collar.sv",
     "rtl/rlp_bsr.sv",
     "rtl/rlp_butterfly.sv",
     "rtl/rlp_butterfly_addsub.sv",

@@ -665,6 +665,29 @@ samples. They would take about 4.5 mW against about 25 mW at full load, about
 18% against the specification's limit of 15%. While the engine waits, idle
 SRAMs also have ``A_MEN`` low.
 
+Clock-path transition
+~~~~~~~~~~~~~~~~~~~~~
+
+Every pin on a clock path inside the pad ring is held to a transition of at
+most 0.35 ns, in every mode and at every corner. The limit covers the clock
+pads' core-side outputs, the tree's buffers, the clock gates, the clock muxes,
+the scan lockup latches, the register clock pins and the SRAMs' ``A_CLK`` and
+``A_BIST_CLK``. The pad cells' outer pins and the bond pads carry the board's
+edge, which the constraints set at the ports, and are not judged.
+
+The SRAM clock pins bind. The kit characterises them up to 0.38 ns at the fast
+corner, 0.476 ns at the typical and 0.595 ns at the slow one, so a single
+limit for every corner must stay below 0.38 ns. The 30 ps left between the two
+cover the difference between the flow's extraction and that of sign-off. The
+standard cells on the clock paths (buffers, ``sg13g2_slgcp_1``,
+``sg13g2_mux2_1``, ``sg13g2_dllrq_1`` and the flops) are characterised up to
+2.5 ns and do not bind. Register clock pins must in addition meet sign-off's
+150 ps at the typical corner.
+
+Every mode's constraints set the limit with ``set_max_transition
+-clock_path``, the tree is built to it, and the clock-slew check of the
+project judges every clock pin against it on the flow's extraction.
+
 Resets
 ------
 
@@ -943,7 +966,16 @@ RTL freeze
 
 The RTL is frozen at commit 8be5f59. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, and the reason is written
-with the change. One change has followed: commit 9a3b4d9 builds the reset
+with the change. Two changes have followed. First, commit 9a3b4d9 builds the reset
 synchronizers' test bypass from an instantiated kit mux, because the
 synthesized multiplexer carried a consensus term through which the raw reset
 reached every flop of the clk domain (crossing check of sign-off run R004).
+
+A second change moves the memory BIST collar into ``rlp_bist_collar``, which
+the four SRAM wrappers instantiate. The collar had been written out in each
+wrapper, and a scan of the RTL for repeated code paired all four files over
+150 lines, so a fix in one copy could have missed the others. The wrappers
+keep the macro, its functional port and the read data register. The change is
+structural only: the equivalence check proves the netlist synthesized from the
+new RTL equal to the RTL before the change (``make equivalence-frozen``), and
+the bench runs pass unchanged.
