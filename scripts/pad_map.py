@@ -1,15 +1,22 @@
 #!/usr/bin/env python3
-"""Pad map of the die from the final DEF, for the board designers."""
+"""Pad map of the die from the final DEF, for the board designers, and the
+BSDL of the die from the same boundary table."""
 
 import argparse
 import csv
 import io
+import os
 import re
 import sys
 import textwrap
 from pathlib import Path
 
+from boundary import BoundaryError, port_name, read_boundary, read_liberty, read_tap
+from bsdl import BsdlError, bsdl_text
 from lefdef import LayoutError, footprint, read_def, read_lef, section
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
 SUPPLIES = {
     "sg13g2_IOPadVdd": ("VDD", "POWER"),
@@ -18,8 +25,13 @@ SUPPLIES = {
     "sg13g2_IOPadIOVss": ("IOVSS", "GROUND"),
 }
 BOND_PREFIX = "IO_BOND_"
+DOMAINS = {"VDD": "core", "VSS": "core", "IOVDD": "pad ring", "IOVSS": "pad ring"}
+# boundary cells that a signal pad outside the TAP needs, by direction
+NEEDED_CELLS = {"input": ["input"], "output": ["output2"], "tri-state": ["control", "output3"]}
+CORE_PINS = ("p2c", "c2p")
 COLUMNS = ["position", "side", "pad", "cell", "signal", "direction",
-           "pad_x_um", "pad_y_um", "bond_x_um", "bond_y_um"]
+           "pad_x_um", "pad_y_um", "bond_x_um", "bond_y_um",
+           "drive_ma", "load_pf", "domain", "boundary_cells"]
 
 
 def connections(statements):
@@ -140,6 +152,80 @@ def pad_map(def_path, lef_paths, expected):
     return ring, die
 
 
+def board_load(sdc_path):
+    if not Path(sdc_path).is_file():
+        raise LayoutError(f"missing constraints {sdc_path}")
+    loads = re.findall(r"^\s*set_load\s+([\d.]+)\s", Path(sdc_path).read_text(), re.M)
+    if len(loads) != 1:
+        raise LayoutError(f"{sdc_path}: {len(loads)} set_load lines, one expected")
+    return float(loads[0])
+
+
+def disable_value(expression):
+    match = re.fullmatch(r"\s*(?:!\s*(\w+)|(\w+)\s*'|(\w+))\s*", expression)
+    if match is None:
+        raise LayoutError(f"unread three_state function {expression}")
+    return 1 if match.group(3) else 0
+
+
+def electrical(ring, boundary, liberty, load):
+    """Drive, load, supply domain and boundary cells of each pad, and the
+    disable value of each three-state pad's control cell."""
+    cells_of = {}
+    for cell in boundary["cells"]:
+        cells_of.setdefault(port_name(cell["port"]), []).append(cell)
+    faults = []
+    for row in ring:
+        row.update({"drive_ma": "", "load_pf": "", "domain": "", "boundary_cells": ""})
+        if row["direction"] == "supply":
+            row["domain"] = DOMAINS[row["signal"]]
+            continue
+        pins = liberty.get(row["cell"])
+        if pins is None or "pad" not in pins:
+            faults.append(f"pad cell {row['cell']} has no pad pin in the Liberty")
+            continue
+        pad_pin = pins["pad"]
+        core = [pins[name] for name in CORE_PINS if name in pins]
+        if not core or "related_power_pin" not in pad_pin or "related_power_pin" not in core[0]:
+            faults.append(f"pad cell {row['cell']} has no supply on its pad or core pin in the Liberty")
+            continue
+        row["domain"] = f"{pad_pin['related_power_pin'].upper()}/{core[0]['related_power_pin'].upper()}"
+        if row["direction"] == "input":
+            row["load_pf"] = f"{float(pad_pin['capacitance']):.3f}"
+        else:
+            row["drive_ma"] = pad_pin.get("drive_current", "")
+            row["load_pf"] = f"{load:.3f}"
+        cells = cells_of.pop(row["signal"], [])
+        needed = [] if row["signal"] in boundary["tap_pins"].values() else NEEDED_CELLS[row["direction"]]
+        if sorted(cell["function"] for cell in cells) != needed:
+            faults.append(f"{row['signal']} has boundary cells {[cell['function'] for cell in cells]}, "
+                          f"{needed} expected")
+        for cell in cells:
+            if not row["pad"].startswith(cell["pad"] + "/"):
+                faults.append(f"cell {cell['cell']} is on pad {cell['pad']} in the RTL, "
+                              f"but {row['signal']} is on {row['pad']} in the layout")
+            if cell["function"] == "output3":
+                if "three_state" not in pad_pin:
+                    faults.append(f"{row['cell']} is no three-state pad, but cell {cell['cell']} is output3")
+                else:
+                    cell["disable"] = disable_value(pad_pin["three_state"])
+        row["boundary_cells"] = ", ".join(str(cell["cell"]) for cell in cells)
+    for signal, cells in cells_of.items():
+        faults.append(f"cells {', '.join(str(cell['cell']) for cell in cells)} are on {signal}, "
+                      "which has no pad in the layout")
+    if faults:
+        raise LayoutError("\n".join(faults))
+
+
+def tck_limit(interface_path):
+    if not Path(interface_path).is_file():
+        raise LayoutError(f"missing interface chapter {interface_path}")
+    match = re.search(r"^tck\s+in\s+.*?up to ([\d.]+) MHz", Path(interface_path).read_text(), re.M)
+    if match is None:
+        raise LayoutError(f"{interface_path}: no TCK frequency in the port table")
+    return float(match.group(1))
+
+
 def csv_text(ring):
     out = io.StringIO()
     writer = csv.DictWriter(out, fieldnames=COLUMNS, lineterminator="\n")
@@ -148,13 +234,12 @@ def csv_text(ring):
     return out.getvalue()
 
 
-def rst_text(ring, die):
+def rst_text(ring, die, generator):
     width = die[2] - die[0]
     height = die[3] - die[1]
     counts = {side: sum(row["side"] == side for row in ring) for side in ("west", "south", "east", "north")}
     lines = [
-        ".. Generated by scripts/pad_map.py from the final DEF (make pad-map-doc).",
-        "   Do not edit.",
+        *textwrap.wrap(f"Generated by {generator}. Do not edit.", 79, initial_indent=".. ", subsequent_indent="   "),
         "",
         "Pad map",
         "=======",
@@ -167,17 +252,24 @@ def rst_text(ring, die):
             "Coordinates are the centres of the pad cell and of its bond pad, in um from the "
             "lower left corner of the die.", 79),
         "",
+        *textwrap.wrap(
+            "The drive is the output current that the pad cell's Liberty states. The load is the "
+            "board load that the constraints assume on an output, and the pad pin's capacitance "
+            "at the typical corner on an input. A signal pad's domain names the supply of its pad "
+            "pin and of its core pin. Core supply pads feed the core ring, I/O supply pads the pad "
+            "ring. The boundary cells are numbered as in the BSDL, cell 0 next to tdo.", 79),
+        "",
         ".. csv-table::",
         "   :header-rows: 1",
-        "   :widths: 6 6 24 18 12 9 8 8 8 8",
+        "   :widths: 4 5 22 16 10 8 7 7 7 7 5 5 8 6",
         "",
     ]
     header = ["#", "side", "pad instance", "cell", "signal", "direction",
-              "pad x", "pad y", "bond x", "bond y"]
+              "pad x", "pad y", "bond x", "bond y", "drive mA", "load pF", "domain", "boundary cells"]
     lines.append("   " + ", ".join(header))
     for row in ring:
         values = [str(row[column]) for column in COLUMNS]
-        lines.append("   " + ", ".join(f'"{value}"' if "," in value else value for value in values))
+        lines.append(("   " + ", ".join(f'"{value}"' if "," in value else value for value in values)).rstrip())
     return "\n".join(lines) + "\n"
 
 
@@ -187,18 +279,33 @@ def main():
     parser.add_argument("lef_files", nargs="+")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", nargs="?", const="doc/pad_map.rst")
+    parser.add_argument("--bsdl")
     parser.add_argument("--pads", type=int, default=74)
+    parser.add_argument("--liberty", default=str(KIT / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"))
+    parser.add_argument("--board-sdc", default=str(ROOT / "constraints/board.sdc"))
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"))
+    parser.add_argument("--interface", default=str(ROOT / "doc/interface.rst"))
     arguments = parser.parse_args()
+    rtl = Path(arguments.rtl)
     try:
         ring, die = pad_map(arguments.def_file, arguments.lef_files, arguments.pads)
-    except LayoutError as error:
+        boundary = read_boundary(rtl / "rlp_bsr.sv", rtl / "cinnabar.sv")
+        electrical(ring, boundary, read_liberty(arguments.liberty), board_load(arguments.board_sdc))
+        if arguments.bsdl:
+            text = bsdl_text("cinnabar", ring, boundary, read_tap(rtl / "rlp_tap.sv"), tck_limit(arguments.interface),
+                             "scripts/pad_map.py from the RTL, the final DEF and the pad Liberty (make bsdl)")
+    except (LayoutError, BoundaryError, BsdlError) as error:
         for line in str(error).splitlines():
             print(f"pad_map: FAIL: {line}", file=sys.stderr)
         return 1
     Path(arguments.csv).write_text(csv_text(ring))
     if arguments.rst:
-        Path(arguments.rst).write_text(rst_text(ring, die))
-    print(f"pad_map: {len(ring)} pads written to {arguments.csv}")
+        Path(arguments.rst).write_text(rst_text(ring, die, "scripts/pad_map.py from the final DEF, the RTL and the pad "
+                                                       "Liberty (make pad-map-doc)"))
+    if arguments.bsdl:
+        Path(arguments.bsdl).write_text(text)
+    print(f"pad_map: {len(ring)} pads written to {arguments.csv}"
+          + (f", {len(boundary['cells'])} boundary cells to {arguments.bsdl}" if arguments.bsdl else ""))
     return 0
 
 
