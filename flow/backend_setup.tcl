@@ -59,13 +59,34 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 } else {
     read_sdc $sdc
 }
-source $platform/setRC.tcl
+source flow/technology.tcl
 # estimates then follow the extraction, which the hold repair into the SRAMs
 # needs: by wire values alone they read cells 0.3 ns slower, and SRAM hold
 # 0.6 ns better than extracted
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
+
+# one SPEF a corner from a single extraction, each read into its scenes
+proc extract_corners {base} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $base.spef
+    set in [open $base.spef]
+    set text [read $in]
+    close $in
+    foreach {name scale} $::extraction_corners {
+        if {![regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF" scaled]} {
+            error "extract_corners: $base.spef has no C_UNIT line"
+        }
+        set out [open ${base}_$name.spef w]
+        puts -nonewline $out $scaled
+        close $out
+    }
+    foreach scene [get_scenes] {
+        set corner [lindex [split [get_name $scene] _] end]
+        read_spef -corner [get_name $scene] ${base}_[lindex [dict get $::corners $corner] 0].spef
+    }
+}
 
 proc plain_name {inst} {
     return [string map {\\/ / \\. . \\[ [ \\] ]} [$inst getName]]

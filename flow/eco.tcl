@@ -12,9 +12,7 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
         read_spef -corner [get_name $scene] $::env(ECO_SPEF_DIR)/[lindex [dict get $corners $corner] 0].spef
     }
 } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/eco_before.spef
-    read_spef $results/eco_before.spef
+    extract_corners $results/eco_before
 }
 timing_summary $report before
 
@@ -27,6 +25,40 @@ foreach inst [$block getInsts] {
 # repair with the fill out of the rows
 remove_fillers
 global_route -start_incremental
+
+# clock-path transition on the extracted tree: a clock buffer whose net's
+# pins exceed the aim at any corner is sized up, since the tree builder
+# bounds the slew at the register pins only
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_resized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set resized_now 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$driver eq "" || $worst <= $clock_slew_aim} continue
+        set inst [$driver getInst]
+        set index [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $buffer_sizes] - 1 || [$inst isDoNotTouch]} continue
+        replace_cell [get_cells [$inst getName]] [lindex $buffer_sizes [expr {$index + 1}]]
+        incr resized_now
+    }
+    incr clock_resized $resized_now
+    if {$resized_now == 0} break
+}
+set out [open $report a]
+puts $out "eco: $clock_resized clock buffers sized up for the clock-path transition"
+close $out
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins
 repair_timing -setup -setup_margin $setup_margin
@@ -94,9 +126,7 @@ set antennas [check_antennas -report_file $results/eco_antennas.rpt]
 write_db $results/eco.odb
 write_def $results/eco.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco_after.spef
-read_spef $results/eco_after.spef
+extract_corners $results/eco_after
 timing_summary $report after
 set out [open $report a]
 puts $out "antenna violations after the eco route: $antennas"

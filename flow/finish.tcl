@@ -2,10 +2,23 @@ source flow/settings_backend.tcl
 set previous_stage $finish_from
 set clock_tree_built 1
 source flow/backend_setup.tcl
+set block [ord::get_db_block]
 set final $results/final
 file mkdir $final
 set report $results/finish.rpt
 file delete $report
+
+# The boundary register keeps its ports through synthesis, so its cells, and
+# those that repair adds inside it, carry a bare divider in their names, which
+# readers of the flat DEF and SPEF take for hierarchy and then lose those
+# nets' parasitics. Escape it, as the rest of the flat netlist has it.
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    set escaped [regsub -all {([^\\])/} $name {\1\\/}]
+    if {$escaped ne $name} {
+        $object rename $escaped
+    }
+}
 
 # final views, written before extraction, which drops the router's patches
 write_def $final/$final_name.def
@@ -16,14 +29,8 @@ write_db $results/finish.odb
 check_placement -verbose
 set antennas [check_antennas -report_file $results/finish_antennas.rpt]
 
-# extracted timing at both corners. The rules hold one process corner, so
-# every corner's SPEF is the same extraction.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/${final_name}.spef
-foreach name {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
-    file copy -force $final/${final_name}.spef $final/${final_name}_$name.spef
-}
-read_spef $final/${final_name}.spef
+# extracted timing, each corner with its own SPEF
+extract_corners $final/$final_name
 timing_summary $report extracted
 clock_summary $report extracted
 report_clock_latency > $results/finish_latency.rpt

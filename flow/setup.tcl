@@ -28,7 +28,7 @@ if {[info exists previous_stage]} {
     link_design cinnabar
 }
 read_sdc $sdc
-source $platform/setRC.tcl
+source flow/technology.tcl
 
 # instance names as written, without the escapes of the flat netlist
 proc plain_name {inst} {
