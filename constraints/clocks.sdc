@@ -17,6 +17,9 @@ create_clock -name tck -period 100.0 [get_ports tck]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock-path transition, at every corner (see the specification's clocking)
+set_max_transition -clock_path 0.35 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -6,6 +6,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period 100.0 [get_ports tck]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+set_max_transition -clock_path 0.35 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

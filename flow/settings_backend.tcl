@@ -5,6 +5,14 @@ set corners {
 }
 set setup_corner slow
 
+# extraction: the rules hold one process corner, so the slow corner takes
+# its capacitance 12% up and the fast corner 12% down, as sign-off does
+set extraction_corners {
+    slow_1p08V_125C 1.12
+    typ_1p20V_25C 1.0
+    fast_1p32V_m40C 0.88
+}
+
 # modes timed beside the flow's own once the tree is built: scan shift,
 # whose chain hold paths the functional constraints switch off
 set test_modes {shift}
@@ -31,6 +39,17 @@ set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# The tree's root buffer sits near the middle of its sinks, up to 1,000 um
+# from the clock pad, and an input pad driving that wire alone gave 0.49 ns
+# of slew at the slow corner against the 0.35 ns limit. A buffer at the
+# core's edge next to each clock pad drives the wire instead, 10 um clear of
+# any SRAM that stands in front of the pad.
+set clock_pads {clk smp_clk spi_sclk tck}
+# clock-path slew that the ECO sizes the tree's buffers to: the constraints'
+# 0.35 ns, less the 20% that the other repairs keep in hand
+set clock_slew_aim 0.28
+set clock_pad_buffer sg13g2_buf_16
+set clock_pad_clearance 10.0
 
 # timing repair after the tree
 # Hold into the SRAMs takes 0.1 ns more margin than the rest of the logic,

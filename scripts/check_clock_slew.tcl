@@ -69,6 +69,13 @@ foreach clock [all_clocks] {
     }
 }
 
+# pins that face the board carry the edge that the SDC gives the port
+set board_patterns {}
+if {[info exists ::env(CLOCK_SLEW_BOARD_PINS)]} {
+    set board_patterns $::env(CLOCK_SLEW_BOARD_PINS)
+}
+set board 0
+
 set report [open $::env(CLOCK_SLEW_REPORT) w]
 puts $report "mode $mode corner $corner"
 puts $report "pin clocks slew_ns limit_ns"
@@ -79,8 +86,18 @@ set worst_pin ""
 foreach pin [get_pins -hierarchical *] {
     set clocks [get_property $pin clocks]
     if {$clocks eq ""} continue
-    incr pins
     set name [get_full_name $pin]
+    set facing_board 0
+    foreach pattern $board_patterns {
+        if {[string match $pattern $name]} {
+            set facing_board 1
+        }
+    }
+    if {$facing_board} {
+        incr board
+        continue
+    }
+    incr pins
     set slew [get_property $pin slew_max]
     set limit ""
     foreach clock $clocks {
@@ -117,6 +134,10 @@ foreach pin [lrange $bare 0 9] {
 }
 puts [format "check_clock_slew: mode %s corner %s, %d clock pins, worst slew %.3f ns at %s" \
           $mode $corner $pins $worst $worst_pin]
+puts "check_clock_slew: $board pins facing the board not judged"
+if {$board_patterns ne "" && $board == 0} {
+    fail "no pin matches the board patterns $board_patterns"
+}
 if {[dict size $limits] == 0} {
     puts "check_clock_slew: mode $mode sets no set_max_transition -clock_path, so no pin is judged"
 } else {

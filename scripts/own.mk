@@ -24,6 +24,8 @@ OWN_LEF = $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(OWN_KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
     $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 OWN_MODES := func shift mbist bscan
+# the pad cells' outer pins and the bond pads carry the board's edge
+OWN_BOARD_PINS := IO_BOND_* u_pad_*/u_io/pad
 OWN_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Liberty of a corner: cells, pads and SRAMs
@@ -41,10 +43,8 @@ own_liberty = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
 .PHONY: own-checks own-tm2-spacing own-spares own-decap own-clock-slew own-fourstate \
     own-fourstate-netlist own-activity own-idle-power own-scan-shift own-selftest
 
-# The clock-slew check is left out: it is needed only where an SDC sets a
-# clock-path transition limit, and none does (see doc/signoff.rst).
 own-checks: own-tm2-spacing own-spares own-decap own-fourstate-netlist \
-    own-idle-power own-scan-shift
+    own-idle-power own-scan-shift own-clock-slew
 
 own-tm2-spacing:
 	$(OWN_LAYOUT_PYTHON) scripts/check_tm2_spacing.py $(OWN_GDS) cinnabar
@@ -65,6 +65,7 @@ own-clock-slew-%:
 	    CLOCK_SLEW_SPEF=$(call OWN_SPEF,$(word 2,$(subst -, ,$*))) \
 	    CLOCK_SLEW_SDC=constraints/$(word 1,$(subst -, ,$*)).sdc CLOCK_SLEW_MODE=$(word 1,$(subst -, ,$*)) \
 	    CLOCK_SLEW_CORNER=$(word 2,$(subst -, ,$*)) CLOCK_SLEW_REPORT=$(OWN)/clock_slew/$*.txt \
+    CLOCK_SLEW_BOARD_PINS="$(OWN_BOARD_PINS)" \
 	    timeout $(OWN_TIMEOUT) $(OWN_TIMER) scripts/check_clock_slew.tcl > $(OWN)/clock_slew/$*.log 2>&1; \
 	    status=$$?; grep '^check_clock_slew' $(OWN)/clock_slew/$*.log \
 	    || echo "check_clock_slew: FAIL $* stopped early, see $(OWN)/clock_slew/$*.log"; exit $$status
