@@ -247,6 +247,39 @@ add_pdn_connect -grid engine -layers {Metal5 TopMetal2}
 pdngen
 $metal5 setDirection HORIZONTAL
 
+# The TopMetal1 to TopMetal2 connection of the finished grid also drops vias
+# into the core supply pads' bond pads, whose pins carry both layers. The
+# kit's packaging rules forbid TopVia2 under a pad opening (Pad.kR, Pad.gR),
+# and a bond pad meets its pad cell without them, so they are taken out.
+set bond_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+        lappend bond_boxes [$inst getBBox]
+    }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+            foreach bond $bond_boxes {
+                if {[$box xMax] > [$bond xMin] && [$box xMin] < [$bond xMax]
+                    && [$box yMax] > [$bond yMin] && [$box yMin] < [$bond yMax]} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed TopVia2 arrays removed from bond pads"
+
 # every supply pin on a net that reaches the pads
 check_power_grid -net VDD -error_file $results/pdn_vdd.rpt
 check_power_grid -net VSS -error_file $results/pdn_vss.rpt
