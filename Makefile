@@ -1,5 +1,6 @@
 include tools/tools.mk
 include scripts/own.mk
+include scripts/bscan.mk
 
 BUILD := build/cinnabar
 STAMPS := $(BUILD)/stamps
@@ -133,10 +134,16 @@ bench-check:
 	signoff run signoff/cinnabar.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off
-# command, then the project's own checks on the same views
+# command, then the project's own checks and the simulations of the final
+# netlist on the same views. SIGNOFF_FLAGS=--record renews the recorded
+# figures, and --release applies the release bars.
+SIGNOFF_FLAGS ?=
+FINAL_SIMULATIONS := final-bscan final-bscan-sdf
+
 signoff: $(GDS_STAMP)
-	status=0; signoff run signoff/cinnabar.toml || status=1; \
-	    $(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run signoff/cinnabar.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) -k own-checks || status=1; \
+	    $(MAKE) -k $(FINAL_SIMULATIONS) || status=1; exit $$status
 
 .PHONY: signoff
 

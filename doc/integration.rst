@@ -101,31 +101,71 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/cinnabar/handoff`` from
-the final layout. The timing models and the constraints cover the die as it
+the final layout, after ``make signoff`` has passed on it. None of them is
+committed: each is rebuilt by make from the committed sources. The timing models and the constraints cover the die as it
 was routed, with the clocks propagated through the built tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 20 28 30 22
 
    * - file
-     - use
+     - content and maker
+     - checked against
+     - limits
    * - ``cinnabar.gds``
-     - the mask layout, with seal ring and fill, top cell ``cinnabar``
+     - mask layout with seal ring and fill, top cell ``cinnabar``; the
+       flow's GDS stage (``flow/gds.py``, the kit's seal ring script)
+     - the sign-off command's DRC, LVS and density checks
+     - the kit's extra DRC rules as listed in the README
    * - ``cinnabar.v``
-     - final netlist with the scan chains, for simulation and equivalence
+     - final netlist with the scan chains; the finishing stage
+     - sign-off equivalence and gate-level runs, the own scan, BIST and
+       boundary register simulations
+     - no supplies, no physical cells
+   * - ``cinnabar_lvs.v``
+     - netlist with supplies that the sign-off command's LVS compared the
+       GDS against, copied from its last whole run on this layout
+     - the GDS, by that LVS
+     - bond pads, corners and pad fillers are black boxes
    * - ``cinnabar.cdl``
-     - LVS netlist against the kit's CDL of cells, pads and SRAMs
+     - the same netlist in CDL over the kit's CDL of cells, pads and SRAMs;
+       ``flow/handoff.tcl``
+     - not compared by LVS here
+     - bond pads left out, as they have no CDL
    * - ``cinnabar_<corner>.spef``
-     - extracted parasitics at the slow, typical and fast corners
+     - parasitics at the slow, typical and fast corners; the finishing stage
+     - the SDF writer fails on a SPEF net that the layout lacks, and the own
+       clock-path slew check on a clock driver without parasitics
+     - one extraction, capacitance scaled by corner
    * - ``cinnabar_<mode>.sdc``
-     - flat constraints of ``func``, ``shift``, ``mbist`` and ``bscan``
+     - flat constraints of ``func``, ``shift``, ``mbist`` and ``bscan``, with
+       the clocks propagated; ``flow/handoff.tcl``
+     - written from the constraints that sign-off timed
+     - module pins mapped to leaf pins
    * - ``cinnabar_<corner>.lib``
-     - timing model of the die at each corner, from the ``func`` constraints
+     - timing model of the die at each corner from the ``func``
+       constraints; ``flow/handoff.tcl``, one corner a session
+     - not compared with flat timing here
+     - see below
    * - ``cinnabar.lef``
-     - abstract of the die: outline, pins on the bond pads, obstructions
+     - abstract of the die: outline, pins on the bond pads, obstructions;
+       ``flow/handoff.tcl``
+     - not checked here
+     - for outline and pins only, never for routing over the die
    * - ``pad_map.csv``
-     - pad map for the board, as in the Pad map chapter
+     - pad map for the board: pad and bond-pad centres, pad cell, direction,
+       drive, board load, supply domain and boundary cells;
+       ``scripts/pad_map.py``
+     - the final DEF and the RTL's boundary register; the committed Pad map
+       chapter must equal it
+     - drive and load from Liberty and the constraints, not measured
+   * - ``cinnabar.bsdl``
+     - IEEE 1149.1-2001 BSDL of the die, pins numbered as in the pad map;
+       ``scripts/pad_map.py``
+     - the boundary register simulation of the final netlist, which reads
+       its cell order and opcodes from it
+     - IDCODE manufacturer 0x000, no compliance pattern
 
 The supplies appear as four nets, VDD, VSS, IOVDD and IOVSS, with their bond
 pads as pins. The bond pads are left out of the LVS netlist, because they
@@ -138,9 +178,18 @@ leave out the exceptions that end at outputs or pass through pins, and give
 the pads' own load limits (about 2.1 pF) on the outputs, below the 8 pF board
 load. The line port is timed against ``clk``, since a forwarded clock cannot
 be expressed in a model. The constraints files hold the budgets of
-``line_clk``. All three SPEF files of the flow come from one extraction, so
-the typical and fast models use the slow corner's parasitics; the sign-off
-command extracts each corner afresh.
+``line_clk``. The SPEF files come from one extraction with the kit's rules,
+written with the capacitance 12% up at the slow corner and 12% down at the
+fast one, as the sign-off command does.
+
+The pad map and the BSDL are written together from the RTL's boundary
+register and the final layout, so their cell numbers agree, and the boundary
+register simulation of the final netlist takes its cell order and opcodes
+from the BSDL. The BSDL's IDCODE has the manufacturer field 0x000 until the
+customer's JEDEC code replaces it in the RTL and the BSDL together.
+``test_mode`` and ``scan_en`` are ordinary boundary inputs, which the board
+ties low, and the BSDL names no compliance pattern. No BSDL syntax checker
+other than the project's own reader has parsed the file.
 
 The abstract covers every layer over the die, the bond pads included. It
 serves for outline, pins and placement in a package or a multi-die
@@ -312,9 +361,10 @@ Known limitations
 -----------------
 
 * The IDCODE manufacturer field is 0x000 and must be replaced by the
-  customer's JEDEC code.
-* No BSDL file is generated. The Interface chapter's JTAG and boundary
-  register tables hold what it needs.
+  customer's JEDEC code, in the RTL and the BSDL together.
+* The LVS netlist leaves out the bond pads, which hold no devices and have no
+  CDL in the kit, and the timing models of the padded die carry the limits
+  given under Hand-off views.
 * No ATPG patterns are delivered. The four chains are checked by a shift
   simulation through each chain.
 * Pings closer than 2,439 samples are ignored and set ``PING_EARLY``. The

@@ -143,14 +143,18 @@ is written with its slew and limit to
 ``build/own/clock_slew/MODE-CORNER.txt``. The run fails on a pin over its
 limit, and on a clock net whose driver has no parasitics.
 
-The constraints set no ``set_max_transition -clock_path`` in any mode, so the
-check would judge no pin, and ``make own-checks`` leaves it out. The clock-pin
-slew is held by the sign-off command's clocks check (150 ps at the typical
-corner). Run by hand (``make own-clock-slew``) on the layout of sign-off run
-R005, it failed on every mode and corner because 42 clock drivers had no
-parasitics in the flow's own extraction; that is a weakness of the check's
-input, not a measured slew, and stays open until a clock-path limit makes the
-check needed.
+Every mode sets ``set_max_transition -clock_path 0.35`` on all its clocks (the
+Clocking chapter of the specification derives the value), and
+``make own-checks`` runs all twelve mode and corner pairs. The pad cells'
+outer pins and the bond pads (``OWN_BOARD_PINS``) carry the board's edge that
+the SDC sets at the ports, so they are counted but not judged, as the sign-off
+command does for the pad pins that face the board. A pattern there that
+matches no pin fails the run.
+
+The SPEF is the flow's own, one file a corner, from the extraction described
+under Extraction below. Before that extraction was mended, 42 clock drivers of
+the layout of sign-off run R005 had no parasitics, and the check failed on
+every mode and corner for that reason alone.
 
 ``tests/cases/bad_clock_slew`` writes a clock tree of a buffer, a clock mux, a
 clock gate and 16 flops with a 0.5 ns clock-path limit. With 1.5 pF on the
@@ -160,6 +164,46 @@ passes. A missing SPEF fails the run.
 
 Not covered: pins inside hard macros, and the path from the board to the
 ``clk`` pad, which the SDC's driving cell stands for.
+
+Extraction
+----------
+
+The flow extracts the final layout once, with the kit's OpenRCX rules, and
+writes one SPEF a corner from it (``cinnabar_CORNER.spef``). The rules hold a
+single process corner, so the slow corner takes the capacitance 12% up and the
+fast corner 12% down, as the sign-off command does. Two faults of the flow's
+extraction were found and mended at their cause:
+
+* The boundary register keeps its ports through synthesis, so its cells came
+  out of linking with a bare hierarchy divider in their names. Readers of the
+  flat DEF and SPEF took those names for hierarchy and dropped every net that
+  touched such a cell, 42 clock nets among them. The finishing stage now
+  escapes the divider, as the rest of the flat netlist has it.
+* The platform's estimate settings write a via resistance of 2 ohm, a tenth
+  of the kit's, into the technology, and the saved databases keep it. The
+  extraction took it from there, so a clock net read 237 ohm where sign-off
+  read 822, and a hold path into a lockup latch passed in the flow by 0.09 ns
+  and failed at sign-off by 0.025 ns. The cut resistances of the technology
+  LEF are now put back before every extraction.
+
+The power figures rest on these parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - figure
+     - corner
+     - parasitics
+   * - sign-off power and IR drop
+     - typical
+     - the sign-off command's own extraction of the final DEF
+   * - own idle and full-load standard-cell power
+     - typical
+     - the flow's extraction, ``cinnabar_typ_1p20V_25C.spef``
+   * - own clock-path slew
+     - each corner
+     - the flow's extraction of that corner
 
 Reset to known outputs
 ----------------------

@@ -7,13 +7,13 @@ PAD_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/pla
 
 HANDOFF_VIEWS := $(HANDOFF)/cinnabar.lef $(HANDOFF)/cinnabar.cdl $(foreach mode,$(MODES),$(HANDOFF)/cinnabar_$(mode).sdc)
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cinnabar_$(corner).lib)
-HANDOFF_COPIES := $(HANDOFF)/cinnabar.v $(HANDOFF)/cinnabar.gds \
+HANDOFF_COPIES := $(HANDOFF)/cinnabar.v $(HANDOFF)/cinnabar.gds $(HANDOFF)/cinnabar_lvs.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cinnabar_$(corner).spef)
 
 .PHONY: handoff pad-map-doc
 
 # the committed pad map must be the one of the layout handed off
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_COPIES) $(HANDOFF)/pad_map.csv
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_COPIES) $(HANDOFF)/pad_map.csv $(HANDOFF)/cinnabar.bsdl
 	cmp -s $(HANDOFF_RUN)/pad_map.rst doc/pad_map.rst || \
 	    { echo "handoff: doc/pad_map.rst differs from the layout, run make pad-map-doc"; exit 1; }
 
@@ -37,11 +37,28 @@ $(HANDOFF)/cinnabar_%.lib: $(HANDOFF)/cinnabar_func.sdc $(GDS_STAMP) flow/handof
 $(HANDOFF)/cinnabar.v $(HANDOFF)/cinnabar.gds: $(HANDOFF)/%: $(GDS_STAMP) | $(HANDOFF_RUN)
 	cp $(FINAL)/$* $@
 
+# the netlist with supplies that the sign-off command's LVS compared the GDS
+# against, from its last whole run on this layout
+SIGNOFF_LVS_NETLIST := build/signoff/cinnabar/layout/final.pg.v
+
+$(HANDOFF)/cinnabar_lvs.v: $(GDS_STAMP) | $(HANDOFF_RUN)
+	test -s $(SIGNOFF_LVS_NETLIST) || { echo "handoff: no LVS netlist, run make signoff first"; exit 1; }
+	python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	    digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	    sys.exit(0 if inputs.get(sys.argv[2]) == digest else "handoff: the last sign-off run read another layout")' \
+	    build/signoff/cinnabar/report.json $(FINAL)/cinnabar.gds
+	cp $(SIGNOFF_LVS_NETLIST) $@
+
 $(HANDOFF)/cinnabar_%.spef: $(GDS_STAMP) | $(HANDOFF_RUN)
 	cp $(FINAL)/cinnabar_$*.spef $@
 
-$(HANDOFF)/pad_map.csv: $(GDS_STAMP) scripts/pad_map.py scripts/lefdef.py | $(HANDOFF_RUN)
-	python3 scripts/pad_map.py $(FINAL)/cinnabar.def $(PAD_LEFS) --csv $@ --rst $(HANDOFF_RUN)/pad_map.rst
+# pad map and BSDL from one boundary table, read from the RTL
+PAD_MAP_INPUTS := scripts/pad_map.py scripts/lefdef.py scripts/boundary.py scripts/bsdl.py \
+    rtl/cinnabar.sv rtl/rlp_bsr.sv rtl/rlp_tap.sv constraints/board.sdc doc/interface.rst
+
+$(HANDOFF)/pad_map.csv $(HANDOFF)/cinnabar.bsdl &: $(GDS_STAMP) $(PAD_MAP_INPUTS) | $(HANDOFF_RUN)
+	python3 scripts/pad_map.py $(FINAL)/cinnabar.def $(PAD_LEFS) --csv $(HANDOFF)/pad_map.csv \
+	    --bsdl $(HANDOFF)/cinnabar.bsdl --rst $(HANDOFF_RUN)/pad_map.rst
 
 pad-map-doc: $(GDS_STAMP) | $(HANDOFF_RUN)
 	python3 scripts/pad_map.py $(FINAL)/cinnabar.def $(PAD_LEFS) --csv $(HANDOFF_RUN)/pad_map_doc.csv \
