@@ -1,6 +1,7 @@
 include tools/tools.mk
 include scripts/own.mk
 include scripts/bscan.mk
+include scripts/bist.mk
 
 BUILD := build/cinnabar
 STAMPS := $(BUILD)/stamps
@@ -125,7 +126,7 @@ include flow/backend.mk
 include flow/handoff.mk
 
 # continuous integration: the README's test command
-ci: model-test bench-check ci-flow own-selftest own-fourstate
+ci: model-test bench-check ci-flow own-selftest own-fourstate bist-selftest
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -138,7 +139,7 @@ bench-check:
 # netlist on the same views. SIGNOFF_FLAGS=--record renews the recorded
 # figures, and --release applies the release bars.
 SIGNOFF_FLAGS ?=
-FINAL_SIMULATIONS := final-bscan final-bscan-sdf
+FINAL_SIMULATIONS := final-bscan final-bscan-sdf final-bist final-bist-sdf bscan-selftest bist-sdf-selftest
 
 signoff: $(GDS_STAMP)
 	status=0; signoff run signoff/cinnabar.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -146,6 +147,16 @@ signoff: $(GDS_STAMP)
 	    $(MAKE) -k $(FINAL_SIMULATIONS) || status=1; exit $$status
 
 .PHONY: signoff
+
+# the kit's extra DRC rules, which the configuration leaves out as a release
+# does at this size, once on the final GDS in a folder of their own
+drc-extra: $(GDS_STAMP)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	    -e 's|^include = .*|&\nname = "cinnabar"|' signoff/cinnabar.toml > $(BUILD)/cinnabar-extra-drc.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/cinnabar-extra-drc.toml
+	signoff run $(BUILD)/cinnabar-extra-drc.toml -D build=$(BUILD) --only drc --out build/signoff/drc-extra
+
+.PHONY: drc-extra
 
 # the small layout picture that the README shows, from the final DEF
 layout-picture: $(FINISH_STAMP)

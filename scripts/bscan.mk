@@ -68,9 +68,9 @@ bscan-selftest: bsdl $(FINAL_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf
 	    --liberty $(BSCAN_PAD_LIBERTY) --rtl $(BSCAN_OUT)/selftest/rtl --csv $(BSCAN_OUT)/selftest/pad_map.csv \
 	    --bsdl $(BSCAN_OUT)/selftest/rtl.bsdl,spi_cs_n has boundary cells \[\])
 	$(BSCAN_PYTHON) tests/cases/bad_sdf/make_spef.py $(FINAL_DIR)/cinnabar_slow_1p08V_125C.spef $(BSCAN_OUT)/selftest
-	@$(call bscan_expect,sdf_bare_dividers,fail,SDF_DEF=$(BSCAN_DEF) SDF_LEF="$(OWN_LEF)" \
-	    SDF_LIB="$(call own_liberty,slow_1p08V_125C)" SDF_SPEF=$(BSCAN_OUT)/selftest/bare.spef \
-	    SDF_SDC="$(FINAL_SDF_SDC)" SDF_OUT=$(BSCAN_OUT)/selftest/bare.sdf \
+	@$(call bscan_expect,sdf_foreign_names,fail,SDF_DEF=$(BSCAN_DEF) SDF_LEF="$(OWN_LEF)" \
+	    SDF_LIB="$(call own_liberty,slow_1p08V_125C)" SDF_SPEF=$(BSCAN_OUT)/selftest/foreign.spef \
+	    SDF_SDC="$(FINAL_SDF_SDC)" SDF_OUT=$(BSCAN_OUT)/selftest/foreign.sdf \
 	    timeout $(OWN_TIMEOUT) $(OWN_TIMER) flow/write_sdf.tcl,SPEF names not found)
-	rm -f $(BSCAN_OUT)/selftest/bare.spef
+	rm -f $(BSCAN_OUT)/selftest/foreign.spef
 	@echo "bscan-selftest: every bad input failed"
