@@ -102,7 +102,9 @@ Runs
        ``short``: MBIST loaded and replaced by ``BYPASS`` while starboard
        block x[1153] is in the engine (``STATUS`` shows the engine busy and
        no hold, so BIST never starts), ``rst_n`` at x[1200] (no line,
-       ``PING_COUNT`` 0), ``rst_n`` in the port line (the line ends, no
+       ``PING_COUNT`` 0), ``test_mode`` high for 16 ``clk`` cycles in the
+       port line (``line_data`` keeps changing, at least twice), ``rst_n``
+       in that line (the line ends, no
        further line), ping words at every ``smp_clk`` edge after the release
        while ``RUN`` is 0 (no flag, no ping) and an SPI frame 50 ns after it
        (served), then a whole ping with ``trst_n`` pulses in its samples and
@@ -163,6 +165,157 @@ Runs
        ``trst_n``.
      - Interface, JTAG and Boundary register
 
+Final-netlist simulations
+-------------------------
+
+Two simulations run on the routed netlist with the kit's cell, pad and SRAM
+models, at zero delay and with the SDF of the final layout at the slow corner
+(maximum delays) and the fast corner (minimum delays). ``flow/write_sdf.tcl``
+writes each SDF from the final DEF, that corner's SPEF and Liberty and the
+``func`` constraints, and fails on any SPEF net that the layout lacks. With
+SDF, every timing check of the cell models is written to a table. They run in
+``make signoff``, not in CI, since they need the final layout.
+
+Boundary register
+~~~~~~~~~~~~~~~~~
+
+``scripts/bscan_netlist.py`` takes every expectation from the BSDL of the die
+(TAP pins, opcodes, register lengths, IDCODE and the cell of every pad). A
+bench written from the netlist's ports drives every input pad, watches every
+output pad at the chip's ports and drives the TAP at 10 MHz. The last line is
+``bscan_netlist: PASS``, or ``bscan_netlist: FAIL`` with the number of missed
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - step
+     - checks
+   * - TAP reset
+     - IDCODE selected after ``trst_n``, 0x1C1AB001, 32 bits
+   * - every opcode
+     - IR capture 0001 and the length of the selected register (BYPASS 1,
+       IDCODE 32, boundary 50, BIST 12)
+   * - SAMPLE
+     - every input pad captured at 0, at 1 and in two alternating patterns
+   * - PRELOAD
+     - with the core in reset the output pads stay at the core values, and
+       EXTEST then drives the preloaded values
+   * - EXTEST
+     - a walking one and a walking zero over all 50 cells, then all zeros and
+       all ones, at the output pads and in the input cells
+   * - return
+     - pads held while the core is reset and runs, back at the core after
+       SAMPLE is loaded and after ``trst_n`` (``line_clk`` running)
+
+The 102 EXTEST patterns put each of the 49 pads with cells at 0 and at 1,
+tell every pair of them apart and give each of the 41 neighbouring pairs on
+the ring both 01 and 10, so a stuck pad, a swapped pair or a short between
+neighbours is seen. The script checks this property of its patterns before it
+simulates. The pairs among ``tck``, ``tms``, ``tdi`` and ``tdo`` are covered
+by the TAP itself. With SDF, a timing violation in the TAP or the boundary
+register after the first TAP reset fails the run; violations in the core,
+where the patterns move clock, reset and data pads together, are counted
+only. ``make bscan-selftest`` shows the run failing on a BSDL with two input
+or two output cells swapped, on a crash, an unread line and a time-out.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs on the routed netlist, through the TAP as a
+tester runs it. The testbench ``bist_netlist_tb`` instantiates ``cinnabar``
+and reuses ``jtag_master`` and ``spi_master``. Every SRAM macro is replaced
+by ``tb/sram_fault_model.sv``, a behavioural model with the kit model's
+module names and ports that can hold one cell fault.
+
+A run asserts ``rst_n`` and ``trst_n`` as ``cinnabar_tb`` does, loads MBIST,
+and polls bit 0 of the BIST register until ``done`` reads 1. It then reads the
+register twice, and leaves BIST in the order of the Interface chapter,
+section Memory BIST: IDCODE is loaded and read, ``rst_n`` is pulsed, and
+``ID`` and ``STATUS`` (hold released) are read over SPI. The first two words
+of the twiddle, replica and gain windows must then hold the checkerboard that
+the last March element leaves (0xAAAAAAAA and 0x55555555, masked to the
+memory's width), which shows that the collars wrote the background that they
+compared against. Last, the first and the last word of each window are
+written and read back; ``+reload_words=N`` reloads N words of each window
+instead. With a fault injected, the background and the read-back are
+printed but not judged.
+
+Fault model
+^^^^^^^^^^^
+
+A fault is placed in every model instance whose path contains
+``+fault_inst`` (``.`` stands for the netlist's ``/``, so one name serves RTL
+and netlist), at word ``+fault_addr`` and bit ``+fault_bit``. Each armed
+instance prints a ``FAULT armed`` line.
+
+===========  ==================================================================
+kind         fault
+===========  ==================================================================
+``sa0``      the cell reads and stores 0
+``sa1``      the cell reads and stores 1
+``tf_up``    the cell cannot change from 0 to 1
+``tf_down``  the cell cannot change from 1 to 0
+``cf_in``    a transition of the aggressor inverts the victim
+``cf_id``    a transition of the aggressor writes ``+fault_value`` into the victim
+``cf_st``    the victim holds ``+fault_value`` while the aggressor holds
+             ``+fault_state``
+===========  ==================================================================
+
+The aggressor is word ``+fault_aggressor_addr``, bit
+``+fault_aggressor_bit`` (by default the neighbouring word, same bit), and
+``+fault_direction`` (``up`` or ``down``) chooses the transition that
+sensitizes ``cf_in`` and ``cf_id``. March C- detects all of these faults.
+
+Runs
+^^^^
+
+``scripts/bist_netlist.py`` builds the runs, starts them in parallel from one
+compile, and prints a table and one verdict line. A run passes when the bench
+passes, ``done`` reads 1 within 12,000 ``clk`` cycles of Update-IR, exactly
+one fault is armed when one is asked for, and the fail bits are exactly those
+of the memories expected to fail. A crash, a timeout or a missing result line
+fails the run.
+
+==========================  =====  ==============================================
+runs                        count  faults
+==========================  =====  ==============================================
+fault-free                  1      none, all fail bits 0
+each memory                 44     ``sa0``, ``sa1``, ``tf_up`` or ``tf_down``, and
+                                   one of ``cf_in``, ``cf_id``, ``cf_st``, at cells
+                                   spread over the array
+first and last words        18     ``u_stage_port`` (deepest), ``u_replica``
+                                   (widest) and ``u_tvg`` (smallest): stuck-at,
+                                   transition and coupling faults in words 0 and
+                                   the last, bits 0 and the last
+==========================  =====  ==============================================
+
+With SDF the fault-free run and ``u_replica_last_sa0`` are repeated at the
+slow corner (maximum delays) and the fast corner (minimum delays). The
+scan-data checks of the scan flops are taken out of a copy of the SDF,
+because ``scan_en`` is held low and the scan input of some ``smp_clk`` flops
+comes from a lockup latch of a ``clk`` chain. Any other timing check after
+the first ``rst_n`` release fails the run, except those of synchronizer first
+stages and of the BIST register, which sample another clock domain by intent.
+The kit's SRAM Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so the
+SDF carries none. The model is timed at its pins, and its BIST read data
+change with the ``A_CLK`` arc, since ``A_CLK`` has an edge within 0.1 ns of
+every ``A_BIST_CLK`` edge.
+
+=====================  =============================================================
+make target            what it runs
+=====================  =============================================================
+``final-bist``         the 63 runs at zero delay on ``$(FINAL_DIR)/cinnabar.v``
+``final-bist-sdf``     two runs at each of the slow and fast corners, on the SDF of
+                       ``$(FINAL_SDF_DIR)``
+``bist-selftest``      on the RTL: a wrong expected fail bit, an expected fail with
+                       no fault injected, an unknown memory name, a crashed and a
+                       hung simulator must each fail, and two good runs pass
+``bist-sdf-selftest``  the slow corner at a 6.8 ns ``clk`` period must fail on its
+                       setup violations
+=====================  =============================================================
+
 Figures
 -------
 
@@ -190,11 +343,16 @@ Limits
 Some logic cannot be reached from the ports in a functional simulation, and
 the testbench does not try:
 
-* The compare and fail logic of the memory collars. The memory models have no
-  faults, so a collar that never compares reads the same as one that passed.
-* The ``test_mode`` = 1 paths (clock muxes, clock-gate test enables and the
-  reset bypass), which only the scan shift simulation of the stitched netlist
-  exercises.
+* The compare and fail logic of the memory collars, with the kit's memory
+  models, which hold no faults. ``bist_netlist_tb`` reaches it with one
+  injected fault at a time, on the RTL as an extra bench of the sign-off
+  command (counted for coverage and mutants, but not at a release) and on
+  the final netlist.
+* Most ``test_mode`` = 1 paths (clock muxes, clock-gate test enables and the
+  reset bypass), which the scan shift simulation of the stitched netlist
+  exercises. Only the line port's output clock mux is checked in the
+  ``cases`` run, where ``test_mode`` is raised for 16 ``clk`` cycles inside a
+  line and the bytes must keep moving.
 * A ``smp_clk`` reset synchronizer whose second flop misses the asynchronous
   assertion. The sample side is then reset at its next ``smp_clk`` edge, and
   the words that it still holds reach the clk side only while ``RUN`` is 0,
@@ -202,3 +360,29 @@ the testbench does not try:
 * Two block times ending in the same cycle, since the engine finishes one
   block at a time, and the miss counter's stop at 255, which needs more pings
   than a run can afford.
+
+Mutants
+-------
+
+After the BIST collar moved into its own module, the sign-off command's
+default draw changed, and the bench caught 25 of 30 mutants in the draw over
+all modules, one short of the bar. The survivor on the line port's output
+clock mux (its test clock input stuck at 1) was answered with the
+``test_mode`` check of the ``cases`` run, and the bench now catches 26 of 30
+(86.7%) and 15 of 20 in control logic (75%), by its own runs alone. The
+survivors of that draw are left as they are:
+
+* A BIST address bit of one bank collar inverted, which permutes the March
+  order inside the macro, so a fault-free memory and every injected fault
+  read the same.
+* ``read_load`` of one bank stuck at 1 through its BIST term, which reloads
+  the read data register only with data that no reader takes.
+* A bit of the port block time stuck in the comparison of the two sides,
+  which shows only when both sides finish a block in the same cycle.
+* The second stage of the ``smp_clk`` reset synchronizer without its reset,
+  as in the limit above.
+* In control logic: the SPI request's write bit inverted at edge 23, the
+  magnitude unit's first-ping flag without reset, a case item of the
+  resampler's lower product, the sequencer's staging side stuck at 0 on a
+  take, and the tracker's line-detected condition inverted. These are
+  weaknesses of the bench that a longer or more varied run could reach.

@@ -612,6 +612,8 @@ module cinnabar_tb;
   task automatic test_cases();
     bit ok;
     int aborted_before;
+    int line_changes;
+    logic [7:0] line_previous;
 
     allow(5.0e5);
     power_on(500.0, 100.0);
@@ -653,8 +655,29 @@ module cinnabar_tb;
     join_none
     wait (monitor.in_line && monitor.byte_index >= 1000);
     #3.0;
+
+    // test_mode selects clk for the line port's output registers, so the
+    // line's bytes move on at every clk edge instead of freezing. The
+    // monitor rests, since the bytes leave the line_clk slots.
+    monitor.enable = 1'b0;
+    test_mode_source = 1'b1;
+    line_changes = 0;
+    line_previous = line_data;
+    repeat (16) begin
+      @(posedge clk);
+      #1.0;
+      if (line_data !== line_previous)
+        line_changes++;
+      line_previous = line_data;
+    end
+    test_mode_source = 1'b0;
+    $display("test_mode in a line: line_data changed %0d times in 16 clk cycles", line_changes);
+    if (line_changes < 2)
+      fail($sformatf("line_data changed %0d times in 16 clk cycles with test_mode high in a line", line_changes));
+
     aborted_before = monitor.aborted;
     pulse_reset();
+    monitor.enable = 1'b1;
     if (monitor.aborted != aborted_before + 1)
       fail("rst_n during a line did not end it");
 
