@@ -13,7 +13,7 @@ HANDOFF_COPIES := $(HANDOFF)/cinnabar.v $(HANDOFF)/cinnabar.gds $(HANDOFF)/cinna
 .PHONY: handoff pad-map-doc
 
 # the committed pad map must be the one of the layout handed off
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_COPIES) $(HANDOFF)/pad_map.csv $(HANDOFF)/cinnabar.bsdl
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_COPIES) bsdl
 	cmp -s $(HANDOFF_RUN)/pad_map.rst doc/pad_map.rst || \
 	    { echo "handoff: doc/pad_map.rst differs from the layout, run make pad-map-doc"; exit 1; }
 
@@ -52,14 +52,9 @@ $(HANDOFF)/cinnabar_lvs.v: $(GDS_STAMP) | $(HANDOFF_RUN)
 $(HANDOFF)/cinnabar_%.spef: $(GDS_STAMP) | $(HANDOFF_RUN)
 	cp $(FINAL)/cinnabar_$*.spef $@
 
-# pad map and BSDL from one boundary table, read from the RTL
-PAD_MAP_INPUTS := scripts/pad_map.py scripts/lefdef.py scripts/boundary.py scripts/bsdl.py \
-    rtl/cinnabar.sv rtl/rlp_bsr.sv rtl/rlp_tap.sv constraints/board.sdc doc/interface.rst
-
-$(HANDOFF)/pad_map.csv $(HANDOFF)/cinnabar.bsdl &: $(GDS_STAMP) $(PAD_MAP_INPUTS) | $(HANDOFF_RUN)
-	python3 scripts/pad_map.py $(FINAL)/cinnabar.def $(PAD_LEFS) --csv $(HANDOFF)/pad_map.csv \
-	    --bsdl $(HANDOFF)/cinnabar.bsdl --rst $(HANDOFF_RUN)/pad_map.rst
+# the pad map and the BSDL come from the bsdl target (scripts/bscan.mk)
 
 pad-map-doc: $(GDS_STAMP) | $(HANDOFF_RUN)
-	python3 scripts/pad_map.py $(FINAL)/cinnabar.def $(PAD_LEFS) --csv $(HANDOFF_RUN)/pad_map_doc.csv \
-	    --rst doc/pad_map.rst
+	python3 scripts/pad_map.py $(FINAL)/cinnabar.def $(BSCAN_PAD_LEFS) --liberty $(BSCAN_PAD_LIBERTY) \
+	    --board-sdc constraints/board.sdc --rtl rtl --interface doc/interface.rst \
+	    --csv $(HANDOFF_RUN)/pad_map_doc.csv --rst doc/pad_map.rst

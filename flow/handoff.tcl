@@ -39,14 +39,15 @@ foreach size $sram_sizes {
 read_db $results/finish.odb
 
 # supplies under their own names
-# The pads and bond pads sit on the ring's abutment nets, which meet the
-# core's nets only through the pad straps, and the I/O supply nets are empty.
-# Each ring net is joined to its supply, which then keeps the bond pads as its
-# pins, so that the views show one net a supply as the layout does. The core
-# ring's own pins are dropped.
+# The power grid stage joins the pad ring's abutment nets to their supplies,
+# so a layout from it has none left. One that still has them gets each ring
+# net joined to its supply, which then keeps the bond pads as its pins, so
+# that the views show one net a supply as the layout does. The core ring's own
+# pins are then dropped.
 set block [ord::get_db_block]
 foreach {ring supply} {vdd VDD vss VSS iovdd IOVDD iovss IOVSS} {
     set ring_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] *.${ring}_RING]
+    if {[llength $ring_nets] == 0} continue
     if {[llength $ring_nets] != 1} {
         error "handoff: [llength $ring_nets] pad ring nets for $supply"
     }

@@ -23,10 +23,10 @@ bscan_delays_fast_1p32V_m40C := min
 .PHONY: bsdl final-bscan final-bscan-sdf bscan-selftest
 
 bsdl:
-	mkdir -p $(sort $(dir $(BSCAN_BSDL) $(BSCAN_PAD_MAP)))
+	mkdir -p $(sort $(dir $(BSCAN_BSDL) $(BSCAN_PAD_MAP))) $(BSCAN_HANDOFF)/run
 	$(BSCAN_PYTHON) scripts/pad_map.py $(BSCAN_DEF) $(BSCAN_PAD_LEFS) --liberty $(BSCAN_PAD_LIBERTY) \
 	    --board-sdc constraints/board.sdc --rtl rtl --interface doc/interface.rst \
-	    --csv $(BSCAN_PAD_MAP) --bsdl $(BSCAN_BSDL)
+	    --csv $(BSCAN_PAD_MAP) --bsdl $(BSCAN_BSDL) --rst $(BSCAN_HANDOFF)/run/pad_map.rst
 
 final-bscan: bsdl
 	$(BSCAN_PYTHON) scripts/bscan_netlist.py $(BSCAN_NETLIST) --bsdl $(BSCAN_BSDL) \
