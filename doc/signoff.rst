@@ -303,9 +303,8 @@ cover for the shift mode, and the order of the flops along a chain.
 Results
 -------
 
-No layout has been routed yet. The layout checks have run on the placed
-design with its power grid, and the simulations on the RTL, the synthesized
-netlist and the placed netlist with its scan chains stitched.
+Every check ran in ``make signoff`` of run R010, from a fresh clone of commit
+19e45a1, on the layout that run built.
 
 .. list-table::
    :header-rows: 1
@@ -315,34 +314,29 @@ netlist and the placed netlist with its scan chains stitched.
      - data
      - result
    * - TopMetal2 spacing
-     - placed DEF with the power grid, streamed to GDS without the pad cells'
-       own shapes
-     - pass: 110 shapes, 82 wide parts, no violation
+     - final GDS with seal ring and fill
+     - pass: 135 shapes, 100 wide parts, no violation
    * - spare cells
-     - placed DEF
-     - fail: no spare cells yet
+     - final DEF
+     - pass: 536 spare cells in 67 groups, farthest cell 131.7 um, 1.43% of
+       the cell area, no untied input
    * - decap
-     - placed DEF
-     - fail: 0% of 1,122,402 um2 free (rows 1,705,013 um2, cells
-       582,611 um2)
+     - final DEF
+     - pass: decap in 95.1% of the free row area
    * - clock-path slew
-     - placed DEF before the clock tree, every mode at the slow corner, no
-       SPEF
-     - fail: clock nets without parasitics. No mode sets a clock-path limit.
+     - final DEF and the flow's SPEF of each corner, all four modes
+     - pass: worst 0.317 ns at the slow corner, 0.267 ns typical and
+       0.231 ns fast, against 0.35 ns; no clock driver without parasitics
    * - reset to known outputs
-     - RTL, synthesized netlist, placed netlist
-     - pass on all three
+     - final netlist
+     - pass
    * - idle power
-     - placed netlist with the workload's windows, no SPEF and no clock tree
-       (pre-layout estimate)
-     - pass: idle 2.360 mW is 14.9% of 15.855 mW
+     - final netlist, the workload's windows, typical corner, the flow's
+       typical SPEF
+     - pass: idle 3.849 mW is 11.0% of 34.930 mW
    * - scan shift
-     - placed netlist, 4,261 scan flops
+     - final netlist, 4,261 scan flops
      - pass: chains of 1,065, 1,066, 1,065 and 1,065 flops
 
-The placed DEF names via rules (``viagen56``, ``viagen67``) that the kit's
-technology LEF lacks, so OpenROAD reads it only with the flow platform's
-technology LEF (``OWN_TECH_LEF``). The idle power passes by 0.1% of full
-load before the clock tree is built, and the tree of the ungated branch will
-add to idle. In the idle window 56% of the standard-cell power is in
-``u_sample_in`` and 25% in ``u_regs``.
+In the idle window the clock tree accounts for 1.390 mW and the sequential
+cells for 2.260 mW of the standard-cell power.

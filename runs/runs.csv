@@ -5,3 +5,7 @@ R003,8d02bf7,GDS and sign-off (DRC stopped),+0.679,0.000,+0.040,0,router 0,65316
 R004,ed989d4 (layout 773d64b),GDS and whole sign-off,+0.757,0.000,+0.038,0,DRC pass,646220,"sign-off run 2: 24 checks pass incl. DRC, gatesim, mutants; crossings, grid, electrical, routing, lvs, record failed"
 R005,b211d5d (layout 50b8993),GDS and whole sign-off,+0.616,0.000,+0.056,0,DRC pass,649160,"sign-off run 3: 28 checks pass incl. DRC and LVS; crossings failed on the SPI slave's direct reset, listed since"
 R006,f450d52 (layout 50b8993),GDS and whole sign-off,+0.616,0.000,+0.056,0,DRC pass,649158,"sign-off run 4: SIGNOFF PASS, 29 checks; IR drop 0.48%"
+R007,f450d52 (layout 50b8993),extra DRC rules on the R006 GDS,,,,,"Pad.kR 8672, Pad.gR 1133",,"39 min; TopVia2 arrays under the 12 core supply bond pads, removed in f47b9f9"
+R008,working tree before b09dde5..f47b9f9,layouts 5 to 10 with timing and own clock-slew checks,+0.682,0.000,+0.058,0,,652431,"42 clock nets without parasitics (bare divider); via resistance a tenth of the kit's; clock-path slew 0.488 to 0.317 ns"
+R009,c7f92bc RTL and f47b9f9 flow (layout 10),GDS and whole sign-off; extra DRC rules,+0.682,0.000,+0.058,0,DRC pass with extra rules,652431,"28 checks pass; mutants 25 of 30 and record failed, mutants answered in 19e45a1"
+R010,19e45a1 (fresh clone),make signoff --record in one piece,+0.682,0.000,+0.058,0,DRC pass,652431,"SIGNOFF PASS, 28 checks; own checks and final-netlist simulations pass; 58 min"
