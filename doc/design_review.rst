@@ -82,7 +82,7 @@ records that cover each fix.
        8.5 ns for hold, no exception.
      - Sign-off timing in ``func`` at every corner, line port output
        budget. Setup and hold were met in every mode and corner in runs
-       R003 to R006; run R006 passed every check.
+       R003 to R006 and R009 to R010; runs R006 and R010 passed every check.
    * - DR-6
      - Unload against resampler reads. One lane write a cycle would hold a
        single-port line memory for up to 257 cycles, while the resampler needs
@@ -183,7 +183,7 @@ records that cover each fix.
      - Sign-off timing in ``shift``. The shift mode's constraints leave
        ``scan_en`` free since commit 773d64b, so capture paths are timed at
        40 ns for setup and hold; every shift-mode item passed in runs R004
-       to R006.
+       to R006, R009 and R010.
    * - R2-3
      - BIST restart. The ``rst_n`` pulse that ends BIST would start it again
        while the TAP still holds the MBIST instruction, and the synchronizer's

@@ -20,3 +20,4 @@ per side per ping to the host.
    integration
    pad_map
    signoff
+   release

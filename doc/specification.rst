@@ -931,8 +931,12 @@ Targets
      - 52%
      - ``scripts/check_floorplan.py`` on the placed design
    * - outline
-     - core at 52% plus 355 um a side, 2,393 um square at RTL freeze
-     - the floorplan of the frozen netlist
+     - core at 52% plus 355 um a side, 2,393 um square at RTL freeze: a die
+       area of at most 5,730,000 um2
+     - sign-off goal on ``die_area_um2``
+   * - clock-path transition
+     - at most 0.35 ns on every clock pin, every mode and corner
+     - own clock-slew check on the flow's extraction
    * - static IR drop
      - 2% per rail at 1.25 times full load
      - sign-off drop at 1.6% with the workload's activity

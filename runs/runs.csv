@@ -9,3 +9,4 @@ R007,f450d52 (layout 50b8993),extra DRC rules on the R006 GDS,,,,,"Pad.kR 8672, 
 R008,working tree before b09dde5..f47b9f9,layouts 5 to 10 with timing and own clock-slew checks,+0.682,0.000,+0.058,0,,652431,"42 clock nets without parasitics (bare divider); via resistance a tenth of the kit's; clock-path slew 0.488 to 0.317 ns"
 R009,c7f92bc RTL and f47b9f9 flow (layout 10),GDS and whole sign-off; extra DRC rules,+0.682,0.000,+0.058,0,DRC pass with extra rules,652431,"28 checks pass; mutants 25 of 30 and record failed, mutants answered in 19e45a1"
 R010,19e45a1 (fresh clone),make signoff --record in one piece,+0.682,0.000,+0.058,0,DRC pass,652431,"SIGNOFF PASS, 28 checks; own checks and final-netlist simulations pass; 58 min"
+R011,19e45a1 (clone of R010),release run on the R010 layout,+0.682,0.000,+0.058,0,DRC pass,652431,"--release: SIGNOFF PASS, 29 checks, record within bounds; 29 min"
