@@ -23,8 +23,9 @@ ring.
 `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 19e45a1
 with an empty build folder, in one piece: layout to GDS, the whole sign-off
 command (SIGNOFF PASS, 28 checks), every own check and every final-netlist
-simulation, in 58 minutes. Run R011 is the sign-off command with `--release`
-on that layout (see [doc/release.rst](doc/release.rst)). The kit's extra DRC
+simulation, in 58 minutes. Run R011, the sign-off command with `--release` on
+that layout, passed 29 checks (see [doc/release.rst](doc/release.rst)), and
+`make handoff` built every hand-off view there. The kit's extra DRC
 rules passed on the same layout (run R009, `make drc-extra`, 42 minutes). The
 lock check reads N/A in a clone that has no locked limits beside it; the
 limits file in `signoff/` is the locked copy.
@@ -72,7 +73,7 @@ equal but for its time stamps).
 | layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R010 |
 | GDS | seal ring and fill, DRC clean | DRC and density pass; the kit's extra rules pass | sign-off drc, R010; extra rules R009 |
 | LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R010 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off command, R010 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; with `--release` 29 | sign-off command, R010 and R011 |
 
 ## Building and testing
 
@@ -86,8 +87,10 @@ which holds everything specific to them.
 The test command is `make ci`. It runs the reference model's tests, the
 sign-off command's lock, design, bench and mutant checks, the flow from
 synthesis through stitched global placement with its constraint, floorplan and
-equivalence checks and the early sign-off run, and the own checks' self-tests
-(about 15 minutes). `.ci/run` installs what it needs and calls it.
+equivalence checks and the early sign-off run, the own checks' self-tests and
+the memory BIST check's self-test on the RTL (7 minutes on commit 19e45a1).
+The self-tests of the final-netlist simulations need a layout and run in
+`make signoff`. `.ci/run` installs what it needs and calls it.
 
 | command | result |
 |---|---|
