@@ -138,6 +138,7 @@ module rlp_core (
   rlp_sample_in u_sample_in (
     .clk          (clk),
     .rst_n        (rst_clk_n),
+    .test_mode    (test_mode),
     .smp_clk      (smp_clk_core),
     .smp_rst_n    (rst_smp_n),
     .smp_valid    (smp_valid),
@@ -187,6 +188,7 @@ module rlp_core (
   rlp_engine u_engine (
     .clk           (clk_engine),
     .rst_n         (rst_clk_n),
+    .test_mode     (test_mode),
     .clk_en        (engine_clk_en),
     .fwd_scale     (fwd_scale),
     .inv_scale     (inv_scale),
@@ -240,6 +242,7 @@ module rlp_core (
   rlp_magnitude u_magnitude (
     .clk            (clk_engine),
     .rst_n          (rst_clk_n),
+    .test_mode      (test_mode),
     .clk_en         (magnitude_clk_en),
     .busy           (magnitude_busy),
     .slot           (slot),

@@ -1,6 +1,7 @@
 module rlp_magnitude (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   output logic               clk_en,
   output logic               busy,
   input  logic [1:0]         slot,
@@ -146,6 +147,7 @@ module rlp_magnitude (
     .clk       (clk),
     .bist_clk  (bist_clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .req       (gain_req),
     .we        (gain_we),
     .addr      (gain_address),

@@ -1,6 +1,7 @@
 module rlp_sample_in (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               smp_clk,
   input  logic               smp_rst_n,
   input  logic               smp_valid,
@@ -348,6 +349,7 @@ module rlp_sample_in (
     .clk       (clk),
     .bist_clk  (bist_clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .req       (stage_write_port | (stg_rd_req & ~stg_rd_side)),
     .we        (stage_write_port),
     .addr      (stage_write_port ? stage_address : stg_rd_addr),
@@ -362,6 +364,7 @@ module rlp_sample_in (
     .clk       (clk),
     .bist_clk  (bist_clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .req       (stage_write_stbd | (stg_rd_req & stg_rd_side)),
     .we        (stage_write_stbd),
     .addr      (stage_write_stbd ? stage_address : stg_rd_addr),

@@ -2,6 +2,7 @@ module rlp_sram_256x16 (
   input  logic        clk,
   input  logic        bist_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -26,6 +27,7 @@ module rlp_sram_256x16 (
   logic                    functional_read;
   logic                    read_load;
   logic [WIDTH-1:0]        macro_dout;
+  logic                    read_clk;
 
   rlp_bist_collar #(
     .WIDTH        (WIDTH),
@@ -78,10 +80,18 @@ module rlp_sram_256x16 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read data held between reads on a gated clock
+  rlp_clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (read_load) begin
+    end else begin
       rdata <= macro_dout;
     end
   end
