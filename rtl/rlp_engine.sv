@@ -176,6 +176,7 @@ module rlp_engine #(
   rlp_engine_bank_ports u_bank_ports (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .read_enable       (read_enable),
     .read_pair         (read_pair),
     .read_single       (single),
@@ -264,6 +265,7 @@ module rlp_engine #(
   rlp_engine_coefficient_ports u_coefficient_ports (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .idle          (idle),
     .twiddle_read  (twiddle_read),
     .twiddle_index (twiddle_index),
@@ -323,6 +325,7 @@ module rlp_engine #(
   rlp_engine_read_crossbar u_read_crossbar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .bank0_data    (bank_rdata[0]),
     .bank1_data    (bank_rdata[1]),
     .bank2_data    (bank_rdata[2]),
@@ -347,6 +350,7 @@ module rlp_engine #(
   ) u_butterfly (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .inverse        (inverse),
     .fused          (fused),
     .halve          (halve),

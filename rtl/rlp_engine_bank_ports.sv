@@ -1,6 +1,7 @@
 module rlp_engine_bank_ports (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        read_enable,
   input  logic        read_pair,
   input  logic        read_single,
@@ -29,6 +30,7 @@ module rlp_engine_bank_ports (
   logic [3:0]  reading;
   logic [3:0]  writing_low;
   logic [3:0]  writing_high;
+  logic [3:0]  write_clk;
 
   // staging data registered at the unit boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +63,6 @@ module rlp_engine_bank_ports (
       bank_we <= 4'd0;
       for (int b = 0; b < 4; b++) begin
         bank_addr[b] <= 8'd0;
-        bank_wdata[b] <= 32'd0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -72,7 +73,26 @@ module rlp_engine_bank_ports (
         end else begin
           bank_addr[b] <= (write_parity == b[0]) ? write_word_low : write_word_high;
         end
-        bank_wdata[b] <= (write_parity == b[0]) ? data_low : result_high;
+      end
+    end
+  end
+
+  // write data taken only by a bank that is written
+  for (genvar b = 0; b < 4; b++) begin : g_write_data
+    localparam bit PARITY = (b % 2) == 1;
+
+    rlp_clock_gate u_cg_write (
+      .clk         (clk),
+      .enable      (writing_low[b] | writing_high[b]),
+      .test_enable (test_mode),
+      .gated_clk   (write_clk[b])
+    );
+
+    always_ff @(posedge write_clk[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_wdata[b] <= 32'd0;
+      end else begin
+        bank_wdata[b] <= (write_parity == PARITY) ? data_low : result_high;
       end
     end
   end

@@ -1,6 +1,7 @@
 module rlp_engine_coefficient_ports (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        idle,
   input  logic        twiddle_read,
   input  logic [7:0]  twiddle_index,
@@ -37,6 +38,9 @@ module rlp_engine_coefficient_ports (
   logic [2:0]  host_from_replica;
   logic [2:0]  host_half;
   logic [31:0] read_value;
+  logic        host_access;
+  logic        data_clk;
+  logic        answer_clk;
 
   // windows 0x1000..0x10ff and 0x2000..0x23ff, served only while the engine is idle
   always_comb begin
@@ -44,6 +48,7 @@ module rlp_engine_coefficient_ports (
     replica_window = hm_addr[15:10] == 6'b001000;
     host_twiddle = hm_req & idle & twiddle_window;
     host_replica = hm_req & idle & replica_window;
+    host_access = host_twiddle | host_replica;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,11 +70,18 @@ module rlp_engine_coefficient_ports (
   end
 
   // one data register serves both memories and both replica halves
-  always_ff @(posedge clk or negedge rst_n) begin
+  rlp_clock_gate u_cg_data (
+    .clk         (clk),
+    .enable      (host_access),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_data <= '0;
       mask_high <= 1'b0;
-    end else if (host_twiddle | host_replica) begin
+    end else begin
       host_data <= hm_wdata;
       mask_high <= hm_addr[0];
     end
@@ -101,12 +113,26 @@ module rlp_engine_coefficient_ports (
     end
   end
 
+  // the answer is cleared in the cycle after it, and held at zero in between
+  rlp_clock_gate u_cg_answer (
+    .clk         (clk),
+    .enable      (host_valid[2] | hm_rvalid),
+    .test_enable (test_mode),
+    .gated_clk   (answer_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hm_rvalid <= 1'b0;
-      hm_rdata <= '0;
     end else begin
       hm_rvalid <= host_valid[2];
+    end
+  end
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hm_rdata <= '0;
+    end else begin
       hm_rdata <= (host_valid[2] & !host_write[2]) ? read_value : 32'd0;
     end
   end

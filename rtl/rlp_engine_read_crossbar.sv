@@ -1,6 +1,7 @@
 module rlp_engine_read_crossbar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [31:0] bank0_data,
   input  logic [31:0] bank1_data,
   input  logic [31:0] bank2_data,
@@ -22,6 +23,8 @@ module rlp_engine_read_crossbar (
   logic       replica_select;
   logic [31:0] low_next;
   logic [31:0] high_next;
+  logic        operand_clk;
+  logic        replica_clk;
 
   // selects registered a cycle ahead of the data
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,16 +56,37 @@ module rlp_engine_read_crossbar (
               | ({32{high_select[3]}} & bank3_data);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rlp_clock_gate u_cg_operand (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (operand_clk)
+  );
+
+  // the low replica half is taken only in the fused stage
+  rlp_clock_gate u_cg_replica (
+    .clk         (clk),
+    .enable      (load & replica_select),
+    .test_enable (test_mode),
+    .gated_clk   (replica_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_low <= '0;
       operand_high <= '0;
       coefficient <= '0;
-      replica_low <= '0;
-    end else if (load) begin
+    end else begin
       operand_low <= low_next;
       operand_high <= high_next;
       coefficient <= replica_select ? replica_data[63:32] : twiddle_data;
+    end
+  end
+
+  always_ff @(posedge replica_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replica_low <= '0;
+    end else begin
       replica_low <= replica_data[31:0];
     end
   end

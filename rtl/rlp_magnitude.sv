@@ -46,11 +46,30 @@ module rlp_magnitude (
   logic [15:0]       in_real;
   logic [15:0]       in_imag;
   logic              functional_read;
+  logic              pipeline_active;
+  logic              input_clk;
+  logic              pipeline_clk;
 
   // bit 11 marks r < 0 and also r > 2047, since b + n reaches 2183 and wraps in 12 bits
   always_comb begin
     functional_read = out_valid & ~out_r[11];
+    pipeline_active = out_valid | (|stage_valid[STAGES-2:0]);
   end
+
+  // the datapath registers take the clock only while a sample is in flight
+  rlp_clock_gate u_cg_input (
+    .clk         (clk),
+    .enable      (out_valid),
+    .test_enable (test_mode),
+    .gated_clk   (input_clk)
+  );
+
+  rlp_clock_gate u_cg_pipeline (
+    .clk         (clk),
+    .enable      (pipeline_active),
+    .test_enable (test_mode),
+    .gated_clk   (pipeline_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,15 +78,21 @@ module rlp_magnitude (
       stage_side <= '0;
       stage_last <= '0;
       stage_side_last <= '0;
-      for (int i = 0; i < STAGES; i++) begin
-        stage_r[i] <= 11'd0;
-      end
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], out_valid};
       stage_in_range <= {stage_in_range[STAGES-2:0], functional_read};
       stage_side <= {stage_side[STAGES-2:0], out_side};
       stage_last <= {stage_last[STAGES-2:0], out_last};
       stage_side_last <= {stage_side_last[STAGES-2:0], out_side_last};
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage_r[i] <= 11'd0;
+      end
+    end else begin
       stage_r[0] <= out_r[10:0];
       for (int i = 1; i < STAGES; i++) begin
         stage_r[i] <= stage_r[i-1];
@@ -75,11 +100,11 @@ module rlp_magnitude (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_real <= 16'd0;
       in_imag <= 16'd0;
-    end else if (out_valid) begin
+    end else begin
       in_real <= out_data[31:16];
       in_imag <= out_data[15:0];
     end
@@ -91,6 +116,10 @@ module rlp_magnitude (
   logic [7:0]  host_address;
   logic [15:0] host_data;
   logic        host_issue;
+  logic        host_request;
+  logic        host_clk;
+  logic        gain_load;
+  logic        gain_clk;
   logic        host_go;
   logic        host_answer;
   logic        gain_req;
@@ -101,21 +130,43 @@ module rlp_magnitude (
 
   always_comb begin
     host_issue = ~functional_read & host_pending;
+    host_request = hm_req & (hm_addr[15:8] == 8'h30);
+    gain_load = functional_read | host_issue;
   end
+
+  rlp_clock_gate u_cg_host (
+    .clk         (clk),
+    .enable      (host_request),
+    .test_enable (test_mode),
+    .gated_clk   (host_clk)
+  );
+
+  rlp_clock_gate u_cg_gain (
+    .clk         (clk),
+    .enable      (gain_load),
+    .test_enable (test_mode),
+    .gated_clk   (gain_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
+    end else if (host_request) begin
+      host_pending <= 1'b1;
+    end else if (host_issue) begin
+      host_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_write <= 1'b0;
       host_address <= 8'd0;
       host_data <= 16'd0;
-    end else if (hm_req && hm_addr[15:8] == 8'h30) begin
-      host_pending <= 1'b1;
+    end else begin
       host_write <= hm_we;
       host_address <= hm_addr[7:0];
       host_data <= hm_wdata[15:0];
-    end else if (host_issue) begin
-      host_pending <= 1'b0;
     end
   end
 
@@ -123,19 +174,26 @@ module rlp_magnitude (
     if (!rst_n) begin
       gain_req <= 1'b0;
       gain_we <= 1'b0;
-      gain_address <= 8'd0;
-      gain_wdata <= 16'd0;
       host_go <= 1'b0;
       host_answer <= 1'b0;
       hm_rvalid <= 1'b0;
     end else begin
-      gain_req <= functional_read | host_issue;
+      gain_req <= gain_load;
       gain_we <= host_issue & host_write;
-      gain_address <= functional_read ? out_r[10:3] : host_address;
-      gain_wdata <= host_data;
       host_go <= host_issue;
       host_answer <= host_go;
       hm_rvalid <= host_answer;
+    end
+  end
+
+  // memory address and write data, loaded with each request
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_address <= 8'd0;
+      gain_wdata <= 16'd0;
+    end else begin
+      gain_address <= functional_read ? out_r[10:3] : host_address;
+      gain_wdata <= host_data;
     end
   end
 
@@ -166,7 +224,7 @@ module rlp_magnitude (
   logic [15:0] magnitude;
   logic [15:0] gain;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       abs_real <= 16'd0;
       abs_imag <= 16'd0;
@@ -194,7 +252,7 @@ module rlp_magnitude (
     product_sum = {product_high, 8'd0} + {8'd0, product_low} + 32'd128;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_high <= 24'd0;
       product_low <= 24'd0;
@@ -217,6 +275,7 @@ module rlp_magnitude (
   logic        pack_side;
   logic [8:0]  pack_word;
   logic [63:0] pack_data;
+  logic [15:0] pack_lane [4];
   logic [3:0]  pack_lanes;
   logic        flush_pending;
   logic        flush_side;
@@ -224,6 +283,10 @@ module rlp_magnitude (
   logic        word_change;
   logic        push;
   logic [79:0] push_entry;
+  logic        pack_load;
+  logic        pack_clk;
+  logic [3:0]  lane_load;
+  logic [3:0]  lane_clk;
 
   always_comb begin
     sample_valid = stage_valid[STAGES-1];
@@ -234,6 +297,10 @@ module rlp_magnitude (
     sample_r = stage_r[STAGES-1];
     word_change = sample_valid & sample_in_range & pack_valid & ((pack_word != sample_r[10:2]) | (pack_side != sample_side));
     push = word_change | flush_pending;
+    pack_load = (sample_valid & sample_in_range) | flush_pending;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_load[lane] = sample_valid & sample_in_range & (sample_r[1:0] == lane[1:0]);
+    end
     if (word_change) begin
       push_entry = {1'b0, 1'b0, pack_side, pack_word, pack_data, pack_lanes};
     end else begin
@@ -241,32 +308,53 @@ module rlp_magnitude (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rlp_clock_gate u_cg_pack (
+    .clk         (clk),
+    .enable      (pack_load),
+    .test_enable (test_mode),
+    .gated_clk   (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_valid <= 1'b0;
       pack_side <= 1'b0;
       pack_word <= 9'd0;
-      pack_data <= 64'd0;
       pack_lanes <= 4'd0;
     end else if (sample_valid && sample_in_range) begin
       pack_valid <= 1'b1;
       pack_side <= sample_side;
       pack_word <= sample_r[10:2];
-      for (int lane = 0; lane < 4; lane++) begin
-        if (sample_r[1:0] == lane[1:0]) begin
-          pack_data[16*lane +: 16] <= line_value;
-        end
-      end
       if (word_change) begin
         pack_lanes <= 4'd1 << sample_r[1:0];
       end else begin
         pack_lanes <= pack_lanes | (4'd1 << sample_r[1:0]);
       end
-    end else if (flush_pending) begin
+    end else begin
       pack_valid <= 1'b0;
       pack_lanes <= 4'd0;
     end
   end
+
+  // one gate a lane of the packed word
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    rlp_clock_gate u_cg_lane (
+      .clk         (clk),
+      .enable      (lane_load[lane]),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        pack_lane[lane] <= 16'd0;
+      end else begin
+        pack_lane[lane] <= line_value;
+      end
+    end
+  end
+
+  assign pack_data = {pack_lane[3], pack_lane[2], pack_lane[1], pack_lane[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,31 +375,53 @@ module rlp_magnitude (
   logic [79:0] queue_tail;
   logic [1:0]  queue_count;
   logic        pop;
+  logic        head_load;
+  logic        tail_load;
+  logic        head_clk;
+  logic        tail_clk;
 
   always_comb begin
     pop = (slot == 2'd3) & (queue_count != 2'd0);
     write_req = (queue_count != 2'd0);
     {write_side, write_word, write_data, write_lanes} = queue_head[77:0];
+    head_load = pop | (push & (queue_count == 2'd0));
+    tail_load = push & (pop ? (queue_count == 2'd2) : (queue_count != 2'd0));
+  end
+
+  rlp_clock_gate u_cg_head (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  rlp_clock_gate u_cg_tail (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (test_mode),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+    end else begin
+      queue_head <= (pop && queue_count == 2'd2) ? queue_tail : push_entry;
+    end
+  end
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+    end else begin
+      queue_tail <= push_entry;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
       queue_count <= 2'd0;
     end else begin
-      if (pop) begin
-        queue_head <= (queue_count == 2'd2) ? queue_tail : push_entry;
-        if (queue_count == 2'd2 && push) begin
-          queue_tail <= push_entry;
-        end
-      end else if (push) begin
-        if (queue_count == 2'd0) begin
-          queue_head <= push_entry;
-        end else begin
-          queue_tail <= push_entry;
-        end
-      end
       queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
     end
   end
