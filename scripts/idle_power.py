@@ -2,14 +2,17 @@
 """Idle against full-load standard-cell power.
 
 usage: idle_power.py --netlist V --sdc SDC --lib LIB... --idle ACT --full ACT
-                     [--spef SPEF] [--top cinnabar] [--scope cinnabar_tb/dut] [--out DIR]
+                     [--spef SPEF] [--idle-bound-mw MW] [--top cinnabar]
+                     [--scope cinnabar_tb/dut] [--out DIR]
 
 Each activity file (VCD, or SAIF by its suffix) holds one window of the
 bench's workload run on the netlist: idle from idle_start_ns to idle_end_ns,
 full load from full_start_ns to full_end_ns. Standard-cell power is the
 sequential, combinational and clock groups of the timer's power report, so
-macros and pads are left out. Idle must be at most 15% of full load, and the
-activity file must annotate at least 90% of the pins.
+macros and pads are left out. Idle must be at most 15% of full load, and at
+most --idle-bound-mw where that is given, and the activity file must annotate
+at least 90% of the pins. Each window's power of every instance is written to
+WINDOW_instances.tsv beside the reports.
 """
 
 import argparse
@@ -39,9 +42,18 @@ def window_power(args, window, activity, out):
     script += [f"read_sdc {sdc}" for sdc in args.sdc]
     if args.spef:
         script.append(f"read_spef {args.spef}")
+    instances = out / f"{window}_instances.tsv"
+    instances.unlink(missing_ok=True)
     script += [f"{reader} -scope {args.scope} {activity}",
                "report_activity_annotation",
-               f"report_power -format json > {report}"]
+               f"report_power -format json > {report}",
+               f"set table [open {instances} w]",
+               'puts $table "instance\\tcell\\tinternal_w\\tswitching_w\\tleakage_w\\ttotal_w"',
+               "foreach inst [get_cells -hierarchical *] {",
+               "  set power [sta::instance_power $inst [sta::cmd_scene]]",
+               '  puts $table "[get_full_name $inst]\\t[get_property $inst ref_name]\\t[join $power \\t]"',
+               "}",
+               "close $table"]
     (out / f"{window}.tcl").write_text("\n".join(script) + "\n")
 
     try:
@@ -86,6 +98,7 @@ def main():
     parser.add_argument("--idle", required=True)
     parser.add_argument("--full", required=True)
     parser.add_argument("--spef")
+    parser.add_argument("--idle-bound-mw", type=float)
     parser.add_argument("--top", default="cinnabar")
     parser.add_argument("--scope", default="cinnabar_tb/dut")
     parser.add_argument("--out", default=str(ROOT / "build/own/idle_power"))
@@ -112,6 +125,10 @@ def main():
           f"(at most {LIMIT_PCT:g}%)")
     if share > LIMIT_PCT:
         fail(f"idle at {share:.1f}% of full load")
+    if args.idle_bound_mw is not None:
+        print(f"idle_power: idle {idle * 1e3:.3f} mW against a bound of {args.idle_bound_mw:g} mW")
+        if idle * 1e3 > args.idle_bound_mw:
+            fail(f"idle at {idle * 1e3:.3f} mW, over {args.idle_bound_mw:g} mW")
     print("idle_power: PASS")
 
 

@@ -18,6 +18,10 @@ OWN_IDLE_ACTIVITY ?= $(OWN)/activity/idle.vcd
 OWN_FULL_ACTIVITY ?= $(OWN)/activity/full.vcd
 # set empty for a pre-layout estimate on the synthesized netlist
 OWN_POWER_SPEF ?= $(call OWN_SPEF,typ_1p20V_25C)
+# release 1.1 bound on idle standard-cell power, beside the 15% limit
+OWN_IDLE_BOUND_MW ?= 3.0
+# the sign-off power check's instance table, for the breakdown by unit
+OWN_SIGNOFF_POWER ?= build/signoff/cinnabar/power/instances.tsv
 # the flow platform's technology LEF holds the via rules that the layout uses
 OWN_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 OWN_LEF = $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -41,10 +45,10 @@ own_liberty = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
     $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(own_sram_$(1)).lib)
 
 .PHONY: own-checks own-tm2-spacing own-spares own-decap own-clock-slew own-fourstate \
-    own-fourstate-netlist own-activity own-idle-power own-scan-shift own-selftest
+    own-fourstate-netlist own-activity own-idle-power own-scan-shift own-selftest own-power-breakdown
 
 own-checks: own-tm2-spacing own-spares own-decap own-fourstate-netlist \
-    own-idle-power own-scan-shift own-clock-slew
+    own-idle-power own-power-breakdown own-scan-shift own-clock-slew
 
 own-tm2-spacing:
 	$(OWN_LAYOUT_PYTHON) scripts/check_tm2_spacing.py $(OWN_GDS) cinnabar
@@ -86,7 +90,14 @@ own-idle-power: $(OWN_IDLE_ACTIVITY) $(OWN_FULL_ACTIVITY)
 	$(OWN_PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --sdc constraints/func.sdc \
 	    --lib $(call own_liberty,typ_1p20V_25C) $(if $(OWN_POWER_SPEF),--spef $(OWN_POWER_SPEF)) \
 	    --idle $(OWN_IDLE_ACTIVITY) --full $(OWN_FULL_ACTIVITY) --scope activity_tb/bench/dut \
-	    --out $(OWN)/idle_power
+	    --idle-bound-mw $(OWN_IDLE_BOUND_MW) --out $(OWN)/idle_power
+
+# power by unit and cell group: the sign-off figure and the two own windows
+own-power-breakdown: own-idle-power
+	$(OWN_PYTHON) scripts/power_breakdown.py --netlist $(OWN_NETLIST) --sdc constraints/func.sdc \
+	    --lib $(call own_liberty,typ_1p20V_25C) \
+	    --table "sign-off, full load=$(OWN_SIGNOFF_POWER)" "flow extraction, full load=$(OWN)/idle_power/full_instances.tsv" \
+	    "flow extraction, idle=$(OWN)/idle_power/idle_instances.tsv" --out $(OWN)/power_breakdown.txt
 
 own-scan-shift:
 	$(OWN_PYTHON) scripts/scan_shift.py $(OWN_NETLIST) --out $(OWN)/scan_shift
@@ -123,6 +134,8 @@ own-selftest:
 	$(OWN_PYTHON) tests/cases/bad_idle_power/make_case.py $(OWN)/selftest/power
 	@$(call own_expect,idle_power_busy,fail,$(call own_power_case,busy),FAIL idle at)
 	@$(call own_expect,idle_power_idle,pass,$(call own_power_case,idle),PASS)
+	@$(call own_expect,idle_power_bound,fail,$(call own_power_case,idle) --idle-bound-mw 1e-9 \
+	    --out $(OWN)/selftest/power/bound,over 1e-09 mW)
 	$(OWN_PYTHON) tests/cases/bad_scan_shift/make_netlist.py $(OWN)/selftest/scan
 	@$(call own_expect,scan_shift_cut,fail,$(call own_scan_case,cut),1 broken chains)
 	@$(call own_expect,scan_shift_unbalanced,fail,$(call own_scan_case,unbalanced),chains differ by 2)
