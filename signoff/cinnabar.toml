@@ -33,6 +33,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# release 1.1 bound on full-load power, below release 1.0's 53.74 mW
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
