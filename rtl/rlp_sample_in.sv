@@ -106,6 +106,7 @@ module rlp_sample_in (
   logic [3:0]  read_binary_next;
   logic [3:0]  write_gray_synced;
   logic        fifo_pop;
+  logic        pop_clk;
 
   rlp_sync #(.WIDTH(4)) u_write_pointer_sync (
     .clk   (clk),
@@ -119,32 +120,38 @@ module rlp_sample_in (
     read_binary_next = read_binary + 4'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_binary <= 4'd0;
-      read_gray <= 4'd0;
-    end else if (fifo_pop) begin
-      read_binary <= read_binary_next;
-      read_gray <= read_binary_next ^ (read_binary_next >> 1);
-    end
-  end
+  // read pointer and word, clocked on each pop
+  rlp_clock_gate u_cg_pop (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (test_mode),
+    .gated_clk   (pop_clk)
+  );
 
   logic        word_valid;
   logic        word_ping;
   logic [1:0]  word_code;
   logic [15:0] word_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pop_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
+      read_binary <= 4'd0;
+      read_gray <= 4'd0;
       word_ping <= 1'b0;
       word_code <= 2'd0;
       word_data <= 16'd0;
     end else begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+      {word_ping, word_code, word_data} <= fifo_entry[read_binary[2:0]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
       word_valid <= fifo_pop;
-      if (fifo_pop) begin
-        {word_ping, word_code, word_data} <= fifo_entry[read_binary[2:0]];
-      end
     end
   end
 
@@ -153,6 +160,7 @@ module rlp_sample_in (
   logic stbd_active;
   logic ping_word;
   logic ping_accept;
+  logic ping_clk;
 
   always_comb begin
     ping_active = port_active | stbd_active;
@@ -164,31 +172,60 @@ module rlp_sample_in (
     if (!rst_n) begin
       ping_start <= 1'b0;
       ping_early <= 1'b0;
-      ping_count <= 16'd0;
     end else begin
       ping_start <= ping_accept;
       ping_early <= ping_word & run & ping_active;
-      if (ping_accept) begin
-        ping_count <= ping_count + 16'd1;
-      end
+    end
+  end
+
+  rlp_clock_gate u_cg_ping (
+    .clk         (clk),
+    .enable      (ping_accept),
+    .test_enable (test_mode),
+    .gated_clk   (ping_clk)
+  );
+
+  always_ff @(posedge ping_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ping_count <= 16'd0;
+    end else begin
+      ping_count <= ping_count + 16'd1;
     end
   end
 
   // word assembly
   logic [15:0] port_in_phase;
   logic [15:0] stbd_in_phase;
+  logic        port_phase_clk;
+  logic        stbd_phase_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rlp_clock_gate u_cg_port_phase (
+    .clk         (clk),
+    .enable      (word_valid & (word_code == 2'd0)),
+    .test_enable (test_mode),
+    .gated_clk   (port_phase_clk)
+  );
+
+  rlp_clock_gate u_cg_stbd_phase (
+    .clk         (clk),
+    .enable      (word_valid & (word_code == 2'd2)),
+    .test_enable (test_mode),
+    .gated_clk   (stbd_phase_clk)
+  );
+
+  always_ff @(posedge port_phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_in_phase <= 16'd0;
+    end else begin
+      port_in_phase <= word_data;
+    end
+  end
+
+  always_ff @(posedge stbd_phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stbd_in_phase <= 16'd0;
-    end else if (word_valid) begin
-      if (word_code == 2'd0) begin
-        port_in_phase <= word_data;
-      end
-      if (word_code == 2'd2) begin
-        stbd_in_phase <= word_data;
-      end
+    end else begin
+      stbd_in_phase <= word_data;
     end
   end
 
@@ -201,6 +238,8 @@ module rlp_sample_in (
   logic        stbd_take;
   logic        port_end;
   logic        stbd_end;
+  logic        port_count_clk;
+  logic        stbd_count_clk;
 
   always_comb begin
     port_take = word_valid & (word_code == 2'd1) & port_active & run;
@@ -212,40 +251,65 @@ module rlp_sample_in (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_active <= 1'b0;
-      port_count <= 12'd0;
-      port_until <= 9'd0;
     end else if (!run) begin
       port_active <= 1'b0;
     end else if (ping_accept) begin
       port_active <= 1'b1;
-      port_count <= 12'd0;
-      port_until <= PORT_FIRST_END;
-    end else if (port_take) begin
-      port_count <= port_count + 12'd1;
-      port_until <= (port_until == 9'd0) ? BLOCK_STEP : port_until - 9'd1;
-      if (port_count == LAST_SAMPLE) begin
-        port_active <= 1'b0;
-      end
+    end else if (port_take & (port_count == LAST_SAMPLE)) begin
+      port_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stbd_active <= 1'b0;
-      stbd_count <= 12'd0;
-      stbd_until <= 9'd0;
     end else if (!run) begin
       stbd_active <= 1'b0;
     end else if (ping_accept) begin
       stbd_active <= 1'b1;
+    end else if (stbd_take & (stbd_count == LAST_SAMPLE)) begin
+      stbd_active <= 1'b0;
+    end
+  end
+
+  // counts restart on a ping and step on each taken sample
+  rlp_clock_gate u_cg_port_count (
+    .clk         (clk),
+    .enable      (ping_accept | port_take),
+    .test_enable (test_mode),
+    .gated_clk   (port_count_clk)
+  );
+
+  rlp_clock_gate u_cg_stbd_count (
+    .clk         (clk),
+    .enable      (ping_accept | stbd_take),
+    .test_enable (test_mode),
+    .gated_clk   (stbd_count_clk)
+  );
+
+  always_ff @(posedge port_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_count <= 12'd0;
+      port_until <= 9'd0;
+    end else if (ping_accept) begin
+      port_count <= 12'd0;
+      port_until <= PORT_FIRST_END;
+    end else begin
+      port_count <= port_count + 12'd1;
+      port_until <= (port_until == 9'd0) ? BLOCK_STEP : port_until - 9'd1;
+    end
+  end
+
+  always_ff @(posedge stbd_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stbd_count <= 12'd0;
+      stbd_until <= 9'd0;
+    end else if (ping_accept) begin
       stbd_count <= 12'd0;
       stbd_until <= STBD_FIRST_END;
-    end else if (stbd_take) begin
+    end else begin
       stbd_count <= stbd_count + 12'd1;
       stbd_until <= (stbd_until == 9'd0) ? BLOCK_STEP : stbd_until - 9'd1;
-      if (stbd_count == LAST_SAMPLE) begin
-        stbd_active <= 1'b0;
-      end
     end
   end
 
@@ -254,23 +318,35 @@ module rlp_sample_in (
   logic        stage_write_stbd;
   logic [8:0]  stage_address;
   logic [31:0] stage_data;
+  logic        stage_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_write_port <= 1'b0;
       stage_write_stbd <= 1'b0;
-      stage_address <= 9'd0;
-      stage_data <= 32'd0;
     end else begin
       stage_write_port <= port_take & ~hold_req;
       stage_write_stbd <= stbd_take & ~hold_req;
-      if (port_take) begin
-        stage_address <= port_count[8:0];
-        stage_data <= {port_in_phase, word_data};
-      end else if (stbd_take) begin
-        stage_address <= stbd_count[8:0];
-        stage_data <= {stbd_in_phase, word_data};
-      end
+    end
+  end
+
+  rlp_clock_gate u_cg_stage (
+    .clk         (clk),
+    .enable      (port_take | stbd_take),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_address <= 9'd0;
+      stage_data <= 32'd0;
+    end else if (port_take) begin
+      stage_address <= port_count[8:0];
+      stage_data <= {port_in_phase, word_data};
+    end else begin
+      stage_address <= stbd_count[8:0];
+      stage_data <= {stbd_in_phase, word_data};
     end
   end
 
@@ -286,6 +362,8 @@ module rlp_sample_in (
   logic               stbd_taken;
   logic               port_waiting_next;
   logic               stbd_waiting_next;
+  logic               port_base_clk;
+  logic               stbd_base_clk;
 
   always_comb begin
     blk_req = port_waiting | stbd_waiting;
@@ -302,10 +380,6 @@ module rlp_sample_in (
     if (!rst_n) begin
       port_waiting <= 1'b0;
       stbd_waiting <= 1'b0;
-      port_base <= 12'sd0;
-      stbd_base <= 12'sd0;
-      port_last <= 1'b0;
-      stbd_last <= 1'b0;
       first_side <= 1'b0;
       block_drop <= 1'b0;
       blk_complete <= 2'b00;
@@ -313,17 +387,47 @@ module rlp_sample_in (
       port_waiting <= port_waiting_next;
       stbd_waiting <= stbd_waiting_next;
       if (port_end) begin
-        port_base <= port_count - 12'd511;
-        port_last <= (port_count == PORT_LAST_END);
         first_side <= stbd_waiting_next;
       end
       if (stbd_end) begin
-        stbd_base <= stbd_count - 12'd511;
-        stbd_last <= (stbd_count == LAST_SAMPLE);
         first_side <= ~port_waiting_next;
       end
       block_drop <= (port_end & port_waiting & ~port_taken) | (stbd_end & stbd_waiting & ~stbd_taken);
       blk_complete <= {stbd_end, port_end};
+    end
+  end
+
+  rlp_clock_gate u_cg_port_base (
+    .clk         (clk),
+    .enable      (port_end),
+    .test_enable (test_mode),
+    .gated_clk   (port_base_clk)
+  );
+
+  rlp_clock_gate u_cg_stbd_base (
+    .clk         (clk),
+    .enable      (stbd_end),
+    .test_enable (test_mode),
+    .gated_clk   (stbd_base_clk)
+  );
+
+  always_ff @(posedge port_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_base <= 12'sd0;
+      port_last <= 1'b0;
+    end else begin
+      port_base <= port_count - 12'd511;
+      port_last <= (port_count == PORT_LAST_END);
+    end
+  end
+
+  always_ff @(posedge stbd_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stbd_base <= 12'sd0;
+      stbd_last <= 1'b0;
+    end else begin
+      stbd_base <= stbd_count - 12'd511;
+      stbd_last <= (stbd_count == LAST_SAMPLE);
     end
   end
 
