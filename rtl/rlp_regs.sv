@@ -82,12 +82,12 @@ module rlp_regs (
   logic [5:0]        flag_clear;
   logic [5:0]        irq_enable;
   logic [1:0]        timer_running;
-  logic [15:0]       timer [2];
   logic [1:0]        measured_valid;
-  logic [15:0]       measured [2];
+  logic [15:0]       measured_shown [2];
   logic [15:0]       measured_port;
   logic [15:0]       measured_starboard;
   logic [15:0]       measured_top;
+  logic              cycles_clk;
   logic [15:0]       block_cycles;
   logic [3:0]        line_shift_written;
 
@@ -282,33 +282,64 @@ module rlp_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timer_running <= '0;
-      timer[0] <= '0;
-      timer[1] <= '0;
       measured_valid <= '0;
-      measured[0] <= '0;
-      measured[1] <= '0;
     end else begin
       for (int side = 0; side < 2; side++) begin
         measured_valid[side] <= blk_written[side] & timer_running[side];
-        if (blk_written[side]) begin
-          measured[side] <= timer[side];
-        end
-
         if (blk_complete[side]) begin
           timer_running[side] <= 1'b1;
-          timer[side] <= 16'd1;
         end else if (blk_written[side]) begin
           timer_running[side] <= 1'b0;
-        end else if (timer_running[side] & (timer[side] != 16'hFFFF)) begin
-          timer[side] <= timer[side] + 16'd1;
         end
       end
     end
   end
 
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic        timer_clk;
+    logic [15:0] timer;
+    logic        measured_clk;
+    logic [15:0] measured;
+
+    // timer clocked while it runs and below its ceiling
+    rlp_clock_gate u_cg_timer (
+      .clk         (clk),
+      .enable      (blk_complete[side] | (timer_running[side] & ~blk_written[side] & (timer != 16'hFFFF))),
+      .test_enable (test_mode),
+      .gated_clk   (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timer <= '0;
+      end else if (blk_complete[side]) begin
+        timer <= 16'd1;
+      end else begin
+        timer <= timer + 16'd1;
+      end
+    end
+
+    rlp_clock_gate u_cg_measured (
+      .clk         (clk),
+      .enable      (blk_written[side]),
+      .test_enable (test_mode),
+      .gated_clk   (measured_clk)
+    );
+
+    always_ff @(posedge measured_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        measured <= '0;
+      end else begin
+        measured <= timer;
+      end
+    end
+
+    assign measured_shown[side] = measured_valid[side] ? measured : 16'd0;
+  end
+
   // a measurement in the same cycle as the clear is kept
-  assign measured_port = measured_valid[0] ? measured[0] : 16'd0;
-  assign measured_starboard = measured_valid[1] ? measured[1] : 16'd0;
+  assign measured_port = measured_shown[0];
+  assign measured_starboard = measured_shown[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -318,12 +349,18 @@ module rlp_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // largest block time, reloaded on a clear
+  rlp_clock_gate u_cg_cycles (
+    .clk         (clk),
+    .enable      (cycles_clear | (measured_top > block_cycles)),
+    .test_enable (test_mode),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_cycles <= '0;
-    end else if (cycles_clear) begin
-      block_cycles <= measured_top;
-    end else if (measured_top > block_cycles) begin
+    end else begin
       block_cycles <= measured_top;
     end
   end
