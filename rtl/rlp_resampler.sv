@@ -45,20 +45,34 @@ module rlp_resampler (
   logic [2:0]  pending_flags;
   logic [7:0]  pending_number;
   logic        line_start_now;
+  logic        pending_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
+    end else if (line_request) begin
+      request_pending <= 1'b1;
+    end else if (line_start_now) begin
+      request_pending <= 1'b0;
+    end
+  end
+
+  rlp_clock_gate u_cg_pending (
+    .clk         (clk),
+    .enable      (line_request),
+    .test_enable (test_mode),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_altitude <= 15'd0;
       pending_flags <= 3'd0;
       pending_number <= 8'd0;
-    end else if (line_request) begin
-      request_pending <= 1'b1;
+    end else begin
       pending_altitude <= altitude;
       pending_flags <= {line_detected, line_full, line_saturated};
       pending_number <= line_number;
-    end else if (line_start_now) begin
-      request_pending <= 1'b0;
     end
   end
 
@@ -76,6 +90,7 @@ module rlp_resampler (
   logic [7:0]  next_byte;
   logic [11:0] next_position;
   logic        ping_ending;
+  logic        header_clk;
 
   always_comb begin
     group_end = (slot == 2'd3);
@@ -96,9 +111,6 @@ module rlp_resampler (
       line_on <= 1'b0;
       line_side <= 1'b0;
       position <= PROLOGUE;
-      header_altitude <= 15'd0;
-      header_flags <= 3'd0;
-      header_number <= 8'd0;
       byte_data <= 8'd0;
       byte_valid <= 1'b0;
       byte_start <= 1'b0;
@@ -116,9 +128,6 @@ module rlp_resampler (
         line_on <= 1'b1;
         line_side <= 1'b0;
         position <= PROLOGUE;
-        header_altitude <= pending_altitude;
-        header_flags <= pending_flags;
-        header_number <= pending_number;
       end else if (line_end) begin
         line_on <= ~line_side;
         line_side <= 1'b1;
@@ -131,6 +140,25 @@ module rlp_resampler (
         byte_valid <= 1'b1;
         byte_start <= (next_position == 12'd0);
       end
+    end
+  end
+
+  rlp_clock_gate u_cg_header (
+    .clk         (clk),
+    .enable      (line_start_now),
+    .test_enable (test_mode),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_altitude <= 15'd0;
+      header_flags <= 3'd0;
+      header_number <= 8'd0;
+    end else begin
+      header_altitude <= pending_altitude;
+      header_flags <= pending_flags;
+      header_number <= pending_number;
     end
   end
 
@@ -161,18 +189,56 @@ module rlp_resampler (
     left_1 = {1'b0, trial_residual} - {6'b0, trial_slant, 1'b1};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // slant, residual and ground step once a group, the trials in the other three slots
+  logic slant_clk;
+  logic trial_clk;
+
+  rlp_clock_gate u_cg_slant (
+    .clk         (clk),
+    .enable      (line_on & (slot == 2'd3) & (position != PROLOGUE)),
+    .test_enable (test_mode),
+    .gated_clk   (slant_clk)
+  );
+
+  rlp_clock_gate u_cg_trial (
+    .clk         (clk),
+    .enable      (iterate & (slot != 2'd3)),
+    .test_enable (test_mode),
+    .gated_clk   (trial_clk)
+  );
+
+  always_ff @(posedge slant_clk or negedge rst_n) begin
     if (!rst_n) begin
       slant <= 16'd0;
       residual <= 22'd0;
       ground <= 11'd0;
-      trial_slant <= 16'd0;
-      trial_residual <= 22'd0;
-    end else if (line_on && position == 12'd0 && slot == 2'd3) begin
+    end else if (position == 12'd0) begin
       slant <= {1'b0, header_altitude[14:4], 4'd0};
       residual <= 22'd0;
       ground <= 11'd0;
-    end else if (iterate) begin
+    end else begin
+      ground <= ground + 11'd1;
+      if (!left_3[22]) begin
+        slant <= trial_slant + 16'd3;
+        residual <= left_3[21:0];
+      end else if (!left_2[22]) begin
+        slant <= trial_slant + 16'd2;
+        residual <= left_2[21:0];
+      end else if (!left_1[22]) begin
+        slant <= trial_slant + 16'd1;
+        residual <= left_1[21:0];
+      end else begin
+        slant <= trial_slant;
+        residual <= trial_residual;
+      end
+    end
+  end
+
+  always_ff @(posedge trial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trial_slant <= 16'd0;
+      trial_residual <= 22'd0;
+    end else begin
       case (slot)
         2'd0: begin
           trial_slant <= slant;
@@ -187,26 +253,10 @@ module rlp_resampler (
             trial_residual <= left_8[21:0];
           end
         end
-        2'd2: begin
+        default: begin
           if (!left_4[22]) begin
             trial_slant <= trial_slant + 16'd4;
             trial_residual <= left_4[21:0];
-          end
-        end
-        default: begin
-          ground <= ground + 11'd1;
-          if (!left_3[22]) begin
-            slant <= trial_slant + 16'd3;
-            residual <= left_3[21:0];
-          end else if (!left_2[22]) begin
-            slant <= trial_slant + 16'd2;
-            residual <= left_2[21:0];
-          end else if (!left_1[22]) begin
-            slant <= trial_slant + 16'd1;
-            residual <= left_1[21:0];
-          end else begin
-            slant <= trial_slant;
-            residual <= trial_residual;
           end
         end
       endcase
@@ -224,8 +274,16 @@ module rlp_resampler (
   logic        beyond;
   logic        upper_valid;
   logic        reading;
+  logic        address_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rlp_clock_gate u_cg_address (
+    .clk         (clk),
+    .enable      (iterate & (slot == 2'd3)),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_word <= 9'd0;
       upper_word <= 9'd0;
@@ -234,7 +292,7 @@ module rlp_resampler (
       fraction <= 4'd0;
       beyond <= 1'b0;
       upper_valid <= 1'b0;
-    end else if (iterate && slot == 2'd3) begin
+    end else begin
       lower_word <= slant_index[10:2];
       lower_lane <= slant_index[1:0];
       upper_word <= upper_index[10:2];
@@ -341,41 +399,81 @@ module rlp_resampler (
     blend_shifted = blend[19:4] >> shift;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // one register group a slot, each on its own clock gate
+  logic lower_clk;
+  logic upper_clk;
+  logic product_clk;
+  logic sample_clk;
+
+  rlp_clock_gate u_cg_lower (
+    .clk         (clk),
+    .enable      (line_on & (slot == 2'd3)),
+    .test_enable (test_mode),
+    .gated_clk   (lower_clk)
+  );
+
+  rlp_clock_gate u_cg_upper (
+    .clk         (clk),
+    .enable      (line_on & (slot == 2'd0)),
+    .test_enable (test_mode),
+    .gated_clk   (upper_clk)
+  );
+
+  rlp_clock_gate u_cg_product (
+    .clk         (clk),
+    .enable      (line_on & (slot == 2'd1)),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
+
+  rlp_clock_gate u_cg_sample (
+    .clk         (clk),
+    .enable      (line_on & (slot == 2'd2)),
+    .test_enable (test_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge lower_clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_value <= 16'd0;
-      upper_value <= 16'd0;
       held_upper_lane <= 2'd0;
       held_upper_valid <= 1'b0;
       held_fraction <= 4'd0;
       held_beyond <= 1'b0;
+    end else begin
+      lower_value <= side_rdata[16*lower_lane +: 16];
+      held_upper_lane <= upper_lane;
+      held_upper_valid <= upper_valid;
+      held_fraction <= fraction;
+      held_beyond <= beyond;
+    end
+  end
+
+  always_ff @(posedge upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_value <= 16'd0;
+    end else begin
+      upper_value <= held_upper_valid ? side_rdata[16*held_upper_lane +: 16] : 16'd0;
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lower_product <= 20'd0;
       upper_product <= 20'd0;
+    end else begin
+      lower_product <= lower_value * lower_weight;
+      upper_product <= upper_value * held_fraction;
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample_byte <= 8'd0;
-    end else if (line_on) begin
-      case (slot)
-        2'd3: begin
-          lower_value <= side_rdata[16*lower_lane +: 16];
-          held_upper_lane <= upper_lane;
-          held_upper_valid <= upper_valid;
-          held_fraction <= fraction;
-          held_beyond <= beyond;
-        end
-        2'd0: begin
-          upper_value <= held_upper_valid ? side_rdata[16*held_upper_lane +: 16] : 16'd0;
-        end
-        2'd1: begin
-          lower_product <= lower_value * lower_weight;
-          upper_product <= upper_value * held_fraction;
-        end
-        default: begin
-          if (held_beyond) begin
-            sample_byte <= 8'd0;
-          end else begin
-            sample_byte <= (blend_shifted > 16'd255) ? 8'd255 : blend_shifted[7:0];
-          end
-        end
-      endcase
+    end else if (held_beyond) begin
+      sample_byte <= 8'd0;
+    end else begin
+      sample_byte <= (blend_shifted > 16'd255) ? 8'd255 : blend_shifted[7:0];
     end
   end
 
