@@ -309,6 +309,22 @@ module rlp_resampler (
     reading = line_on & (position >= 12'd2) & (position <= 12'd2049) & ~beyond;
   end
 
+  // memory bist window
+  logic [2:0] bist_hold;
+  logic       bist_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_hold <= 3'b000;
+    end else begin
+      bist_hold <= {bist_hold[1:0], bist_bus[14]};
+    end
+  end
+
+  always_comb begin
+    bist_active = bist_bus[14] | (|bist_hold);
+  end
+
   // memory requests: slot 0 write, 1 and 2 resampler reads, 3 tracker read
   logic [1:0]  memory_req;
   logic [1:0]  memory_req_delay;
@@ -318,57 +334,127 @@ module rlp_resampler (
   logic [3:0]  memory_lanes [2];
   logic [63:0] memory_rdata [2];
   logic        track_side_read;
+  logic [8:0]  address_next;
+  logic [1:0]  request_next;
+  logic [1:0]  write_next;
+  logic [1:0]  read_next;
 
+  // word in each wrapper's read data register
+  logic [8:0]  rdata_word [2];
+  logic [1:0]  rdata_known;
+  logic [1:0]  rdata_match;
+
+  // a resampler read is skipped when the wrapper still holds its word, because
+  // the data then stay in place until the read would have landed
+  always_comb begin
+    case (slot)
+      2'd3: address_next = write_word;
+      2'd0: address_next = lower_word;
+      2'd1: address_next = upper_word;
+      default: address_next = track_word;
+    endcase
+    for (int side = 0; side < 2; side++) begin
+      rdata_match[side] = rdata_known[side] & (rdata_word[side] == address_next);
+      write_next[side] = (slot == 2'd3) & write_req & (write_side == side[0]);
+      case (slot)
+        2'd3: request_next[side] = write_next[side];
+        2'd0: request_next[side] = reading & (line_side == side[0]) & ~rdata_match[side];
+        2'd1: request_next[side] = reading & upper_valid & (line_side == side[0]) & ~rdata_match[side];
+        default: request_next[side] = track_req & (track_side == side[0]);
+      endcase
+      read_next[side] = request_next[side] & ~write_next[side];
+    end
+  end
+
+  // a write to the held word or a bist run leaves the read data unknown
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_req <= 2'b00;
       memory_req_delay <= 2'b00;
       memory_we <= 2'b00;
+      rdata_known <= 2'b00;
       track_side_read <= 1'b0;
-      for (int side = 0; side < 2; side++) begin
-        memory_address[side] <= 9'd0;
-        memory_wdata[side] <= 64'd0;
-        memory_lanes[side] <= 4'd0;
-      end
     end else begin
+      memory_req <= request_next;
       memory_req_delay <= memory_req;
+      memory_we <= write_next;
       for (int side = 0; side < 2; side++) begin
-        memory_req[side] <= 1'b0;
-        memory_we[side] <= 1'b0;
-        case (slot)
-          2'd3: begin
-            if (write_req && write_side == side[0]) begin
-              memory_req[side] <= 1'b1;
-              memory_we[side] <= 1'b1;
-              memory_address[side] <= write_word;
-              memory_wdata[side] <= write_data;
-              memory_lanes[side] <= write_lanes;
-            end
-          end
-          2'd0: begin
-            if (reading && line_side == side[0]) begin
-              memory_req[side] <= 1'b1;
-              memory_address[side] <= lower_word;
-            end
-          end
-          2'd1: begin
-            if (reading && upper_valid && line_side == side[0]) begin
-              memory_req[side] <= 1'b1;
-              memory_address[side] <= upper_word;
-            end
-          end
-          default: begin
-            if (track_req && track_side == side[0]) begin
-              memory_req[side] <= 1'b1;
-              memory_address[side] <= track_word;
-            end
-          end
-        endcase
+        if (bist_active) begin
+          rdata_known[side] <= 1'b0;
+        end else if (read_next[side]) begin
+          rdata_known[side] <= 1'b1;
+        end else if (write_next[side] && rdata_match[side]) begin
+          rdata_known[side] <= 1'b0;
+        end
       end
       if (slot == 2'd2 && track_req) begin
         track_side_read <= track_side;
       end
     end
+  end
+
+  // address, write data and held word registers per side
+  logic [1:0] request_clk;
+  logic [1:0] write_clk;
+  logic [1:0] word_clk;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic [8:0]  side_address;
+    logic [63:0] side_wdata;
+    logic [3:0]  side_lanes;
+    logic [8:0]  side_word;
+
+    rlp_clock_gate u_cg_request (
+      .clk         (clk),
+      .enable      (request_next[side]),
+      .test_enable (test_mode),
+      .gated_clk   (request_clk[side])
+    );
+
+    rlp_clock_gate u_cg_write (
+      .clk         (clk),
+      .enable      (write_next[side]),
+      .test_enable (test_mode),
+      .gated_clk   (write_clk[side])
+    );
+
+    rlp_clock_gate u_cg_word (
+      .clk         (clk),
+      .enable      (read_next[side]),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk[side])
+    );
+
+    always_ff @(posedge request_clk[side] or negedge rst_n) begin
+      if (!rst_n) begin
+        side_address <= 9'd0;
+      end else begin
+        side_address <= address_next;
+      end
+    end
+
+    always_ff @(posedge write_clk[side] or negedge rst_n) begin
+      if (!rst_n) begin
+        side_wdata <= 64'd0;
+        side_lanes <= 4'd0;
+      end else begin
+        side_wdata <= write_data;
+        side_lanes <= write_lanes;
+      end
+    end
+
+    always_ff @(posedge word_clk[side] or negedge rst_n) begin
+      if (!rst_n) begin
+        side_word <= 9'd0;
+      end else begin
+        side_word <= address_next;
+      end
+    end
+
+    assign memory_address[side] = side_address;
+    assign memory_wdata[side] = side_wdata;
+    assign memory_lanes[side] = side_lanes;
+    assign rdata_word[side] = side_word;
   end
 
   always_comb begin
@@ -510,21 +596,7 @@ module rlp_resampler (
   end
 
   // line memories, each on its own clock gate
-  logic [2:0] bist_hold;
-  logic       bist_active;
   logic [1:0] memory_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_hold <= 3'b000;
-    end else begin
-      bist_hold <= {bist_hold[1:0], bist_bus[14]};
-    end
-  end
-
-  always_comb begin
-    bist_active = bist_bus[14] | (|bist_hold);
-  end
 
   rlp_clock_gate u_cg_line_port (
     .clk         (clk),
