@@ -106,34 +106,17 @@ module rlp_butterfly #(
   if (ENGINE_MULTIPLIERS == 2) begin : g_second_multiplier
     logic [31:0] low_data;
     logic [31:0] low_coefficient;
-    logic [1:0]  fused_delay;
-    logic        input_clk;
-    logic        multiplier_clk;
+    logic        second_clk;
 
-    // the multiplier keeps its clock for two cycles after the fused stage, to clear its clip flag
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fused_delay <= 2'b00;
-      end else begin
-        fused_delay <= {fused_delay[0], fused};
-      end
-    end
-
-    rlp_clock_gate u_cg_input (
+    // fused stays high until the stage has drained, so the clip flag is clear before the gate closes
+    rlp_clock_gate u_cg_second (
       .clk         (clk),
       .enable      (fused),
       .test_enable (test_mode),
-      .gated_clk   (input_clk)
+      .gated_clk   (second_clk)
     );
 
-    rlp_clock_gate u_cg_multiplier (
-      .clk         (clk),
-      .enable      (fused | (|fused_delay)),
-      .test_enable (test_mode),
-      .gated_clk   (multiplier_clk)
-    );
-
-    always_ff @(posedge input_clk or negedge rst_n) begin
+    always_ff @(posedge second_clk or negedge rst_n) begin
       if (!rst_n) begin
         low_data <= '0;
         low_coefficient <= '0;
@@ -144,7 +127,7 @@ module rlp_butterfly #(
     end
 
     rlp_cmul u_multiplier_low (
-      .clk          (multiplier_clk),
+      .clk          (second_clk),
       .rst_n        (rst_n),
       .data         (low_data),
       .coefficient  (low_coefficient),
