@@ -665,6 +665,103 @@ samples. They would take about 4.5 mW against about 25 mW at full load, about
 18% against the specification's limit of 15%. While the engine waits, idle
 SRAMs also have ``A_MEN`` low.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+A flop takes about 5 uW of clock power at 118 MHz at the typical corner,
+whether or not it changes. The root gates stay open for most of a full-load
+window, because the engine runs its stages and the resampler sends a line
+while the magnitude unit, the second multiplier, the host paths and most
+held registers wait. Release 1.1 therefore puts each group of registers that
+loads under one condition behind an ``rlp_clock_gate`` of its own, on the
+clock of its unit and with its test enable tied to ``test_mode``. The
+registers behind a gate are written without their load condition, so the
+gate alone makes them hold. A gate pays for itself from about eight flops.
+Pulses, flags that must clear when their condition ends, and counters that
+count in every cycle stay on their unit's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - unit
+     - gate and enable
+     - registers
+   * - every SRAM wrapper
+     - ``u_cg_read``: ``read_load``, the registered read of the cycle before
+     - read data register (16 to 64 flops)
+   * - magnitude
+     - ``u_cg_input``: ``out_valid``; ``u_cg_pipeline``: a sample anywhere in
+       the first five stages
+     - input sample, absolute values, magnitude, gain and product stages,
+       slant indices of the stages (258 flops)
+   * - magnitude
+     - ``u_cg_pack``: an in-range sample or a flush; ``g_lane[k].u_cg_lane``:
+       an in-range sample for lane k
+     - packed word, its lanes and mask (79 flops)
+   * - magnitude
+     - ``u_cg_head``, ``u_cg_tail``: a pop or push that loads the entry
+     - the two write queue entries (160 flops)
+   * - magnitude
+     - ``u_cg_host``: a host request to the gain window; ``u_cg_gain``: a
+       gain memory request
+     - host address and data, gain memory address and write data (49 flops)
+   * - engine, bank ports
+     - ``g_write_data[b].u_cg_write``: a write to bank b
+     - write data of each bank (4 x 32 flops)
+   * - engine, read crossbar
+     - ``u_cg_operand``: ``load``; ``u_cg_replica``: ``load`` in the fused
+       stage
+     - operands and coefficient (96 flops), low replica half (32 flops)
+   * - engine, butterfly
+     - ``g_second_multiplier.u_cg_second``: ``fused``, which falls only
+       once the stage has drained, after the clip flag has cleared
+     - the second multiplier's operands and its two stages (290 flops)
+   * - engine, coefficient ports
+     - ``u_cg_data``: a host access; ``u_cg_answer``: an answer and the cycle
+       after it, which clears it
+     - host write data and half select (33 flops), host read data (32 flops)
+   * - sample input
+     - ``u_cg_pop``: a FIFO pop; ``u_cg_ping``: an accepted ping;
+       ``u_cg_port_phase``, ``u_cg_stbd_phase``: the side's in-phase word;
+       ``u_cg_port_count``, ``u_cg_stbd_count``: a ping or a sample taken;
+       ``u_cg_stage``: a sample taken; ``u_cg_port_base``,
+       ``u_cg_stbd_base``: the end of a block
+     - read pointer and FIFO word, ping count, in-phase words, sample counts
+       and block ends, staging address and data, block bases (184 flops)
+   * - resampler
+     - ``u_cg_pending``: a line request; ``u_cg_header``: a line start;
+       ``u_cg_slant``, ``u_cg_trial``, ``u_cg_address``: the slots of the
+       slant step that load them; ``u_cg_lower``, ``u_cg_upper``,
+       ``u_cg_product``, ``u_cg_sample``: the slot of each interpolation stage
+     - pending and header fields, slant, residual and ground, trials, read
+       addresses, interpolation stages (255 flops)
+   * - resampler, each side
+     - ``g_side[s].u_cg_request``: a request to that line memory;
+       ``g_side[s].u_cg_write``: a write to it; ``g_side[s].u_cg_word``: a
+       read of it
+     - memory address (9 flops), write data and lanes (68 flops), the word
+       that the wrapper's read data register holds (9 flops)
+   * - registers
+     - ``g_side[s].u_cg_timer``: a block start, or the timer running below
+       its ceiling; ``g_side[s].u_cg_measured``: the block written;
+       ``u_cg_cycles``: a clear or a larger measurement
+     - block timers, measurements and ``BLOCK_CYCLES`` (80 flops)
+
+The resampler also skips a line-memory read whose word the side's wrapper
+read data register already holds. Each side keeps the address of the last
+word read into that register, by the resampler or the tracker, and forgets
+it at reset, during BIST and when the magnitude unit writes that word. A
+skipped read leaves the register as the read would have left it, since no
+other read of that memory lands before the data are taken. The slant index
+moves by at most one sample an output, so on the workload the resampler
+reads 0.3 words an output instead of 2.
+
+The enables come from registers through a few gates, because a gate's enable
+is timed against the clock at the gate, which is earlier than at its
+registers by the latency of the tree below it. In ``shift`` and ``capture``
+the test enable opens every gate, so every scan flop shifts and captures.
+
 Clock-path transition
 ~~~~~~~~~~~~~~~~~~~~~
 
