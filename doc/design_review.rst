@@ -211,6 +211,44 @@ records that cover each fix.
        ``workload``: pings exactly 2,439 samples apart at 2.5 MS/s against
        the model.
 
+Release 1.1 changed the clock plan, with register clock gates inside the
+units and line-memory reads that reuse the held word (Specification chapter,
+section Register clock gates), and had the same review. Its findings are
+R3-1 and R3-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Power window shorter than a block period. The workload's full-load
+       window holds 4,248 cycles, while each side's block recurs every
+       12,130 cycles at 2.5 MS/s, so the window holds at most one unload
+       (269 cycles) and one fused stage (265 cycles) and may hold none. Once
+       the magnitude unit and the second multiplier are gated, their share
+       of the window's power swings between none and 1.4 times their average
+       with the window's phase, so the full-load figure no longer stands for
+       the average.
+     - medium
+     - The window is the bench's and stays as it is. The power over a whole
+       block period from the window's start is measured beside it and
+       reported with the sign-off figure.
+     - ``make own-power-period``, in the run records of release 1.1
+   * - R3-2
+     - Dead enable of the second multiplier's gate. ``fused`` falls only once
+       the fused stage has drained, three cycles or more after the last
+       valid product, so the clip flag has cleared long before. The two
+       extra cycles of the gate's enable changed no output.
+     - low
+     - The gate is enabled by ``fused`` alone.
+     - Bench runs ``cases`` with saturating inputs (the sticky saturation
+       bit), sign-off mutants
+
 The review also recomputed the following and found them sound:
 
 * the pad count (54 signal and 20 supply pads, 74 in all, with 49 boundary
@@ -226,3 +264,20 @@ The review also recomputed the following and found them sound:
   or less, which needs a bare output register)
 * MISO launched on the rising edge (55 ns), and the sample port (28 ns left)
 * the IR drop limit of 1.6% as 2% at 1.25 times the power
+
+For release 1.1 the review recomputed the following and found them sound:
+
+* every gated group loads under exactly the conditions of its former load
+  multiplexer, the ``run`` priority of the sample input and the timer's
+  ceiling included
+* the magnitude pipeline's gate covers its last stage through
+  ``stage_valid[4]``, and the gain read lands one cycle before it is taken
+* the line-memory gates stay open for the cycle in which the read register
+  loads, and BIST opens them
+* the flop counts behind the gates, 1,853 in the units and 432 in the
+  wrappers' read registers
+* the gate enables, each from registers through at most a 16-bit compare
+* ``test_mode`` opens every gate in ``shift`` and capture, and the other
+  modes hold it at 0
+* a line-memory word is written while the resampler holds it only in an
+  overrun, which ``LINE_OVERRUN`` flags, and the held word is forgotten then

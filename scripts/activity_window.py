@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Activity files of the workload's idle and full-load windows on a netlist.
 
-usage: activity_window.py NETLIST [--out DIR] [--timeout S]
+usage: activity_window.py NETLIST [--out DIR] [--period-ns NS] [--timeout S]
 
 Runs the bench of design.json with its workload plusargs on the netlist and
 reads FIGURE idle_start_ns, idle_end_ns, full_start_ns and full_end_ns. The
 run must end with BENCH PASS. Each window is then simulated again and dumped
 from its start to its end as DIR/idle.vcd and DIR/full.vcd, under the scope
-activity_tb/bench/dut. The simulator command comes from SIM_RUN (tools/sim.mk).
+activity_tb/bench/dut. With --period-ns, a third window of that length from
+the start of the full-load window is dumped as DIR/period.vcd. The simulator
+command comes from SIM_RUN (tools/sim.mk).
 """
 
 import argparse
@@ -70,6 +72,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("netlist")
     parser.add_argument("--out", default=str(ROOT / "build/own/activity"))
+    parser.add_argument("--period-ns", type=float)
     parser.add_argument("--timeout", type=float, default=3600.0)
     args = parser.parse_args()
 
@@ -108,8 +111,13 @@ def main():
         if not 0.0 < start < end:
             fail(f"no {window} window in the workload run ({start:.0f} to {end:.0f} ns)")
         print(f"activity_window: {window} from {start:.0f} ns to {end:.0f} ns")
+    windows = list(WINDOWS)
+    if args.period_ns:
+        figures["period_start_ns"] = figures["full_start_ns"]
+        figures["period_end_ns"] = figures["full_start_ns"] + args.period_ns
+        windows.append("period")
 
-    for window in WINDOWS:
+    for window in windows:
         start, end = figures[f"{window}_start_ns"], figures[f"{window}_end_ns"]
         dump = out / f"{window}.vcd"
         dump.unlink(missing_ok=True)

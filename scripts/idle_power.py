@@ -2,7 +2,7 @@
 """Idle against full-load standard-cell power.
 
 usage: idle_power.py --netlist V --sdc SDC --lib LIB... --idle ACT --full ACT
-                     [--spef SPEF] [--idle-bound-mw MW] [--top cinnabar]
+                     [--spef SPEF] [--idle-bound-mw MW] [--period ACT] [--top cinnabar]
                      [--scope cinnabar_tb/dut] [--out DIR]
 
 Each activity file (VCD, or SAIF by its suffix) holds one window of the
@@ -12,7 +12,8 @@ sequential, combinational and clock groups of the timer's power report, so
 macros and pads are left out. Idle must be at most 15% of full load, and at
 most --idle-bound-mw where that is given, and the activity file must annotate
 at least 90% of the pins. Each window's power of every instance is written to
-WINDOW_instances.tsv beside the reports.
+WINDOW_instances.tsv beside the reports. A --period activity file, a longer
+window from the start of full load, is reported as well and judged by nothing.
 """
 
 import argparse
@@ -99,13 +100,15 @@ def main():
     parser.add_argument("--full", required=True)
     parser.add_argument("--spef")
     parser.add_argument("--idle-bound-mw", type=float)
+    parser.add_argument("--period")
     parser.add_argument("--top", default="cinnabar")
     parser.add_argument("--scope", default="cinnabar_tb/dut")
     parser.add_argument("--out", default=str(ROOT / "build/own/idle_power"))
     parser.add_argument("--timeout", type=float, default=1800.0)
     args = parser.parse_args()
 
-    for name in [args.netlist, args.idle, args.full, *args.sdc, *args.lib] + ([args.spef] if args.spef else []):
+    optional = [name for name in (args.spef, args.period) if name]
+    for name in [args.netlist, args.idle, args.full, *args.sdc, *args.lib] + optional:
         if not Path(name).is_file():
             fail(f"missing file {name}")
     out = Path(args.out).resolve()
@@ -120,6 +123,9 @@ def main():
     full = window_power(args, "full", Path(args.full).resolve(), out)
     if full <= 0.0:
         fail("full-load power is zero")
+    if args.period:
+        period = window_power(args, "period", Path(args.period).resolve(), out)
+        print(f"idle_power: period window {period * 1e3:.3f} mW against the full-load window's {full * 1e3:.3f} mW")
     share = 100.0 * idle / full
     print(f"idle_power: idle {idle * 1e3:.3f} mW is {share:.1f}% of full load {full * 1e3:.3f} mW "
           f"(at most {LIMIT_PCT:g}%)")

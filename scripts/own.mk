@@ -45,7 +45,8 @@ own_liberty = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
     $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(own_sram_$(1)).lib)
 
 .PHONY: own-checks own-tm2-spacing own-spares own-decap own-clock-slew own-fourstate \
-    own-fourstate-netlist own-activity own-idle-power own-scan-shift own-selftest own-power-breakdown
+    own-fourstate-netlist own-activity own-idle-power own-scan-shift own-selftest own-power-breakdown \
+    own-power-period
 
 own-checks: own-tm2-spacing own-spares own-decap own-fourstate-netlist \
     own-idle-power own-power-breakdown own-scan-shift own-clock-slew
@@ -91,6 +92,17 @@ own-idle-power: $(OWN_IDLE_ACTIVITY) $(OWN_FULL_ACTIVITY)
 	    --lib $(call own_liberty,typ_1p20V_25C) $(if $(OWN_POWER_SPEF),--spef $(OWN_POWER_SPEF)) \
 	    --idle $(OWN_IDLE_ACTIVITY) --full $(OWN_FULL_ACTIVITY) --scope activity_tb/bench/dut \
 	    --idle-bound-mw $(OWN_IDLE_BOUND_MW) --out $(OWN)/idle_power
+
+# standard-cell power over one block of each side (12,130 cycles at 2.5 MS/s)
+# from the start of full load, beside the workload's shorter window
+OWN_PERIOD_NS ?= 102800
+
+own-power-period:
+	$(OWN_PYTHON) scripts/activity_window.py $(OWN_NETLIST) --period-ns $(OWN_PERIOD_NS) --out $(OWN)/activity_period
+	$(OWN_PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --sdc constraints/func.sdc \
+	    --lib $(call own_liberty,typ_1p20V_25C) $(if $(OWN_POWER_SPEF),--spef $(OWN_POWER_SPEF)) \
+	    --idle $(OWN)/activity_period/idle.vcd --full $(OWN)/activity_period/full.vcd \
+	    --period $(OWN)/activity_period/period.vcd --scope activity_tb/bench/dut --out $(OWN)/power_period
 
 # power by unit and cell group: the sign-off figure and the two own windows
 own-power-breakdown: own-idle-power
