@@ -274,8 +274,9 @@ For release 1.1 the review recomputed the following and found them sound:
   ``stage_valid[4]``, and the gain read lands one cycle before it is taken
 * the line-memory gates stay open for the cycle in which the read register
   loads, and BIST opens them
-* the flop counts behind the gates, 1,853 in the units and 432 in the
-  wrappers' read registers
+* the flop counts behind the gates outside the resampler, 1,853 in the units
+  and 432 in the wrappers' read registers (the resampler's gates were
+  reviewed as a plan, before their RTL)
 * the gate enables, each from registers through at most a 16-bit compare
 * ``test_mode`` opens every gate in ``shift`` and capture, and the other
   modes hold it at 0
