@@ -1080,3 +1080,33 @@ keep the macro, its functional port and the read data register. The change is
 structural only: the equivalence check proves the netlist synthesized from the
 new RTL equal to the RTL before the change (``make equivalence-frozen``), and
 the bench runs pass unchanged.
+
+Release 1.1 changes the RTL to recover power, because the towfish's housing
+and tow cable set a budget of 48 mW at full load and 3.0 mW of idle
+standard-cell power, against 53.74 mW and 3.849 mW in release 1.0 (run
+R010). Each change keeps the function at the pins, and the bench runs pass
+unchanged. The equivalence check proves each new netlist equal to the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - figures before and after
+   * - SRAM wrappers clock their read data registers through a gate on the
+       registered read
+     - 432 flops loaded through a feedback multiplexer and took the clock
+       in every cycle
+     - see the table of run R013 for all changes together
+   * - magnitude, engine, sample input and register units clock their held
+       registers through gates of their own (section Register clock gates)
+     - in the sign-off window 2,587 flops loaded under an enable (9.76 mW)
+       and the magnitude unit's and second multiplier's pipelines
+       (about 4 mW) took the clock while they held
+     - R012 and R013
+   * - the resampler reads a line-memory word only when the wrapper does not
+       already hold it
+     - two reads of 26 pJ for every output, where the slant index moves by
+       at most one sample an output
+     - 2.0 reads an output before, 0.3 after, on the workload
