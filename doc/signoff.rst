@@ -42,9 +42,14 @@ simulator command of the simulations is in ``tools/sim.mk``.
      - ``fourstate_reset.py``
      - ``own-fourstate``, ``own-fourstate-netlist``
    * - idle power
-     - idle standard-cell power at most 15% of full load
+     - idle standard-cell power at most 15% of full load, and at most 3.0 mW
+       from release 1.1
      - ``idle_power.py``
      - ``own-idle-power``
+   * - power by unit
+     - a report, judged by nothing
+     - ``power_breakdown.py``
+     - ``own-power-breakdown``, ``own-power-period``
    * - scan
      - four chains that shift, balanced within one flop, holding every scan
        flop
@@ -276,6 +281,185 @@ idle window in which the gate stayed open and the data kept moving, gives
 
 Not covered: glitches, which the activity files of a zero-delay simulation do
 not hold, and the SRAMs' share of the power budget.
+
+Release 1.1 adds a bound of 3.0 mW on idle standard-cell power, beside the
+limit of 15% of full load, so that the check fails above either
+(``--idle-bound-mw``, ``OWN_IDLE_BOUND_MW`` in ``scripts/own.mk``). The
+self-test shows the bound failing on the good case with a bound of 1e-9 mW.
+``make own-power-period`` adds a third window of 102.8 us (one block of each
+side at 2.5 MS/s) from the start of the full-load window and reports its
+power, which nothing judges.
+
+Power by unit
+-------------
+
+``power_breakdown.py`` reads instance power tables (the sign-off power
+check's ``power/instances.tsv`` and the two tables that ``idle_power.py``
+writes) and sums them by unit and by the timer's cell groups. The timer finds
+the clock network on the netlist with the ``func`` constraints, as its power
+report does, and every clock buffer goes to the clock tree's row. A
+combinational cell is given to the unit of the first register or macro that
+it feeds, since the flat netlist's generated names carry no hierarchy.
+``make own-power-breakdown`` writes ``build/own/power_breakdown.txt``.
+
+Full load, sign-off power check (typical corner, the workload's window), in
+mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - release 1.0 (R010)
+     - release 1.1 (R012)
+     - change
+   * - engine: banks, twiddles, replica, wrappers
+     - 13.48
+     - 12.66
+     - -0.82
+   * - engine: butterfly and multipliers
+     - 8.96
+     - 8.05
+     - -0.91
+   * - clock tree and root gates
+     - 6.91
+     - 5.98
+     - -0.93
+   * - pads
+     - 6.75
+     - 7.50
+     - +0.75
+   * - resampler and line memories
+     - 4.70
+     - 1.59
+     - -3.11
+   * - magnitude and gain
+     - 3.15
+     - 0.37
+     - -2.78
+   * - engine: bank ports
+     - 1.97
+     - 1.49
+     - -0.48
+   * - engine: sequencer
+     - 1.46
+     - 1.47
+     - +0.01
+   * - engine: read crossbar
+     - 1.45
+     - 1.24
+     - -0.21
+   * - sample input
+     - 1.54
+     - 0.58
+     - -0.96
+   * - engine: coefficient ports
+     - 0.68
+     - 0.29
+     - -0.39
+   * - registers
+     - 0.58
+     - 0.26
+     - -0.32
+   * - tracker, line port, TAP, BIST, SPI
+     - 0.36
+     - 0.36
+     - 0.00
+   * - spares, ties, decap and fill
+     - 1.75
+     - 1.35
+     - -0.40
+   * - total
+     - 53.74
+     - 43.21
+     - -10.53
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cell group
+     - release 1.0 (R010)
+     - release 1.1 (R012)
+     - change
+   * - sequential
+     - 20.86
+     - 12.67
+     - -8.19
+   * - macros
+     - 13.10
+     - 11.38
+     - -1.72
+   * - clock
+     - 6.92
+     - 6.10
+     - -0.82
+   * - pads
+     - 6.75
+     - 7.50
+     - +0.75
+   * - combinational
+     - 6.11
+     - 5.55
+     - -0.56
+
+In release 1.0, 2,587 flops loaded under an enable (9.76 mW) and 1,803 did
+not (10.50 mW, 5.70 mW of it in the butterfly's 743). In release 1.1, 2,445
+flops sit behind a gate of their own unit and take 4.26 mW at full load. The
+clock group holds the tree and every clock gate, so it falls by less than the
+tree's own row. The pads rise by 0.76 mW because the layout ends scan chain
+0 on a flop that toggles in functional operation, and ``scan_out[0]`` drives
+the board's 8 pF; the function leaves the scan outputs free outside test
+mode.
+
+The macro figures rest on the Liberty's state-dependent energies, with the
+timer taking the states of ``A_MEN``, ``A_WEN`` and ``A_REN`` as
+independent. Where ``A_MEN`` and ``A_REN`` move together, as in a line
+memory read, this counts the read energy by the square of its duty cycle, so
+the line memories' 0.008 mW of release 1.1 understates their reads (0.3 words
+an output, about 0.2 mW by the datasheet energy of 26 pJ a read).
+
+Idle, standard cells and pads (flow extraction, typical corner, the
+workload's idle window), in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - release 1.0 (R010)
+     - release 1.1 (R012)
+     - change
+   * - sample input
+     - 1.45
+     - 0.46
+     - -0.99
+   * - clock tree and root gates
+     - 1.38
+     - 1.36
+     - -0.02
+   * - registers
+     - 0.57
+     - 0.16
+     - -0.41
+   * - line port, TAP, tracker, resampler, BIST
+     - 0.25
+     - 0.30
+     - +0.05
+   * - spares and other
+     - 0.21
+     - 0.16
+     - -0.05
+   * - standard cells in all
+     - 3.849
+     - 2.431
+     - -1.418
+
+Over the 102.8 us block period from the start of the full-load window
+(``make own-power-period``, flow extraction, layout of R012) the standard
+cells take 21.87 mW against the window's 24.74 mW, and the macros and pads
+13.88 mW against 19.67 mW. The sign-off window therefore sits above the
+average of a block period rather than below it.
 
 Scan shift
 ----------
