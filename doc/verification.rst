@@ -386,3 +386,29 @@ survivors of that draw are left as they are:
   resampler's lower product, the sequencer's staging side stuck at 0 on a
   take, and the tracker's line-detected condition inverted. These are
   weaknesses of the bench that a longer or more varied run could reach.
+
+The register clock gates and the line-memory read reuse of release 1.1 moved
+the draw again. The bench, now locked, catches 23 of 30 over all modules
+(76.7%, against 85%) and 14 of 20 in control logic (70%, the bar) in run
+R012, and the mutant check stands in the pending list. Four survivors over
+all modules are those listed above (the collar's BIST address bit, the
+``read_load`` BIST term, the block-time comparison and the ``smp_clk``
+synchronizer's second flop). Three are new:
+
+* The port side of the resampler no longer forgetting its held word when the
+  magnitude unit writes that word. A write to the held word comes only in an
+  overrun, and the bench's overrun run at 5 MS/s compares no bytes.
+* The read data register of ``u_line_stbd`` without its reset, and the read
+  crossbar's low replica half without its reset. Both are loaded before they
+  are read after every reset, so no input sequence shows the difference, and
+  the sign-off command's bounded proof leaves them undecided.
+
+In control logic the new survivors are the replica gate's enable with its
+``load`` term stuck at 1, which clocks the low replica half in more cycles
+with the same data, and the tracker's clock request stuck at 1, which costs
+power only. Both change no output.
+
+Assertions in the RTL do not help here, because the sign-off command builds
+each mutant from the RTL as its synthesis front end reads it, without
+assertions. A new bench can only be an extra bench, which the command counts
+for the ordinary run but not at a release, where the locked bench binds.
