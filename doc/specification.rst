@@ -979,8 +979,11 @@ The frozen netlist has 538,841 um2 of cells, which with an 8% allowance for
 placement repair and the 885,317 um2 of macros gives a core of 1,680.0 x
 1,682.1 um at 52%. Each side adds 355 um (70 um seal ring, 70 um bond pad,
 180 um pad cell and 35 um core ring), so the die is 2,393 x 2,393 um,
-5.73 mm2. The Floorplan chapter derives the die and core and gives the
-placement.
+5.73 mm2. Release 1.1 changes the RTL after the freeze (section RTL freeze),
+and its netlist of 517,688 um2 gives a core of 1,667.0 um and a die of
+2,378 um square, 5.65 mm2. The pads keep their order and stand at an even
+pitch along the shorter sides, as the Pad map chapter lists. The Floorplan chapter derives the die and core
+and gives the placement.
 
 The cells grow beyond the netlist's area. The placed design holds
 574,831 um2 of cells, 51.7% utilization, and the routed design of run R003
