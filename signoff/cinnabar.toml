@@ -135,9 +135,9 @@ plusargs = [
     "+fault_inst=.u_stage_port. +fault_kind=sa0 +fault_addr=300 +fault_bit=31 +expect_fail=00000000001",
 ]
 
-# a port block written into the port line memory ahead of the line that is
-# waiting for it, over the word that the line's first read skips; the bytes
-# are compared with a recording of the RTL, not with the model
+# the next ping's port block written over the word that the port read data
+# register holds, while the line that reads that word first is waiting; the
+# bytes are compared with a recording of the RTL, not with the model
 [[extra_bench]]
 top = "overrun_tb"
 files = ["tb/sample_source.sv", "tb/spi_master.sv", "tb/jtag_master.sv", "tb/line_monitor.sv", "tb/overrun_tb.sv"]
