@@ -412,3 +412,23 @@ Assertions in the RTL do not help here, because the sign-off command builds
 each mutant from the RTL as its synthesis front end reads it, without
 assertions. A new bench can only be an extra bench, which the command counts
 for the ordinary run but not at a release, where the locked bench binds.
+
+The survivor in the resampler is answered by the extra bench ``overrun_tb``
+(``tb/overrun_tb.sv``), which makes a port line wait while the next ping's
+port block writes the word that the port read data register holds and that
+the waiting line reads first. Ping 0 (2.5 MS/s) fills every line-memory word
+and sets the altitude. Ping 1 (5 MS/s) has its port bottom at slant 41 and
+no starboard bottom, so the port search ends on word 11 and the starboard
+search reads the whole line. Two MBIST holds, each withdrawn through the TAP
+before it is granted, drop ping 2's starboard block 0 and keep ping 1's lines
+waiting until ping 2's port block 0 has written word 11. The bench checks
+``PING_COUNT``, ``LINE_OVERRUN``, ``BLOCK_DROP``, the overrun bit in ping 1's
+port header and all 12,312 bytes of the six lines. The model has no timing of
+line-memory writes against reads, so ``tests/cases/overrun/expected.hex`` is
+a recording of the RTL (``make_case.py --record``), not a prediction; the
+script writes the setup and samples and checks the tracker's detections and
+altitudes in the model. With the port side's forgetting removed, bytes 4 to
+14 of ping 1's port line differ. The holds are fixed offsets with about 80
+``clk`` cycles of margin: a change of block timing must be followed by a new
+recording and a new check that the write still lands on the held word. With
+it the draw over all modules is caught 24 of 30 times in the ordinary run.
