@@ -13,67 +13,74 @@ interface chapter.
 
 <img src="doc/layout.png" width="420" alt="routed layout of cinnabar">
 
-The picture is the routed layout of the closing run R010 (commit 19e45a1): the
-staging SRAMs on the west edge, the four engine banks around the butterfly
-channel in the middle, the replica memory on the south edge, the line
-memories and the gain memory on the north and east edges, inside the 74-pad
-ring.
+The picture is the routed layout of release 1.1 (run R013, commit 06ea8d2):
+the staging SRAMs on the west edge, the four engine banks around the
+butterfly channel in the middle, the replica memory on the south edge, the
+line memories and the gain memory on the north and east edges, inside the
+74-pad ring.
 
-**Status: release 1.0, SIGNOFF PASS.** Run R010 built the layout with
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 19e45a1
-with an empty build folder, in one piece: layout to GDS, the whole sign-off
-command (SIGNOFF PASS, 28 checks), every own check and every final-netlist
-simulation, in 58 minutes. Run R011, the sign-off command with `--release` on
-that layout, passed 29 checks (see [doc/release.rst](doc/release.rst)), and
-`make handoff` built every hand-off view there. The kit's extra DRC
-rules passed on the same layout (run R009, `make drc-extra`, 42 minutes). The
-lock check reads N/A in a clone that has no locked limits beside it; the
-limits file in `signoff/` is the locked copy.
+**Status: release 1.1, not signed off.** Release 1.1 recovers power: 43.21 mW
+at full load against a goal of 48.0 mW (53.74 mW in release 1.0) and 2.431 mW
+of idle standard-cell power against a bound of 3.0 mW (3.849 mW). Run R013
+built the layout with `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone of commit 06ea8d2 with an empty build folder and the locked limits
+beside it. Two items are open and stand in `signoff/pending`: the sign-off
+command's mutant bar (23 of 30 caught by the locked bench against 26, since
+the new RTL moved the draw onto mutants that no test at the pins can show or
+that only an overrun's bytes show), and the final-netlist BIST simulation
+with the fast corner's SDF (a read register behind its new gate takes the
+word of the same edge from an SRAM model without output delay). Every other
+sign-off check, every own check and every other final-netlist simulation
+passes. Run R014, the sign-off command with `--release` on that layout,
+reports the open items, and `make handoff` built the hand-off views there
+([doc/release.rst](doc/release.rst)).
 
-Closed: timing in all four modes at the slow, typical and fast corners with
-a 0.35 ns clock-path transition limit, the electrical limits, placement,
-routing on Metal1 to Metal5, the power grid and static IR drop, DRC with fill
-and seal ring (the kit's extra rules included), LVS, equivalence of the
-netlists with the RTL (and of the synthesized netlist with the RTL before the
-BIST collar moved), the testbench on RTL and both netlists, coverage and
-mutants, the outline goal, the own checks (utilization, idle power, spares,
-decap, TopMetal2 spacing, clock-path slew, scan shift, four-state reset) and
-the final-netlist memory BIST and boundary register simulations with and
-without SDF. Open, with reasons in the closing list below: the limits of the
-hand-off timing models of a padded die, the IDCODE manufacturer field, and
-the mutant survivors listed in the verification notes.
+Release 1.0 (commit 19e45a1) is signed off: SIGNOFF PASS in runs R010 and
+R011 (`--release`). `git checkout 19e45a1 && make signoff` rebuilds it.
+
+Closed in release 1.1: timing in all four modes at the slow, typical and
+fast corners with a 0.35 ns clock-path transition limit, the electrical
+limits, placement, routing on Metal1 to Metal5, the power grid and static IR
+drop, DRC with fill and seal ring, LVS, equivalence of the netlists with the
+RTL, the testbench on RTL and both netlists, coverage, the goals (throughput,
+outline, power), the own checks (utilization, idle power with its new bound,
+spares, decap, TopMetal2 spacing, clock-path slew, scan shift, four-state
+reset) and the final-netlist boundary register simulation with and without
+SDF and memory BIST without SDF and with the slow corner's SDF. Open: the
+mutant bar, the fast-corner SDF simulation of BIST, the limits of the
+hand-off timing models of a padded die and the IDCODE manufacturer field.
 
 ## Targets and results
 
-Sign-off figures come from run R010 (commit 19e45a1, fresh clone, layout and
-GDS built by that run), the own checks and simulations from the same run,
-the extra DRC rules from run R009 on the same layout (identical DEF, and GDS
-equal but for its time stamps).
+Figures come from run R013 (commit 06ea8d2, fresh clone, layout built by
+that run) unless a row names another run; release 1.0's figures are in
+[doc/release.rst](doc/release.rst) and runs R010 and R011.
 
 | target | specification | measured | judged by |
 |---|---|---|---|
-| core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.682 ns, every mode and corner met | sign-off slack, R010 |
-| hold | met at slow and fast, 0.05 ns uncertainty | hold slack +0.058 ns | sign-off slack, R010 |
-| modes | func, shift (25 MHz), mbist, bscan | 81 of 81 slack items | sign-off slack, R010 |
-| port budgets | samples 22 ns in; line port 15 ns out against line_clk; SPI 45 ns each way | met | sign-off sdc and slack, R010 |
-| clock-path transition | at most 0.35 ns on every clock pin, every mode and corner (specification, Clocking) | 0.317 ns at most (slow), 107 ps at register clock pins (typical, limit 150) | own clock-slew check and sign-off clocks, R010 |
-| throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R010 |
-| size | about 31,000 cells, ENGINE_MULTIPLIERS set | 29,953 cells with 2 multipliers | synthesis count, R010 |
-| outline | die area at most 5,730,000 um2 (goal) | 5,726,449 um2 (2,393 um square) | sign-off goals, R010 |
-| utilization | 52% | 51.8% at placement | own check_floorplan, CI run on commit 19e45a1 |
-| static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.38% at full load (4.5 mV) | sign-off ir, R010 |
-| power | full-load window of the workload, typical corner | 53.74 mW | sign-off power, R010 |
-| idle power | standard cells at most 15% of full load | 11.0% (3.849 of 34.930 mW, flow extraction, typical) | own idle-power check, R010 |
-| spare cells | every instance within 150 um, about 1.5% of cell area | 131.7 um at most, 1.43% | own spare check, R010 |
-| decap | at least half the free row space | 95.1% | own decap check, R010 |
-| scan | four balanced chains on dedicated pads | 1,065, 1,066, 1,065, 1,065 flops, each flushed | own scan-shift simulation, R010 |
-| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with SDF at slow and fast | final-bist, R010 |
-| boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R010 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R010 |
-| layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R010 |
-| GDS | seal ring and fill, DRC clean | DRC and density pass; the kit's extra rules pass | sign-off drc, R010; extra rules R009 |
-| LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R010 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; with `--release` 29 | sign-off command, R010 and R011 |
+| core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.930 ns, every mode and corner met | sign-off slack, R013 |
+| hold | met at slow and fast, 0.05 ns uncertainty | hold slack +0.062 ns | sign-off slack, R013 |
+| modes | func, shift (25 MHz), mbist, bscan | 81 of 81 slack items | sign-off slack, R013 |
+| port budgets | samples 22 ns in; line port 15 ns out against line_clk; SPI 45 ns each way | met | sign-off sdc and slack, R013 |
+| clock-path transition | at most 0.35 ns on every clock pin, every mode and corner (specification, Clocking) | 0.288 ns at most (slow), 117 ps at register clock pins (typical, limit 150) | own clock-slew check and sign-off clocks, R013 |
+| throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R013 |
+| size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R013 |
+| outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R013 |
+| utilization | 52% | 52.0% at the floorplan | own check_floorplan, R013 |
+| static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R013 |
+| power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal) | 43.21 mW | sign-off power and goals, R013 |
+| idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R013 |
+| spare cells | every instance within 150 um, about 1.5% of cell area | 133.1 um at most, 1.42% | own spare check, R013 |
+| decap | at least half the free row space | 95.3% | own decap check, R013 |
+| scan | four balanced chains on dedicated pads | 1,070, 1,071, 1,070, 1,070 flops, each flushed | own scan-shift simulation, R013 |
+| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with the slow corner's SDF; **the fast corner's SDF misses both runs (pending)** | final-bist, R013 |
+| boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R013 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R013 |
+| layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R013 |
+| GDS | seal ring and fill, DRC clean | DRC and density pass | sign-off drc, R013 |
+| LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R013 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | **23 of 30 (pending)**, 14 of 20; 24 of 30 with the overrun bench in the ordinary run | sign-off mutants, R013 |
+| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: every check passes but the mutant bar, which is pending | sign-off command, R013 and R014 |
 
 ## Building and testing
 
@@ -97,8 +104,9 @@ The self-tests of the final-netlist simulations need a layout and run in
 | `make gds` | the layout from synthesis to GDS with seal ring and fill, in `build/cinnabar/` (about 12 minutes) |
 | `make signoff` | `make gds`, the whole sign-off command, the own checks and the final-netlist simulations (about 70 minutes); `SIGNOFF_FLAGS=--record` or `--release` |
 | `make drc-extra` | the sign-off command's DRC with the kit's extra rules on the final GDS (about 45 minutes) |
-| `make equivalence-frozen` | the synthesized netlist against the RTL before the BIST collar moved |
+| `make equivalence-frozen` | the synthesized netlist against the RTL before the BIST collar moved (release 1.0; the register clock gates of release 1.1 change what registers do when `test_mode` is high, so it no longer applies) |
 | `make own-checks` | the project's own checks on the final views ([doc/signoff.rst](doc/signoff.rst)) |
+| `make own-power-breakdown`, `make own-power-period` | power by unit and cell group from the sign-off and own power tables, and standard-cell power over a whole block period |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, LVS netlist, SPEF per corner, SDC per mode, pad map and BSDL ([doc/integration.rst](doc/integration.rst)) |
 | `python3 -m model.gen_cases` | regenerates the testbench's cases in `tests/cases/` |
 
@@ -122,25 +130,45 @@ No view is committed; each is rebuilt from the committed sources.
 ## Records
 
 [runs/](runs/) holds the table of runs and a record of each run that decided
-something, with excerpts of the sign-off reports. No sign-off item is
-pending. The Design review chapter lists the review findings with what
-covers each.
+something, with excerpts of the sign-off reports. Two items are pending in
+`signoff/pending`, each with its cause: the mutant bar and the fast-corner SDF
+simulation of memory BIST. The Design review chapter lists the review
+findings, those of release 1.1 included, with what covers each.
 
 Left open or noted:
 
+- The mutant bar: the release 1.1 RTL moved the sign-off command's draw, and
+  the locked bench catches 23 of 30 over all modules (bar 26). Two new
+  survivors are lost resets of registers that are always loaded before they
+  are read, which no input sequence shows; the third, the resampler's
+  forgetting of its held word on a write, is caught by the new overrun bench,
+  which counts in the ordinary run (24 of 30) but not at a release. The
+  verification notes list every survivor.
+- The fast-corner SDF simulation of memory BIST: the 512x64 wrappers' read
+  data registers take their gated clock 0.1 ns after the macros' BIST clock,
+  and the locked SRAM fault model has no output delay. Static timing cannot
+  judge that path, since the SRAM Liberty has no arc from `A_BIST_CLK` to
+  `A_DOUT`; the functional read through `A_CLK` has at least 1.86 ns of
+  clock-to-output at the fast corner. A trial that put the SDF's
+  clock-to-output on the SRAM output nets passed at the fast corner and
+  failed at the slow one where static timing has 1.38 ns of slack, and was
+  not kept.
+- `scan_out[0]` toggles in functional operation, because scan chain 0 now
+  ends on a busy flop, and takes 0.76 mW at the board's 8 pF. The function
+  leaves the scan outputs free outside test mode.
+- The overrun bench compares with a recording of the RTL, since the model has
+  no line-memory timing, and its two MBIST holds are fixed offsets with about
+  80 cycles of margin.
 - The hand-off Liberty and LEF of a padded die have the limits listed in the
   integration notes; the LVS netlist omits the bond pads, which have no CDL.
 - The IDCODE manufacturer field is 0x000 until the customer's JEDEC code is
   known, in the RTL and the BSDL together.
-- Nine mutant survivors of the default draw (four over all modules, five in
-  control logic) remain; the verification notes list them. The bench passes
-  both bars by its own runs (26 of 30, 15 of 20).
-- The sign-off command's rtl check notes that 359 of 15,282 compare points
-  of the second butterfly multiplier rest on 20,000 random cycles rather than
-  a proof; the netlist equivalence check proves the whole netlist.
-- The extra DRC rules ran on the closing layout in run R009, not in the
-  release run, which leaves them out at this size.
+- The macro power figures take `A_MEN` and `A_REN` as independent, which
+  understates reads where the two move together (the Own sign-off checks
+  chapter, section Power by unit).
+- The sign-off command's rtl check rests part of the second butterfly
+  multiplier on random cycles rather than a proof; the netlist equivalence
+  check proves the whole netlist.
+- The kit's extra DRC rules ran on the release 1.0 layout (run R009), not on
+  release 1.1, and the release run leaves them out at this size.
 - The BSDL has been parsed only by the project's own reader and simulation.
-- The SRAM Liberty has no arc from `A_BIST_CLK` to `A_DOUT`, so static timing
-  never times the BIST read path from that clock; the SDF simulation of BIST
-  passes at the slow and the fast corner.
