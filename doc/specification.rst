@@ -1101,15 +1101,19 @@ unchanged. The equivalence check proves each new netlist equal to the new RTL.
        registered read
      - 432 flops loaded through a feedback multiplexer and took the clock
        in every cycle
-     - see the table of run R013 for all changes together
-   * - magnitude, engine, sample input and register units clock their held
-       registers through gates of their own (section Register clock gates)
-     - in the sign-off window 2,587 flops loaded under an enable (9.76 mW)
-       and the magnitude unit's and second multiplier's pipelines
-       (about 4 mW) took the clock while they held
-     - R012 and R013
+     - with the next row: sequential power at full load 20.86 to 12.67 mW
+       (R010 to R012)
+   * - magnitude, engine, sample input, register and resampler units clock
+       their held registers through gates of their own (section Register
+       clock gates)
+     - in the sign-off window 2,587 flops loaded under an enable (9.76 mW),
+       and the magnitude unit's and the second multiplier's pipelines took
+       the clock while they held
+     - magnitude 3.15 to 0.37 mW, sample input 1.54 to 0.58 mW, registers
+       0.58 to 0.26 mW at full load; idle standard cells 3.849 to 2.431 mW
    * - the resampler reads a line-memory word only when the wrapper does not
        already hold it
      - two reads of 26 pJ for every output, where the slant index moves by
        at most one sample an output
-     - 2.0 reads an output before, 0.3 after, on the workload
+     - 2.0 reads an output before, 0.3 after, on the workload; resampler
+       and line memories 4.70 to 1.59 mW at full load
