@@ -95,7 +95,7 @@ The test command is `make ci`. It runs the reference model's tests, the
 sign-off command's lock, design, bench and mutant checks, the flow from
 synthesis through stitched global placement with its constraint, floorplan and
 equivalence checks and the early sign-off run, the own checks' self-tests and
-the memory BIST check's self-test on the RTL (7 minutes on commit 19e45a1).
+the memory BIST check's self-test on the RTL (15 minutes on commit 002710e).
 The self-tests of the final-netlist simulations need a layout and run in
 `make signoff`. `.ci/run` installs what it needs and calls it.
 
