@@ -487,8 +487,9 @@ cover for the shift mode, and the order of the flops along a chain.
 Results
 -------
 
-Every check ran in ``make signoff`` of run R010, from a fresh clone of commit
-19e45a1, on the layout that run built.
+Every check ran in ``make signoff`` of run R013, from a fresh clone of commit
+06ea8d2 (release 1.1), on the layout that run built, whose DEF is identical
+to that of run R012. Release 1.0's results are in run R010.
 
 .. list-table::
    :header-rows: 1
@@ -502,25 +503,25 @@ Every check ran in ``make signoff`` of run R010, from a fresh clone of commit
      - pass: 135 shapes, 100 wide parts, no violation
    * - spare cells
      - final DEF
-     - pass: 536 spare cells in 67 groups, farthest cell 131.7 um, 1.43% of
+     - pass: 528 spare cells in 66 groups, farthest cell 133.1 um, 1.42% of
        the cell area, no untied input
    * - decap
      - final DEF
-     - pass: decap in 95.1% of the free row area
+     - pass: decap in 95.3% of the free row area
    * - clock-path slew
      - final DEF and the flow's SPEF of each corner, all four modes
-     - pass: worst 0.317 ns at the slow corner, 0.267 ns typical and
-       0.231 ns fast, against 0.35 ns; no clock driver without parasitics
+     - pass: worst 0.288 ns at the slow corner, 0.249 ns typical and
+       0.220 ns fast, against 0.35 ns; no clock driver without parasitics
    * - reset to known outputs
      - final netlist
      - pass
    * - idle power
      - final netlist, the workload's windows, typical corner, the flow's
        typical SPEF
-     - pass: idle 3.849 mW is 11.0% of 34.930 mW
+     - pass: idle 2.431 mW is 9.8% of 24.740 mW, under the bound of 3.0 mW
    * - scan shift
-     - final netlist, 4,261 scan flops
-     - pass: chains of 1,065, 1,066, 1,065 and 1,065 flops
+     - final netlist, 4,281 scan flops
+     - pass: chains of 1,070, 1,071, 1,070 and 1,070 flops
 
-In the idle window the clock tree accounts for 1.390 mW and the sequential
-cells for 2.260 mW of the standard-cell power.
+In the idle window the clock tree accounts for 1.392 mW and the sequential
+cells for 0.814 mW of the standard-cell power.
