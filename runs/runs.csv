@@ -11,3 +11,4 @@ R009,c7f92bc RTL and f47b9f9 flow (layout 10),GDS and whole sign-off; extra DRC 
 R010,19e45a1 (fresh clone),make signoff --record in one piece,+0.682,0.000,+0.058,0,DRC pass,652431,"SIGNOFF PASS, 28 checks; own checks and final-netlist simulations pass; 58 min"
 R011,19e45a1 (clone of R010),release run on the R010 layout,+0.682,0.000,+0.058,0,DRC pass,652431,"--release: SIGNOFF PASS, 29 checks, record within bounds; 29 min"
 R012,61ce1d5 (RTL of 754c11c),make signoff in the main checkout,+0.930,0.000,+0.062,0,DRC pass,651613,"power 43.21 mW (goal 48), idle 2.431 mW; SIGNOFF FAIL on mutants (23 of 30) and record (moved figures); fast-corner SDF BIST sim missed; 68 min"
+R013,06ea8d2 (fresh clone; locked limits beside it),make signoff --record in one piece,+0.930,0.000,+0.062,0,DRC pass,651613,"SIGNOFF OPEN, 28 passed, mutants open (23 of 30); 43.21 mW, idle 2.431 mW; own checks pass; BIST fast-corner SDF sim missed; DEF identical to R012; make handoff built every view; 105 min beside the release run"
