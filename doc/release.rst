@@ -62,8 +62,10 @@ the final-netlist BIST simulation with the fast corner's SDF misses both of
 its runs. Both stand in ``signoff/pending`` with their causes, and the
 Verification chapter lists the survivors. Every other check of the sign-off
 command, every own check and every other final-netlist simulation passes.
-The release run R014 (``signoff run --release`` on the R013 layout) reports
-the open items, and ``make handoff`` built the hand-off views there.
+The release run R014 (``signoff run --release`` on the R013 layout) passes 29
+checks, the record within its bounds, and fails on the mutant bar, since a
+release takes no pending row. ``make handoff`` built every hand-off view
+there, and the items and their limits are those of release 1.0 below.
 
 Release 1.0 stays buildable: ``git checkout 19e45a1`` and ``make signoff``
 rebuild its layout, and runs R010 and R011 record it.

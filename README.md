@@ -32,7 +32,8 @@ with the fast corner's SDF (a read register behind its new gate takes the
 word of the same edge from an SRAM model without output delay). Every other
 sign-off check, every own check and every other final-netlist simulation
 passes. Run R014, the sign-off command with `--release` on that layout,
-reports the open items, and `make handoff` built the hand-off views there
+passes 29 checks and fails on the mutant bar alone, since a release takes no
+pending row; `make handoff` built every hand-off view there
 ([doc/release.rst](doc/release.rst)).
 
 Release 1.0 (commit 19e45a1) is signed off: SIGNOFF PASS in runs R010 and
@@ -80,7 +81,7 @@ that run) unless a row names another run; release 1.0's figures are in
 | GDS | seal ring and fill, DRC clean | DRC and density pass | sign-off drc, R013 |
 | LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R013 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | **23 of 30 (pending)**, 14 of 20; 24 of 30 with the overrun bench in the ordinary run | sign-off mutants, R013 |
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: every check passes but the mutant bar, which is pending | sign-off command, R013 and R014 |
+| sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (R013): every check passes but the mutant bar, which is pending; with `--release` **SIGNOFF FAIL** on the mutant bar, 29 checks passed (R014) | sign-off command, R013 and R014 |
 
 ## Building and testing
 
