@@ -399,7 +399,9 @@ serves only the other replica product of that stage. Both values meet the
 throughput. It takes the value whose cell count lies nearest the estimate of
 31,000 cells. The first synthesis (run R001, commit f1f84d9) gave 30,037 cells
 with 2 and 24,683 with 1, pads and macros included, so the parameter is set to
-2. The results with two multipliers are below.
+2. The results with two multipliers are below. Release 1.1 synthesizes to
+27,100 cells with 2, because its gated registers need no load multiplexers,
+and 2 remains the value nearest the estimate.
 
 .. list-table::
    :header-rows: 1
