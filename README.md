@@ -1,7 +1,7 @@
 # Cinnabar-RLP
 
 Cinnabar-RLP is the range-line processor of a side-scan sonar towfish: a full
-chip in IHP SG13G2 with 74 pads, eleven single-port SRAMs and about 30,000
+chip in IHP SG13G2 with 74 pads, eleven single-port SRAMs and about 27,000
 cells, clocked at 118 MHz. It takes complex baseband samples for the port and
 starboard channels, pulse-compresses each by overlap-save against that side's
 chirp replica (512-point FFT, replica multiply, inverse FFT), forms magnitude
