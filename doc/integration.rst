@@ -7,7 +7,8 @@ board connects the sample port to the receive front end, the line port and
 SPI to the host, and the TAP to the production test connector. What each pin
 does is specified in the Interface chapter.
 
-Release 1.1 keeps the pins, the pad order and the function of release 1.0.
+Release 1.1 keeps the pins, the pad order and the functional behaviour of
+release 1.0.
 Its die is 2,378 um square against 2,393 um, because the floorplan sizes the
 core from the smaller netlist, so the pad coordinates of the Pad map chapter
 differ, and its full-load power is 43.21 mW against 53.74 mW.
