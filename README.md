@@ -103,7 +103,7 @@ The self-tests of the final-netlist simulations need a layout and run in
 | command | result |
 |---|---|
 | `make gds` | the layout from synthesis to GDS with seal ring and fill, in `build/cinnabar/` (about 12 minutes) |
-| `make signoff` | `make gds`, the whole sign-off command, the own checks and the final-netlist simulations (about 70 minutes); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff` | `make gds`, the whole sign-off command, the own checks and the final-netlist simulations (about 70 minutes alone, 105 beside another run); `SIGNOFF_FLAGS=--record` or `--release`; it exits 1 while the fast-corner SDF simulation of BIST misses |
 | `make drc-extra` | the sign-off command's DRC with the kit's extra rules on the final GDS (about 45 minutes) |
 | `make equivalence-frozen` | the synthesized netlist against the RTL before the BIST collar moved (release 1.0; the register clock gates of release 1.1 change what registers do when `test_mode` is high, so it no longer applies) |
 | `make own-checks` | the project's own checks on the final views ([doc/signoff.rst](doc/signoff.rst)) |
