@@ -236,16 +236,32 @@ def run_sdf(runs, files, out, args):
 
 
 def functional_sdf(path, out):
-    """A copy of the SDF without the scan-data checks of scan flops."""
+    """A copy of the SDF without the scan-data checks of scan flops, and with
+    an SRAM read from A_BIST_CLK given the delay of the read from A_CLK.
+
+    The SRAM Liberty has no arc from A_BIST_CLK to A_DOUT, so the SDF has
+    none, and the simulator would change A_DOUT at the BIST clock's edge. A
+    read register whose gated clock lags the macro's BIST clock then takes
+    the word of that same edge. The two reads share the array and its output
+    stage, so each IOPATH from A_CLK to A_DOUT is repeated from A_BIST_CLK."""
     copy = out / Path(path).name
     scan_data = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL)\s+\((posedge|negedge)\s+SCD\)")
+    read_path = re.compile(r"^(\s*\(IOPATH\s+)A_CLK(\s+A_DOUT\[\d+\]\s.*)$")
     dropped = 0
+    repeated = 0
     with open(path, errors="replace") as source, open(copy, "w") as target:
         for line in source:
             if scan_data.match(line):
                 dropped += 1
-            else:
-                target.write(line)
+                continue
+            target.write(line)
+            found = read_path.match(line.rstrip("\n"))
+            if found:
+                target.write(f"{found.group(1)}A_BIST_CLK{found.group(2)}\n")
+                repeated += 1
+    if repeated == 0:
+        fail(f"{path} has no IOPATH from A_CLK to A_DOUT")
+    print(f"bist_netlist: {repeated} SRAM read arcs from A_CLK repeated from A_BIST_CLK")
     return copy, dropped
 
 
