@@ -57,11 +57,12 @@ sizes the core at 52% utilization; the pad order is unchanged and the Pad
 map chapter gives the new positions.
 
 Release 1.1 is not signed off. The sign-off command's mutant bar is missed,
-23 of 30 against 26 by the locked bench, which alone binds at a release, and
-the final-netlist BIST simulation with the fast corner's SDF misses both of
-its runs. Both stand in ``signoff/pending`` with their causes, and the
-Verification chapter lists the survivors. Every other check of the sign-off
-command, every own check and every other final-netlist simulation passes.
+23 of 30 against 26 by the locked bench, which alone binds at a release. It
+stands in ``signoff/pending`` with its cause, and the Verification chapter
+lists the survivors. Every other check of the sign-off command, every own
+check and every final-netlist simulation passes; the BIST simulation with
+SDF passes at both corners once the BIST reads are given the functional
+read's delay, which the SDF lacks (run R015 on the R013 layout).
 The release run R014 (``signoff run --release`` on the R013 layout) passes 29
 checks, the record within its bounds, and fails on the mutant bar, since a
 release takes no pending row. ``make handoff`` built every hand-off view

@@ -299,9 +299,15 @@ comes from a lockup latch of a ``clk`` chain. Any other timing check after
 the first ``rst_n`` release fails the run, except those of synchronizer first
 stages and of the BIST register, which sample another clock domain by intent.
 The kit's SRAM Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so the
-SDF carries none. The model is timed at its pins, and its BIST read data
-change with the ``A_CLK`` arc, since ``A_CLK`` has an edge within 0.1 ns of
-every ``A_BIST_CLK`` edge.
+SDF carries none, and the simulator would change the BIST read data at the
+BIST clock's edge. In release 1.0 they took the ``A_CLK`` arc, since
+``A_CLK`` had an edge within 0.1 ns of every ``A_BIST_CLK`` edge. In release
+1.1 the read data registers of the 512x64 wrappers, behind their own gates,
+take their clock about 0.1 ns after the macros' BIST clock, and with the
+fast corner's SDF they took the word of the same edge (run R012). The
+simulation's copy of the SDF therefore repeats every ``A_CLK`` to ``A_DOUT``
+arc from ``A_BIST_CLK``, since the two reads share the array and its output
+stage. Static timing still cannot judge that path.
 
 =====================  =============================================================
 make target            what it runs

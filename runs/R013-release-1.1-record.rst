@@ -31,8 +31,9 @@ slow corner, spares at 133.1 um and 1.42%, decap in 95.3% of the free rows,
 TopMetal2 spacing clean, scan chains of 1,070 and 1,071 flops, no control
 output unknown after reset. The boundary register simulations passed with
 and without SDF, and memory BIST passed without delays and with the slow
-corner's SDF; with the fast corner's SDF it missed both runs, as in R012
-(pending list).
+corner's SDF; with the fast corner's SDF it missed both runs, as in R012.
+Run R015 gives the cause and the fix in the simulation, after which both
+corners pass on this layout.
 
 Power by cell group at full load (sign-off power check, typical corner):
 

@@ -24,14 +24,15 @@ at full load against a goal of 48.0 mW (53.74 mW in release 1.0) and 2.431 mW
 of idle standard-cell power against a bound of 3.0 mW (3.849 mW). Run R013
 built the layout with `make signoff SIGNOFF_FLAGS=--record` from a fresh
 clone of commit 06ea8d2 with an empty build folder and the locked limits
-beside it. Two items are open and stand in `signoff/pending`: the sign-off
+beside it. One item is open and stands in `signoff/pending`: the sign-off
 command's mutant bar (23 of 30 caught by the locked bench against 26, since
 the new RTL moved the draw onto mutants that no test at the pins can show or
-that only an overrun's bytes show), and the final-netlist BIST simulation
-with the fast corner's SDF (a read register behind its new gate takes the
-word of the same edge from an SRAM model without output delay). Every other
-sign-off check, every own check and every other final-netlist simulation
-passes. Run R014, the sign-off command with `--release` on that layout,
+that only an overrun's bytes show). Every other sign-off check and every own
+check passes. The final-netlist BIST simulation with the fast corner's SDF
+missed in R013, because the SDF has no BIST read arc and a read register
+behind its new gate took the word of the same edge; with the functional read
+arcs repeated for the BIST reads it passes at both corners on the same
+layout (run R015), as do the other final-netlist simulations. Run R014, the sign-off command with `--release` on that layout,
 passes 29 checks and fails on the mutant bar alone, since a release takes no
 pending row; `make handoff` built every hand-off view there
 ([doc/release.rst](doc/release.rst)).
@@ -46,10 +47,10 @@ drop, DRC with fill and seal ring, LVS, equivalence of the netlists with the
 RTL, the testbench on RTL and both netlists, coverage, the goals (throughput,
 outline, power), the own checks (utilization, idle power with its new bound,
 spares, decap, TopMetal2 spacing, clock-path slew, scan shift, four-state
-reset) and the final-netlist boundary register simulation with and without
-SDF and memory BIST without SDF and with the slow corner's SDF. Open: the
-mutant bar, the fast-corner SDF simulation of BIST, the limits of the
-hand-off timing models of a padded die and the IDCODE manufacturer field.
+reset) and the final-netlist boundary register and memory BIST simulations
+with and without SDF (BIST with SDF in run R015). Open: the mutant bar, the
+limits of the hand-off timing models of a padded die and the IDCODE
+manufacturer field.
 
 ## Targets and results
 
@@ -74,7 +75,7 @@ that run) unless a row names another run; release 1.0's figures are in
 | spare cells | every instance within 150 um, about 1.5% of cell area | 133.1 um at most, 1.42% | own spare check, R013 |
 | decap | at least half the free row space | 95.3% | own decap check, R013 |
 | scan | four balanced chains on dedicated pads | 1,070, 1,071, 1,070, 1,070 flops, each flushed | own scan-shift simulation, R013 |
-| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with the slow corner's SDF; **the fast corner's SDF misses both runs (pending)** | final-bist, R013 |
+| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with SDF at slow and fast, the BIST read given the functional read's delay | final-bist R013, final-bist-sdf R015 |
 | boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R013 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R013 |
 | layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R013 |
@@ -103,7 +104,7 @@ The self-tests of the final-netlist simulations need a layout and run in
 | command | result |
 |---|---|
 | `make gds` | the layout from synthesis to GDS with seal ring and fill, in `build/cinnabar/` (about 12 minutes) |
-| `make signoff` | `make gds`, the whole sign-off command, the own checks and the final-netlist simulations (about 70 minutes alone, 105 beside another run); `SIGNOFF_FLAGS=--record` or `--release`; it exits 1 while the fast-corner SDF simulation of BIST misses |
+| `make signoff` | `make gds`, the whole sign-off command, the own checks and the final-netlist simulations (about 70 minutes alone, 105 beside another run); `SIGNOFF_FLAGS=--record` or `--release` |
 | `make drc-extra` | the sign-off command's DRC with the kit's extra rules on the final GDS (about 45 minutes) |
 | `make equivalence-frozen` | the synthesized netlist against the RTL before the BIST collar moved (release 1.0; the register clock gates of release 1.1 change what registers do when `test_mode` is high, so it no longer applies) |
 | `make own-checks` | the project's own checks on the final views ([doc/signoff.rst](doc/signoff.rst)) |
@@ -131,9 +132,8 @@ No view is committed; each is rebuilt from the committed sources.
 ## Records
 
 [runs/](runs/) holds the table of runs and a record of each run that decided
-something, with excerpts of the sign-off reports. Two items are pending in
-`signoff/pending`, each with its cause: the mutant bar and the fast-corner SDF
-simulation of memory BIST. The Design review chapter lists the review
+something, with excerpts of the sign-off reports. One item is pending in
+`signoff/pending`, with its cause: the mutant bar. The Design review chapter lists the review
 findings, those of release 1.1 included, with what covers each.
 
 Left open or noted:
@@ -145,15 +145,13 @@ Left open or noted:
   forgetting of its held word on a write, is caught by the new overrun bench,
   which counts in the ordinary run (24 of 30) but not at a release. The
   verification notes list every survivor.
-- The fast-corner SDF simulation of memory BIST: the 512x64 wrappers' read
-  data registers take their gated clock 0.1 ns after the macros' BIST clock,
-  and the locked SRAM fault model has no output delay. Static timing cannot
-  judge that path, since the SRAM Liberty has no arc from `A_BIST_CLK` to
-  `A_DOUT`; the functional read through `A_CLK` has at least 1.86 ns of
-  clock-to-output at the fast corner. A trial that put the SDF's
-  clock-to-output on the SRAM output nets passed at the fast corner and
-  failed at the slow one where static timing has 1.38 ns of slack, and was
-  not kept.
+- The BIST read path from `A_BIST_CLK` is timed by nothing: the SRAM
+  Liberty has no arc from it to `A_DOUT`. The SDF simulation of BIST gives it
+  the functional read's delay (at least 1.86 ns at the fast corner), against
+  which the 512x64 read registers' clock lags the BIST clock by about 0.1 ns.
+  Run R013 missed at the fast corner without that arc; a first trial that
+  put the delay on the SRAM output nets counted it twice on functional reads
+  and was dropped.
 - `scan_out[0]` toggles in functional operation, because scan chain 0 now
   ends on a busy flop, and takes 0.76 mW at the board's 8 pF. The function
   leaves the scan outputs free outside test mode.
