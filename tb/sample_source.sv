@@ -34,6 +34,7 @@ module sample_source (
   event        sample_event;
   realtime     ping_time [0:MAX_PINGS-1];
   int          pings_sent = 0;
+  bit          stopped = 0;
 
   initial begin
     smp_clk = 1'b0;
@@ -42,8 +43,19 @@ module sample_source (
     smp_data = 16'd0;
     smp_ping = 1'b0;
     #3.1;
-    forever #(HALF) smp_clk = ~smp_clk;
+    forever #(HALF) smp_clk = ~smp_clk & ~stopped;
   end
+
+  // smp_clk stops low and restarts with a rising edge on the half-period grid
+  task automatic stop_clock();
+    stopped = 1'b1;
+    wait (smp_clk === 1'b0);
+  endtask
+
+  task automatic start_clock();
+    stopped = 1'b0;
+    @(posedge smp_clk);
+  endtask
 
   task automatic load(input string path, input int expected_count);
     for (int i = 0; i < DEPTH; i++)
