@@ -94,7 +94,8 @@
       "+test=spi",
       "+test=collisions",
       "+test=mbist",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=smp_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,6 +62,7 @@ module cinnabar_tb;
 
   // chip ports
   logic        clk_source = 1'b0;
+  bit          clk_stopped = 1'b0;
   logic        core_reset_n = 1'b1;
   logic        test_mode_source = 1'b0;
   logic        scan_en_source = 1'b0;
@@ -199,7 +200,7 @@ module cinnabar_tb;
     fork
       begin
         #1.7;
-        forever #(period_ns / 2.0) clk_source = ~clk_source;
+        forever #(period_ns / 2.0) clk_source = ~clk_source & ~clk_stopped;
       end
     join_none
 
@@ -212,6 +213,7 @@ module cinnabar_tb;
       "collisions": test_collisions();
       "mbist":      test_mbist();
       "jtag":       test_jtag();
+      "smp_reset":  test_smp_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -255,6 +257,17 @@ module cinnabar_tb;
 
   task automatic clk_cycles(input int number);
     repeat (number) @(posedge clk_source);
+  endtask
+
+  // clk stops low and restarts with a rising edge
+  task automatic stop_clk();
+    clk_stopped = 1'b1;
+    wait (clk_source === 1'b0);
+  endtask
+
+  task automatic start_clk();
+    clk_stopped = 1'b0;
+    @(posedge clk_source);
   endtask
 
   // registers over SPI
@@ -895,6 +908,94 @@ module cinnabar_tb;
       check_reg(FLAGS, 32'd0, $sformatf("FLAGS after rst_n %0d clk cycles after a sample", j));
     end
 
+  endtask
+
+  // smp_reset: rst_n against the phase of smp_clk, and with the clocks stopped
+
+  task automatic check_no_ping(input string when);
+    check_reg(STATUS, 32'd0, $sformatf("STATUS %s", when), ENGINE_BUSY | PING_ACTIVE | LINE_ACTIVE);
+    check_reg(PING_COUNT, 32'd0, $sformatf("PING_COUNT %s", when));
+    check_reg(FLAGS, 32'd0, $sformatf("FLAGS %s", when));
+  endtask
+
+  task automatic check_ping_taken(input string when);
+    write_reg(CTRL, 32'd1);
+    source.play(0, 2, RATE_5M, 1'b1);
+    check_reg(PING_COUNT, 32'd1, $sformatf("PING_COUNT after a ping %s", when));
+    check_reg(STATUS, PING_ACTIVE, $sformatf("STATUS after a ping %s", when), PING_ACTIVE);
+    check_reg(FLAGS, 32'd0, $sformatf("FLAGS after a ping %s", when));
+  endtask
+
+  task automatic test_smp_reset();
+    string when;
+
+    allow(3.0e6);
+    power_on(200.0, 100.0);
+    monitor.enable = 1'b1;
+
+    // rst_n of 200 ns at 16 phases of a sample period, with RUN set, a word
+    // at every smp_clk edge and a ping word at every fourth
+    for (int k = 0; k < 16; k++) begin
+      when = $sformatf("after rst_n %0.1f ns after a ping word", 0.5 + 12.5 * k);
+      write_reg(CTRL, 32'd1);
+      fork
+        begin
+          for (int n = 0; n < 16; n++)
+            source.add_extra_ping(n);
+          source.play(0, 16, RATE_5M, 1'b1);
+          source.clear_extra_pings();
+        end
+        begin
+          source.wait_position(6);
+          delay_until(source.capture_time(6, 0) + 0.5 + 12.5 * k);
+          pulse_reset();
+        end
+      join
+      check_no_ping(when);
+      check_ping_taken(when);
+    end
+
+    // smp_clk stopped across rst_n just after words with pings were taken
+    // while RUN was 0, and RUN written before smp_clk restarts; the second
+    // time clk is stopped as well until the write has been made
+    for (int held = 0; held < 2; held++) begin
+      when = held ? "with clk and smp_clk stopped across rst_n" : "with smp_clk stopped across rst_n";
+      pulse_reset();
+      for (int n = 0; n < 3; n++)
+        source.add_extra_ping(n);
+      source.play(0, 3, RATE_5M, 1'b1);
+      source.clear_extra_pings();
+      repeat (2) @(posedge smp_clk);
+      source.stop_clock();
+      #1000;
+      if (held)
+        stop_clk();
+      pulse_reset();
+      #100;
+      write_reg(CTRL, 32'd1);
+      #500;
+      if (held)
+        start_clk();
+      #2000;
+      check_reg(CTRL, 32'd1, $sformatf("CTRL written %s", when));
+      check_no_ping({"before smp_clk restarts ", when});
+
+      // ping words at the first two edges after the restart are ignored,
+      // the one at the fourth is taken
+      source.play_word(2'd0, 16'h1234, 1'b1);
+      source.start_clock();
+      @(negedge smp_clk);
+      @(negedge smp_clk);
+      source.idle_cycle();
+      @(negedge smp_clk);
+      source.play_word(2'd0, 16'h4321, 1'b1);
+      @(negedge smp_clk);
+      source.idle_cycle();
+      #2000;
+      check_reg(PING_COUNT, 32'd1, {"PING_COUNT after ping words at the first, second and fourth smp_clk edges ", when});
+      check_reg(STATUS, PING_ACTIVE, {"STATUS after ping words at the first, second and fourth smp_clk edges ", when}, PING_ACTIVE);
+      check_reg(FLAGS, 32'd0, {"FLAGS after ping words at the first, second and fourth smp_clk edges ", when});
+    end
   endtask
 
   // spi
