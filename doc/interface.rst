@@ -154,7 +154,10 @@ again. ``PING_DONE`` is set when the starboard line of a ping has been sent.
 ``BLOCK_CYCLES`` holds the largest number of clk cycles from a block's
 completion in staging (the cycle its last sample is written) to the last
 line-memory write of that block, over all blocks since it was last written.
-Any write to it clears it.
+Any write to it clears it. Each side has one timer. Above 2.5 MS/s a side's
+next block can complete while the engine still works on the one before, and
+the timer then starts again at the later completion, so the older block is
+counted from there and the newer one is not counted.
 
 Memory windows
 --------------
