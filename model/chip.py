@@ -15,8 +15,10 @@ ID_VALUE = 0x524C5001
 
 FLAGS_ADDRESS = 0x0003
 PING_DONE = 1 << 0
+LINE_OVERRUN = 1 << 2
 SAT = 1 << 3
 ACCESS_ERR = 1 << 4
+BLOCK_DROP = 1 << 5
 
 REGISTER_ADDRESS = {
     "ctrl": 0x0001,
@@ -154,6 +156,25 @@ def resample(line, slant, line_shift):
 
 
 @dataclass
+class Early:
+    """Blocks of the next ping that reach the line memory while this ping's lines wait.
+
+    The writes are made, and the line reads whatever its words hold when it
+    passes them (Interface chapter, section Collisions). ground_from is the
+    first ground index that the waiting line forms after the writes: 0 when
+    the first write lands before the line starts, which then carries the
+    overrun bit itself. Otherwise the side's next line carries it, and it
+    does so as well when later writes land after the line has started, ahead
+    of the resampler (after_start).
+    """
+    port: np.ndarray
+    starboard: np.ndarray
+    blocks: tuple = ((), ())
+    ground_from: tuple = (0, 0)
+    after_start: tuple = (False, False)
+
+
+@dataclass
 class PingResult:
     number: int
     lines: list
@@ -176,6 +197,8 @@ class Chip:
         self.line_memory = [np.zeros(LINE_LENGTH, dtype=np.int64) for side in range(2)]
         self.pings = 0
         self.flags = 0
+        self.overrun = [0, 0]
+        self.carried = Saturation()
 
     def window_open(self, address):
         inside = any(base <= address < base + size for base, size in
@@ -229,7 +252,7 @@ class Chip:
             return self.memories.gain[address - GAIN_BASE]
         return 0
 
-    def compress_side(self, side, samples, saturation):
+    def compress_side(self, side, samples, saturation, blocks=None):
         twiddle = self.memories.twiddle_table()
         replica = self.memories.replica_table(side)
         gain = self.memories.gain_table()
@@ -241,7 +264,10 @@ class Chip:
         x_re = np.real(padded).astype(np.int64)
         x_im = np.imag(padded).astype(np.int64)
 
-        for base in (PORT_BLOCKS if side == 0 else STARBOARD_BLOCKS):
+        bases = PORT_BLOCKS if side == 0 else STARBOARD_BLOCKS
+        for index, base in enumerate(bases):
+            if blocks is not None and index not in blocks:
+                continue
             start = base + 129
             y_re, y_im = compress_block(
                 x_re[start:start + SIZE], x_im[start:start + SIZE],
@@ -253,20 +279,28 @@ class Chip:
             mag = magnitude(y_re[valid], y_im[valid])
             line[r] = sat16u((mag * gain[r >> 3] + 128) >> 8)
 
-    def ping(self, port, starboard):
-        """One ping of at least 2,439 samples a side; None when RUN is 0."""
+    def ping(self, port, starboard, blocks=(None, None), early=None):
+        """One ping of at least 2,439 samples a side; None when RUN is 0.
+
+        blocks gives, for each side, the block numbers that reach the line
+        memory (None for all), so that a block lost to a hold or replaced by
+        the next block of its side can be left out. early holds blocks of
+        the next ping written before this ping's lines are formed (Early).
+        Blocks that an earlier call wrote early must be left out here.
+        """
         if not self.registers.ctrl & 1:
             return None
-        if min(len(port), len(starboard)) < PING_SAMPLES:
-            raise ValueError("a ping needs 2,439 samples a side")
-        for samples in (port, starboard):
+        for samples in (port, starboard) + ((early.port, early.starboard) if early else ()):
+            if len(samples) < PING_SAMPLES:
+                raise ValueError("a ping needs 2,439 samples a side")
             parts = np.concatenate([np.real(samples), np.imag(samples)])
             if (parts < -32768).any() or (parts > 32767).any() or (parts != np.round(parts)).any():
                 raise ValueError("samples must be 16-bit integers")
 
-        saturation = Saturation()
+        saturation = self.carried
+        self.carried = Saturation()
         for side, samples in enumerate((port, starboard)):
-            self.compress_side(side, np.asarray(samples), saturation)
+            self.compress_side(side, np.asarray(samples), saturation, blocks[side])
 
         full = self.tracker.full
         low, high = self.tracker.window(self.registers)
@@ -280,16 +314,36 @@ class Chip:
         slant = slant_indices(altitude >> 4)
         saturated = 1 if saturation.count else 0
         self.flags |= PING_DONE | (SAT if saturated else 0)
+
+        # the next ping's clips count for that ping
+        before = [line.copy() for line in self.line_memory]
+        overrun = self.overrun
+        self.overrun = [0, 0]
+        if early is not None:
+            for side, samples in enumerate((early.port, early.starboard)):
+                if not early.blocks[side]:
+                    continue
+                self.compress_side(side, np.asarray(samples), self.carried, early.blocks[side])
+                self.flags |= LINE_OVERRUN
+                if early.ground_from[side] == 0:
+                    overrun[side] = 1
+                if early.ground_from[side] > 0 or early.after_start[side]:
+                    self.overrun[side] = 1
+
         line_bytes = []
         for side in range(2):
-            flags = (side << 7) | ((detection is not None) << 5) | (full << 4) | (saturated << 3)
+            flags = ((side << 7) | (overrun[side] << 6) | ((detection is not None) << 5) | (full << 4)
+                     | (saturated << 3))
             header = [flags, self.pings & 0xFF, altitude >> 8, altitude & 0xFF]
             body = resample(self.line_memory[side], slant, self.registers.line_shift)
+            if early is not None and early.ground_from[side] > 0:
+                start = early.ground_from[side]
+                body[:start] = resample(before[side], slant, self.registers.line_shift)[:start]
             line_bytes.append(header + [int(value) for value in body])
 
         result = PingResult(
             number=self.pings,
-            lines=[line.copy() for line in self.line_memory],
+            lines=[line.copy() for line in before],
             full=full,
             window=(low, high),
             detections=detections,

@@ -8,7 +8,7 @@ import pytest
 
 from . import engine, gen_cases, scene
 from .arith import Saturation, isqrt
-from .chip import SLANT_LIMIT, Chip, Registers, Tracker, resample, search, slant_indices
+from .chip import LINE_OVERRUN, SLANT_LIMIT, Chip, Early, Registers, Tracker, resample, search, slant_indices
 from .peaks import compress_point_echo, peak_figures
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -271,6 +271,59 @@ def test_case_files_replay(case):
     assert gen_cases.replay_case(directory) == expected
 
 
+def overrun_pings():
+    registers = scene.default_registers(threshold=4000)
+    spectra = [scene.replica_spectrum(wave) for wave in gen_cases.waves()]
+    writes = scene.setup_writes(*spectra, scene.gain_curve(), registers)
+    rng = np.random.default_rng(12)
+    pings = [gen_cases.seabed_ping(rng, scene.Seabed(60 + 40 * n, bottom=1500, noise=20),
+                                   scene.Seabed(62 + 40 * n, bottom=1500, noise=20)) for n in range(2)]
+
+    def chip():
+        made = Chip()
+        for address, data in writes:
+            made.write(address, data)
+        return made
+    return chip, pings
+
+
+def check_early(ground_from, claimed, after_start=False):
+    """Port block 0 of the next ping written while the port line waits."""
+    chip, pings = overrun_pings()
+    plain = chip()
+    waiting, following = (plain.ping(*ping) for ping in pings)
+
+    early = chip()
+    overrun = early.ping(*pings[0], early=Early(*pings[1], blocks=((0,), ()), ground_from=(ground_from, 0),
+                                                after_start=(after_start, False)))
+    after = early.ping(*pings[1], blocks=(range(1, 8), None))
+
+    # the next ping loses nothing by the early write
+    assert after.line_bytes[0][4:] == following.line_bytes[0][4:]
+    assert after.line_bytes[1] == following.line_bytes[1]
+    assert early.flags & LINE_OVERRUN
+
+    # the waiting line reads block 0's outputs from claimed on, the old ones before
+    slant = slant_indices(waiting.altitude >> 4)
+    mixed = np.concatenate([following.lines[0][:257], waiting.lines[0][257:]])
+    body = list(resample(mixed, slant, 8))
+    body[:claimed] = waiting.line_bytes[0][4:4 + claimed]
+    assert overrun.line_bytes[0][4:] == body
+    assert overrun.line_bytes[1] == waiting.line_bytes[1]
+    assert overrun.line_bytes[0][4:] != waiting.line_bytes[0][4:]
+
+    # the overrun bit goes to the overrun line if it had not started, and to
+    # the side's next line for writes after the start
+    assert overrun.line_bytes[0][0] == waiting.line_bytes[0][0] | (0x40 if ground_from == 0 else 0)
+    assert after.line_bytes[0][0] == following.line_bytes[0][0] | (0x40 if ground_from or after_start else 0)
+    assert after.line_bytes[1][0] == following.line_bytes[1][0]
+
+
+@pytest.mark.parametrize("ground_from, after_start", [(0, False), (0, True), (40, False)])
+def test_early_block_read_by_waiting_line(ground_from, after_start):
+    check_early(ground_from, ground_from, after_start)
+
+
 WRONG_INPUTS = {
     "forward with conjugated twiddles": lambda: check_forward(0, (scene.twiddle_table()[0], -scene.twiddle_table()[1])),
     "inverse with twiddles shifted by one": lambda: check_inverse(0, tuple(np.roll(part, 1) for part in scene.twiddle_table())),
@@ -281,6 +334,8 @@ WRONG_INPUTS = {
     "isqrt that rounds": lambda: check_isqrt(lambda n: int(math.sqrt(n) + 0.5)),
     "tracker with another shift": lambda: check_tracker(TRACK_PLAN, TRACK_TRACE, gate=64, track_shift=4, miss_limit=2),
     "tracker with another miss limit": lambda: check_tracker(TRACK_PLAN, TRACK_TRACE, gate=64, track_shift=5, miss_limit=3),
+    "waiting line that reads the early block too late": lambda: check_early(0, 40),
+    "waiting line that reads the early block too soon": lambda: check_early(40, 0),
 }
 
 
