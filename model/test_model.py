@@ -260,6 +260,14 @@ def test_cases_are_current(tmp_path):
             assert made.read_bytes() == (committed / case / made.name).read_bytes(), made.name
 
 
+def test_overrun_case_is_current(tmp_path):
+    folder = REPOSITORY / "tests" / "cases" / "overrun"
+    subprocess.run([sys.executable, str(folder / "make_case.py"), "--out", str(tmp_path)], cwd=REPOSITORY,
+                   check=True, stdout=subprocess.DEVNULL)
+    for made in sorted(tmp_path.iterdir()):
+        assert made.read_bytes() == (folder / made.name).read_bytes(), made.name
+
+
 @pytest.mark.parametrize("case", gen_cases.CASES)
 def test_case_files_replay(case):
     directory = REPOSITORY / "tests" / "cases" / case
