@@ -94,7 +94,8 @@
       "+test=spi",
       "+test=collisions",
       "+test=mbist",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

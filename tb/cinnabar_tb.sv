@@ -212,6 +212,7 @@ module cinnabar_tb;
       "collisions": test_collisions();
       "mbist":      test_mbist();
       "jtag":       test_jtag();
+      "overrun":    test_overrun();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -1221,6 +1222,158 @@ module cinnabar_tb;
     check_quiet(20000.0, "ping at 2.5 MS/s after an overload");
     check_reg(FLAGS, PING_DONE, "FLAGS after a ping at 2.5 MS/s", PING_DONE | PING_EARLY | LINE_OVERRUN | ACCESS_ERR | BLOCK_DROP);
     check_reg(PING_COUNT, 32'd1, "PING_COUNT after a ping at 2.5 MS/s");
+  endtask
+
+  // overrun
+
+  // Sample indices and block times shared with the case generator. Ping 1
+  // ends at 5 MS/s from PING_1_FAST, and ping 2 runs at 5 MS/s up to
+  // PING_2_SLOW and again from PING_2_FAST.
+  localparam int PING_1_FAST = 2130;
+  localparam int PING_2_SLOW = 769;
+  localparam int PING_2_FAST = 1797;
+  localparam int CYCLES_READ_BEFORE = 2000;
+  localparam int GATE_AT = 285;
+  localparam int HOLD_A_START = 380;
+  localparam int SEARCH_WAIT_AT = 390;
+  localparam int HOLD_A_END = 430;
+  localparam int BLOCK_0_LAST = 511;
+  localparam int HOLD_B_START = 527;
+  localparam int CYCLES_CLEAR_AT = 540;
+  localparam int BLOCK_0_BUSY_AT = 600;
+  localparam int CYCLES_READ_AT = 800;
+  localparam int HOLD_B_LEAD = 128;
+  localparam int BLOCK_LOW = 5400;
+  localparam int BLOCK_HIGH = 5720;
+
+  // Update-IR comes on a falling tck edge about nine periods after the
+  // shift starts, within half a period of the time asked for.
+  localparam realtime SHIFT_IR_LEAD = 950.0;
+
+  // clk cycles from the capture of a block's last word to its staging
+  // write, and from Update-IR to the hold request
+  localparam int CROSSING = 16;
+  localparam int HOLD_SYNC = 10;
+
+  task automatic instruction_at(input logic [3:0] code, input realtime at, output realtime updated);
+    delay_until(at - SHIFT_IR_LEAD);
+    load_instruction(code);
+    updated = jtag.update_time;
+  endtask
+
+  // Ping 1's port search reads word 0 last, and ping 1's port line reads
+  // word 0 first. Ping 2's port block 0 must write word 0 in between. Two
+  // MBIST holds do it, each withdrawn before it can be granted. The first
+  // comes while ping 1's last block is in the engine and drops ping 2's
+  // starboard block 0, so the engine takes port block 0 as soon as it
+  // completes, while ping 1's starboard search runs over the whole line
+  // (GATE 2047). The second keeps ping 1's lines waiting and ends
+  // HOLD_B_LEAD cycles before block 0's last write, which is predicted from
+  // BLOCK_CYCLES of earlier blocks. Word 0 is written at least 64 slots
+  // before the last write, and the hold must be gone before the last one,
+  // or it would be granted with the engine idle and BIST would run.
+  task automatic test_overrun();
+    bit ok;
+    int first;
+    int second;
+    logic [31:0] reference_cycles;
+    logic [31:0] block_cycles;
+    realtime updated;
+    realtime completed;
+    realtime withdrawn;
+    realtime word_0_latest;
+    realtime last_write_earliest;
+
+    allow(5.0e5);
+    power_on(500.0, 100.0);
+    load_case("overrun", ok);
+    if (!ok)
+      return;
+    if (case_pings != 3) begin
+      fail($sformatf("case overrun has %0d pings, 3 wanted", case_pings));
+      return;
+    end
+    allow(case_setups * 6000.0 + case_samples * 400.0 + 2.0e6);
+    setup_case();
+    load_instruction(BYPASS);
+    monitor.enable = 1'b1;
+    monitor.restart(0);
+
+    // The RTL numbers a ping's lines when its starboard block 0 is
+    // unloaded, which the first hold drops in ping 2, and the specification
+    // gives no number for that case. Ping 2's number is printed instead.
+    monitor.header_unchecked[4] = 4'b0010;
+    monitor.header_unchecked[5] = 4'b0010;
+
+    first = source.ping_first[1];
+    second = source.ping_first[2];
+    fork
+      begin
+        source.play_ping(0, RATE_2M5);
+        source.play(first, PING_1_FAST, RATE_2M5);
+        source.play(first + PING_1_FAST, source.ping_length[1] - PING_1_FAST, RATE_5M);
+        source.play(second, PING_2_SLOW, RATE_5M);
+        source.play(second + PING_2_SLOW, PING_2_FAST - PING_2_SLOW, RATE_2M5);
+        source.play(second + PING_2_FAST, source.ping_length[2] - PING_2_FAST, RATE_5M);
+      end
+
+      // registers
+      begin
+        wait (source.busy);
+        source.wait_position(first + CYCLES_READ_BEFORE);
+        read_reg(BLOCK_CYCLES, reference_cycles);
+        $display("overrun: BLOCK_CYCLES %0d before ping 1 ends", reference_cycles);
+        if (reference_cycles < BLOCK_LOW || reference_cycles > BLOCK_HIGH)
+          fail($sformatf("BLOCK_CYCLES %0d lies outside %0d to %0d, the block times that the overrun case was made for",
+                         reference_cycles, BLOCK_LOW, BLOCK_HIGH));
+        source.wait_position(second + GATE_AT);
+        write_reg(GATE, 32'd2047);
+        source.wait_position(second + SEARCH_WAIT_AT);
+        check_reg(STATUS, ENGINE_BUSY, "STATUS in the first hold: ping 1's last block still in the engine", ENGINE_BUSY);
+        source.wait_position(second + CYCLES_CLEAR_AT);
+        write_reg(BLOCK_CYCLES, 32'd0);
+        source.wait_position(second + BLOCK_0_BUSY_AT);
+        check_reg(STATUS, ENGINE_BUSY, "STATUS in the second hold: ping 2's port block 0 in the engine", ENGINE_BUSY);
+        source.wait_position(second + CYCLES_READ_AT);
+        read_reg(BLOCK_CYCLES, block_cycles);
+      end
+
+      // holds
+      begin
+        wait (source.busy);
+        source.wait_position(second);
+        instruction_at(MBIST, source.capture_time(second + HOLD_A_START, 0), updated);
+        instruction_at(BYPASS, source.capture_time(second + HOLD_A_END, 0), updated);
+        instruction_at(MBIST, source.capture_time(second + HOLD_B_START, 0), updated);
+        completed = source.capture_time(second + BLOCK_0_LAST, 3);
+        instruction_at(BYPASS, completed + (real'(reference_cycles) - HOLD_B_LEAD) * period_ns, withdrawn);
+      end
+    join
+
+    // the withdrawal against port block 0's own block time
+    word_0_latest = completed + (real'(block_cycles) + CROSSING - 4 * 64) * period_ns;
+    last_write_earliest = completed + real'(block_cycles) * period_ns;
+    $display("overrun: port block 0 took %0d cycles; second hold withdrawn %0.0f cycles after word 0 at the latest and %0.0f cycles before the last write",
+             block_cycles, (withdrawn - word_0_latest) / period_ns, (last_write_earliest - withdrawn) / period_ns - HOLD_SYNC);
+    if (block_cycles == 0 || block_cycles > BLOCK_BOUND)
+      fail($sformatf("BLOCK_CYCLES %0d for port block 0 of ping 2", block_cycles));
+    if (withdrawn <= word_0_latest)
+      fail("second hold withdrawn before port block 0 can have written word 0");
+    if (withdrawn + HOLD_SYNC * period_ns >= last_write_earliest)
+      fail("second hold withdrawn after port block 0's last write, when it could be granted");
+
+    check_case_end(LINE_OVERRUN | BLOCK_DROP);
+    if (monitor.header[2][0][6] !== 1'b1)
+      fail("ping 1's port line does not carry the overrun bit, so block 0 did not write before the line started");
+    if (monitor.line_begin[2] <= withdrawn)
+      fail($sformatf("ping 1's port line began at %0.0f ns, before the second hold was withdrawn at %0.0f ns",
+                     monitor.line_begin[2], withdrawn));
+    if (last_write_earliest <= monitor.line_begin[2])
+      fail("port block 0 ended before ping 1's port line began, so ping 2's port header should not carry the overrun");
+
+    $display("overrun: ping 2's lines carry ping number %0d and %0d", monitor.header[4][1], monitor.header[5][1]);
+    if (monitor.header[4][1] !== monitor.header[5][1])
+      fail("ping 2's port and starboard lines carry different ping numbers");
   endtask
 
   // mbist

@@ -22,6 +22,7 @@ module line_monitor (
   bit         enable = 0;
   bit         check_bytes = 1;
   bit         mask_overrun = 0;
+  logic [3:0] header_unchecked [int];
   int         first_line = 0;
   realtime    clk_period = 8.474;
 
@@ -76,6 +77,8 @@ module line_monitor (
     line = first_line + lines;
     want = expected_byte(lines, byte_index);
     mask = (byte_index == 0 && mask_overrun) ? 8'hBF : 8'hFF;
+    if (byte_index < 4 && header_unchecked.exists(line) && header_unchecked[line][byte_index])
+      return;
     if ((first_line + lines) * LINE_BYTES >= expected_bytes) begin
       if (byte_index == 0) begin
         $display("ERROR line_monitor: line %0d at %0.3f ns is beyond the %0d expected lines", line, $realtime, expected_bytes / LINE_BYTES);
