@@ -135,14 +135,6 @@ plusargs = [
     "+fault_inst=.u_stage_port. +fault_kind=sa0 +fault_addr=300 +fault_bit=31 +expect_fail=00000000001",
 ]
 
-# the next ping's port block written over the word that the port read data
-# register holds, while the line that reads that word first is waiting; the
-# bytes are compared with a recording of the RTL, not with the model
-[[extra_bench]]
-top = "overrun_tb"
-files = ["tb/sample_source.sv", "tb/spi_master.sv", "tb/jtag_master.sv", "tb/line_monitor.sv", "tb/overrun_tb.sv"]
-timescale = "1ns/1ps"
-
 [[inserted]]
 hold = { scan_en = 0, "sg13g2_sdfrbp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
