@@ -1299,9 +1299,8 @@ module cinnabar_tb;
     monitor.enable = 1'b1;
     monitor.restart(0);
 
-    // The RTL numbers a ping's lines when its starboard block 0 is
-    // unloaded, which the first hold drops in ping 2, and the specification
-    // gives no number for that case. Ping 2's number is printed instead.
+    // The specification gives no ping number for the lines of a ping whose
+    // starboard block 0 a hold dropped, so ping 2's number is printed.
     monitor.header_unchecked[4] = 4'b0010;
     monitor.header_unchecked[5] = 4'b0010;
 
