@@ -95,7 +95,8 @@
       "+test=collisions",
       "+test=mbist",
       "+test=jtag",
-      "+test=smp_reset"
+      "+test=smp_reset",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",
