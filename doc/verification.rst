@@ -164,6 +164,42 @@ Runs
        pads while the core runs, and the pads back to the core after
        ``trst_n``.
      - Interface, JTAG and Boundary register
+   * - ``smp_reset``
+     - ``rst_n`` of 200 ns at 16 phases from 0.5 to 188 ns after a ping
+       word's capture edge, with ``RUN`` set, a word at every ``smp_clk``
+       edge and a ping word at every fourth: no ping, flag or line
+       afterwards, and the next ping is taken. Then 12 words with three
+       ping words taken while ``RUN`` is 0, ``smp_clk`` stopped low across
+       ``rst_n`` and ``RUN`` written before it restarts, once with ``clk``
+       running and once with ``clk`` stopped as well until the write frame
+       has ended: no word from before the reset is taken, ping words at the
+       first two ``smp_clk`` edges after the restart are ignored and one at
+       the fourth is taken.
+     - Interface, Resets (first transfer after the release); Specification,
+       Resets (no clock edge is needed to clear a word in the FIFO)
+   * - ``overrun``
+     - Case ``overrun``: ping 0 at 2.5 MS/s, pings 1 and 2 partly at 5 MS/s,
+       with two MBIST holds withdrawn through the TAP before they are
+       granted. The first drops ping 2's starboard block 0, and the second
+       keeps ping 1's lines waiting until ping 2's port block 0 has written
+       word 0, the word that ping 1's port line reads first. Every byte of
+       the six lines against the model, given that order (ping 2's header
+       ping numbers are printed only). ``FLAGS`` exactly ``PING_DONE``,
+       ``LINE_OVERRUN`` and ``BLOCK_DROP``, the overrun bit in both port
+       headers, ``STATUS`` busy in both holds, and the order itself: the
+       second hold withdrawn after block 0 can have written word 0 and before
+       its last write (from that block's ``BLOCK_CYCLES``), and ping 1's port
+       line begun after the withdrawal. The case was made for block times of
+       5,400 to 5,720 cycles, and the run fails outside them.
+     - Interface, Collisions (block write to a line that the resampler has
+       not yet passed, BIST against functional traffic, MBIST withdrawn) and
+       Sample port (``BLOCK_DROP``)
+
+The ten runs take 58 s together on an idle machine (the sign-off command's
+bench stage at commit 5c1270f), over the command's note of 40 s. The eight
+runs of release 1.1 take 49 s of that, since the simulator covers about
+1.4 ms of simulated time a second, and ``overrun`` spends 10 of its 12 ms in
+the SPI setup of its memories. Meeting 40 s would need shorter runs.
 
 Final-netlist simulations
 -------------------------
@@ -359,82 +395,140 @@ the testbench does not try:
   exercises. Only the line port's output clock mux is checked in the
   ``cases`` run, where ``test_mode`` is raised for 16 ``clk`` cycles inside a
   line and the bytes must keep moving.
-* A ``smp_clk`` reset synchronizer whose second flop misses the asynchronous
-  assertion. The sample side is then reset at its next ``smp_clk`` edge, and
-  the words that it still holds reach the clk side only while ``RUN`` is 0,
-  so the ports show no difference.
 * Two block times ending in the same cycle, since the engine finishes one
   block at a time, and the miss counter's stop at 255, which needs more pings
   than a run can afford.
+* ``BLOCK_CYCLES`` against the true block time above 2.5 MS/s, where a side's
+  next block can complete before the one in the engine is written (Interface
+  chapter, section Registers). No run compares ``BLOCK_CYCLES`` there.
+* The ping number in the headers of a ping whose starboard block 0 a hold
+  dropped, which the specification does not give. The chip sends the number
+  of the ping before, and the ``overrun`` run prints it without judging it.
 
 Mutants
 -------
 
-After the BIST collar moved into its own module, the sign-off command's
-default draw changed, and the bench caught 25 of 30 mutants in the draw over
-all modules, one short of the bar. The survivor on the line port's output
-clock mux (its test clock input stuck at 1) was answered with the
-``test_mode`` check of the ``cases`` run, and the bench now catches 26 of 30
-(86.7%) and 15 of 20 in control logic (75%), by its own runs alone. The
-survivors of that draw are left as they are:
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic. At a release only this testbench counts. Release 1.2 keeps the RTL of
+release 1.1, and with the ``overrun`` and ``smp_reset`` runs the bench catches
+25 of 30 over all modules (83.3%, against 85%) and 14 of 20 in control logic
+(70%, the bar) in run R018. The mutant check therefore stays in the pending
+list. The table gives the verdict on every survivor of release 1.1 (run R014).
 
-* A BIST address bit of one bank collar inverted, which permutes the March
-  order inside the macro, so a fault-free memory and every injected fault
-  read the same.
-* ``read_load`` of one bank stuck at 1 through its BIST term, which reloads
-  the read data register only with data that no reader takes.
-* A bit of the port block time stuck in the comparison of the two sides,
-  which shows only when both sides finish a block in the same cycle.
-* The second stage of the ``smp_clk`` reset synchronizer without its reset,
-  as in the limit above.
-* In control logic: the SPI request's write bit inverted at edge 23, the
-  magnitude unit's first-ping flag without reset, a case item of the
-  resampler's lower product, the sequencer's staging side stuck at 0 on a
-  take, and the tracker's line-detected condition inverted. These are
-  weaknesses of the bench that a longer or more varied run could reach.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
 
-The register clock gates and the line-memory read reuse of release 1.1 moved
-the draw again. The bench, now locked, catches 23 of 30 over all modules
-(76.7%, against 85%) and 14 of 20 in control logic (70%, the bar) in run
-R012, and the mutant check stands in the pending list. Four survivors over
-all modules are those listed above (the collar's BIST address bit, the
-``read_load`` BIST term, the block-time comparison and the ``smp_clk``
-synchronizer's second flop). Three are new:
+   * - draw
+     - mutant
+     - verdict
+   * - all
+     - ``u_resampler``: the port side keeps its held line-memory word after a
+       write to it
+     - Caught by ``overrun``, where ping 2's port block 0 writes word 0 while
+       ping 1's port line waits to read it first. Bytes 4 to 7 of that line
+       differ from the model.
+   * - all
+     - ``u_reset_smp``: the synchronizer's second flop without its reset
+     - Caught by ``smp_reset`` with ``clk`` and ``smp_clk`` stopped across
+       ``rst_n``. The sample side keeps its FIFO write pointer through the
+       reset, the clk side replays the last 12 words once ``RUN`` is set, and
+       ``STATUS`` shows a ping active before any ping was sent. With ``clk``
+       running across the release the replayed words arrive while ``RUN`` is
+       still 0 and are discarded, so the 16 phase trials and the trial with
+       ``smp_clk`` alone stopped pass with the mutant.
+   * - all
+     - bank 1 collar: BIST address bit 7 inverted
+     - No test can show it. It permutes the March order inside a fault-free
+       macro, and the bench can neither reach into ``dut`` nor replace the
+       macro model to inject a fault. ``bist_netlist_tb`` injects faults, but
+       as an extra bench it does not count at a release.
+   * - all
+     - ``u_regs``: bit 3 of the port block time stuck at 1 in the comparison
+       of the two sides
+     - No test can show it. Both sides' block ends come from one pop of the
+       magnitude unit's queue, so at most one side's time is shown in a cycle,
+       and the stuck bit then changes the result only for a starboard time
+       under 8 cycles. A block takes over 5,000 cycles, and only the timer
+       restart above 2.5 MS/s (Interface chapter, section Registers) could
+       give such a count, and only within a window of a few cycles.
+   * - all
+     - ``u_line_stbd``: read data register without its reset
+     - No test can show it. After a reset or BIST the resampler holds no
+       word, so its first use follows a read that loads the register, and
+       the tracker and the collar take read data only after their own reads.
+   * - all
+     - bank 0: ``read_load`` stuck at 1 through its BIST term
+     - No test can show it. The macro's output changes only on a read, and
+       the register loads after every read, so a load in every cycle copies
+       the same word. It differs only between a reset and the first read,
+       when nothing takes bank 0's data.
+   * - all
+     - read crossbar: low replica half without its reset
+     - No test can show it. The half is loaded with the coefficient register
+       in the fused stage before the butterfly uses either, and a reset
+       clears the sequencer, so every fused stage reloads it.
+   * - control
+     - ``u_spi``: the request's write bit inverted at edge 23
+     - No test within the specification can show it. The mutant bit toggles
+       at every SCLK edge after 24; ``clk`` takes a read request within three
+       cycles of the toggle at edge 24, 100 ns before edge 25, and the 32
+       toggles of a write frame cancel before edge 56. With ``clk`` at 34 ns
+       or slower the ``spi`` run fails on it, and ``clk`` is 118 MHz.
+   * - control
+     - ``u_magnitude``: first-ping flag without its reset
+     - No test can show it. The flag can differ only while the clk side is
+       held in reset, where its only reader, the tracker's line number load,
+       is held as well, and it clears at the first clock edge in reset. A
+       trial with ``rst_n`` pulses 0.5 to 5.5 ns after each flag pulse saw 3
+       cycles of difference in reset and none outside it.
+   * - control
+     - read crossbar: replica gate enabled by ``load`` alone
+     - No test can show it. The low replica half is clocked more often with
+       the same data, which costs power only.
+   * - control
+     - ``u_sequencer``: staging side stuck at 0 on a take
+     - No test can show it. The register changes only while the engine is
+       idle, and the next take reloads it, while every reader acts only
+       during a staging read, a replica read or an output.
+   * - control
+     - ``u_tracker``: ``state == UPDATE`` inverted in the line-detected flag
+     - No test can show it. The header flags are then latched one cycle
+       earlier, when the detection and full-search flags are the same, and
+       the saturation flag changes only at the end of a later ping's last
+       starboard block, at least 57,600 cycles after a search.
+   * - control
+     - ``u_tracker``: clock request stuck at 1
+     - No test can show it. It costs power only.
 
-* The port side of the resampler no longer forgetting its held word when the
-  magnitude unit writes that word. A write to the held word comes only in an
-  overrun, and the bench's overrun run at 5 MS/s compares no bytes.
-* The read data register of ``u_line_stbd`` without its reset, and the read
-  crossbar's low replica half without its reset. Both are loaded before they
-  are read after every reset, so no input sequence shows the difference, and
-  the sign-off command's bounded proof leaves them undecided.
+Three kinds of test were tried against the survivors, each on a bench built
+from the mutated RTL with every mutant selectable at run time:
 
-In control logic the new survivors are the replica gate's enable with its
-``load`` term stuck at 1, which clocks the low replica half in more cycles
-with the same data, and the tracker's clock request stuck at 1, which costs
-power only. Both change no output.
+1. Pin-level runs at and beyond the sustained rate: the ``overrun`` run,
+   which caught the resampler mutant, and a probe of the block times in the
+   5 MS/s overrun case for the block-time comparison, which showed no count
+   under 8 cycles but the timer restart of the Interface chapter.
+2. Resets against the ``smp_clk`` phase and with clocks stopped (the
+   ``smp_reset`` run), which caught the synchronizer mutant and none of the
+   lost resets or the ``read_load`` term.
+3. Resets in mid-traffic, at one sixth to five sixths of a block time after
+   a starboard block completed and at byte 1,000 of a starboard line, each
+   followed by a whole ping without reloading the memories and compared with
+   the model. All four reset and load mutants passed, and the trial, at 21 ms
+   of simulated time and 24 s, was not kept. Besides these, the SPI mutant was
+   run at slower ``clk`` periods, and the sequencer and tracker mutants in
+   lockstep with the original chip through all runs (0 output mismatches
+   against 798,887 and about 2.8 million cycles of internal difference), with
+   an unbounded proof on a copy of the sequencer that its register equals the
+   original's whenever the engine is busy. Those copies used hierarchical
+   references and are not part of the repository.
 
-Assertions in the RTL do not help here, because the sign-off command builds
-each mutant from the RTL as its synthesis front end reads it, without
-assertions. A new bench can only be an extra bench, which the command counts
-for the ordinary run but not at a release, where the locked bench binds.
+The sign-off command's bounded proof (eight time frames) leaves these
+survivors undecided, since most need a whole block to act. Assertions in the
+RTL do not help, because the command builds each mutant from the RTL as its
+synthesis front end reads it, without assertions.
 
-The survivor in the resampler is answered by the extra bench ``overrun_tb``
-(``tb/overrun_tb.sv``), which makes a port line wait while the next ping's
-port block writes the word that the port read data register holds and that
-the waiting line reads first. Ping 0 (2.5 MS/s) fills every line-memory word
-and sets the altitude. Ping 1 (5 MS/s) has its port bottom at slant 41 and
-no starboard bottom, so the port search ends on word 11 and the starboard
-search reads the whole line. Two MBIST holds, each withdrawn through the TAP
-before it is granted, drop ping 2's starboard block 0 and keep ping 1's lines
-waiting until ping 2's port block 0 has written word 11. The bench checks
-``PING_COUNT``, ``LINE_OVERRUN``, ``BLOCK_DROP``, the overrun bit in ping 1's
-port header and all 12,312 bytes of the six lines. The model has no timing of
-line-memory writes against reads, so ``tests/cases/overrun/expected.hex`` is
-a recording of the RTL (``make_case.py --record``), not a prediction; the
-script writes the setup and samples and checks the tracker's detections and
-altitudes in the model. With the port side's forgetting removed, bytes 4 to
-14 of ping 1's port line differ. The holds are fixed offsets with about 80
-``clk`` cycles of margin: a change of block timing must be followed by a new
-recording and a new check that the write still lands on the held word. With
-it the draw over all modules is caught 24 of 30 times in the ordinary run.
+Release 1.0's bench caught 26 of 30 and 15 of 20 of its draw, after the
+``test_mode`` check of the line port's clock mux was added to ``cases``.
+Release 1.1 moved the draw with its register clock gates and line-memory read
+reuse, and the bench, then locked, caught 23 of 30 and 14 of 20 (run R012).
