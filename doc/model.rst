@@ -57,8 +57,17 @@ both sides' detections, the altitude, the clip counts and the 2 x 2,052 line
 bytes.
 
 The model leaves out the order of events in time: ping acceptance and
-``PING_EARLY``, ``BLOCK_DROP``, ``LINE_OVERRUN`` (header bit 6 is always 0),
-``BLOCK_CYCLES``, ``STATUS``, the interrupt, SPI framing, JTAG and BIST.
+``PING_EARLY``, ``BLOCK_DROP``, ``BLOCK_CYCLES``, ``STATUS``, the interrupt,
+SPI framing, JTAG and BIST. A case that depends on that order gives it to
+``Chip.ping`` as input instead. ``blocks`` names the blocks of each side that
+reach the line memory, so that a block lost to a hold or replaced by the next
+block of its side is left out. ``early`` carries blocks of the next ping that
+are written while this ping's lines wait, with the first slant sample that
+the waiting line forms from the new values. The writes are made, as the
+collision table of the Interface chapter says, ``LINE_OVERRUN`` is set, and
+header bit 6 marks the overrun line itself when the write came before it
+started, and the side's next line otherwise or when later writes landed
+after its start. Without ``early`` header bit 6 is 0.
 
 Test scenes
 -----------
