@@ -62,7 +62,7 @@ SPI framing, JTAG and BIST. A case that depends on that order gives it to
 ``Chip.ping`` as input instead. ``blocks`` names the blocks of each side that
 reach the line memory, so that a block lost to a hold or replaced by the next
 block of its side is left out. ``early`` carries blocks of the next ping that
-are written while this ping's lines wait, with the first slant sample that
+are written while this ping's lines wait, with the first line sample that
 the waiting line forms from the new values. The writes are made, as the
 collision table of the Interface chapter says, ``LINE_OVERRUN`` is set, and
 header bit 6 marks the overrun line itself when the write came before it
