@@ -249,6 +249,42 @@ R3-1 and R3-2.
      - Bench runs ``cases`` with saturating inputs (the sticky saturation
        bit), sign-off mutants
 
+Release 1.2 keeps the RTL of release 1.1 and extends the testbench. Its
+trials against the mutant survivors (Verification chapter, section Mutants)
+found two behaviours that the specification did not state, R4-1 and R4-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - Block time above 2.5 MS/s. Each side has one block timer, and a
+       side's next block can complete while the engine still works on the
+       one before. The timer then restarts, so that block is counted from
+       the later completion (2,051 cycles for a block that took about 8,000
+       in the 5 MS/s overrun case) and the next one is not counted, and
+       ``BLOCK_CYCLES`` reads less than the largest block time.
+     - low
+     - None in the RTL of release 1.2. The Interface chapter, section
+       Registers, states how the register counts in that case. At the
+       sustained rate each block is taken within a few cycles of its
+       completion and the count is exact.
+     - A probe of the block timers in the 5 MS/s overrun case
+   * - R4-2
+     - Ping number of a ping that lost its starboard block 0 to a hold. The
+       header's ping number is taken when that block leaves the engine, so
+       the ping's lines carry the number of the ping before.
+     - low
+     - None in the RTL of release 1.2. Such a ping's lines are not promised
+       by the collision table, and the Verification chapter lists the
+       number as unchecked.
+     - Bench run ``overrun``, which prints the number
+
 The review also recomputed the following and found them sound:
 
 * the pad count (54 signal and 20 supply pads, 74 in all, with 49 boundary
