@@ -1119,3 +1119,6 @@ unchanged. The equivalence check proves each new netlist equal to the new RTL.
        at most one sample an output
      - 2.0 reads an output before, 0.3 after, on the workload; resampler
        and line memories 4.70 to 1.59 mW at full load
+
+Release 1.2 changes no RTL, constraint or flow file. Its changes are in the
+testbench, the reference model and the documents.
