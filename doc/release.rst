@@ -1,6 +1,70 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL, constraints and flow of release 1.1, so its layout
+is release 1.1's, and strengthens the testbench against the sign-off
+command's mutants. The bench gains the ``smp_reset`` run (``rst_n`` against
+the ``smp_clk`` phase and with the clocks stopped) and the ``overrun`` run,
+which replaces the extra overrun bench and compares every byte with the
+reference model, given the order of block writes and line reads. The
+Verification chapter, section Mutants, gives the verdict on every survivor.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit 4fdf972
+with an empty build folder and the locked limits beside it (run R017) built
+a DEF identical to R013's and a GDS that differs from it only in the time
+stamps of its library and structure records. The kit's extra DRC rules pass
+on this layout (run R016).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.1 (R013, R014)
+     - release 1.2 (R017, R018)
+     - target
+   * - mutants over all modules, design bench
+     - 23 of 30
+     - 25 of 30
+     - 26 of 30
+   * - mutants in control logic, design bench
+     - 14 of 20
+     - 14 of 20
+     - 14 of 20
+   * - coverage, lines and branches
+     - 99.4%, 98.9%
+     - 99.4%, 99.0%
+     - 90%
+   * - bench runs, time on an idle machine
+     - 8, 49 s
+     - 10, 58 s
+     - 12 at most, 40 s note
+   * - extra DRC rules
+     - not run
+     - pass (R016)
+     - clean
+
+Every other figure is release 1.1's below.
+
+Release 1.2 is not signed off. The design's bench misses the mutant bar by
+one mutant, 25 of 30 against 26, and every survivor changes no output under
+any input that the specification allows, as the Verification chapter argues
+for each. The mutant check stands in ``signoff/pending``. The release run
+R018 (``signoff run --release`` on the R017 layout) passes 29 checks, the
+record within its bounds, and fails on the mutant bar, since a release takes
+no pending row. ``make handoff`` built every hand-off view there, and the
+items and their limits are those of release 1.0 below. Two behaviours found
+by the new runs are stated in the documents and left in the RTL: above
+2.5 MS/s ``BLOCK_CYCLES`` can read less than the largest block time, and a
+ping that loses its starboard block 0 to a hold carries the previous ping's
+number (Design review chapter, items R4-1 and R4-2).
+
+Releases 1.1 and 1.0 stay buildable: ``git checkout 06ea8d2`` or ``git
+checkout 19e45a1`` and ``make signoff`` rebuild their layouts.
+
 Release 1.1
 -----------
 

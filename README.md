@@ -13,76 +13,84 @@ interface chapter.
 
 <img src="doc/layout.png" width="420" alt="routed layout of cinnabar">
 
-The picture is the routed layout of release 1.1 (run R013, commit 06ea8d2):
-the staging SRAMs on the west edge, the four engine banks around the
-butterfly channel in the middle, the replica memory on the south edge, the
-line memories and the gain memory on the north and east edges, inside the
-74-pad ring.
+The picture is the routed layout of releases 1.1 and 1.2 (runs R013 and
+R017, whose DEFs are identical): the staging SRAMs on the west edge, the four
+engine banks around the butterfly channel in the middle, the replica memory
+on the south edge, the line memories and the gain memory on the north and
+east edges, inside the 74-pad ring.
 
-**Status: release 1.1, not signed off.** Release 1.1 recovers power: 43.21 mW
-at full load against a goal of 48.0 mW (53.74 mW in release 1.0) and 2.431 mW
-of idle standard-cell power against a bound of 3.0 mW (3.849 mW). Run R013
-built the layout with `make signoff SIGNOFF_FLAGS=--record` from a fresh
-clone of commit 06ea8d2 with an empty build folder and the locked limits
-beside it. One item is open and stands in `signoff/pending`: the sign-off
-command's mutant bar (23 of 30 caught by the locked bench against 26, since
-the new RTL moved the draw onto mutants that no test at the pins can show or
-that only an overrun's bytes show). Every other sign-off check and every own
-check passes. The final-netlist BIST simulation with the fast corner's SDF
-missed in R013, because the SDF has no BIST read arc and a read register
-behind its new gate took the word of the same edge; with the functional read
-arcs repeated for the BIST reads it passes at both corners on the same
-layout (run R015), as do the other final-netlist simulations. Run R014, the sign-off command with `--release` on that layout,
-passes 29 checks and fails on the mutant bar alone, since a release takes no
-pending row; `make handoff` built every hand-off view there
+**Status: release 1.2, not signed off.** Release 1.2 keeps the RTL,
+constraints and flow of release 1.1 and strengthens the testbench against the
+sign-off command's mutants, with two new runs (`smp_reset` and `overrun`, the
+latter compared with the reference model). Run R017 built it with
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 4fdf972
+with an empty build folder and the locked limits beside it: SIGNOFF OPEN, 28
+checks passed, and one item open in `signoff/pending`, the mutant bar. The
+bench catches 25 of 30 mutants over all modules against 26 (23 in release
+1.1) and 14 of 20 in control logic against 14. The five survivors over all
+modules, and the six in control logic, change no output under any input that
+the specification allows; the Verification chapter gives the verdict on each
+and the trials made against them. The layout is release 1.1's: the DEF is
+identical to R013's, and the GDS differs only in its time stamps. Every own
+check and final-netlist simulation passes, and the kit's extra DRC rules
+pass on this layout (run R016). Run R018, the sign-off command with
+`--release` on that layout, passes 29 checks, the record within its bounds,
+and fails on the mutant bar alone, since a release takes no pending row;
+`make handoff` built every hand-off view there
 ([doc/release.rst](doc/release.rst)).
 
-Release 1.0 (commit 19e45a1) is signed off: SIGNOFF PASS in runs R010 and
-R011 (`--release`). `git checkout 19e45a1 && make signoff` rebuilds it.
+Release 1.1 (layout of commit 06ea8d2, runs R013 and R014) is not signed off
+either, on the same bar. Release 1.0 (commit 19e45a1) is signed off:
+SIGNOFF PASS in runs R010 and R011 (`--release`). `git checkout 19e45a1 &&
+make signoff` rebuilds release 1.0, and `git checkout 06ea8d2 && make
+signoff` release 1.1 ([doc/release.rst](doc/release.rst)).
 
-Closed in release 1.1: timing in all four modes at the slow, typical and
-fast corners with a 0.35 ns clock-path transition limit, the electrical
-limits, placement, routing on Metal1 to Metal5, the power grid and static IR
-drop, DRC with fill and seal ring, LVS, equivalence of the netlists with the
-RTL, the testbench on RTL and both netlists, coverage, the goals (throughput,
-outline, power), the own checks (utilization, idle power with its new bound,
+Closed in release 1.2: timing in all four modes at the slow, typical and fast
+corners with a 0.35 ns clock-path transition limit, the electrical limits,
+placement, routing on Metal1 to Metal5, the power grid and static IR drop, DRC
+with fill and seal ring, the kit's extra DRC rules, LVS, equivalence of the
+netlists with the RTL, the testbench on RTL and both netlists, coverage, the
+goals (throughput, outline, power), the own checks (utilization, idle power,
 spares, decap, TopMetal2 spacing, clock-path slew, scan shift, four-state
 reset) and the final-netlist boundary register and memory BIST simulations
-with and without SDF (BIST with SDF in run R015). Open: the mutant bar, the
-limits of the hand-off timing models of a padded die and the IDCODE
-manufacturer field.
+with and without SDF. Open: the mutant bar, the bench's time (58 s on an idle
+machine against the command's note of 40 s), the limits of the hand-off
+timing models of a padded die and the IDCODE manufacturer field.
 
 ## Targets and results
 
-Figures come from run R013 (commit 06ea8d2, fresh clone, layout built by
-that run) unless a row names another run; release 1.0's figures are in
-[doc/release.rst](doc/release.rst) and runs R010 and R011.
+Figures come from run R017 (commit 4fdf972, fresh clone, layout built by
+that run and identical to R013's) unless a row names another run; the
+figures of releases 1.0 and 1.1 are in [doc/release.rst](doc/release.rst).
 
 | target | specification | measured | judged by |
 |---|---|---|---|
-| core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.930 ns, every mode and corner met | sign-off slack, R013 |
-| hold | met at slow and fast, 0.05 ns uncertainty | hold slack +0.062 ns | sign-off slack, R013 |
-| modes | func, shift (25 MHz), mbist, bscan | 81 of 81 slack items | sign-off slack, R013 |
-| port budgets | samples 22 ns in; line port 15 ns out against line_clk; SPI 45 ns each way | met | sign-off sdc and slack, R013 |
-| clock-path transition | at most 0.35 ns on every clock pin, every mode and corner (specification, Clocking) | 0.288 ns at most (slow), 117 ps at register clock pins (typical, limit 150) | own clock-slew check and sign-off clocks, R013 |
-| throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R013 |
-| size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R013 |
-| outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R013 |
+| core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.930 ns, every mode and corner met | sign-off slack, R017 |
+| hold | met at slow and fast, 0.05 ns uncertainty | hold slack +0.062 ns | sign-off slack, R017 |
+| modes | func, shift (25 MHz), mbist, bscan | 81 of 81 slack items | sign-off slack, R017 |
+| port budgets | samples 22 ns in; line port 15 ns out against line_clk; SPI 45 ns each way | met | sign-off sdc and slack, R017 |
+| clock-path transition | at most 0.35 ns on every clock pin, every mode and corner (specification, Clocking) | 0.288 ns at most (slow), 117 ps at register clock pins (typical, limit 150) | own clock-slew check and sign-off clocks, R017 |
+| throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R017 |
+| size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R017 |
+| outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R017 |
 | utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit 948eb65 |
-| static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R013 |
-| power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal) | 43.21 mW | sign-off power and goals, R013 |
-| idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R013 |
-| spare cells | every instance within 150 um, about 1.5% of cell area | 133.1 um at most, 1.42% | own spare check, R013 |
-| decap | at least half the free row space | 95.3% | own decap check, R013 |
-| scan | four balanced chains on dedicated pads | 1,070, 1,071, 1,070, 1,070 flops, each flushed | own scan-shift simulation, R013 |
-| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with SDF at slow and fast, the BIST read given the functional read's delay | final-bist R013, final-bist-sdf R015 |
-| boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R013 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R013 |
-| layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R013 |
-| GDS | seal ring and fill, DRC clean | DRC and density pass | sign-off drc, R013 |
-| LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R013 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | **23 of 30 (pending)**, 14 of 20; 24 of 30 with the overrun bench in the ordinary run | sign-off mutants, R013 |
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (R013): every check passes but the mutant bar, which is pending; with `--release` **SIGNOFF FAIL** on the mutant bar, 29 checks passed (R014) | sign-off command, R013 and R014 |
+| static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R017 |
+| power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal) | 43.21 mW | sign-off power and goals, R017 |
+| idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R017 |
+| spare cells | every instance within 150 um, about 1.5% of cell area | 133.1 um at most, 1.42% | own spare check, R017 |
+| decap | at least half the free row space | 95.3% | own decap check, R017 |
+| scan | four balanced chains on dedicated pads | 1,070, 1,071, 1,070, 1,070 flops, each flushed | own scan-shift simulation, R017 |
+| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with SDF at slow and fast, the BIST read given the functional read's delay | final-bist and final-bist-sdf, R017 |
+| boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R017 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R017 |
+| layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R017 |
+| GDS | seal ring and fill, DRC clean | DRC and density pass | sign-off drc, R017 |
+| LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R017 |
+| extra DRC rules | the kit's extra rules clean | 863 rules and density pass, no marker outside the kit's pad cells | make drc-extra, R016 (same layout) |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches by the design's bench | sign-off coverage, R017 |
+| bench time | all runs under the sign-off command's note of 40 s | **58 s** for the ten runs on an idle machine (66 s in R017 beside other work) | bench stage at commit 5c1270f; R017 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic, by the design's bench | **25 of 30 (pending)**, 14 of 20 (release 1.1: 23 and 14) | sign-off mutants, R017 |
+| sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (R017): every check passes but the mutant bar, which is pending; with `--release` **SIGNOFF FAIL** on the mutant bar, 29 checks passed (R018) | sign-off command, R017 and R018 |
 
 ## Building and testing
 
@@ -111,6 +119,7 @@ The self-tests of the final-netlist simulations need a layout and run in
 | `make own-power-breakdown`, `make own-power-period` | power by unit and cell group from the sign-off and own power tables, and standard-cell power over a whole block period |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, LVS netlist, SPEF per corner, SDC per mode, pad map and BSDL ([doc/integration.rst](doc/integration.rst)) |
 | `python3 -m model.gen_cases` | regenerates the testbench's cases in `tests/cases/` |
+| `python3 tests/cases/overrun/make_case.py` | regenerates the `overrun` run's case from the reference model |
 
 A stage is redone when the content of its inputs changes. `build/` holds
 every result and is not committed.
@@ -138,13 +147,26 @@ findings, those of release 1.1 included, with what covers each.
 
 Left open or noted:
 
-- The mutant bar: the release 1.1 RTL moved the sign-off command's draw, and
-  the locked bench catches 23 of 30 over all modules (bar 26). Two new
-  survivors are lost resets of registers that are always loaded before they
-  are read, which no input sequence shows; the third, the resampler's
-  forgetting of its held word on a write, is caught by the new overrun bench,
-  which counts in the ordinary run (24 of 30) but not at a release. The
-  verification notes list every survivor.
+- The mutant bar: 25 of 30 over all modules against 26 by the design's
+  bench (R017). The new `overrun` run, whose bytes come from the reference
+  model given the order of block writes and line reads, catches the
+  resampler's held word after a write, and `smp_reset`, with `clk` and
+  `smp_clk` stopped across `rst_n`, catches the `smp_clk` synchronizer's
+  second flop without reset. The other survivors change no output under
+  any input that the specification allows; the Verification chapter,
+  section Mutants, gives each verdict and the trials made against them.
+- The bench takes 58 s for its ten runs on an idle machine, over the sign-off
+  command's note of 40 s. The eight runs of release 1.1 take 49 s of it, at
+  about 1.4 ms of simulated time a second, so meeting the note would need
+  shorter runs. Gate-level and mutant runs finished within their time limits
+  in R017.
+- The `overrun` run holds fixed sample positions for its two MBIST holds and
+  its `GATE` write, made for block times of 5,400 to 5,720 cycles; it fails
+  outside them, and the case must then be made again.
+- Above 2.5 MS/s `BLOCK_CYCLES` can read less than the largest block time,
+  because each side has one timer (review item R4-1), and a ping that loses
+  its starboard block 0 to a hold carries the previous ping's number in its
+  headers (R4-2). Both are stated in the documents; the RTL is unchanged.
 - The BIST read path from `A_BIST_CLK` is timed by nothing: the SRAM
   Liberty has no arc from it to `A_DOUT`. The SDF simulation of BIST gives it
   the functional read's delay (at least 1.86 ns at the fast corner), against
@@ -155,9 +177,6 @@ Left open or noted:
 - `scan_out[0]` toggles in functional operation, because scan chain 0 now
   ends on a busy flop, and takes 0.76 mW at the board's 8 pF. The function
   leaves the scan outputs free outside test mode.
-- The overrun bench compares with a recording of the RTL, since the model has
-  no line-memory timing, and its two MBIST holds are fixed offsets with about
-  80 cycles of margin.
 - The hand-off Liberty and LEF of a padded die have the limits listed in the
   integration notes; the LVS netlist omits the bond pads, which have no CDL.
 - The IDCODE manufacturer field is 0x000 until the customer's JEDEC code is
@@ -168,6 +187,6 @@ Left open or noted:
 - The sign-off command's rtl check rests part of the second butterfly
   multiplier on random cycles rather than a proof; the netlist equivalence
   check proves the whole netlist.
-- The kit's extra DRC rules ran on the release 1.0 layout (run R009), not on
-  release 1.1, and the release run leaves them out at this size.
+- The release run leaves the kit's extra DRC rules out at this size; they
+  passed on this layout in run R016.
 - The BSDL has been parsed only by the project's own reader and simulation.
