@@ -433,7 +433,7 @@ list. The table gives the verdict on every survivor of release 1.1 (run R014).
      - Caught by ``smp_reset`` with ``clk`` and ``smp_clk`` stopped across
        ``rst_n``. The sample side keeps its FIFO write pointer through the
        reset, the clk side replays the last 12 words once ``RUN`` is set, and
-       ``STATUS`` shows a ping active before any ping was sent. With ``clk``
+       ``STATUS`` shows a ping active before any ping word follows the reset. With ``clk``
        running across the release the replayed words arrive while ``RUN`` is
        still 0 and are discarded, so the 16 phase trials and the trial with
        ``smp_clk`` alone stopped pass with the mutant.
