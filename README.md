@@ -73,7 +73,7 @@ figures of releases 1.0 and 1.1 are in [doc/release.rst](doc/release.rst).
 | throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R017 |
 | size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R017 |
 | outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R017 |
-| utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit 948eb65 |
+| utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit cd6ba0b |
 | static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R017 |
 | power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal) | 43.21 mW | sign-off power and goals, R017 |
 | idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R017 |
@@ -105,7 +105,7 @@ The test command is `make ci`. It runs the reference model's tests, the
 sign-off command's lock, design, bench and mutant checks, the flow from
 synthesis through stitched global placement with its constraint, floorplan and
 equivalence checks and the early sign-off run, the own checks' self-tests and
-the memory BIST check's self-test on the RTL (10 minutes on commit 948eb65).
+the memory BIST check's self-test on the RTL (8 minutes on commit cd6ba0b).
 The self-tests of the final-netlist simulations need a layout and run in
 `make signoff`. `.ci/run` installs what it needs and calls it.
 
