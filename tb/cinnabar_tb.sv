@@ -1474,6 +1474,247 @@ module cinnabar_tb;
     $display("overrun: ping 2's lines carry ping number %0d and %0d", monitor.header[4][1], monitor.header[5][1]);
     if (monitor.header[4][1] !== monitor.header[5][1])
       fail("ping 2's port and starboard lines carry different ping numbers");
+
+    test_block_time();
+  endtask
+
+  // block time above 2.5 MS/s
+
+  // In the block_time case every block completes while the engine works on
+  // the one before, so each waits one block time. Blocks are counted in
+  // completion order from starboard block 0. Block m + 2 completes close to
+  // the last line-memory write of block m, the block before it of the same
+  // side, and BLOCK_CYCLES is cleared after the write of block m - 1 and
+  // read before that of block m + 1. No sample of a side is written while a
+  // block of that side loads, so the engine's cycles from starboard block 0
+  // to each write are the same in every ping. Ping 0 is planned from
+  // SWEEP_FIRST and SWEEP_PERIOD, and its counts give the writes of the
+  // later pings.
+  localparam int SWEEP_PAIRS = 14;
+  localparam int SWEEP_FIRST = 5557;
+  localparam int SWEEP_PERIOD = 5548;
+  localparam int SWEEP_LOAD = 700;
+  localparam int SWEEP_LEAD = 40;
+  localparam int SWEEP_ANCHOR = 30;
+  localparam int SWEEP_START = 8;
+  localparam int SWEEP_EARLY = 300;
+  localparam int SWEEP_SLOT = 4;
+
+  realtime sweep_time;
+  realtime sweep_cursor;
+  int      sweep_e0;
+  int      sweep_write [0:16];
+  int      sweep_last [0:16];
+  logic [31:0] sweep_read [1:SWEEP_PAIRS];
+
+  // clk edges counted from the one at sweep_time; clk runs throughout
+  function automatic int edge_after(input realtime at);
+    return $rtoi($floor((at - sweep_time) / period_ns)) + 1;
+  endfunction
+
+  // A block completes four clk edges after the first one that follows the
+  // rising smp_clk edge after the capture of its last word. Counts are
+  // taken from that first edge.
+  function automatic int word_edge(input realtime capture);
+    return edge_after(capture + 50.0);
+  endfunction
+
+  function automatic realtime edge_time(input int count);
+    return sweep_time + real'(count) * period_ns;
+  endfunction
+
+  // last rising smp_clk edge before a time, and before a clk edge
+  function automatic realtime rise_below(input realtime at);
+    return 28.1 + 50.0 * ($ceil((at - 28.1) / 50.0) - 1.0);
+  endfunction
+
+  function automatic realtime rise_before(input int count);
+    return rise_below(edge_time(count));
+  endfunction
+
+  // sample index that completes block k, in completion order
+  function automatic int block_end(input int k);
+    return (k % 2 == 0) ? 257 * (k / 2) + 382 : 257 * (k / 2) + 511;
+  endfunction
+
+  // a streamed sample is written within 400 ns of its first word
+  function automatic bit in_load(input realtime start);
+    if (start > edge_time(sweep_e0) && start < edge_time(sweep_e0 + SWEEP_LOAD))
+      return 1'b1;
+    for (int m = 0; m <= 16; m++)
+      if (start + 400.0 > edge_time(sweep_write[m] - SWEEP_LEAD) && start < edge_time(sweep_write[m] + SWEEP_LOAD))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic stream(input int first, input int from, input int to);
+    realtime start;
+    for (int n = from; n <= to; n++) begin
+      start = sweep_cursor;
+      while (in_load(start))
+        start += 50.0;
+      source.pause($rtoi((start - sweep_cursor) / 50.0 + 0.5));
+      source.play(first + n, 1, RATE_5M);
+      if (n == 382)
+        sweep_last[0] = word_edge(start + 175.0);
+      else if (n == 511)
+        sweep_last[1] = word_edge(start + 75.0);
+      else if (n == 639)
+        sweep_last[2] = word_edge(start + 175.0);
+      sweep_cursor = start + 200.0;
+    end
+  endtask
+
+  // The last sample of block k, whose own side's word is captured at rise.
+  // Its other side's words go where they cannot meet a load of that side:
+  // port words before the write of block k - 2, starboard words after the
+  // load that follows it.
+  task automatic place_last(input int first, input int k, input realtime rise);
+    realtime at [4];
+    if (k % 2 == 0) begin
+      at[0] = rise_before(sweep_write[k - 2] - SWEEP_EARLY) - 25.0;
+      at[1] = at[0] + 50.0;
+      at[2] = rise - 75.0;
+      at[3] = rise - 25.0;
+    end else begin
+      at[0] = rise - 75.0;
+      at[1] = rise - 25.0;
+      at[2] = rise_before(sweep_write[k - 2] + SWEEP_LOAD) + 25.0;
+      at[3] = at[2] + 50.0;
+    end
+    if (at[0] < sweep_cursor - 1.0 || at[2] < at[1])
+      fail($sformatf("block_time: last sample of block %0d planned at %0.1f ns, the one before ends at %0.1f ns",
+                     k, at[0], sweep_cursor));
+    source.play_words(first + block_end(k), at);
+    sweep_last[k] = word_edge(rise);
+    sweep_cursor = source.last_end;
+  endtask
+
+  task automatic sweep_samples(input int ping, input realtime rise [3:16]);
+    int first;
+    first = source.ping_first[ping];
+    stream(first, 0, block_end(2));
+    for (int k = 3; k <= 16; k++) begin
+      stream(first, block_end(k - 1) + 1, block_end(k) - 1);
+      place_last(first, k, rise[k]);
+    end
+  endtask
+
+  task automatic sweep_registers();
+    for (int m = 1; m <= SWEEP_PAIRS; m++) begin
+      delay_until(edge_time(sweep_write[m - 1] + 1200));
+      write_reg(BLOCK_CYCLES, 32'd0);
+      delay_until(edge_time(sweep_write[m] + 300));
+      read_reg(BLOCK_CYCLES, sweep_read[m]);
+    end
+  endtask
+
+  // time from block k - 2's write to the FIFO write of a word captured at
+  // rise, and the latest capture that comes earlier than lead
+  function automatic realtime lead_of(input int k, input realtime rise);
+    return rise + 50.0 - edge_time(sweep_write[k - 2]);
+  endfunction
+
+  function automatic realtime rise_earlier(input int k, input realtime lead);
+    return rise_below(edge_time(sweep_write[k - 2]) + lead - 50.0);
+  endfunction
+
+  task automatic test_block_time();
+    bit ok;
+    int e0_first;
+    int write_first [0:16];
+    int offset;
+    int want;
+    int under;
+    realtime start;
+    realtime rise [3:16];
+    realtime lead [2];
+    realtime step;
+    realtime largest;
+
+    pulse_reset();
+    load_case("block_time", ok);
+    if (!ok)
+      return;
+    allow(case_setups * 6000.0 + case_pings * 2.0e6 + 2.0e6);
+    setup_case();
+    monitor.restart(0);
+    source.pause(1);
+    @(posedge clk_source);
+    sweep_time = $realtime;
+    under = 0;
+    largest = 0.0;
+
+    for (int ping = 0; ping < case_pings; ping++) begin
+      // later pings start so that their writes share ping 0's slot phase
+      source.pause(1);
+      start = $realtime;
+      while (ping > 0 && (word_edge(start + 382 * 200.0 + 175.0) - e0_first) % SWEEP_SLOT != 0)
+        start += 50.0;
+      source.pause($rtoi((start - $realtime) / 50.0 + 0.5));
+      sweep_cursor = start;
+      sweep_e0 = word_edge(start + 382 * 200.0 + 175.0);
+      for (int m = 0; m <= 16; m++)
+        sweep_write[m] = (ping == 0) ? sweep_e0 + SWEEP_FIRST + m * SWEEP_PERIOD
+                                     : write_first[m] + sweep_e0 - e0_first;
+
+      // In ping 0 every next block of a side completes after the write,
+      // which gives each write's cycle. Later pings walk each side's
+      // completion earlier by at most one smp_clk period a pair.
+      for (int k = 3; k <= 16; k++) begin
+        if (ping == 0) begin
+          rise[k] = rise_earlier(k, SWEEP_ANCHOR * period_ns);
+        end else begin
+          if (ping == 1 && k < 5)
+            lead[k % 2] = (SWEEP_START + 1) * period_ns;
+          rise[k] = rise_earlier(k, lead[k % 2]);
+          step = lead[k % 2] - lead_of(k, rise[k]);
+          if (!(ping == 1 && k < 5) && step > largest)
+            largest = step;
+          lead[k % 2] = lead_of(k, rise[k]);
+        end
+      end
+
+      fork
+        sweep_samples(ping, rise);
+        sweep_registers();
+      join
+
+      for (int m = 1; m <= SWEEP_PAIRS; m++) begin
+        if (ping == 0) begin
+          write_first[m] = sweep_last[m] + int'(sweep_read[m]);
+          offset = sweep_last[m + 2] - write_first[m];
+          $display("block_time: ping 0 block %0d: BLOCK_CYCLES %0d, so the next block of the side completes %0d cycles after the write",
+                   m, sweep_read[m], offset);
+          if (sweep_read[m] === 32'd0 || offset <= 0 || offset > SWEEP_ANCHOR + SWEEP_SLOT)
+            fail($sformatf("block_time: ping 0 block %0d: BLOCK_CYCLES %0d, not the block's own count with the next block %0d cycles after the write",
+                           m, sweep_read[m], SWEEP_ANCHOR));
+        end else begin
+          offset = sweep_last[m + 2] - sweep_write[m];
+          want = (offset < 0) ? -offset : sweep_write[m] - sweep_last[m];
+          if (offset < 0 && want < 8 && m % 2 == 0)
+            under++;
+          $display("block_time: ping %0d block %0d: next block of the side completes %0d cycles after the write, BLOCK_CYCLES %0d, expected %0d",
+                   ping, m, offset, sweep_read[m], want);
+          if (sweep_read[m] === 32'd0)
+            fail($sformatf("block_time: ping %0d block %0d: BLOCK_CYCLES is 0 after a written block", ping, m));
+          else if (sweep_read[m] !== 32'(want))
+            fail($sformatf("block_time: ping %0d block %0d: BLOCK_CYCLES %0d, expected %0d", ping, m, sweep_read[m], want));
+        end
+      end
+      if (ping == 0) begin
+        write_first[0] = sweep_write[0];
+        write_first[15] = write_first[14] + SWEEP_PERIOD;
+        write_first[16] = write_first[14] + 2 * SWEEP_PERIOD;
+        e0_first = sweep_e0;
+      end
+      if (ping < case_pings - 1)
+        wait_lines(2 * ping + 1, 2.0e6, $sformatf("case block_time ping %0d port line", ping));
+    end
+    $display("block_time: largest step %0.1f ns, %0d starboard counts under 8 cycles", largest, under);
+    if (under == 0)
+      fail("block_time: no starboard count under 8 cycles was reached");
+    check_case_end();
   endtask
 
   // mbist

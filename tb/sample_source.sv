@@ -175,6 +175,50 @@ module sample_source (
     last_end = $realtime;
   endtask
 
+  // idle smp_clk cycles between two plays
+  task automatic pause(input int cycles);
+    if ($realtime != last_end)
+      @(negedge smp_clk);
+    repeat (cycles) begin
+      idle_cycle();
+      @(negedge smp_clk);
+    end
+    smp_valid = 1'b0;
+    smp_ping = 1'b0;
+    last_end = $realtime;
+  endtask
+
+  // one sample whose words start at the given falling smp_clk edges, with
+  // junk between them
+  task automatic play_words(input int index, input realtime at [4]);
+    logic [67:0] line;
+    logic ping;
+    busy = 1'b1;
+    position = index;
+    -> sample_event;
+    line = samples[index];
+    ping = ping_enable && (line[64] || extra_at(index));
+    if (ping && pings_sent < MAX_PINGS) begin
+      ping_time[pings_sent] = at[0] + HALF;
+      pings_sent++;
+    end
+    for (int w = 0; w < 4; w++) begin
+      if ($realtime != last_end && w == 0)
+        @(negedge smp_clk);
+      while ($realtime < at[w] - 1.0) begin
+        idle_cycle();
+        @(negedge smp_clk);
+      end
+      play_word(2'(w), line[63 - 16 * w -: 16], (w == 0) ? ping : 1'($urandom));
+      @(negedge smp_clk);
+    end
+    smp_valid = 1'b0;
+    smp_ping = 1'b0;
+    position = -1;
+    busy = 1'b0;
+    last_end = $realtime;
+  endtask
+
   // smp_ping is read only with word 0, so words 1 to 3 carry a random
   // smp_ping to check that it is ignored there.
   task automatic play_ping(input int ping, input int cycles, input int length = 0);
