@@ -106,7 +106,11 @@ edges       write frame (command 0x02)       read frame (command 0x03)
 ==========  ===============================  ===================================
 
 A write takes effect once edge 56 has sampled data bit 0. A read is requested
-at edge 24 and its data are captured at edge 32. Edges beyond the frame's
+at edge 24 and its data are captured at edge 32. The read data can take 38
+``clk`` periods to settle after edge 24, so a ``spi_sclk`` period must span at
+least five ``clk`` periods (``clk`` at 50 MHz or more for a 10 MHz SCLK). With
+a slower ``clk`` a read frame can return the previous read's data or a mix of
+old and new bits, although the access is still made. Edges beyond the frame's
 length are ignored, and ``spi_miso`` then drives 0 until ``spi_cs_n`` rises. An
 unknown command ignores the frame and leaves ``spi_miso`` at high impedance.
 A write frame that ends before edge 56 makes no write. A read frame that ends

@@ -582,8 +582,12 @@ sees the toggle through ``rlp_sync``, makes the access, and for a read loads
 the data into a read register that ``rlp_spi`` captures at edge 32. The eight
 dummy bits give the read 800 ns, 94 ``clk`` cycles. Of these, up to three go to
 the synchronizer, a register takes one cycle, and a memory window access ends
-within a time-out of 32 cycles, after which it returns 0. The read register is
-then stable for at least 480 ns before edge 32. The capture at edge 32 is
+within a time-out of 32 cycles, after which it returns 0. The constraints
+allow one more cycle on each of the two crossings, so the read data settle
+within 38 cycles of edge 24 and are stable for at least 470 ns before edge 32.
+Eight SCLK periods cover the 38 cycles whenever an SCLK period spans five
+``clk`` periods, the ratio that the Interface chapter requires. The capture
+at edge 32 is
 therefore a transfer of settled data and is bounded in the constraints like
 the other crossings. The write data stay in the holding registers until the
 next frame's address, at least 2.5 us later.
