@@ -86,6 +86,16 @@ byte 2      altitude [15:8], Q11.4, after this ping's update
 byte 3      altitude [7:0]
 ==========  ==========================================================
 
+The ping number is taken when the first output of a starboard block 0 leaves
+the engine, and both lines of a ping carry the number taken last before the
+tracker updates the altitude for that ping. This is the ping's own number,
+except for a ping whose starboard block 0 never reaches the engine because a
+hold dropped it (MBIST loaded and withdrawn before the grant) or the next
+starboard block replaced it. Both headers of such a ping carry the number of
+the last earlier ping whose starboard block 0 reached the engine, which is
+the ping before unless that ping lost its block 0 as well, or 0 if no ping
+has done so since reset. The next ping carries its own number again.
+
 Sample byte g (g = 0..2047) is the ground-range output of the resampler.
 
 SPI
