@@ -196,6 +196,7 @@ class Chip:
         self.tracker = Tracker()
         self.line_memory = [np.zeros(LINE_LENGTH, dtype=np.int64) for side in range(2)]
         self.pings = 0
+        self.line_number = 0
         self.flags = 0
         self.overrun = [0, 0]
         self.carried = Saturation()
@@ -302,6 +303,13 @@ class Chip:
         for side, samples in enumerate((port, starboard)):
             self.compress_side(side, np.asarray(samples), saturation, blocks[side])
 
+        # The chip takes the header's ping number when starboard block 0
+        # leaves the engine, so a ping without that block sends the number
+        # taken last.
+        if blocks[1] is None or 0 in blocks[1]:
+            self.line_number = self.pings & 0xFF
+        number = self.line_number
+
         full = self.tracker.full
         low, high = self.tracker.window(self.registers)
         detections = [search(self.line_memory[side], low, high, self.registers.threshold)
@@ -325,6 +333,8 @@ class Chip:
                     continue
                 self.compress_side(side, np.asarray(samples), self.carried, early.blocks[side])
                 self.flags |= LINE_OVERRUN
+                if side == 1 and 0 in early.blocks[side]:
+                    self.line_number = (self.pings + 1) & 0xFF
                 if early.ground_from[side] == 0:
                     overrun[side] = 1
                 if early.ground_from[side] > 0 or early.after_start[side]:
@@ -334,7 +344,7 @@ class Chip:
         for side in range(2):
             flags = ((side << 7) | (overrun[side] << 6) | ((detection is not None) << 5) | (full << 4)
                      | (saturated << 3))
-            header = [flags, self.pings & 0xFF, altitude >> 8, altitude & 0xFF]
+            header = [flags, number, altitude >> 8, altitude & 0xFF]
             body = resample(self.line_memory[side], slant, self.registers.line_shift)
             if early is not None and early.ground_from[side] > 0:
                 start = early.ground_from[side]

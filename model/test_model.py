@@ -332,6 +332,26 @@ def test_early_block_read_by_waiting_line(ground_from, after_start):
     check_early(ground_from, ground_from, after_start)
 
 
+def check_lost_block_0(first, kept, numbers):
+    """Header ping numbers of pings with and without starboard block 0."""
+    chip, pings = overrun_pings()
+    made = chip()
+    made.pings = first
+    seen = []
+    for n, whole in enumerate(kept):
+        result = made.ping(*pings[n % 2], blocks=(None, None if whole else range(1, 9)))
+        seen.append([line[1] for line in result.line_bytes])
+    assert seen == [[number, number] for number in numbers]
+
+
+@pytest.mark.parametrize("first, kept, numbers", [
+    (0, [False, True, False], [0, 1, 1]),
+    (254, [True, True, False, False, True], [254, 255, 255, 255, 2]),
+])
+def test_ping_number_without_starboard_block_0(first, kept, numbers):
+    check_lost_block_0(first, kept, numbers)
+
+
 WRONG_INPUTS = {
     "forward with conjugated twiddles": lambda: check_forward(0, (scene.twiddle_table()[0], -scene.twiddle_table()[1])),
     "inverse with twiddles shifted by one": lambda: check_inverse(0, tuple(np.roll(part, 1) for part in scene.twiddle_table())),
@@ -344,6 +364,7 @@ WRONG_INPUTS = {
     "tracker with another miss limit": lambda: check_tracker(TRACK_PLAN, TRACK_TRACE, gate=64, track_shift=5, miss_limit=3),
     "waiting line that reads the early block too late": lambda: check_early(0, 40),
     "waiting line that reads the early block too soon": lambda: check_early(40, 0),
+    "ping number of the ping itself after a lost block 0": lambda: check_lost_block_0(0, [True, False], [0, 1]),
 }
 
 
