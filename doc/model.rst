@@ -69,6 +69,12 @@ header bit 6 marks the overrun line itself when the write came before it
 started, and the side's next line otherwise or when later writes landed
 after its start. Without ``early`` header bit 6 is 0.
 
+A ping whose ``blocks`` leave out starboard block 0 carries in both headers
+the ping number of the last ping whose starboard block 0 was written, as the
+Interface chapter states in section Line port. A starboard block 0 in
+``early`` counts from the next ping on, because the model takes it as written
+after the current ping's lines were requested.
+
 Test scenes
 -----------
 
