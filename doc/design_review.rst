@@ -280,10 +280,10 @@ found two behaviours that the specification did not state, R4-1 and R4-2.
        header's ping number is taken when that block leaves the engine, so
        the ping's lines carry the number of the ping before.
      - low
-     - None in the RTL of release 1.2. Such a ping's lines are not promised
-       by the collision table, and the Verification chapter lists the
-       number as unchecked.
-     - Bench run ``overrun``, which prints the number
+     - None in the RTL of release 1.2, and the behaviour stays open for a
+       later change. The Interface chapter, section Line port, states the
+       number that both headers carry.
+     - Bench run ``overrun``, which judges the number against the model
 
 The review also recomputed the following and found them sound:
 

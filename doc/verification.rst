@@ -183,8 +183,8 @@ Runs
        granted. The first drops ping 2's starboard block 0, and the second
        keeps ping 1's lines waiting until ping 2's port block 0 has written
        word 0, the word that ping 1's port line reads first. Every byte of
-       the six lines against the model, given that order (ping 2's header
-       ping numbers are printed only). ``FLAGS`` exactly ``PING_DONE``,
+       the six lines against the model, given that order, so ping 2's
+       headers carry ping 1's number. ``FLAGS`` exactly ``PING_DONE``,
        ``LINE_OVERRUN`` and ``BLOCK_DROP``, the overrun bit in both port
        headers, ``STATUS`` busy in both holds, and the order itself: the
        second hold withdrawn after block 0 can have written word 0 and before
@@ -192,8 +192,9 @@ Runs
        line begun after the withdrawal. The case was made for block times of
        5,400 to 5,720 cycles, and the run fails outside them.
      - Interface, Collisions (block write to a line that the resampler has
-       not yet passed, BIST against functional traffic, MBIST withdrawn) and
-       Sample port (``BLOCK_DROP``)
+       not yet passed, BIST against functional traffic, MBIST withdrawn),
+       Sample port (``BLOCK_DROP``) and Line port (ping number of a ping
+       without its starboard block 0)
 
 The ten runs take 58 s together on an idle machine (the sign-off command's
 bench stage at commit 5c1270f), over the command's note of 40 s. The eight
@@ -401,9 +402,6 @@ the testbench does not try:
 * ``BLOCK_CYCLES`` against the true block time above 2.5 MS/s, where a side's
   next block can complete before the one in the engine is written (Interface
   chapter, section Registers). No run compares ``BLOCK_CYCLES`` there.
-* The ping number in the headers of a ping whose starboard block 0 a hold
-  dropped, which the specification does not give. The chip sends the number
-  of the ping before, and the ``overrun`` run prints it without judging it.
 
 Mutants
 -------

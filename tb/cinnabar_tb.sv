@@ -1400,11 +1400,6 @@ module cinnabar_tb;
     monitor.enable = 1'b1;
     monitor.restart(0);
 
-    // The specification gives no ping number for the lines of a ping whose
-    // starboard block 0 a hold dropped, so ping 2's number is printed.
-    monitor.header_unchecked[4] = 4'b0010;
-    monitor.header_unchecked[5] = 4'b0010;
-
     first = source.ping_first[1];
     second = source.ping_first[2];
     fork
