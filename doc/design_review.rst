@@ -274,7 +274,9 @@ found two behaviours that the specification did not state, R4-1 and R4-2.
        Registers, states how the register counts in that case. At the
        sustained rate each block is taken within a few cycles of its
        completion and the count is exact.
-     - A probe of the block timers in the 5 MS/s overrun case
+     - Bench case ``block_time`` in run ``overrun``, which compares every
+       count with the Interface chapter's rule while each side's next block
+       completes from 7 cycles after a write to 40 before
    * - R4-2
      - Ping number of a ping that lost its starboard block 0 to a hold. The
        header's ping number is taken when that block leaves the engine, so

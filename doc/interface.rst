@@ -61,6 +61,18 @@ samples. The block of a side that completes while the previous block of the
 same side is still waiting for the engine replaces it, and ``FLAGS.BLOCK_DROP``
 is set.
 
+A block completes when the sample that ends it (x[257 j + 511] for port block
+j, x[257 j + 382] for starboard block j) is written to staging. Its last word
+(``smp_word`` = 1 for the port, 3 for the starboard) enters the clock-crossing
+FIFO at the rising ``smp_clk`` edge after the one that captures it, and the
+block completes at the fourth rising ``clk`` edge after the first one that
+follows that FIFO write. The latency from the capturing edge is therefore one
+``smp_clk`` period plus more than four and at most five ``clk`` periods, 83.9
+to 92.4 ns at 20 MHz and 118 MHz, and its spread of one ``clk`` period comes
+from the phase of the two clocks. In simulation the first ``clk`` edge after
+the FIFO write always counts. In silicon an edge within the synchronizer's
+setup window can miss it, which adds one ``clk`` period.
+
 Line port
 ---------
 
@@ -166,12 +178,13 @@ FLAGS bit clears it, and an event in the same cycle as the clear sets it
 again. ``PING_DONE`` is set when the starboard line of a ping has been sent.
 
 ``BLOCK_CYCLES`` holds the largest number of clk cycles from a block's
-completion in staging (the cycle its last sample is written) to the last
-line-memory write of that block, over all blocks since it was last written.
-Any write to it clears it. Each side has one timer. Above 2.5 MS/s a side's
-next block can complete while the engine still works on the one before, and
-the timer then starts again at the later completion, so the older block is
-counted from there and the newer one is not counted.
+completion in staging (section Sample port) to the last line-memory write of
+that block, over all blocks since it was last written. Any write to it clears
+it. Each side has one timer. Above 2.5 MS/s a side's next block can complete
+while the engine still works on the one before, and the timer then starts
+again at the later completion, so the older block is counted from there (k
+cycles for a completion k cycles before the write) and the newer one is not
+counted.
 
 Memory windows
 --------------

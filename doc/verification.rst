@@ -195,6 +195,44 @@ Runs
        not yet passed, BIST against functional traffic, MBIST withdrawn),
        Sample port (``BLOCK_DROP``) and Line port (ping number of a ping
        without its starboard block 0)
+   * - ``overrun``, then case ``block_time``
+     - After ``rst_n``, with the memories already written, three pings of
+       the ``block_time`` case in bursts at 5 MS/s, 2.7 MS/s on average, so
+       that every block after starboard block 0 waits one block time for the
+       engine. Counting blocks in completion order, block m + 2 completes
+       near the last line-memory write of block m, the one before it on the
+       same side, and ``BLOCK_CYCLES`` is cleared after the write of block
+       m - 1 and read before that of block m + 1, for 14 pairs a ping. In
+       ping 0 each next block completes about 25 cycles after the write, so
+       each count is the block's own and gives the write's cycle. Pings 1
+       and 2 move each side's completion earlier by at most one ``smp_clk``
+       period a pair, from 7 cycles after the write to 40 before, and every
+       count must equal the Interface chapter's: the block's own count while
+       the completion follows the write, the cycles from the completion to
+       the write while it precedes it, and never 0. Every byte of the six
+       lines against the model.
+     - Interface, Registers (``BLOCK_CYCLES`` above 2.5 MS/s) and Sample
+       port (block completion)
+
+The ``block_time`` pings need no tolerance. A completion's cycle follows
+from the capture of the block's last word by the rule of the Interface
+chapter, section Sample port, which a simulation meets without the extra
+cycle that silicon can add. The engine takes the same cycles from starboard
+block 0's completion to each write in every ping, because no sample of a
+side is written while a block of that side loads, and pings 1 and 2 start
+so that their starboard block 0 completes a multiple of four cycles after
+ping 0's, keeping the phase of the line memory's write slots. Each of their
+writes is therefore ping 0's, moved by that difference. A write predicted
+from the engine's period of 5,548 cycles alone would be up to one slot
+period (4 cycles) off, because the last write of a block waits for its slot
+for a time that depends on the block's base. The case was planned for that
+period and fails if a next block of ping 0 completes outside 1 to 34 cycles
+after the write. Each ping repeats the same 512 samples a side, so a block
+that waits while its oldest samples are overwritten loads the same values,
+and its generator, ``tests/cases/block_time/make_case.py``, takes the
+memory words of the ``overrun`` case, which the run then writes only once.
+The walk reaches starboard counts of 3, 6 and 7 cycles and port counts of 1
+and 4, and its largest step is 43.6 ns.
 
 The ten runs take 58 s together on an idle machine (the sign-off command's
 bench stage at commit 5c1270f), over the command's note of 40 s. The eight
@@ -399,9 +437,10 @@ the testbench does not try:
 * Two block times ending in the same cycle, since the engine finishes one
   block at a time, and the miss counter's stop at 255, which needs more pings
   than a run can afford.
-* ``BLOCK_CYCLES`` against the true block time above 2.5 MS/s, where a side's
-  next block can complete before the one in the engine is written (Interface
-  chapter, section Registers). No run compares ``BLOCK_CYCLES`` there.
+* ``BLOCK_CYCLES`` above 2.5 MS/s with a next block completing in the very
+  cycle of the write, which no point of the ``block_time`` walk hits, and
+  with blocks that are replaced while they wait, where the count of the
+  ``overrun`` case is read but only bounded.
 
 Mutants
 -------
@@ -444,12 +483,15 @@ list. The table gives the verdict on every survivor of release 1.1 (run R014).
    * - all
      - ``u_regs``: bit 3 of the port block time stuck at 1 in the comparison
        of the two sides
-     - No test can show it. Both sides' block ends come from one pop of the
-       magnitude unit's queue, so at most one side's time is shown in a cycle,
-       and the stuck bit then changes the result only for a starboard time
-       under 8 cycles. A block takes over 5,000 cycles, and only the timer
-       restart above 2.5 MS/s (Interface chapter, section Registers) could
-       give such a count, and only within a window of a few cycles.
+     - Caught by case ``block_time`` in ``overrun``. Both sides' block ends
+       come from one pop of the magnitude unit's queue, so at most one
+       side's time is shown in a cycle, and the stuck bit then changes the
+       result only for a starboard time under 8 cycles, which the timer
+       restart above 2.5 MS/s gives when the next starboard block completes
+       just before the write. The walk reaches starboard counts of 3, 6 and
+       7 cycles, and the mutant reads 0 at each:
+       ``ERROR 13578007.585 ns: block_time: ping 1 block 6: BLOCK_CYCLES is
+       0 after a written block``.
    * - all
      - ``u_line_stbd``: read data register without its reset
      - No test can show it. After a reset or BIST the resampler holds no
@@ -469,10 +511,15 @@ list. The table gives the verdict on every survivor of release 1.1 (run R014).
    * - control
      - ``u_spi``: the request's write bit inverted at edge 23
      - No test within the specification can show it. The mutant bit toggles
-       at every SCLK edge after 24; ``clk`` takes a read request within three
-       cycles of the toggle at edge 24, 100 ns before edge 25, and the 32
-       toggles of a write frame cancel before edge 56. With ``clk`` at 34 ns
-       or slower the ``spi`` run fails on it, and ``clk`` is 118 MHz.
+       at every SCLK edge after 24. ``clk`` takes a read request within three
+       of its periods of the toggle at edge 24, which the Interface chapter's
+       ratio of at least five ``clk`` periods an SCLK period places before
+       edge 25, and the 32 toggles of a write frame cancel before edge 56.
+       Release 1.2 named a failure of the ``spi`` run on it with ``clk`` at
+       34 ns, but that trial showed nothing: the original chip fails the run
+       from 32.5 ns on as well, at its first check of ``STATUS`` after reset,
+       because the bench's power-on reset then falls before the second
+       ``clk`` edge.
    * - control
      - ``u_magnitude``: first-ping flag without its reset
      - No test can show it. The flag can differ only while the clk side is
