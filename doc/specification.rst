@@ -1124,5 +1124,5 @@ unchanged. The equivalence check proves each new netlist equal to the new RTL.
      - 2.0 reads an output before, 0.3 after, on the workload; resampler
        and line memories 4.70 to 1.59 mW at full load
 
-Release 1.2 changes no RTL, constraint or flow file. Its changes are in the
-testbench, the reference model and the documents.
+Releases 1.2 and 1.3 change no RTL, constraint or flow file. Their changes
+are in the testbench, the reference model and the documents.

@@ -446,11 +446,14 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic. At a release only this testbench counts. Release 1.2 keeps the RTL of
-release 1.1, and with the ``overrun`` and ``smp_reset`` runs the bench catches
-25 of 30 over all modules (83.3%, against 85%) and 14 of 20 in control logic
-(70%, the bar) in run R018. The mutant check therefore stays in the pending
-list. The table gives the verdict on every survivor of release 1.1 (run R014).
+logic. At a release only this testbench counts. Releases 1.2 and 1.3 keep the
+RTL of release 1.1. With the ``overrun`` and ``smp_reset`` runs the bench of
+release 1.2 caught 25 of 30 over all modules (83.3%, against 85%) and 14 of
+20 in control logic (70%, the bar) in run R018. The ``block_time`` case of
+release 1.3 catches the block-time mutant as well, and the bench meets both
+bars with 26 of 30 (86.7%) and 14 of 20 (run R019), so the mutant check has
+left the pending list. The table gives the verdict on every survivor of
+release 1.1 (run R014).
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +549,7 @@ list. The table gives the verdict on every survivor of release 1.1 (run R014).
      - ``u_tracker``: clock request stuck at 1
      - No test can show it. It costs power only.
 
-Three kinds of test were tried against the survivors, each on a bench built
+Four kinds of test were tried against the survivors, each on a bench built
 from the mutated RTL with every mutant selectable at run time:
 
 1. Pin-level runs at and beyond the sustained rate: the ``overrun`` run,
@@ -567,6 +570,9 @@ from the mutated RTL with every mutant selectable at run time:
    an unbounded proof on a copy of the sequencer that its register equals the
    original's whenever the engine is busy. Those copies used hierarchical
    references and are not part of the repository.
+4. ``BLOCK_CYCLES`` against the timer restart above 2.5 MS/s (case
+   ``block_time``), which caught the block-time mutant and, run against the
+   other nine survivors, none of them.
 
 The sign-off command's bounded proof (eight time frames) leaves these
 survivors undecided, since most need a whole block to act. Assertions in the
