@@ -219,6 +219,25 @@ def write_case(case, writes, results, directory):
         (directory / name).write_text("\n".join([banner] + body) + "\n")
 
 
+def write_bench_files(folder, banner, writes, pings, results):
+    """The four files that the testbench reads, for a generator of its own."""
+    folder.mkdir(parents=True, exist_ok=True)
+    setup = [format((address << 32) | data, "012x") for address, data in writes]
+    samples = []
+    for port, starboard in pings:
+        for n in range(PING_SAMPLES):
+            samples.append(sample_word(1 if n == 0 else 0, port[n], starboard[n]))
+    expected = []
+    for result in results:
+        for side in range(2):
+            expected += hex_lines(result.line_bytes[side], 2)
+    info = hex_lines([len(setup), len(samples), len(expected), len(results)], 8)
+    for name, body in (("info.hex", info), ("setup.hex", setup), ("samples.hex", samples),
+                       ("expected.hex", expected)):
+        (folder / name).write_text("\n".join([banner] + body) + "\n")
+    print(f"make_case: {len(setup)} setup writes, {len(samples)} samples, {len(expected)} line bytes")
+
+
 def read_hex(path):
     lines = path.read_text().splitlines()
     return [int(line, 16) for line in lines if line and not line.startswith("//")]
