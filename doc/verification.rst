@@ -234,11 +234,16 @@ memory words of the ``overrun`` case, which the run then writes only once.
 The walk reaches starboard counts of 3, 6 and 7 cycles and port counts of 1
 and 4, and its largest step is 43.6 ns.
 
-The ten runs take 58 s together on an idle machine (the sign-off command's
-bench stage at commit 5c1270f), over the command's note of 40 s. The eight
-runs of release 1.1 take 49 s of that, since the simulator covers about
-1.4 ms of simulated time a second, and ``overrun`` spends 10 of its 12 ms in
-the SPI setup of its memories. Meeting 40 s would need shorter runs.
+The ten runs of release 1.2 took 58 s together on an idle machine (the
+sign-off command's bench stage at commit 5c1270f), over the command's note of
+40 s, since the simulator covers about 1.4 ms of simulated time a second and
+``overrun`` spends 10 of its 12 ms in the SPI setup of its memories. The
+``block_time`` case adds about 3 ms of simulated time and 2 s to
+``overrun`` (2.05 s from its load to the run's end, timed on the run's
+printed lines). In run R019 the ten runs took 78 s beside the rest of the
+sign-off run. Whole-bench times on this host varied by more than the case's
+2 s between repeats, so no idle total is given for release 1.3. Meeting 40 s
+would need shorter runs.
 
 Final-netlist simulations
 -------------------------
