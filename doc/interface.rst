@@ -128,9 +128,11 @@ edges       write frame (command 0x02)       read frame (command 0x03)
 ==========  ===============================  ===================================
 
 A write takes effect once edge 56 has sampled data bit 0. A read is requested
-at edge 24 and its data are captured at edge 32. The read data can take 38
-``clk`` periods to settle after edge 24, so a ``spi_sclk`` period must span at
-least five ``clk`` periods (``clk`` at 50 MHz or more for a 10 MHz SCLK). With
+at edge 24 and its data are captured at edge 32. The clk domain takes the
+request within three ``clk`` periods of edge 24, and the read data can take 38
+``clk`` periods to settle after it, so a ``spi_sclk`` period must span at
+least five ``clk`` periods (``clk`` at 50 MHz or more for a 10 MHz SCLK). The
+request is then taken before edge 25. With
 a slower ``clk`` a read frame can return the previous read's data or a mix of
 old and new bits, although the access is still made. Edges beyond the frame's
 length are ignored, and ``spi_miso`` then drives 0 until ``spi_cs_n`` rises. An
