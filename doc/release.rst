@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL, constraints and flow of release 1.1, so its layout
+is release 1.1's, and completes the testbench against the sign-off command's
+mutants. The ``overrun`` run ends with the ``block_time`` case: three pings
+above 2.5 MS/s in which every block waits for the engine and each side's next
+block completes near a block's last line-memory write. The first ping gives
+each write's cycle from the blocks' own counts, and the other two move the
+completions from 7 cycles after the write to 40 before, by at most one
+``smp_clk`` period a pair, comparing all 28 counts exactly with the Interface
+chapter. This catches the block-time mutant that release 1.2 judged
+unshowable. The ``overrun`` run also judges the ping number of a ping that
+lost its starboard block 0. The Interface chapter now states when a block
+completes against the capture of its last word, the ratio of ``clk`` to
+``spi_sclk`` that SPI reads need and that ping number.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit 4948b5b
+with an empty build folder and the locked limits beside it (run R019) built
+a DEF identical to R013's and a GDS that differs from it only in the time
+stamps of its library and structure records: SIGNOFF PASS with 29 checks,
+every own check and final-netlist simulation passing. The release run R020
+(``signoff run --release`` on that layout) gives SIGNOFF PASS with 30 checks
+and the record within its bounds, and ``make handoff`` built every hand-off
+view there. Release 1.3 is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.2 (R017, R018)
+     - release 1.3 (R019, R020)
+     - target
+   * - mutants over all modules, design bench
+     - 25 of 30
+     - 26 of 30
+     - 26 of 30
+   * - mutants in control logic, design bench
+     - 14 of 20
+     - 14 of 20
+     - 14 of 20
+   * - coverage, lines and branches
+     - 99.4%, 99.0%
+     - 99.4%, 99.0%
+     - 90%
+   * - bench runs, time
+     - 10, 58 s idle
+     - 10, 78 s beside the sign-off run (about 2 s more than release 1.2)
+     - 12 at most, 40 s note
+   * - sign-off
+     - OPEN (R017), FAIL on the mutant bar (R018)
+     - PASS (R019), PASS (R020)
+     - PASS
+
+Every other figure is release 1.1's below. The behaviours of review items R4-1
+and R4-2 stay in the RTL and are now stated and compared by the bench.
+
+Releases 1.2, 1.1 and 1.0 stay buildable: ``git checkout 4fdf972``, ``git
+checkout 06ea8d2`` or ``git checkout 19e45a1`` and ``make signoff`` rebuild
+their layouts.
+
 Release 1.2
 -----------
 

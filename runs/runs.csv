@@ -18,3 +18,4 @@ R016,d40d3ae (layout of R013),extra DRC rules,+0.930,0.000,+0.062,0,DRC pass,651
 R017,4fdf972 (fresh clone; locked limits beside it),make signoff --record in one piece,+0.930,0.000,+0.062,0,DRC pass,651613,"SIGNOFF OPEN, 28 passed, mutants open (25 of 30, control 14 of 20); DEF identical to R013, GDS differs only in time stamps; own checks and final-netlist simulations pass; 64 min"
 R018,4fdf972 (clone of R017; layout of R017),release run on the R017 layout,+0.930,0.000,+0.062,0,DRC pass,651613,"--release: SIGNOFF FAIL, 29 passed, mutants 25 of 30 (bar 26), control 14 of 20; record within bounds; make handoff built every view; 33 min"
 R019,4948b5b (fresh clone; locked limits beside it),make signoff --record in one piece,+0.930,0.000,+0.062,0,DRC pass,651613,"SIGNOFF PASS, 29 passed, nothing pending; mutants 26 of 30 (bar 26), control 14 of 20; DEF identical to R013, GDS differs only in time stamps; own checks and final-netlist simulations pass; 85 min"
+R020,4948b5b (clone of R019; layout of R019),release run on the R019 layout,+0.930,0.000,+0.062,0,DRC pass,651613,"--release: SIGNOFF PASS, 30 passed, mutants 26 of 30 (bar 26), control 14 of 20; record within bounds; make handoff built every view; 40 min"

@@ -13,84 +13,87 @@ interface chapter.
 
 <img src="doc/layout.png" width="420" alt="routed layout of cinnabar">
 
-The picture is the routed layout of releases 1.1 and 1.2 (runs R013 and
-R017, whose DEFs are identical): the staging SRAMs on the west edge, the four
+The picture is the routed layout of releases 1.1 to 1.3 (runs R013, R017 and
+R019, whose DEFs are identical): the staging SRAMs on the west edge, the four
 engine banks around the butterfly channel in the middle, the replica memory
 on the south edge, the line memories and the gain memory on the north and
 east edges, inside the 74-pad ring.
 
-**Status: release 1.2, not signed off.** Release 1.2 keeps the RTL,
-constraints and flow of release 1.1 and strengthens the testbench against the
-sign-off command's mutants, with two new runs (`smp_reset` and `overrun`, the
-latter compared with the reference model). Run R017 built it with
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 4fdf972
-with an empty build folder and the locked limits beside it: SIGNOFF OPEN, 28
-checks passed, and one item open in `signoff/pending`, the mutant bar. The
-bench catches 25 of 30 mutants over all modules against 26 (23 in release
-1.1) and 14 of 20 in control logic against 14. The five survivors over all
-modules, and the six in control logic, change no output under any input that
-the specification allows; the Verification chapter gives the verdict on each
-and the trials made against them. The layout is release 1.1's: the DEF is
-identical to R013's, and the GDS differs only in its time stamps. Every own
-check and final-netlist simulation passes, and the kit's extra DRC rules
-pass on this layout (run R016). Run R018, the sign-off command with
-`--release` on that layout, passes 29 checks, the record within its bounds,
-and fails on the mutant bar alone, since a release takes no pending row;
-`make handoff` built every hand-off view there
-([doc/release.rst](doc/release.rst)).
+**Status: release 1.3, signed off.** Release 1.3 keeps the RTL, constraints
+and flow of release 1.1 and completes the testbench against the sign-off
+command's mutants. The `overrun` run gains the `block_time` case, which
+compares `BLOCK_CYCLES` with the Interface chapter's rule above 2.5 MS/s
+while each side's next block completes from 7 cycles after a block's last
+line-memory write to 40 cycles before it, and the run now judges the ping
+number of a ping that lost its starboard block 0. The Interface chapter
+states when a block completes against its last word, the ratio of `clk` to
+`spi_sclk` that SPI reads need, and that ping number. Run R019 built release
+1.3 with `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
+4948b5b with an empty build folder and the locked limits beside it: SIGNOFF
+PASS, 29 checks passed, nothing pending. The bench catches 26 of 30 mutants
+over all modules (bar 26) and 14 of 20 in control logic (bar 14). The layout
+is release 1.1's: the DEF is identical to R013's, and the GDS differs only in
+its time stamps. Every own check and final-netlist simulation passes, and
+the kit's extra DRC rules pass on this layout (run R016). Run R020, the
+sign-off command with `--release` on that layout, gives SIGNOFF PASS with 30
+checks passed, the record within its bounds, and `make handoff` built every
+hand-off view there ([doc/release.rst](doc/release.rst)).
 
-Release 1.1 (layout of commit 06ea8d2, runs R013 and R014) is not signed off
-either, on the same bar. Release 1.0 (commit 19e45a1) is signed off:
-SIGNOFF PASS in runs R010 and R011 (`--release`). `git checkout 19e45a1 &&
-make signoff` rebuilds release 1.0, and `git checkout 06ea8d2 && make
-signoff` release 1.1 ([doc/release.rst](doc/release.rst)).
+Releases 1.1 (layout of commit 06ea8d2, runs R013 and R014) and 1.2 (commit
+4fdf972, runs R017 and R018) are not signed off, on the mutant bar. Release
+1.0 (commit 19e45a1) is signed off: SIGNOFF PASS in runs R010 and R011
+(`--release`). `git checkout 19e45a1 && make signoff` rebuilds release 1.0,
+`git checkout 06ea8d2 && make signoff` release 1.1 and `git checkout 4fdf972
+&& make signoff` release 1.2 ([doc/release.rst](doc/release.rst)).
 
-Closed in release 1.2: timing in all four modes at the slow, typical and fast
+Closed in release 1.3: timing in all four modes at the slow, typical and fast
 corners with a 0.35 ns clock-path transition limit, the electrical limits,
 placement, routing on Metal1 to Metal5, the power grid and static IR drop, DRC
 with fill and seal ring, the kit's extra DRC rules, LVS, equivalence of the
 netlists with the RTL, the testbench on RTL and both netlists, coverage, the
-goals (throughput, outline, power), the own checks (utilization, idle power,
-spares, decap, TopMetal2 spacing, clock-path slew, scan shift, four-state
-reset) and the final-netlist boundary register and memory BIST simulations
-with and without SDF. Open: the mutant bar, the bench's time (58 s on an idle
-machine against the command's note of 40 s), the limits of the hand-off
-timing models of a padded die and the IDCODE manufacturer field.
+mutant bars, the goals (throughput, outline, power), the own checks
+(utilization, idle power, spares, decap, TopMetal2 spacing, clock-path slew,
+scan shift, four-state reset) and the final-netlist boundary register and
+memory BIST simulations with and without SDF. Open: the bench's time (78 s
+in R019 beside the rest of the run against the command's note of 40 s), the
+limits of the hand-off timing models of a padded die and the IDCODE
+manufacturer field.
 
 ## Targets and results
 
-Figures come from run R017 (commit 4fdf972, fresh clone, layout built by
-that run and identical to R013's) unless a row names another run; the
-figures of releases 1.0 and 1.1 are in [doc/release.rst](doc/release.rst).
+Figures come from run R019 (commit 4948b5b, fresh clone, layout built by
+that run and identical to R013's) and from R020, the release run on that
+layout, unless a row names another run; the figures of releases 1.0 to 1.2
+are in [doc/release.rst](doc/release.rst).
 
 | target | specification | measured | judged by |
 |---|---|---|---|
-| core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.930 ns, every mode and corner met | sign-off slack, R017 |
-| hold | met at slow and fast, 0.05 ns uncertainty | hold slack +0.062 ns | sign-off slack, R017 |
-| modes | func, shift (25 MHz), mbist, bscan | 81 of 81 slack items | sign-off slack, R017 |
-| port budgets | samples 22 ns in; line port 15 ns out against line_clk; SPI 45 ns each way | met | sign-off sdc and slack, R017 |
-| clock-path transition | at most 0.35 ns on every clock pin, every mode and corner (specification, Clocking) | 0.288 ns at most (slow), 117 ps at register clock pins (typical, limit 150) | own clock-slew check and sign-off clocks, R017 |
-| throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R017 |
-| size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R017 |
-| outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R017 |
+| core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.930 ns, every mode and corner met | sign-off slack, R019 |
+| hold | met at slow and fast, 0.05 ns uncertainty | hold slack +0.062 ns | sign-off slack, R019 |
+| modes | func, shift (25 MHz), mbist, bscan | 81 of 81 slack items | sign-off slack, R019 |
+| port budgets | samples 22 ns in; line port 15 ns out against line_clk; SPI 45 ns each way | met | sign-off sdc and slack, R019 |
+| clock-path transition | at most 0.35 ns on every clock pin, every mode and corner (specification, Clocking) | 0.288 ns at most (slow), 117 ps at register clock pins (typical, limit 150) | own clock-slew check, R019; sign-off clocks, R020 |
+| throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R019 |
+| size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R019 |
+| outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R019 |
 | utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit cd6ba0b |
-| static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R017 |
-| power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal) | 43.21 mW | sign-off power and goals, R017 |
-| idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R017 |
-| spare cells | every instance within 150 um, about 1.5% of cell area | 133.1 um at most, 1.42% | own spare check, R017 |
-| decap | at least half the free row space | 95.3% | own decap check, R017 |
-| scan | four balanced chains on dedicated pads | 1,070, 1,071, 1,070, 1,070 flops, each flushed | own scan-shift simulation, R017 |
-| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with SDF at slow and fast, the BIST read given the functional read's delay | final-bist and final-bist-sdf, R017 |
-| boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R017 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R017 |
-| layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R017 |
-| GDS | seal ring and fill, DRC clean | DRC and density pass | sign-off drc, R017 |
-| LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R017 |
+| static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R020 |
+| power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal) | 43.21 mW | sign-off power and goals, R019 |
+| idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R019 |
+| spare cells | every instance within 150 um, about 1.5% of cell area | 133.1 um at most, 1.42% | own spare check, R019 |
+| decap | at least half the free row space | 95.3% | own decap check, R019 |
+| scan | four balanced chains on dedicated pads | 1,070, 1,071, 1,070, 1,070 flops, each flushed | own scan-shift simulation, R019 |
+| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with SDF at slow and fast, the BIST read given the functional read's delay | final-bist and final-bist-sdf, R019 |
+| boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R019 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R019 |
+| layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R019 |
+| GDS | seal ring and fill, DRC clean | DRC and density pass | sign-off drc, R019 |
+| LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R019 |
 | extra DRC rules | the kit's extra rules clean | 863 rules and density pass, no marker outside the kit's pad cells | make drc-extra, R016 (same layout) |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches by the design's bench | sign-off coverage, R017 |
-| bench time | all runs under the sign-off command's note of 40 s | **58 s** for the ten runs on an idle machine (66 s in R017 beside other work) | bench stage at commit 5c1270f; R017 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic, by the design's bench | **25 of 30 (pending)**, 14 of 20 (release 1.1: 23 and 14) | sign-off mutants, R017 |
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (R017): every check passes but the mutant bar, which is pending; with `--release` **SIGNOFF FAIL** on the mutant bar, 29 checks passed (R018) | sign-off command, R017 and R018 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches by the design's bench | sign-off coverage, R019 |
+| bench time | all runs under the sign-off command's note of 40 s | **78 s** for the ten runs beside the rest of the run (58 s on an idle machine at commit 5c1270f, before the block_time case added about 2 s) | sign-off bench, R019 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic, by the design's bench | 26 of 30, 14 of 20 (release 1.2: 25 and 14; release 1.1: 23 and 14) | sign-off mutants, R019 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (R019); with `--release` SIGNOFF PASS, 30 checks passed, record within bounds (R020) | sign-off command, R019 and R020 |
 
 ## Building and testing
 
@@ -120,6 +123,7 @@ The self-tests of the final-netlist simulations need a layout and run in
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, LVS netlist, SPEF per corner, SDC per mode, pad map and BSDL ([doc/integration.rst](doc/integration.rst)) |
 | `python3 -m model.gen_cases` | regenerates the testbench's cases in `tests/cases/` |
 | `python3 tests/cases/overrun/make_case.py` | regenerates the `overrun` run's case from the reference model |
+| `python3 tests/cases/block_time/make_case.py` | regenerates the `block_time` case, played at the end of the `overrun` run, from the reference model |
 
 A stage is redone when the content of its inputs changes. `build/` holds
 every result and is not committed.
@@ -141,32 +145,37 @@ No view is committed; each is rebuilt from the committed sources.
 ## Records
 
 [runs/](runs/) holds the table of runs and a record of each run that decided
-something, with excerpts of the sign-off reports. One item is pending in
-`signoff/pending`, with its cause: the mutant bar. The Design review chapter lists the review
-findings, those of release 1.1 included, with what covers each.
+something, with excerpts of the sign-off reports. No item is pending. The
+Design review chapter lists the review findings, those of releases 1.1 and
+1.2 included, with what covers each.
 
 Left open or noted:
 
-- The mutant bar: 25 of 30 over all modules against 26 by the design's
-  bench (R017). The new `overrun` run, whose bytes come from the reference
-  model given the order of block writes and line reads, catches the
-  resampler's held word after a write, and `smp_reset`, with `clk` and
-  `smp_clk` stopped across `rst_n`, catches the `smp_clk` synchronizer's
-  second flop without reset. The other survivors change no output under
-  any input that the specification allows; the Verification chapter,
-  section Mutants, gives each verdict and the trials made against them.
-- The bench takes 58 s for its ten runs on an idle machine, over the sign-off
-  command's note of 40 s. The eight runs of release 1.1 take 49 s of it, at
-  about 1.4 ms of simulated time a second, so meeting the note would need
-  shorter runs. Gate-level and mutant runs finished within their time limits
-  in R017.
+- The mutant survivors: 4 of 30 over all modules and 6 of 20 in control
+  logic (R019), each of which changes no output under any input that the
+  specification allows; the Verification chapter, section Mutants, gives
+  each verdict and the four kinds of test made against them.
+- The bench takes 78 s for its ten runs in R019, beside the rest of the
+  sign-off run, over the sign-off command's note of 40 s. On an idle machine
+  the ten runs of release 1.2 took 58 s (commit 5c1270f), and the
+  `block_time` case adds about 2 s; whole-bench times on this host varied by
+  more than that between repeats, so no idle total for release 1.3 is given.
+  The simulator covers about 1.4 ms of simulated time a second, so meeting
+  the note would need shorter runs. Gate-level and mutant runs finished within their time
+  limits in R019.
+- The `block_time` case is planned for an engine period of 5,548 cycles a
+  waiting block and fails if ping 0's next blocks complete outside 1 to 34
+  cycles after the writes. No point of its walk falls in the very cycle of a
+  write.
 - The `overrun` run holds fixed sample positions for its two MBIST holds and
   its `GATE` write, made for block times of 5,400 to 5,720 cycles; it fails
   outside them, and the case must then be made again.
 - Above 2.5 MS/s `BLOCK_CYCLES` can read less than the largest block time,
-  because each side has one timer (review item R4-1), and a ping that loses
-  its starboard block 0 to a hold carries the previous ping's number in its
-  headers (R4-2). Both are stated in the documents; the RTL is unchanged.
+  because each side has one timer (review item R4-1, now compared by the
+  `block_time` case), and a ping that loses its starboard block 0 to a hold
+  carries the ping number of the last ping that kept it (R4-2, now judged by
+  the `overrun` run). Both are stated in the Interface chapter and stay open
+  for a later RTL change.
 - The BIST read path from `A_BIST_CLK` is timed by nothing: the SRAM
   Liberty has no arc from it to `A_DOUT`. The SDF simulation of BIST gives it
   the functional read's delay (at least 1.86 ns at the fast corner), against
