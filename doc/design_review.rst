@@ -270,8 +270,8 @@ found two behaviours that the specification did not state, R4-1 and R4-2.
        in the 5 MS/s overrun case) and the next one is not counted, and
        ``BLOCK_CYCLES`` reads less than the largest block time.
      - low
-     - None in the RTL of release 1.2. The Interface chapter, section
-       Registers, states how the register counts in that case. At the
+     - None in the RTL of releases 1.2 and 1.3. The Interface chapter,
+       section Registers, states how the register counts in that case. At the
        sustained rate each block is taken within a few cycles of its
        completion and the count is exact.
      - Bench case ``block_time`` in run ``overrun``, which compares every
@@ -282,9 +282,9 @@ found two behaviours that the specification did not state, R4-1 and R4-2.
        header's ping number is taken when that block leaves the engine, so
        the ping's lines carry the number of the ping before.
      - low
-     - None in the RTL of release 1.2, and the behaviour stays open for a
-       later change. The Interface chapter, section Line port, states the
-       number that both headers carry.
+     - None in the RTL of releases 1.2 and 1.3, and the behaviour stays open
+       for a later change. The Interface chapter, section Line port, states
+       the number that both headers carry.
      - Bench run ``overrun``, which judges the number against the model
 
 The review also recomputed the following and found them sound:
