@@ -37,7 +37,9 @@ its time stamps. Every own check and final-netlist simulation passes, and
 the kit's extra DRC rules pass on this layout (run R016). Run R020, the
 sign-off command with `--release` on that layout, gives SIGNOFF PASS with 30
 checks passed, the record within its bounds, and `make handoff` built every
-hand-off view there ([doc/release.rst](doc/release.rst)).
+hand-off view there ([doc/release.rst](doc/release.rst)). Commits after
+4948b5b change only documents, run records and the file writer that the two
+case generators share, whose output is the same byte for byte.
 
 Releases 1.1 (layout of commit 06ea8d2, runs R013 and R014) and 1.2 (commit
 4fdf972, runs R017 and R018) are not signed off, on the mutant bar. Release
@@ -76,7 +78,7 @@ are in [doc/release.rst](doc/release.rst).
 | throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R019 |
 | size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R019 |
 | outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R019 |
-| utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit cd6ba0b |
+| utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit 4ab7680 |
 | static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R020 |
 | power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal) | 43.21 mW | sign-off power and goals, R019 |
 | idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R019 |
@@ -108,7 +110,7 @@ The test command is `make ci`. It runs the reference model's tests, the
 sign-off command's lock, design, bench and mutant checks, the flow from
 synthesis through stitched global placement with its constraint, floorplan and
 equivalence checks and the early sign-off run, the own checks' self-tests and
-the memory BIST check's self-test on the RTL (8 minutes on commit cd6ba0b).
+the memory BIST check's self-test on the RTL (10 minutes on commit 4ab7680).
 The self-tests of the final-netlist simulations need a layout and run in
 `make signoff`. `.ci/run` installs what it needs and calls it.
 
