@@ -25,7 +25,8 @@ simulator command of the simulations is in ``tools/sim.mk``.
      - ``own-tm2-spacing``
    * - spare cells
      - every cell centre within 150 um of a spare cell, spare area 1.0% to
-       2.5% of the cell area, every spare input tied
+       2.5% of the cell area, every spare input tied, and a spare cell given
+       to an ECO counted as a logic cell with every input driven
      - ``check_spares.py``
      - ``own-spares``
    * - decap
@@ -102,19 +103,37 @@ every cell in it. Every other standard cell (LEF class CORE, without fill and
 decap) must have its centre within 150 um of the centre of a spare cell. The
 spare area must lie between 1.0% and 2.5% of the standard-cell area, spares
 included, against the specification's 1.5%. Every input pin of a spare cell
-must be on a net that holds a tie cell. The script
-reports the farthest cell, the spare share and each uncovered cell and untied
-pin, and it fails on any cell that is not placed.
+must be on a net that holds a tie cell. The script reports the farthest cell,
+the spare share and each uncovered cell and untied pin, and it fails on any
+cell that is not placed.
+
+A metal-only ECO takes spare cells into the logic. A spare cell with inputs
+whose output net holds a pin of another instance or a port is taken as given
+to an ECO. It is listed with its master and the nets on its pins, every one
+of its inputs must be on a driven net (a net with a port or an output pin),
+and from then on it counts as a logic cell. It must lie within 150 um of a
+remaining spare cell like any other cell, and its area leaves the spare
+share. Tie cells have no inputs and are never given. A group that gave a
+cell still counts through the tied cells that remain in it. A cell that is
+out of reach only because the spares near it were given is named as such in
+the failure.
 
 ``tests/cases/bad_spares/make_def.py`` places about 7,300 kit cells over a
-600 um block and writes four cases. ``far.def`` has all nine groups in one
+600 um block and writes seven cases. ``far.def`` has all nine groups in one
 corner, ``large.def`` four times the spare area, and ``untied.def`` one group
 without its tie net. Each fails for its own reason. ``good.def``, with the
 groups on a 200 um grid, passes with the farthest cell at 141 um and a share
-of 1.8%.
+of 1.8%. ``good_eco.def`` gives the mux of the centre group (A1 from a cell
+output, S from a port, X to a cell input, A0 left on the tie net) and passes
+with that mux listed. ``eco_far.def`` moves the grid 35 um west, which alone
+passes at 144.5 um, and gives the flops of the three east groups, so that
+four cells on the east edge fall beyond 150 um. ``eco_floating.def`` gives
+the mux with A1 on a net that has no driver and S on no net, and fails on
+its two floating inputs.
 
 Not covered: the distance is measured between centres, not along the route
-an ECO would take. The check does not judge which cells a group holds.
+an ECO would take. The check does not judge which cells a group holds, nor
+what a given cell computes.
 
 Decap
 -----

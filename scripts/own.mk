@@ -134,6 +134,9 @@ own-selftest:
 	@$(call own_expect,spares_large,fail,$(OWN_PYTHON) scripts/check_spares.py $(OWN)/selftest/spares/large.def $(OWN_LEF),spare share)
 	@$(call own_expect,spares_untied,fail,$(OWN_PYTHON) scripts/check_spares.py $(OWN)/selftest/spares/untied.def $(OWN_LEF),12 untied)
 	@$(call own_expect,spares_good,pass,$(OWN_PYTHON) scripts/check_spares.py $(OWN)/selftest/spares/good.def $(OWN_LEF),PASS)
+	@$(call own_expect,spares_eco_good,pass,$(OWN_PYTHON) scripts/check_spares.py $(OWN)/selftest/spares/good_eco.def $(OWN_LEF),given: spare_4_mux2)
+	@$(call own_expect,spares_eco_far,fail,$(OWN_PYTHON) scripts/check_spares.py $(OWN)/selftest/spares/eco_far.def $(OWN_LEF),reached only by given cells)
+	@$(call own_expect,spares_eco_floating,fail,$(OWN_PYTHON) scripts/check_spares.py $(OWN)/selftest/spares/eco_floating.def $(OWN_LEF),2 floating inputs on given cells)
 	$(OWN_PYTHON) tests/cases/bad_decap/make_def.py $(OWN)/selftest/decap
 	@$(call own_expect,decap_bad,fail,$(OWN_PYTHON) scripts/check_decap.py $(OWN)/selftest/decap/bad.def $(OWN_LEF),below 50%)
 	@$(call own_expect,decap_good,pass,$(OWN_PYTHON) scripts/check_decap.py $(OWN)/selftest/decap/good.def $(OWN_LEF),PASS)
