@@ -151,9 +151,12 @@ signoff: $(GDS_STAMP)
 # the kit's extra DRC rules, which the configuration leaves out as a release
 # does at this size, once on the final GDS in a folder of their own
 drc-extra: $(GDS_STAMP)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/cinnabar.common.toml \
+	    > $(BUILD)/cinnabar-extra-drc.common.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/cinnabar-extra-drc.common.toml
+	sed -e 's|signoff/cinnabar.common.toml|$(BUILD)/cinnabar-extra-drc.common.toml|' \
 	    -e 's|^include = .*|&\nname = "cinnabar"|' signoff/cinnabar.toml > $(BUILD)/cinnabar-extra-drc.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/cinnabar-extra-drc.toml
+	grep -q 'cinnabar-extra-drc.common.toml' $(BUILD)/cinnabar-extra-drc.toml
 	signoff run $(BUILD)/cinnabar-extra-drc.toml -D build=$(BUILD) --only drc --out build/signoff/drc-extra
 
 .PHONY: drc-extra
