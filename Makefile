@@ -124,6 +124,8 @@ clean-flow:
 # layout stages after the stitched placement
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco.mk
+include eco/scan_out_test.mk
 
 # continuous integration: the README's test command
 ci: model-test bench-check ci-flow own-selftest own-fourstate bist-selftest
@@ -141,10 +143,12 @@ bench-check:
 SIGNOFF_FLAGS ?=
 FINAL_SIMULATIONS := final-bscan final-bscan-sdf final-bist final-bist-sdf bscan-selftest bist-sdf-selftest
 
-signoff: $(GDS_STAMP)
+signoff: $(GDS_STAMP) $(ECO_GDS_STAMP)
 	status=0; signoff run signoff/cinnabar.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) -k own-checks || status=1; \
-	    $(MAKE) -k $(FINAL_SIMULATIONS) || status=1; exit $$status
+	    $(MAKE) -k $(FINAL_SIMULATIONS) || status=1; \
+	    signoff run signoff/cinnabar_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) -k -j2 eco-own-checks eco-final-simulations || status=1; exit $$status
 
 .PHONY: signoff
 

@@ -287,6 +287,40 @@ found two behaviours that the specification did not state, R4-1 and R4-2.
        the number that both headers carry.
      - Bench run ``overrun``, which judges the number against the model
 
+Release 1.4 compares the layout of releases 1.0 to 1.3 with the Interface
+chapter's port table and finds R5-1, which release 1.4 mends in metal only.
+R4-1 and R4-2 stay open for a later functional change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - ``scan_out`` in normal operation. The Interface chapter gives
+       ``scan_out[3:0]`` as 0 outside test mode, but the scan stitch joins
+       each chain end to its boundary cell's functional input in place of
+       the core's constant, so each pad follows its chain's last flop.
+       ``scan_out[0]`` toggles at full load and drives the board's 8 pF
+       (about 0.76 mW of release 1.3's 43.21 mW). No check saw it: the
+       equivalence checks take ``scan_out`` as an inserted port, and the
+       testbench runs on RTL, where the port is a constant. On the release
+       1.3 netlist the workload run with the ``scan_out`` check fails first
+       with ``ERROR 9083447.543 ns: scan_out bit 3 seen as 4'b1000 in
+       functional mode, expected 4'b0000``, and every bit is wrong by
+       9.91 ms.
+     - medium
+     - Release 1.4, a metal-only change on the release 1.3 layout: a spare
+       multiplexer in each chain passes the chain end only while
+       ``test_mode`` is 1 (Floorplan chapter, section Metal-only change of
+       release 1.4).
+     - ``make eco-scan-out-test`` on the release 1.4 netlist and
+       ``make eco-scan-out-test-release``, which must fail on release 1.3's
+
 The review also recomputed the following and found them sound:
 
 * the pad count (54 signal and 20 supply pads, 74 in all, with 49 boundary

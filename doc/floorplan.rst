@@ -197,3 +197,69 @@ Hold is repaired after the clock tree and is not judged here. ``make
 floorplan-check`` holds the placed layout to these targets, and ``make
 floorplan-check-fails`` shows that the check rejects a layout whose replica
 faces the backs of the lower bank pair (``tests/cases/bad_floorplan``).
+
+Metal-only change of release 1.4
+--------------------------------
+
+The scan stitch of releases 1.0 to 1.3 joins each chain's last element to
+the functional input (A1) of its ``scan_out`` boundary multiplexer in place
+of the core's constant, so every ``scan_out`` pad follows its chain end in
+normal operation. The Interface chapter gives ``scan_out[3:0]`` as 0 there.
+Release 1.4 mends this on the release 1.3 layout in metal only: in each
+chain a spare ``sg13g2_mux2_1`` passes the chain end to the boundary input
+while ``test_mode`` is 1 and its 0 input, still on its group's tie-low net,
+while ``test_mode`` is 0.
+
+``eco/scan_out.tcl`` finds every object by query on the release DEF. The
+boundary cell is the driver behind any buffers of the ``scan_out`` pad's
+core pin, its chain input is the one input whose source behind buffers is a
+scan flop or lockup latch, the spare is the nearest ``sg13g2_mux2_1`` of a
+group whose output is open and whose inputs are all tied, and the select
+goes on the ``test_mode`` net, after its pad and any buffers, that has the
+pin nearest to the spare.
+
+=====  ===============================  ===========  =============  ===========
+Chain  Chain end (flop)                 Boundary     Spare          Select net
+=====  ===============================  ===========  =============  ===========
+0      ``u_resampler/ground[1]``        ``_241_``    ``spare_18``,  ``net929``
+                                                     30.4 um
+1      ``u_line_port/rdata[0]``         ``_242_``    ``spare_26``,  ``net933``
+                                                     170.8 um
+2      ``u_line_port/rdata[26]``        ``_243_``    ``spare_17``,  ``net929``
+                                                     175.0 um
+3      ``u_tvg/rdata[8]``, behind a     ``_244_``    ``spare_10``,  ``net929``
+       buffer                                        215.1 um
+=====  ===============================  ===========  =============  ===========
+
+All four boundary cells stand together near (850, 1757) um, and only group
+18 has a spare multiplexer within 150 um of them, so three chains take one
+from a group farther away. No cell is added, removed, moved or resized.
+
+Routing is done in a scratch session read from the release DEF. Every net
+that the change does not touch is turned into a special net whose wires are
+fixed shapes, so that the router can neither move nor reroute it. The
+fourteen changed nets are the four chain-end nets, the four new gated nets,
+the two ``test_mode`` nets and the four groups' tie-low nets. The router
+keeps the sound part of each changed net's wire and routes only what is
+open, with new wire kept to Metal2 and Metal3. An incremental global route
+is not used, because it takes the whole wire of every changed net off. The
+routed changed nets are then spliced into the release DEF
+(``eco/splice_def.py``), whose every other line stays as it is, and
+``eco/finish.tcl`` extracts the layout and writes its netlist.
+
+The GDS is the release GDS with the differences between the release's and
+the change's merged layouts applied shape by shape (``eco/gds_patch.py``).
+Metal fill is then redone only on the metal layers with changed shapes and
+only within 10 um of them, with the release fill's sizes and distances, so
+the base-layer fill, the seal ring and the fill of every other layer and area
+stay as they are. ``eco/mask_diff.py`` compares the two GDS layer by layer.
+The masks that differ are Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via3
+and Metal4 change at three places: two joints where the router tapped an
+existing Metal4 wire, and a dead branch of ``rdata[0]`` to the old boundary
+input that it removed. Metal1, Via4, Metal5 and the top metals and their
+vias are unchanged, as are all base layers.
+
+A group that gave its multiplexer to the change still counts as a tied-off
+spare group through its other cells. The own spare check counts the given
+multiplexer as a logic cell, which must be within 150 um of a remaining
+spare like any other (Own sign-off checks chapter, section Spare cells).
