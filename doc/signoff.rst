@@ -56,6 +56,16 @@ simulator command of the simulations is in ``tools/sim.mk``.
        flop
      - ``scan_shift.py``
      - ``own-scan-shift``
+   * - ``scan_out`` in normal operation
+     - ``scan_out[3:0]`` at 0 at every ``clk`` edge after reset in the
+       workload run on the final netlist
+     - ``eco/scan_out_test.py``
+     - ``eco-scan-out-test``, ``eco-scan-out-test-release``
+   * - masks of a metal-only change
+     - no layer of the GDS differs from release 1.3 outside the change's
+       listed layers
+     - ``eco/mask_diff.py``
+     - ``eco-mask-diff``, ``eco-mask-diff-selftest``
 
 ``make own-checks`` runs all of them on the final views, and
 ``make own-selftest`` runs every check on its bad inputs and on matching good
@@ -68,6 +78,37 @@ corner). Each path can be set on the make command line (``OWN_GDS``,
 ``OWN_DEF``, ``OWN_NETLIST``, ``OWN_FINAL``, ``OWN_TECH_LEF``,
 ``OWN_IDLE_ACTIVITY``, ``OWN_FULL_ACTIVITY``, and ``OWN_POWER_SPEF``, which
 is left empty for a pre-layout power estimate).
+
+Release 1.4 is a metal-only change of the release 1.3 layout
+(Floorplan chapter, section Metal-only change of release 1.4), built in
+``build/cinnabar_eco``. ``make eco-own-checks`` runs every own check on its
+final views into ``build/own_eco``, with the sign-off power table of the
+``cinnabar_eco1`` configuration, and ``make eco-final-simulations`` runs the
+final-netlist simulations on its netlist and SDF into ``build/bist_eco``,
+``build/bscan_eco`` and ``build/final_sim_eco``, then the two ``scan_out``
+runs and the mask comparison. ``make signoff`` runs both after the release
+1.3 checks.
+
+The ``scan_out`` check is a patch (``eco/scan_out_zero.patch``) that make
+applies to a copy of ``tb/cinnabar_tb.sv``, since the bench is locked. From
+the first release of ``rst_n`` it fails the run at any rising ``clk`` edge
+with ``test_mode`` and ``scan_en`` at 0 where ``scan_out`` is not 0, X and Z
+included, naming the time and the bits. ``eco/scan_out_test.py`` runs the
+workload on a final netlist at zero delay. On the release 1.4 netlist the
+run must end with its pass line. On the release 1.3 netlist it must fail
+with only ``scan_out`` errors and all four bits named, which shows that the
+check fails where it should. Before the first release of ``rst_n`` the
+netlist is X and the boundary cells' select is known only after the TAP
+reset, so nothing is checked there, and the run never leaves functional
+mode. Glitches between edges are not seen.
+
+``eco/mask_diff.py`` compares the release 1.3 and release 1.4 GDS layer by
+layer as merged geometry, so a wire split in two is no change, and fails if
+a layer outside the list in ``eco/eco.mk`` differs (Metal2, Via1, Via2,
+Metal3, Via3, Metal4, and the fill of Metal2 to Metal4). Its self-test
+(``tests/cases/bad_mask_diff``) must fail on a Metal5 wire that is not
+listed, pass once Metal5 is listed, and take a split Metal3 wire as the
+same. A full comparison takes about five minutes.
 
 TopMetal2 spacing
 -----------------
@@ -426,10 +467,12 @@ In release 1.0, 2,587 flops loaded under an enable (9.76 mW) and 1,803 did
 not (10.50 mW, 5.70 mW of it in the butterfly's 743). In release 1.1, 2,445
 flops sit behind a gate of their own unit and take 4.26 mW at full load. The
 clock group holds the tree and every clock gate, so it falls by less than the
-tree's own row. The pads rise by 0.76 mW because the layout ends scan chain
-0 on a flop that toggles in functional operation, and ``scan_out[0]`` drives
-the board's 8 pF; the function leaves the scan outputs free outside test
-mode.
+tree's own row. The pads rise by 0.76 mW because the layout of releases
+1.1 to 1.3 ends scan chain 0 on a flop that toggles in functional operation,
+and ``scan_out[0]`` drives the board's 8 pF, against the Interface chapter's
+0 outside test mode (review item R5-1). Release 1.4 holds the scan outputs
+at 0 there, and the pads take 6.75 mW at full load again (sign-off power,
+run R021).
 
 The macro figures rest on the Liberty's state-dependent energies, with the
 timer taking the states of ``A_MEN``, ``A_WEN`` and ``A_REN`` as

@@ -402,6 +402,19 @@ make target            what it runs
                        setup violations
 =====================  =============================================================
 
+Scan outputs in normal operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench runs on the RTL, where ``scan_out`` is a constant, so it
+cannot see what the scan stitch does to the port. A third final-netlist
+simulation runs the ``workload`` test with a check patched into a copy of
+the bench: from the first release of ``rst_n``, ``scan_out[3:0]`` must be 0
+at every rising ``clk`` edge while ``test_mode`` and ``scan_en`` are 0. On
+the release 1.3 netlist it fails (``ERROR 9083447.543 ns: scan_out bit 3
+seen as 4'b1000 in functional mode, expected 4'b0000``, with all four bits
+wrong by 9.91 ms), and on the release 1.4 netlist it passes. The Own
+sign-off checks chapter gives its targets and limits.
+
 Figures
 -------
 

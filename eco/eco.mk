@@ -128,3 +128,14 @@ $(ECO_HANDOFF)/cinnabar_lvs.v: $(ECO_GDS_STAMP) | $(ECO_HANDOFF_RUN)
 
 $(ECO_HANDOFF)/cinnabar_%.spef: $(ECO_GDS_STAMP) | $(ECO_HANDOFF_RUN)
 	cp $(ECO_FINAL)/cinnabar_$*.spef $@
+
+# the committed picture of the change: its fourteen nets over the cells
+.PHONY: eco-picture
+
+eco-picture: $(ECO_STAMP)
+	area=$$(python3 eco/picture_def.py $(ECO_FINAL)/cinnabar.def $(ECO_BUILD)/changed_nets.txt \
+	    $(ECO_BUILD)/picture_nets.def) && \
+	    PICTURE_DEF=$(ECO_BUILD)/picture_nets.def PICTURE_AREA="$$area" PICTURE_PNG=doc/eco_scan_out.png \
+	    QT_QPA_PLATFORM=offscreen FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(ECO_BUILD) \
+	    openroad -exit eco/picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1
+	test -s doc/eco_scan_out.png

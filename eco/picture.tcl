@@ -1,0 +1,16 @@
+source flow/settings.tcl
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach size $sram_sizes {
+    set lef $platform/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+    if {![file exists $lef]} {
+        set lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+    }
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# the changed nets alone, around their wires
+save_image -area $::env(PICTURE_AREA) -resolution 1.0 $::env(PICTURE_PNG)
