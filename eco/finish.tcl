@@ -6,7 +6,7 @@ source tools/eco.tcl
 set block [ord::get_db_block]
 set final $results/final
 set report $results/finish.rpt
-file delete $report
+file delete $report $results/finish_scan_out.rpt
 
 # the final DEF is the spliced one; the netlist and parasitics follow it
 write_verilog -remove_cells $netlist_removed_cells $final/$final_name.v
@@ -23,6 +23,16 @@ clock_summary $report extracted
 report_checks -path_delay max -corner $setup_corner -group_path_count 5 -format full_clock_expanded \
     > $results/finish_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/finish_paths.rpt
+foreach scene [get_scenes] {
+    if {![string match shift_* [get_name $scene]]} continue
+    foreach delay {max min} {
+        set out [open $results/finish_scan_out.rpt a]
+        puts $out "\n[get_name $scene], $delay"
+        close $out
+        report_checks -to [get_ports scan_out*] -path_delay $delay -scene [get_name $scene] \
+            -endpoint_path_count 1 -group_path_count 4 -format end >> $results/finish_scan_out.rpt
+    }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 set out [open $report a]
