@@ -71,7 +71,7 @@ eco-mask-diff-selftest:
 ECO_CHECK_VARIABLES := OWN=build/own_eco OWN_FINAL=$(ECO_FINAL) \
     OWN_SIGNOFF_POWER=build/signoff/cinnabar_eco1/power/instances.tsv \
     FINAL_DIR=$(ECO_FINAL) FINAL_SDF_DIR=build/final_sim_eco/sdf BIST_OUT=build/bist_eco \
-    BSCAN_OUT=build/bscan_eco HANDOFF=$(ECO_BUILD)/handoff
+    BSCAN_OUT=build/bscan_eco BSCAN_HANDOFF=$(ECO_BUILD)/handoff
 
 .PHONY: eco-own-checks eco-final-simulations
 
