@@ -139,3 +139,16 @@ eco-picture: $(ECO_STAMP)
 	    QT_QPA_PLATFORM=offscreen FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(ECO_BUILD) \
 	    openroad -exit eco/picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1
 	test -s doc/eco_scan_out.png
+
+# the kit's extra DRC rules on the changed GDS, as make drc-extra does for
+# the release layout
+.PHONY: drc-extra-eco
+
+drc-extra-eco: $(ECO_GDS_STAMP)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/cinnabar.common.toml \
+	    > $(ECO_BUILD)/cinnabar-extra-drc.common.toml
+	grep -q '^extra_rules = true$$' $(ECO_BUILD)/cinnabar-extra-drc.common.toml
+	sed -e 's|signoff/cinnabar.common.toml|$(ECO_BUILD)/cinnabar-extra-drc.common.toml|' \
+	    -e 's|^include = .*|&\nname = "cinnabar_eco1"|' signoff/cinnabar_eco1.toml > $(ECO_BUILD)/cinnabar-extra-drc.toml
+	grep -q 'cinnabar-extra-drc.common.toml' $(ECO_BUILD)/cinnabar-extra-drc.toml
+	signoff run $(ECO_BUILD)/cinnabar-extra-drc.toml --only drc --out build/signoff/drc-extra-eco
