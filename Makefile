@@ -128,7 +128,7 @@ include eco/eco.mk
 include eco/scan_out_test.mk
 
 # continuous integration: the README's test command
-ci: model-test bench-check ci-flow own-selftest own-fourstate bist-selftest
+ci: model-test bench-check ci-flow own-selftest own-fourstate bist-selftest eco-mask-diff-selftest
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
