@@ -19,3 +19,6 @@ R017,4fdf972 (fresh clone; locked limits beside it),make signoff --record in one
 R018,4fdf972 (clone of R017; layout of R017),release run on the R017 layout,+0.930,0.000,+0.062,0,DRC pass,651613,"--release: SIGNOFF FAIL, 29 passed, mutants 25 of 30 (bar 26), control 14 of 20; record within bounds; make handoff built every view; 33 min"
 R019,4948b5b (fresh clone; locked limits beside it),make signoff --record in one piece,+0.930,0.000,+0.062,0,DRC pass,651613,"SIGNOFF PASS, 29 passed, nothing pending; mutants 26 of 30 (bar 26), control 14 of 20; DEF identical to R013, GDS differs only in time stamps; own checks and final-netlist simulations pass; 85 min"
 R020,4948b5b (clone of R019; layout of R019),release run on the R019 layout,+0.930,0.000,+0.062,0,DRC pass,651613,"--release: SIGNOFF PASS, 30 passed, mutants 26 of 30 (bar 26), control 14 of 20; record within bounds; make handoff built every view; 40 min"
+R021,fd29b24 (fresh clone; locked limits beside it),make signoff --record in one piece (release 1.3 and release 1.4),+0.930,0.000,+0.062,0,DRC pass,651613,"release 1.3: DEF identical to R013 and R019, SIGNOFF PASS, 29 passed; release 1.4 (metal change, 14 nets): SIGNOFF PASS, 30 passed, nothing pending, frozen and goals met, 42.45 mW; own checks, final-netlist simulations, scan_out runs and mask comparison pass; 142 min"
+R022,fd29b24 (clone of R021; release 1.4 layout of R021),release run on the R021 release 1.4 layout,+0.930,0.000,+0.062,0,DRC pass,651613,"--release on cinnabar_eco1: SIGNOFF PASS, 31 passed, record 20 of 20 within bounds, mutants 26 of 30, control 14 of 20; make handoff-eco built every view, pad map and BSDL as release 1.3; 40 min"
+R023,f7b9c07 (main checkout; release 1.4 layout of R021),extra DRC rules on the release 1.4 GDS,+0.930,0.000,+0.062,0,DRC pass,651613,"make drc-extra-eco: 863 rules and density pass, 896 markers only inside the kit's pad cells as on release 1.3; 54 min beside R021"

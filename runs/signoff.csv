@@ -17,3 +17,21 @@ cinnabar,setup_slack_ns,0.930434
 cinnabar,synth_cells,27100
 cinnabar,timed_endpoints,63958
 cinnabar,wire_length_um,2.53308e+06
+cinnabar_eco1,bench_block_cycles,5573
+cinnabar_eco1,bench_full_end_ns,1.00489e+07
+cinnabar_eco1,bench_full_start_ns,1.00129e+07
+cinnabar_eco1,bench_idle_end_ns,9.03703e+06
+cinnabar_eco1,bench_idle_start_ns,8.88523e+06
+cinnabar_eco1,cell_area_um2,651613
+cinnabar_eco1,core_area_um2,2.77892e+06
+cinnabar_eco1,die_area_um2,5.65488e+06
+cinnabar_eco1,excepted_endpoints,11966
+cinnabar_eco1,exceptions,50
+cinnabar_eco1,hold_slack_ns,0.061937
+cinnabar_eco1,max_delays_ns,178.474
+cinnabar_eco1,period_ns,8.474
+cinnabar_eco1,power_mw,42.4515
+cinnabar_eco1,setup_slack_ns,0.930434
+cinnabar_eco1,synth_cells,27100
+cinnabar_eco1,timed_endpoints,63958
+cinnabar_eco1,wire_length_um,2.53485e+06
