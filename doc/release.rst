@@ -1,6 +1,116 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of the release 1.3 layout, as for a
+second metal spin on wafers made up to the base layers. The layout of
+releases 1.0 to 1.3 lets each ``scan_out`` pad follow its scan chain's last
+flop in normal operation, where the Interface chapter gives 0 (review item
+R5-1). In each chain a spare multiplexer now passes the chain end only while
+``test_mode`` is 1 (Floorplan chapter, section Metal-only change of release
+1.4). The RTL, constraints, locked limits, testbench, bench cases and the
+release 1.3 flow are unchanged, and ``make signoff`` builds release 1.3
+before the change.
+
+No cell is added, removed, moved or resized, and the base layers, the seal
+ring, every placement and the clock tree are those of release 1.3. The masks
+that differ from release 1.3 are Via1, Metal2, Via2, Metal3, Via3 and
+Metal4, with the metal fill of Metal2, Metal3 and Metal4 redone within
+10 um of the changed shapes (``make eco-mask-diff``). Metal1, Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and so are every
+base layer and its fill.
+
+The IDCODE stays 0x1C1AB001, version field 1, as in every release. The RTL
+is frozen and the sign-off equivalence checks hold the netlist to it, so a
+change of the version bits would have to come with an RTL change. A board
+tells 1.4 parts by their lot marking, and in operation by ``scan_out``,
+which stays 0 while lines are processed with ``test_mode`` low. On the
+release 1.3 netlist all four pins change during the workload run. The pad
+map, the BSDL and the SDC of every mode are identical to release 1.3's,
+since no pad, boundary cell or instruction changes (run R022). The LEF holds
+the same lines with the supply pins first, and the Liberty models'
+``scan_out`` arcs pass the spare multiplexers.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit fd29b24
+with an empty build folder and the locked limits beside it (run R021) built
+release 1.3 and then the change, and signed off both: release 1.3 rebuilt
+exactly (DEF identical to R013's and R019's) and gave SIGNOFF PASS with 29
+checks as before, and release 1.4 gives SIGNOFF PASS with 30 checks, every
+own check, final-netlist simulation, ``scan_out`` run and the mask
+comparison passing. The kit's extra DRC rules pass on the release 1.4 GDS
+(run R023). The release run R022 (``signoff run signoff/cinnabar_eco1.toml
+--release`` on that layout) gives SIGNOFF PASS with 31 checks and the record
+within its bounds. Release 1.4 is signed off, and ``make handoff-eco`` built
+every hand-off view of release 1.4 there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.3 (R019)
+     - release 1.4 (R021)
+     - target
+   * - ``scan_out`` at ``clk`` edges after reset, workload run
+     - wrong on all four bits
+     - 0
+     - 0
+   * - power at full load, typical corner
+     - 43.21 mW
+     - 42.45 mW
+     - at most 42.7 mW
+   * - pads, at full load
+     - 7.50 mW
+     - 6.75 mW
+     - .
+   * - internal, switching and leakage power
+     - 28.95, 14.19, 0.07 mW
+     - 28.83, 13.55, 0.07 mW
+     - .
+   * - clock, sequential, combinational and macro power
+     - 6.10, 12.67, 5.55, 11.38 mW
+     - 6.10, 12.67, 5.55, 11.38 mW
+     - .
+   * - setup and hold slack, func, mbist and bscan
+     - +0.930, +0.062 ns
+     - +0.930, +0.062 ns
+     - 0
+   * - setup and hold slack, shift
+     - +3.870, +0.062 ns
+     - +3.870, +0.062 ns
+     - 0
+   * - static IR drop
+     - 0.56%
+     - 0.56%
+     - 1.6%
+   * - DRC, LVS
+     - pass, 26 of 26
+     - pass, 26 of 26
+     - clean
+   * - wire on Metal2 and Metal3
+     - 526,184 and 1,030,284 um
+     - 527,302 and 1,030,936 um
+     - .
+   * - cells added, removed, resized, moved
+     - .
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets routed again
+     - .
+     - 14
+     - at most 14
+   * - spare cells: farthest cell, share
+     - 133.1 um, 1.42%
+     - 133.1 um, 1.40%
+     - 150 um, 1.0% to 2.5%
+
+Releases 1.3 to 1.0 stay buildable: ``git checkout 4948b5b``, ``git
+checkout 4fdf972``, ``git checkout 06ea8d2`` or ``git checkout 19e45a1`` and
+``make signoff`` rebuild their layouts, and ``make signoff`` at a release
+1.4 commit rebuilds release 1.3 on the way.
+
 Release 1.3
 -----------
 

@@ -868,7 +868,8 @@ flops each. The chains are stitched by location after the first global
 placement. At the 25 MHz shift clock (``clk`` at 40 ns), a chain loads in about
 35 us. ``scan_out`` is driven low in the RTL through its boundary cell, and the
 stitched chain end reaches the pad only while ``test_mode`` is 1, so the port
-stays 0 in normal operation.
+stays 0 in normal operation. The layouts of releases 1.0 to 1.3 miss this
+(Design review chapter, item R5-1), and release 1.4 meets it in metal.
 
 With ``test_mode`` = 1:
 

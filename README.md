@@ -13,89 +13,110 @@ interface chapter.
 
 <img src="doc/layout.png" width="420" alt="routed layout of cinnabar">
 
-The picture is the routed layout of releases 1.1 to 1.3 (runs R013, R017 and
-R019, whose DEFs are identical): the staging SRAMs on the west edge, the four
-engine banks around the butterfly channel in the middle, the replica memory
-on the south edge, the line memories and the gain memory on the north and
-east edges, inside the 74-pad ring.
+The picture is the routed layout of releases 1.1 to 1.4 (runs R013, R017,
+R019 and R021; release 1.4 changes fourteen nets in metal only): the staging
+SRAMs on the west edge, the four engine banks around the butterfly channel
+in the middle, the replica memory on the south edge, the line memories and
+the gain memory on the north and east edges, inside the 74-pad ring. The
+nets of the metal change are drawn in
+[doc/eco_scan_out.png](doc/eco_scan_out.png).
 
-**Status: release 1.3, signed off.** Release 1.3 keeps the RTL, constraints
-and flow of release 1.1 and completes the testbench against the sign-off
-command's mutants. The `overrun` run gains the `block_time` case, which
-compares `BLOCK_CYCLES` with the Interface chapter's rule above 2.5 MS/s
-while each side's next block completes from 7 cycles after a block's last
-line-memory write to 40 cycles before it, and the run now judges the ping
-number of a ping that lost its starboard block 0. The Interface chapter
-states when a block completes against its last word, the ratio of `clk` to
-`spi_sclk` that SPI reads need, and that ping number. Run R019 built release
-1.3 with `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
-4948b5b with an empty build folder and the locked limits beside it: SIGNOFF
-PASS, 29 checks passed, nothing pending. The bench catches 26 of 30 mutants
-over all modules (bar 26) and 14 of 20 in control logic (bar 14). The layout
-is release 1.1's: the DEF is identical to R013's, and the GDS differs only in
-its time stamps. Every own check and final-netlist simulation passes, and
-the kit's extra DRC rules pass on this layout (run R016). Run R020, the
-sign-off command with `--release` on that layout, gives SIGNOFF PASS with 30
-checks passed, the record within its bounds, and `make handoff` built every
-hand-off view there ([doc/release.rst](doc/release.rst)). Commits after
-4948b5b change only documents, run records and the file writer that the two
-case generators share, whose output is the same byte for byte.
+**Status: release 1.4, signed off.** Release 1.4 is a metal-only change of
+the release 1.3 layout, as for a second metal spin on wafers made up to the
+base layers. The layout of releases 1.0 to 1.3 let each `scan_out` pad
+follow its scan chain's last flop in normal operation, against the Interface
+chapter's 0 (review item R5-1). A spare multiplexer in each chain now passes
+the chain end to the `scan_out` boundary cell only while `test_mode` is 1.
+No cell is added, removed, moved or resized, and the base layers, placement,
+pins and clock tree are release 1.3's (sign-off frozen check). Fourteen nets
+are routed again; the masks that differ are Via1, Metal2, Via2, Metal3, Via3
+and Metal4, with the fill of Metal2 to Metal4 redone near the change. The
+RTL, constraints, locked limits, testbench and the release 1.3 flow are
+unchanged. Run R021 built both releases with `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of commit fd29b24 with an empty
+build folder and the locked limits beside it: release 1.3 rebuilt exactly
+(DEF identical to R013's and R019's) and passed as before, and release 1.4
+gives SIGNOFF PASS with 30 checks passed and nothing pending, with every own
+check, final-netlist simulation, `scan_out` run and the mask comparison
+passing. Run R022, the sign-off command with `--release` on release 1.4,
+gives SIGNOFF PASS with 31 checks passed and the record within its
+bounds, and `make handoff-eco` built every hand-off view there
+([runs/R021-release-1.4-record.rst](runs/R021-release-1.4-record.rst),
+[doc/release.rst](doc/release.rst)). Commits after fd29b24 change
+documents, run records and the picture, add make targets that the run did
+not use (`make eco-picture`, `make drc-extra-eco`, the mask self-test in
+`make ci`), pass the boundary-scan checks of release 1.4 their hand-off
+folder by another variable, and add a report of the `scan_out` paths to the
+change's finish stage; the layout they build is the same (DEF and netlist
+identical to R021's in the working tree).
 
-Releases 1.1 (layout of commit 06ea8d2, runs R013 and R014) and 1.2 (commit
-4fdf972, runs R017 and R018) are not signed off, on the mutant bar. Release
-1.0 (commit 19e45a1) is signed off: SIGNOFF PASS in runs R010 and R011
-(`--release`). `git checkout 19e45a1 && make signoff` rebuilds release 1.0,
-`git checkout 06ea8d2 && make signoff` release 1.1 and `git checkout 4fdf972
-&& make signoff` release 1.2 ([doc/release.rst](doc/release.rst)).
+Release 1.3 (commit 4948b5b, runs R019 and R020) and release 1.0 (commit
+19e45a1, runs R010 and R011) are signed off; releases 1.1 (commit 06ea8d2,
+runs R013 and R014) and 1.2 (commit 4fdf972, runs R017 and R018) are not, on
+the mutant bar. `git checkout 4948b5b && make signoff` rebuilds release 1.3,
+`git checkout 19e45a1 && make signoff` release 1.0, `git checkout 06ea8d2 &&
+make signoff` release 1.1 and `git checkout 4fdf972 && make signoff` release
+1.2 ([doc/release.rst](doc/release.rst)). `make signoff` at this commit
+builds release 1.3 and then release 1.4 and signs off both.
 
-Closed in release 1.3: timing in all four modes at the slow, typical and fast
-corners with a 0.35 ns clock-path transition limit, the electrical limits,
-placement, routing on Metal1 to Metal5, the power grid and static IR drop, DRC
-with fill and seal ring, the kit's extra DRC rules, LVS, equivalence of the
-netlists with the RTL, the testbench on RTL and both netlists, coverage, the
-mutant bars, the goals (throughput, outline, power), the own checks
-(utilization, idle power, spares, decap, TopMetal2 spacing, clock-path slew,
-scan shift, four-state reset) and the final-netlist boundary register and
-memory BIST simulations with and without SDF. Open: the bench's time (78 s
-in R019 beside the rest of the run against the command's note of 40 s), the
-limits of the hand-off timing models of a padded die and the IDCODE
-manufacturer field.
+Closed in release 1.4: `scan_out` at 0 in normal operation (the workload
+run on the final netlist), the frozen base layers, placement, pins, outline
+and clock tree and the change's own goals (no cell added, removed, moved or
+resized, at most 14 nets routed again, power at most 42.7 mW), the masks
+outside the change (own comparison of the GDS), and everything that release
+1.3 closed, judged again on the changed layout: timing in all four modes at
+the slow, typical and fast corners with a 0.35 ns clock-path transition
+limit, the shift mode's budgets on `scan_out`, the electrical limits,
+placement, routing, the power grid and static IR drop, DRC with fill and
+seal ring, LVS, equivalence of the netlists with the RTL, the testbench on
+RTL and both netlists, coverage, the mutant bars, the goals, the own checks
+(idle power, spares, decap, TopMetal2 spacing, clock-path slew, scan shift,
+four-state reset) and the final-netlist boundary register and memory BIST
+simulations with and without SDF. Open: the bench's time (75 s in R021 beside the rest of the run against
+the command's note of 40 s), the limits of the hand-off timing models of a
+padded die and the IDCODE manufacturer field. The kit's extra DRC rules,
+which a release leaves out at this size, pass on the release 1.4 GDS
+(run R023).
 
 ## Targets and results
 
-Figures come from run R019 (commit 4948b5b, fresh clone, layout built by
-that run and identical to R013's) and from R020, the release run on that
-layout, unless a row names another run; the figures of releases 1.0 to 1.2
-are in [doc/release.rst](doc/release.rst).
+Figures are those of release 1.4 from run R021 (commit fd29b24, fresh
+clone, `make signoff` building release 1.3 and then the metal change, both
+signed off in that run) and from R022, the release run on the release 1.4
+layout, unless a row names another run. Release 1.3's figures are those of
+R019 and R020 (the same in R021), and the figures of releases 1.0 to 1.3 are
+in [doc/release.rst](doc/release.rst).
 
 | target | specification | measured | judged by |
 |---|---|---|---|
-| core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.930 ns, every mode and corner met | sign-off slack, R019 |
-| hold | met at slow and fast, 0.05 ns uncertainty | hold slack +0.062 ns | sign-off slack, R019 |
-| modes | func, shift (25 MHz), mbist, bscan | 81 of 81 slack items | sign-off slack, R019 |
-| port budgets | samples 22 ns in; line port 15 ns out against line_clk; SPI 45 ns each way | met | sign-off sdc and slack, R019 |
-| clock-path transition | at most 0.35 ns on every clock pin, every mode and corner (specification, Clocking) | 0.288 ns at most (slow), 117 ps at register clock pins (typical, limit 150) | own clock-slew check, R019; sign-off clocks, R020 |
-| throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R019 |
-| size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R019 |
-| outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R019 |
+| core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup uncertainty | setup slack +0.930 ns, every mode and corner met | sign-off slack, R021 |
+| hold | met at slow and fast, 0.05 ns uncertainty | hold slack +0.062 ns | sign-off slack, R021 |
+| modes | func, shift (25 MHz), mbist, bscan | 81 of 81 slack items | sign-off slack, R021 |
+| port budgets | samples 22 ns in; line port 15 ns out against line_clk; SPI 45 ns each way; `scan_out` in shift 10 ns out | met; `scan_out` in shift: setup slack 19.45 ns at slow, hold slack 2.86 ns at fast | sign-off sdc and slack, R021; flow timing of the change (`finish_scan_out.rpt`) |
+| clock-path transition | at most 0.35 ns on every clock pin, every mode and corner (specification, Clocking) | 0.288 ns at most (slow), 117 ps at register clock pins (typical, limit 150) | own clock-slew check, R021; sign-off clocks, R022 |
+| throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R021 |
+| size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R021 |
+| outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R021 |
 | utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit 4ab7680 |
-| static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R020 |
-| power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal) | 43.21 mW | sign-off power and goals, R019 |
-| idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R019 |
-| spare cells | every instance within 150 um, about 1.5% of cell area | 133.1 um at most, 1.42% | own spare check, R019 |
-| decap | at least half the free row space | 95.3% | own decap check, R019 |
-| scan | four balanced chains on dedicated pads | 1,070, 1,071, 1,070, 1,070 flops, each flushed | own scan-shift simulation, R019 |
-| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with SDF at slow and fast, the BIST read given the functional read's delay | final-bist and final-bist-sdf, R019 |
-| boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R019 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R019 |
-| layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R019 |
-| GDS | seal ring and fill, DRC clean | DRC and density pass | sign-off drc, R019 |
-| LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R019 |
-| extra DRC rules | the kit's extra rules clean | 863 rules and density pass, no marker outside the kit's pad cells | make drc-extra, R016 (same layout) |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches by the design's bench | sign-off coverage, R019 |
-| bench time | all runs under the sign-off command's note of 40 s | **78 s** for the ten runs beside the rest of the run (58 s on an idle machine at commit 5c1270f, before the block_time case added about 2 s) | sign-off bench, R019 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic, by the design's bench | 26 of 30, 14 of 20 (release 1.2: 25 and 14; release 1.1: 23 and 14) | sign-off mutants, R019 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (R019); with `--release` SIGNOFF PASS, 30 checks passed, record within bounds (R020) | sign-off command, R019 and R020 |
+| static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R022 |
+| power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal), and at most 42.7 mW (release 1.4 goal) | 42.45 mW (release 1.3: 43.21 mW), the pads 6.75 mW against 7.50 | sign-off power and goals, R021 |
+| idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R021 |
+| spare cells | every instance within 150 um, about 1.5% of cell area | 133.1 um at most, 1.40% with the four multiplexers given to the change counted as logic | own spare check, R021 |
+| decap | at least half the free row space | 95.3% | own decap check, R021 |
+| scan | four balanced chains on dedicated pads | 1,070, 1,071, 1,070, 1,070 flops, each flushed through the gated `scan_out` | own scan-shift simulation, R021 |
+| `scan_out` in normal operation | 0 (Interface chapter, port table) | 0 at every `clk` edge after reset in the workload run on the release 1.4 netlist; release 1.3's netlist fails on all four bits | `make eco-scan-out-test` and `eco-scan-out-test-release`, R021 |
+| metal-only change | base layers, placement, pins, outline and clock tree of release 1.3; no cell added, removed, resized or moved; at most 14 nets routed again (release 1.4 goals) | 0, 0, 0, 0 cells, 14 nets; Via4 to TopMetal2 unchanged; masks that differ: Via1, Metal2, Via2, Metal3, Via3, Metal4 | sign-off frozen and goals, R021; `make eco-mask-diff`, R021 |
+| memory BIST | every macro, done within 12,000 cycles, exact fail bits | 63 fault runs on the final netlist, done at 10,343 cycles, each fail bit exact; with SDF at slow and fast, the BIST read given the functional read's delay | final-bist and final-bist-sdf, R021 |
+| boundary scan | BSDL, IDCODE, SAMPLE, EXTEST over every pad | 277 records pass, 102 EXTEST patterns; with SDF at slow and fast | final-bscan, R021 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | own check on the GDS, R021 |
+| layers | signals Metal1 to Metal5; power Metal5, TopMetal1, TopMetal2 | met | sign-off routing, R021 |
+| GDS | seal ring and fill, DRC clean | DRC and density pass | sign-off drc, R021 |
+| LVS | layout matches the netlist | 26 of 26 items | sign-off lvs, R021 |
+| extra DRC rules | the kit's extra rules clean | 863 rules and density pass, no marker outside the kit's pad cells (896 inside them, as on release 1.3 in R016) | make drc-extra-eco, R023 (GDS equal to R021's) |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches by the design's bench | sign-off coverage, R021 |
+| bench time | all runs under the sign-off command's note of 40 s | **75 s** for the ten runs beside the rest of the run (78 s in R019; 58 s on an idle machine at commit 5c1270f, before the block_time case added about 2 s) | sign-off bench, R021 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic, by the design's bench | 26 of 30, 14 of 20 (release 1.2: 25 and 14; release 1.1: 23 and 14) | sign-off mutants, R021 |
+| sign-off | SIGNOFF PASS | release 1.4: SIGNOFF PASS, 30 checks passed (R021); with `--release` SIGNOFF PASS, 31 checks passed, record within bounds (R022). Release 1.3 in the same run: SIGNOFF PASS, 29 checks | sign-off command, R021 and R022 |
 
 ## Building and testing
 
@@ -117,12 +138,16 @@ The self-tests of the final-netlist simulations need a layout and run in
 | command | result |
 |---|---|
 | `make gds` | the layout from synthesis to GDS with seal ring and fill, in `build/cinnabar/` (about 12 minutes) |
-| `make signoff` | `make gds`, the whole sign-off command, the own checks and the final-netlist simulations (about 70 minutes alone, 105 beside another run); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff` | `make gds` and `make eco-gds`, then for release 1.3 and then release 1.4 the whole sign-off command (`signoff/cinnabar.toml`, `signoff/cinnabar_eco1.toml`), the own checks and the final-netlist simulations, and for release 1.4 the `scan_out` runs and the mask comparison (142 minutes in R021, partly beside another run); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make eco-gds` | the release 1.4 layout: the metal change on the release 1.3 layout, its DEF, netlist, SPEF and GDS in `build/cinnabar_eco/` (about a minute after `make gds`) |
+| `make eco-own-checks`, `make eco-final-simulations` | the own checks, the final-netlist simulations, the `scan_out` runs on both releases and the mask comparison on release 1.4 (in `make signoff`) |
+| `make drc-extra-eco`, `make eco-picture` | the kit's extra DRC rules on the release 1.4 GDS; the picture of the change's nets |
 | `make drc-extra` | the sign-off command's DRC with the kit's extra rules on the final GDS (about 45 minutes) |
 | `make equivalence-frozen` | the synthesized netlist against the RTL before the BIST collar moved (release 1.0; the register clock gates of release 1.1 change what registers do when `test_mode` is high, so it no longer applies) |
 | `make own-checks` | the project's own checks on the final views ([doc/signoff.rst](doc/signoff.rst)) |
 | `make own-power-breakdown`, `make own-power-period` | power by unit and cell group from the sign-off and own power tables, and standard-cell power over a whole block period |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, LVS netlist, SPEF per corner, SDC per mode, pad map and BSDL ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff-eco` | the same views of release 1.4 in `build/cinnabar_eco/handoff/` |
 | `python3 -m model.gen_cases` | regenerates the testbench's cases in `tests/cases/` |
 | `python3 tests/cases/overrun/make_case.py` | regenerates the `overrun` run's case from the reference model |
 | `python3 tests/cases/block_time/make_case.py` | regenerates the `block_time` case, played at the end of the `overrun` run, from the reference model |
@@ -142,29 +167,36 @@ every result and is not committed.
 | final-netlist boundary register simulation | `make final-bscan final-bscan-sdf` (in `make signoff`) | `build/bscan/` |
 | LEF, Liberty per corner, SPEF per corner, SDC per mode | `make handoff` | `build/cinnabar/handoff/` |
 
+Release 1.4 is handed off from `build/cinnabar_eco/` in the same way:
+`make handoff-eco` after `make signoff` copies its GDS, netlist, SPEF and the
+LVS netlist of the `cinnabar_eco1` sign-off run, writes its LEF, CDL,
+Liberty and SDC in `build/cinnabar_eco/handoff/`, and writes the pad map and
+BSDL there, which must equal release 1.3's committed pad map.
+
 No view is committed; each is rebuilt from the committed sources.
 
 ## Records
 
 [runs/](runs/) holds the table of runs and a record of each run that decided
-something, with excerpts of the sign-off reports. No item is pending. The
-Design review chapter lists the review findings, those of releases 1.1 and
-1.2 included, with what covers each.
+something, with excerpts of the sign-off reports. No item is pending in
+either configuration. The Design review chapter lists the review findings,
+those of releases 1.1, 1.2 and 1.4 included (R5-1 for the scan outputs), with
+what covers each.
 
 Left open or noted:
 
 - The mutant survivors: 4 of 30 over all modules and 6 of 20 in control
-  logic (R019), each of which changes no output under any input that the
+  logic (R019, the same in R021), each of which changes no output under any input that the
   specification allows; the Verification chapter, section Mutants, gives
   each verdict and the four kinds of test made against them.
-- The bench takes 78 s for its ten runs in R019, beside the rest of the
-  sign-off run, over the sign-off command's note of 40 s. On an idle machine
+- The bench takes 75 s for its ten runs in R021 (78 s in R019), beside the
+  rest of the sign-off run, over the sign-off command's note of 40 s. On an idle machine
   the ten runs of release 1.2 took 58 s (commit 5c1270f), and the
   `block_time` case adds about 2 s; whole-bench times on this host varied by
   more than that between repeats, so no idle total for release 1.3 is given.
   The simulator covers about 1.4 ms of simulated time a second, so meeting
-  the note would need shorter runs. Gate-level and mutant runs finished within their time
-  limits in R019.
+  the note would need shorter runs. Gate-level and mutant runs finished
+  within their time limits in R021.
 - The `block_time` case is planned for an engine period of 5,548 cycles a
   waiting block and fails if ping 0's next blocks complete outside 1 to 34
   cycles after the writes. No point of its walk falls in the very cycle of a
@@ -185,9 +217,27 @@ Left open or noted:
   Run R013 missed at the fast corner without that arc; a first trial that
   put the delay on the SRAM output nets counted it twice on functional reads
   and was dropped.
-- `scan_out[0]` toggles in functional operation, because scan chain 0 now
-  ends on a busy flop, and takes 0.76 mW at the board's 8 pF. The function
-  leaves the scan outputs free outside test mode.
+- `scan_out` is 0 outside test mode from release 1.4 on, as the Interface
+  chapter gives it. In releases 1.0 to 1.3 each pad follows its chain's last
+  flop in normal operation (review item R5-1), and `scan_out[0]` toggles at
+  full load and takes 0.76 mW at the board's 8 pF. The equivalence checks
+  still take `scan_out` as an inserted port and do not compare it: the RTL
+  drives it low in every mode while the layout passes the chain end in test
+  mode, so the two agree only with `test_mode` held at 0, and holding it
+  would leave the RTL's test-mode logic (reset bypass, clock-gate test
+  enables, clock multiplexers) unproved. A trial with `scan_out` compared
+  and nothing more held fails on all four bits. The workload run with the
+  `scan_out` check on the final netlist stands alone for it; it checks from
+  the first release of `rst_n`, never leaves functional mode and samples only
+  at `clk` edges.
+- The metal change of release 1.4 also alters Via3 and Metal4, at two places
+  where the router joined an existing Metal4 wire through a new Via3 and one
+  where it removed a dead branch of a chain-end net to the old boundary
+  input; Metal1, Via4, Metal5 and the top metals are unchanged. Three of the
+  four spare multiplexers are 171 to 215 um from the boundary cells, since
+  only one group stands within 150 um of them, and the nearest `test_mode`
+  pins lie 29 to 267 um from the spares, so the change adds about 1.8 mm of
+  Metal2 and Metal3.
 - The hand-off Liberty and LEF of a padded die have the limits listed in the
   integration notes; the LVS netlist omits the bond pads, which have no CDL.
 - The IDCODE manufacturer field is 0x000 until the customer's JEDEC code is
