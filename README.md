@@ -97,7 +97,7 @@ in [doc/release.rst](doc/release.rst).
 | throughput | at most 6,000 cycles a block | 5,573 cycles (BLOCK_CYCLES) | testbench workload run, R021 |
 | size | about 31,000 cells, ENGINE_MULTIPLIERS set | 27,100 cells with 2 multipliers (release 1.0: 29,953; 1 multiplier gave 24,683 in R001) | synthesis count, R021 |
 | outline | die area at most 5,730,000 um2 (goal) | 5,654,884 um2 (2,378 um square) | sign-off goals, R021 |
-| utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit 4ab7680 |
+| utilization | 52% | 52.1% at placement | own check_floorplan, CI run on commit e589aa1 |
 | static IR drop | under 2% at 1.25 times full load (1.6% at 1 x) | 0.56% at full load (6.7 mV) | sign-off ir, R022 |
 | power | at most 48.0 mW in the full-load window of the workload, typical corner (release 1.1 goal), and at most 42.7 mW (release 1.4 goal) | 42.45 mW (release 1.3: 43.21 mW), the pads 6.75 mW against 7.50 | sign-off power and goals, R021 |
 | idle power | standard cells at most 15% of full load, and at most 3.0 mW (release 1.1) | 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical) | own idle-power check, R021 |
@@ -130,10 +130,11 @@ which holds everything specific to them.
 The test command is `make ci`. It runs the reference model's tests, the
 sign-off command's lock, design, bench and mutant checks, the flow from
 synthesis through stitched global placement with its constraint, floorplan and
-equivalence checks and the early sign-off run, the own checks' self-tests and
-the memory BIST check's self-test on the RTL (10 minutes on commit 4ab7680).
-The self-tests of the final-netlist simulations need a layout and run in
-`make signoff`. `.ci/run` installs what it needs and calls it.
+equivalence checks and the early sign-off run, the own checks' self-tests,
+the memory BIST check's self-test on the RTL and the mask comparison's
+self-test (11 minutes on commit e589aa1, `.ci/run` in a fresh clone with no
+HOME). The self-tests of the final-netlist simulations need a layout and
+run in `make signoff`. `.ci/run` installs what it needs and calls it.
 
 | command | result |
 |---|---|
