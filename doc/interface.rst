@@ -52,9 +52,11 @@ has had x[2438] on both sides. An ``smp_ping`` that comes sooner is ignored,
 its word is used as an ordinary word, and ``FLAGS.PING_EARLY`` is set. Samples
 outside an accepted ping, and samples after x[2438], are discarded. While
 ``CTRL.RUN`` is 0 every sample is discarded and a ping is ignored without a
-flag. Clearing ``CTRL.RUN`` ends the current ping: no further block of it is
-formed, a block already taken by the engine is finished, the ping's lines are
-not sent and the tracker is not updated.
+flag. Clearing ``CTRL.RUN`` ends the current ping, and no further block of it
+is formed. Its partly filled block never completes. Its blocks that have
+completed, whether they wait in staging or are in the engine, are finished and
+written to the line memory, but the ping's lines are not sent and the tracker
+is not updated.
 
 The chip sustains 2.5 MS/s per side with a ping period of at least 2,439
 samples. The block of a side that completes while the previous block of the
@@ -93,20 +95,30 @@ header      content
 byte 0      bit 7 side (0 port, 1 starboard); bit 6 line overrun; bit 5
             bottom detected in this ping; bit 4 this ping used a full
             search; bit 3 saturation in this ping; bits 2:0 are 0
-byte 1      ping number [7:0], 0 for the first ping after reset
+byte 1      ping number [7:0], see below
 byte 2      altitude [15:8], Q11.4, after this ping's update
 byte 3      altitude [7:0]
 ==========  ==========================================================
 
-The ping number is taken when the first output of a starboard block 0 leaves
-the engine, and both lines of a ping carry the number taken last before the
-tracker updates the altitude for that ping. This is the ping's own number,
-except for a ping whose starboard block 0 never reaches the engine because a
-hold dropped it (MBIST loaded and withdrawn before the grant) or the next
-starboard block replaced it. Both headers of such a ping carry the number of
-the last earlier ping whose starboard block 0 reached the engine, which is
-the ping before unless that ping lost its block 0 as well, or 0 if no ping
-has done so since reset. The next ping carries its own number again.
+A ping's own number is the number of pings accepted before it since reset,
+modulo 256, so the first ping after reset is 0. The chip takes the number
+when the first output of a block 0 leaves the engine, and both lines of a
+ping carry the number taken last before the tracker updates the altitude for
+that ping. A block 0 can miss the engine because a hold dropped it (MBIST
+loaded and withdrawn before the grant) or the next block of its side
+replaced it.
+
+In release 1.5 the number is taken at port block 0 and at starboard block 0,
+so both headers of a ping carry its own number whether or not its starboard
+block 0 reached the engine. A ping that lost both block 0s carries the number
+of the last earlier ping that kept one, or 0 if no ping has done so since
+reset.
+
+In releases 1.0 to 1.4 the number is taken at starboard block 0 only. A ping
+whose starboard block 0 never reaches the engine carries in both headers the
+number of the last earlier ping whose starboard block 0 reached the engine,
+which is the ping before unless that ping lost its block 0 as well, or 0 if
+no ping has done so since reset. The next ping carries its own number again.
 
 Sample byte g (g = 0..2047) is the ground-range output of the resampler.
 
@@ -152,7 +164,8 @@ Addresses count 32-bit words. Unlisted addresses read as 0 and ignore writes.
 =======  ==============  ====  ==========  ============================================
 addr     name            acc   reset       content
 =======  ==============  ====  ==========  ============================================
-0x0000   ID              RO    0x524C5001  design identifier and revision
+0x0000   ID              RO    0x524C5002  design identifier and revision,
+                                           0x524C5001 in releases 1.0 to 1.4
 0x0001   CTRL            RW    0           [0] RUN: accept pings and samples
 0x0002   STATUS          RO    .           [0] engine busy, [1] ping active,
                                            [2] full search, [3] BIST hold granted,
@@ -179,14 +192,31 @@ addr     name            acc   reset       content
 FLAGS bit clears it, and an event in the same cycle as the clear sets it
 again. ``PING_DONE`` is set when the starboard line of a ping has been sent.
 
-``BLOCK_CYCLES`` holds the largest number of clk cycles from a block's
-completion in staging (section Sample port) to the last line-memory write of
-that block, over all blocks since it was last written. Any write to it clears
-it. Each side has one timer. Above 2.5 MS/s a side's next block can complete
-while the engine still works on the one before, and the timer then starts
-again at the later completion, so the older block is counted from there (k
-cycles for a completion k cycles before the write) and the newer one is not
-counted.
+``BLOCK_CYCLES`` holds the largest block time over all blocks since the
+register was last written. A block time is the number of clk cycles from the
+block's completion in staging (section Sample port) to its last line-memory
+write. Any write to the register clears it, although a block time measured in
+the cycle of the write is kept. A block time stops at 0xFFFF. Blocks that
+never reach the line memory are never counted, and these are:
+
+* a block that the next block of its side replaces in staging,
+* a block that an MBIST hold clears from staging,
+* the partly filled block of a ping ended by clearing ``CTRL.RUN``, whose
+  completed blocks are counted as usual.
+
+In release 1.5 every block is timed from its own completion at any sample
+rate. Each side times up to three blocks at once, one waiting in staging, one
+in the engine and one whose last outputs are still being written. A block
+that replaces another in staging is timed from its own completion. A block
+in flight when the register is written is still timed from its own
+completion and counts toward the new maximum at its last write.
+
+In releases 1.0 to 1.4 each side has one timer. Above 2.5 MS/s a side's next
+block can complete while the engine still works on the one before, and the
+timer then starts again at the later completion, so the older block is
+counted from there (k cycles for a completion k cycles before the write) and
+the newer one is not counted. At 2.5 MS/s and below each block is taken
+within a few cycles of its completion, and both releases give the same count.
 
 Memory windows
 --------------
@@ -216,13 +246,15 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 instruction  code    register        effect
 ===========  ======  ==============  ==============================================
 EXTEST       0000    boundary        outputs driven from the boundary register
-IDCODE       0001    ID, 32 bits     0x1C1AB001
+IDCODE       0001    ID, 32 bits     0x2C1AB001, 0x1C1AB001 in releases
+                                     1.0 to 1.4
 SAMPLE       0010    boundary        capture pads; preload update latches
 MBIST        1000    BIST, 12 bits   start memory BIST, read its result
 BYPASS       1111    bypass          also every other code
 ===========  ======  ==============  ==============================================
 
-The IDCODE manufacturer field is 0x000, to be replaced by the customer's
+The IDCODE version field (bits 31:28) is 2 in release 1.5 and 1 in releases
+1.0 to 1.4. The manufacturer field is 0x000, to be replaced by the customer's
 JEDEC code at integration.
 
 The BIST register captures {fail[10:0], done}, done in bit 0, shifted out

@@ -69,11 +69,38 @@ header bit 6 marks the overrun line itself when the write came before it
 started, and the side's next line otherwise or when later writes landed
 after its start. Without ``early`` header bit 6 is 0.
 
-A ping whose ``blocks`` leave out starboard block 0 carries in both headers
-the ping number of the last ping whose starboard block 0 was written, as the
-Interface chapter states in section Line port. A starboard block 0 in
-``early`` counts from the next ping on, because the model takes it as written
-after the current ping's lines were requested.
+A ping whose ``blocks`` leave out every block 0 that gives the header its ping
+number (Interface chapter, section Line port) carries in both headers the
+number taken last. A block 0 in ``early`` counts from the next ping on,
+because the model takes it as written after the current ping's lines were
+requested.
+
+Revisions
+---------
+
+``Chip(revision=2)`` follows release 1.5, and the default, revision 1,
+follows releases 1.0 to 1.4. The revision is the one that the ``ID``
+register and the IDCODE version field carry. Two results depend on it:
+
+==========================  =====================  ======================
+result                      revision 1             revision 2
+==========================  =====================  ======================
+``ID`` register             0x524C5001             0x524C5002
+block 0 that gives the      starboard              port or starboard
+header's ping number
+==========================  =====================  ======================
+
+``BLOCK_CYCLES`` is not modelled, so its rule of release 1.5 is judged by the
+testbench alone. Every block of the six generated cases and of ``block_time``
+reaches the line memory, so their files are the same in both revisions, and
+the tests replay the six in both.
+
+The ``overrun`` case of release 1.5 lies in ``eco/cases/overrun``, written by
+``python3 eco/cases/overrun/make_case.py``, which runs the generator of the
+locked case with revision 2. Ping 2 loses its starboard block 0 to a hold,
+and its port block 0 is written while ping 1's lines wait, so both of its
+headers carry 2 where the locked case has 1. Nothing else differs, and a test
+regenerates the case and checks exactly that against the locked files.
 
 Test scenes
 -----------

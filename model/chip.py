@@ -11,7 +11,10 @@ PORT_BLOCKS = [257 * j for j in range(8)]
 STARBOARD_BLOCKS = [257 * j - 129 for j in range(9)]
 SLANT_LIMIT = 32752
 
-ID_VALUE = 0x524C5001
+# the ID register's low byte and the IDCODE version field give the revision:
+# 1 for releases 1.0 to 1.4, 2 for release 1.5
+REVISIONS = (1, 2)
+DESIGN_ID = 0x524C5000
 
 FLAGS_ADDRESS = 0x0003
 PING_DONE = 1 << 0
@@ -190,7 +193,10 @@ class PingResult:
 
 
 class Chip:
-    def __init__(self):
+    def __init__(self, revision=1):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {REVISIONS}")
+        self.revision = revision
         self.registers = Registers()
         self.memories = Memories()
         self.tracker = Tracker()
@@ -232,7 +238,7 @@ class Chip:
 
     def read(self, address):
         if address == 0x0000:
-            return ID_VALUE
+            return DESIGN_ID | self.revision
         if address == FLAGS_ADDRESS:
             return self.flags
         if address == 0x000D:
@@ -252,6 +258,16 @@ class Chip:
         if GAIN_BASE <= address < GAIN_BASE + 256:
             return self.memories.gain[address - GAIN_BASE]
         return 0
+
+    def takes_number(self, side, blocks):
+        """Whether the side's blocks give the header its ping number.
+
+        Starboard block 0 does in every revision, port block 0 from
+        revision 2 on.
+        """
+        if side == 0 and self.revision < 2:
+            return False
+        return blocks is None or 0 in blocks
 
     def compress_side(self, side, samples, saturation, blocks=None):
         twiddle = self.memories.twiddle_table()
@@ -303,10 +319,9 @@ class Chip:
         for side, samples in enumerate((port, starboard)):
             self.compress_side(side, np.asarray(samples), saturation, blocks[side])
 
-        # The chip takes the header's ping number when starboard block 0
-        # leaves the engine, so a ping without that block sends the number
-        # taken last.
-        if blocks[1] is None or 0 in blocks[1]:
+        # The header's ping number is taken when a block 0 leaves the engine,
+        # so a ping without one sends the number taken last.
+        if any(self.takes_number(side, blocks[side]) for side in range(2)):
             self.line_number = self.pings & 0xFF
         number = self.line_number
 
@@ -333,7 +348,7 @@ class Chip:
                     continue
                 self.compress_side(side, np.asarray(samples), self.carried, early.blocks[side])
                 self.flags |= LINE_OVERRUN
-                if side == 1 and 0 in early.blocks[side]:
+                if self.takes_number(side, early.blocks[side]):
                     self.line_number = (self.pings + 1) & 0xFF
                 if early.ground_from[side] == 0:
                     overrun[side] = 1

@@ -243,9 +243,9 @@ def read_hex(path):
     return [int(line, 16) for line in lines if line and not line.startswith("//")]
 
 
-def replay_case(directory):
+def replay_case(directory, revision=1):
     """Run a case from its files alone, as the testbench sees them."""
-    chip = Chip()
+    chip = Chip(revision=revision)
     for word in read_hex(directory / "setup.hex"):
         chip.write(word >> 32, word & 0xFFFFFFFF)
 

@@ -206,10 +206,10 @@ def test_tracker_edge_rules():
     assert search(line, 200, 164, 0) is None
 
 
-def test_register_map():
-    chip = Chip()
+def check_register_map(revision, identifier):
+    chip = Chip(revision=revision)
     assert [chip.read(address) for address in range(16)] == [
-        0x524C5001, 0, 0, 0, 0, 0x1FF, 0, 0x1000, 64, 0, 2, 4, 8, 0, 0, 0]
+        identifier, 0, 0, 0, 0, 0x1FF, 0, 0x1000, 64, 0, 2, 4, 8, 0, 0, 0]
     chip.write(0x1005, 0x12345678)
     chip.write(0x2003, 0x9ABCDEF0)
     chip.write(0x3001, 0xFFFF8001)
@@ -222,6 +222,11 @@ def test_register_map():
     assert chip.read(0x0003) == 0x10
     chip.write(0x0003, 0x10)
     assert chip.read(0x0003) == 0
+
+
+@pytest.mark.parametrize("revision, identifier", [(1, 0x524C5001), (2, 0x524C5002)])
+def test_register_map(revision, identifier):
+    check_register_map(revision, identifier)
 
 
 def test_setup_writes_order():
@@ -268,15 +273,17 @@ def test_overrun_case_is_current(tmp_path):
         assert made.read_bytes() == (folder / made.name).read_bytes(), made.name
 
 
+# every block of these cases reaches the line memory, so both revisions give the same bytes
+@pytest.mark.parametrize("revision", [1, 2])
 @pytest.mark.parametrize("case", gen_cases.CASES)
-def test_case_files_replay(case):
+def test_case_files_replay(case, revision):
     directory = REPOSITORY / "tests" / "cases" / case
     info = gen_cases.read_hex(directory / "info.hex")
     expected = gen_cases.read_hex(directory / "expected.hex")
     assert info[2] == len(expected) == info[3] * 2 * 2052
     assert info[0] == len(gen_cases.read_hex(directory / "setup.hex"))
     assert info[1] == len(gen_cases.read_hex(directory / "samples.hex"))
-    assert gen_cases.replay_case(directory) == expected
+    assert gen_cases.replay_case(directory, revision) == expected
 
 
 def overrun_pings():
@@ -287,8 +294,8 @@ def overrun_pings():
     pings = [gen_cases.seabed_ping(rng, scene.Seabed(60 + 40 * n, bottom=1500, noise=20),
                                    scene.Seabed(62 + 40 * n, bottom=1500, noise=20)) for n in range(2)]
 
-    def chip():
-        made = Chip()
+    def chip(revision=1):
+        made = Chip(revision=revision)
         for address, data in writes:
             made.write(address, data)
         return made
@@ -332,24 +339,78 @@ def test_early_block_read_by_waiting_line(ground_from, after_start):
     check_early(ground_from, ground_from, after_start)
 
 
-def check_lost_block_0(first, kept, numbers):
-    """Header ping numbers of pings with and without starboard block 0."""
+# blocks that reach the line memory when a ping loses no block 0, or the named ones
+WITHOUT_BLOCK_0 = {
+    "none": (None, None),
+    "starboard": (None, range(1, 9)),
+    "port": (range(1, 8), None),
+    "both": (range(1, 8), range(1, 9)),
+}
+
+
+def check_lost_block_0(first, lost, numbers, revision=1):
+    """Header ping numbers of pings that lose block 0 of a side, or of both."""
     chip, pings = overrun_pings()
-    made = chip()
+    made = chip(revision)
     made.pings = first
     seen = []
-    for n, whole in enumerate(kept):
-        result = made.ping(*pings[n % 2], blocks=(None, None if whole else range(1, 9)))
+    for n, sides in enumerate(lost):
+        result = made.ping(*pings[n % 2], blocks=WITHOUT_BLOCK_0[sides])
         seen.append([line[1] for line in result.line_bytes])
     assert seen == [[number, number] for number in numbers]
 
 
-@pytest.mark.parametrize("first, kept, numbers", [
-    (0, [False, True, False], [0, 1, 1]),
-    (254, [True, True, False, False, True], [254, 255, 255, 255, 2]),
+@pytest.mark.parametrize("revision, first, lost, numbers", [
+    (1, 0, ["starboard", "none", "starboard"], [0, 1, 1]),
+    (1, 254, ["none", "none", "starboard", "starboard", "none"], [254, 255, 255, 255, 2]),
+    (1, 0, ["none", "port", "both"], [0, 1, 1]),
+    (2, 0, ["starboard", "none", "starboard"], [0, 1, 2]),
+    (2, 254, ["none", "starboard", "port", "starboard", "none"], [254, 255, 0, 1, 2]),
+    (2, 0, ["none", "both", "starboard", "both"], [0, 0, 2, 2]),
 ])
-def test_ping_number_without_starboard_block_0(first, kept, numbers):
-    check_lost_block_0(first, kept, numbers)
+def test_ping_number_without_block_0(revision, first, lost, numbers):
+    check_lost_block_0(first, lost, numbers, revision)
+
+
+def check_early_number(revision, number):
+    """Ping number of a ping whose port block 0 was written while the previous ping's lines waited."""
+    chip, pings = overrun_pings()
+    made = chip(revision)
+    waiting = made.ping(*pings[0], early=Early(*pings[1], blocks=((0,), ())))
+    after = made.ping(*pings[1], blocks=WITHOUT_BLOCK_0["both"])
+    assert [line[1] for line in waiting.line_bytes] == [0, 0]
+    assert [line[1] for line in after.line_bytes] == [number, number]
+
+
+@pytest.mark.parametrize("revision, number", [(1, 0), (2, 1)])
+def test_ping_number_from_early_port_block_0(revision, number):
+    check_early_number(revision, number)
+
+
+def release_15_overrun(folder):
+    subprocess.run([sys.executable, str(REPOSITORY / "eco" / "cases" / "overrun" / "make_case.py"), "--out",
+                    str(folder)], cwd=REPOSITORY, check=True, stdout=subprocess.DEVNULL)
+
+
+def check_release_15_overrun(folder, locked):
+    """Release 1.5's overrun case differs from the locked one in ping 2's two ping numbers only."""
+    changed = {}
+    for name in ("info.hex", "setup.hex", "samples.hex", "expected.hex"):
+        ours = gen_cases.read_hex(folder / name)
+        theirs = gen_cases.read_hex(locked / name)
+        assert len(ours) == len(theirs), name
+        changed.update({(name, index): (theirs[index], ours[index])
+                        for index in range(len(ours)) if ours[index] != theirs[index]})
+    ping_2 = 2 * 2 * 2052
+    assert changed == {("expected.hex", ping_2 + 1): (1, 2), ("expected.hex", ping_2 + 2052 + 1): (1, 2)}
+
+
+def test_release_15_overrun_case(tmp_path):
+    release_15_overrun(tmp_path)
+    committed = REPOSITORY / "eco" / "cases" / "overrun"
+    for made in sorted(tmp_path.iterdir()):
+        assert made.read_bytes() == (committed / made.name).read_bytes(), made.name
+    check_release_15_overrun(committed, REPOSITORY / "tests" / "cases" / "overrun")
 
 
 WRONG_INPUTS = {
@@ -364,7 +425,16 @@ WRONG_INPUTS = {
     "tracker with another miss limit": lambda: check_tracker(TRACK_PLAN, TRACK_TRACE, gate=64, track_shift=5, miss_limit=3),
     "waiting line that reads the early block too late": lambda: check_early(0, 40),
     "waiting line that reads the early block too soon": lambda: check_early(40, 0),
-    "ping number of the ping itself after a lost block 0": lambda: check_lost_block_0(0, [True, False], [0, 1]),
+    "ping number of the ping itself after a lost block 0": lambda: check_lost_block_0(0, ["none", "starboard"], [0, 1]),
+    "revision 2 read as revision 1 after a lost starboard block 0":
+        lambda: check_lost_block_0(0, ["none", "starboard"], [0, 0], revision=2),
+    "revision 2 giving its own number to a ping without either block 0":
+        lambda: check_lost_block_0(0, ["none", "both"], [0, 1], revision=2),
+    "revision 2 ignoring an early port block 0": lambda: check_early_number(2, 0),
+    "revision 2 reading the ID register of revision 1": lambda: check_register_map(2, 0x524C5001),
+    "release 1.5 overrun case against the locked case itself":
+        lambda: check_release_15_overrun(REPOSITORY / "tests" / "cases" / "overrun",
+                                         REPOSITORY / "tests" / "cases" / "overrun"),
 }
 
 
