@@ -8,6 +8,10 @@ BIST_OUT ?= build/bist
 BIST_PYTHON ?= python3
 BIST_JOBS ?= 4
 
+# bench folder, and the RTL folder of the runs on the RTL
+BIST_TB ?= tb
+BIST_RTL ?= rtl
+
 # final layout, and the SDF of each corner written from it
 BIST_NETLIST ?= $(FINAL_DIR)/cinnabar.v
 BIST_SDF_DIR ?= $(FINAL_SDF_DIR)
@@ -19,13 +23,13 @@ bist_delays_fast_1p32V_m40C := min
 .PHONY: final-bist final-bist-sdf bist-selftest bist-sdf-selftest
 
 final-bist:
-	$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) --jobs $(BIST_JOBS) --out $(BIST_OUT)/zero_delay
+	$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) --tb-dir $(BIST_TB) --jobs $(BIST_JOBS) --out $(BIST_OUT)/zero_delay
 
 final-bist-sdf: $(foreach corner,$(BIST_SDF_CORNERS),final-bist-sdf-$(corner))
 
 # an empty BIST_SDF_DIR leaves the prerequisite out, and the script then fails on the missing SDF
 final-bist-sdf-%: $(if $(BIST_SDF_DIR),$(BIST_SDF_DIR)/cinnabar_%.sdf)
-	$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) --sdf $(BIST_SDF_DIR)/cinnabar_$*.sdf \
+	$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) --tb-dir $(BIST_TB) --sdf $(BIST_SDF_DIR)/cinnabar_$*.sdf \
 	    --delays $(bist_delays_$*) --only $(BIST_SDF_RUNS) --jobs 2 --out $(BIST_OUT)/sdf_$*
 
 # the check on the RTL must miss a wrong expectation, a fault that was never
@@ -36,7 +40,8 @@ bist_expect = log=$(BIST_OUT)/selftest/$(1).log; \
         cat $$log; echo "bist-selftest: $(1) should $(2) with \"$(4)\""; exit 1; fi; \
     echo "bist-selftest: $(1): $(2), as expected"
 
-bist_case = $(BIST_PYTHON) scripts/bist_netlist.py --rtl --out $(BIST_OUT)/selftest/$(1)
+bist_case = $(BIST_PYTHON) scripts/bist_netlist.py --rtl --rtl-dir $(BIST_RTL) --tb-dir $(BIST_TB) \
+    --out $(BIST_OUT)/selftest/$(1)
 
 bist-selftest:
 	rm -rf $(BIST_OUT)/selftest && mkdir -p $(BIST_OUT)/selftest
@@ -58,7 +63,7 @@ bist-selftest:
 bist-sdf-selftest: $(if $(BIST_SDF_DIR),$(BIST_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf)
 	mkdir -p $(BIST_OUT)/selftest
 	@$(call bist_expect,bist_sdf_short_period,fail,$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) \
-	    --sdf $(BIST_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf --delays max --only fault_free --period-ns 6.8 \
+	    --tb-dir $(BIST_TB) --sdf $(BIST_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf --delays max --only fault_free --period-ns 6.8 \
 	    --jobs 1 --out $(BIST_OUT)/selftest/sdf_short_period,timing violations$(comma) first \$$setup)
 
 comma := ,

@@ -3,16 +3,19 @@
 
 usage: bist_netlist.py (NETLIST | --rtl) [--runs FILE] [--only NAMES]
            [--sdf FILE --delays min|max] [--out DIR] [--jobs N] [--timeout S]
+           [--tb-dir DIR] [--rtl-dir DIR]
 
-Runs tb/bist_netlist_tb.sv around a netlist, or the RTL of design.json, with
-tb/sram_fault_model.sv in place of the kit's SRAM models. The standard runs
-are fault-free, then each of the eleven memories with a stuck-at 0, a
-stuck-at 1, a transition and a coupling fault, then faults in the first and
-last words of the deepest, the widest and the smallest memory. A runs file
-gives other runs, one a line: name, the memories expected to fail
-(comma-separated, or none) and the plusargs. A run passes when the bench
-passes, done reads 1 within 12,000 clk cycles of Update-IR and the fail bits
-are exactly those of the memories expected to fail.
+Runs bist_netlist_tb.sv around a netlist, or the RTL of design.json, with
+sram_fault_model.sv in place of the kit's SRAM models, both from tb/ or the
+folder that --tb-dir names. With --rtl-dir the RTL files of design.json are
+read from that folder instead of rtl/. The standard runs are fault-free, then
+each of the eleven memories with a stuck-at 0, a stuck-at 1, a transition and
+a coupling fault, then faults in the first and last words of the deepest, the
+widest and the smallest memory. A runs file gives other runs, one a line:
+name, the memories expected to fail (comma-separated, or none) and the
+plusargs. A run passes when the bench passes, done reads 1 within 12,000 clk
+cycles of Update-IR and the fail bits are exactly those of the memories
+expected to fail.
 
 With --sdf each run is annotated from a copy of that SDF without the
 scan-data checks of scan flops, whose scan enable the bench holds low. Every
@@ -83,13 +86,18 @@ def memories(text, rtl):
     return {name: found[name][0] for name in MEMORIES}
 
 
-def design_files():
+def design_files(bench, rtl):
     try:
         design = json.loads((ROOT / "design.json").read_text())
     except (OSError, ValueError) as error:
         fail(f"cannot read design.json: {error}")
-    return [ROOT / "tb/cells/sg13g2_slgcp_1.v", ROOT / "tb/cells/sg13g2_mux2_1.v"] + \
-        [ROOT / name for name in design["files"]]
+    names = design["files"]
+    if rtl:
+        outside = [name for name in names if not name.startswith("rtl/")]
+        if outside:
+            fail(f"design.json names files outside rtl/: {', '.join(outside)}")
+        names = [str(Path(rtl) / name.removeprefix("rtl/")) for name in names]
+    return [bench / "cells/sg13g2_slgcp_1.v", bench / "cells/sg13g2_mux2_1.v"] + [ROOT / name for name in names]
 
 
 def fault(name, kind, word, bit, aggressor=None, **options):
@@ -168,13 +176,13 @@ def read_runs(path):
     return runs
 
 
-def file_list(design):
-    files = [ROOT / "tb/sram_fault_model.sv", KIT / "sg13g2_io/verilog/sg13g2_io.v"]
+def file_list(design, bench):
+    files = [bench / "sram_fault_model.sv", KIT / "sg13g2_io/verilog/sg13g2_io.v"]
     if isinstance(design, list):
         files += design
     else:
         files += [KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v", KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v", design]
-    files += [ROOT / "tb/jtag_master.sv", ROOT / "tb/spi_master.sv", ROOT / "tb/bist_netlist_tb.sv"]
+    files += [bench / "jtag_master.sv", bench / "spi_master.sv", bench / "bist_netlist_tb.sv"]
     for name in files:
         if not Path(name).is_file():
             fail(f"missing file {name}")
@@ -336,18 +344,23 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds for one run")
     parser.add_argument("--period-ns", type=float, default=8.474)
+    parser.add_argument("--tb-dir", default="tb", help="folder of the bench files")
+    parser.add_argument("--rtl-dir", help="folder of the RTL files of design.json, with --rtl")
     args = parser.parse_args()
 
     start = time.monotonic()
     if args.rtl == bool(args.netlist):
         fail("give either a netlist or --rtl")
+    if args.rtl_dir and not args.rtl:
+        fail("--rtl-dir needs --rtl")
+    bench = ROOT / args.tb_dir
     if args.rtl:
-        design = design_files()
+        design = design_files(bench, args.rtl_dir)
         for name in design:
             if not name.is_file():
                 fail(f"missing file {name}")
         text = "".join(name.read_text(errors="replace") for name in design)
-        title = "RTL of design.json"
+        title = f"RTL of design.json from {args.rtl_dir}" if args.rtl_dir else "RTL of design.json"
     else:
         design = Path(args.netlist).resolve()
         if not design.is_file():
@@ -368,7 +381,7 @@ def main():
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     files = out / "files.f"
-    files.write_text("".join(f"{name}\n" for name in file_list(design)))
+    files.write_text("".join(f"{name}\n" for name in file_list(design, bench)))
     mode = f"SDF {Path(args.sdf).name} ({args.delays})" if args.sdf else "zero delay"
     print(f"bist_netlist: {title}, {mode}, {len(runs)} runs at {args.period_ns} ns, {args.jobs} at a time")
 

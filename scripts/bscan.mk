@@ -15,6 +15,8 @@ BSCAN_BSDL ?= $(BSCAN_HANDOFF)/cinnabar.bsdl
 BSCAN_PAD_MAP ?= $(BSCAN_HANDOFF)/pad_map.csv
 BSCAN_PAD_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+# RTL that the boundary table and the IDCODE are read from
+BSCAN_RTL ?= rtl
 BSCAN_PAD_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 BSCAN_SDF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 bscan_delays_slow_1p08V_125C := max
@@ -25,7 +27,7 @@ bscan_delays_fast_1p32V_m40C := min
 bsdl:
 	mkdir -p $(sort $(dir $(BSCAN_BSDL) $(BSCAN_PAD_MAP))) $(BSCAN_HANDOFF)/run
 	$(BSCAN_PYTHON) scripts/pad_map.py $(BSCAN_DEF) $(BSCAN_PAD_LEFS) --liberty $(BSCAN_PAD_LIBERTY) \
-	    --board-sdc constraints/board.sdc --rtl rtl --interface doc/interface.rst \
+	    --board-sdc constraints/board.sdc --rtl $(BSCAN_RTL) --interface doc/interface.rst \
 	    --csv $(BSCAN_PAD_MAP) --bsdl $(BSCAN_BSDL) --rst $(BSCAN_HANDOFF)/run/pad_map.rst
 
 final-bscan: bsdl
@@ -63,7 +65,7 @@ bscan-selftest: bsdl $(FINAL_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf
 	@$(call bscan_expect,bscan_timeout,fail,$(call bscan_case,timeout) --bsdl $(BSCAN_BSDL) --timeout 0.01,ran past)
 	@$(call bscan_expect,bscan_core_as_scan_logic,fail,$(call bscan_case,core_as_scan_logic) --bsdl $(BSCAN_BSDL) \
 	    --sdf $(FINAL_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf --scan-logic u_core/,timing violations in the TAP)
-	$(BSCAN_PYTHON) tests/cases/bad_bsdl/make_rtl.py rtl $(BSCAN_OUT)/selftest/rtl
+	$(BSCAN_PYTHON) tests/cases/bad_bsdl/make_rtl.py $(BSCAN_RTL) $(BSCAN_OUT)/selftest/rtl
 	@$(call bscan_expect,rtl_double_cell,fail,$(BSCAN_PYTHON) scripts/pad_map.py $(BSCAN_DEF) $(BSCAN_PAD_LEFS) \
 	    --liberty $(BSCAN_PAD_LIBERTY) --rtl $(BSCAN_OUT)/selftest/rtl --csv $(BSCAN_OUT)/selftest/pad_map.csv \
 	    --bsdl $(BSCAN_OUT)/selftest/rtl.bsdl,spi_cs_n has boundary cells \[\])
