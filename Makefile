@@ -126,6 +126,8 @@ include flow/backend.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/scan_out_test.mk
+include eco/eco2.mk
+include eco/r15.mk
 
 # continuous integration: the README's test command
 ci: model-test bench-check ci-flow own-selftest own-fourstate bist-selftest eco-mask-diff-selftest
@@ -143,12 +145,17 @@ bench-check:
 SIGNOFF_FLAGS ?=
 FINAL_SIMULATIONS := final-bscan final-bscan-sdf final-bist final-bist-sdf bscan-selftest bist-sdf-selftest
 
-signoff: $(GDS_STAMP) $(ECO_GDS_STAMP)
+# The three configurations run one after the other: a whole sign-off of
+# this layout takes most of the machine's memory.
+signoff: $(GDS_STAMP) $(ECO_GDS_STAMP) $(ECO2_GDS_STAMP) $(R15_RTL_STAMP) $(R15_TB_STAMP) $(R15_CASES_STAMP)
 	status=0; signoff run signoff/cinnabar.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) -k own-checks || status=1; \
 	    $(MAKE) -k $(FINAL_SIMULATIONS) || status=1; \
 	    signoff run signoff/cinnabar_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) -k -j2 eco-own-checks eco-final-simulations || status=1; exit $$status
+	    $(MAKE) -k -j2 eco-own-checks eco-final-simulations || status=1; \
+	    signoff run signoff/cinnabar_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) -k -j2 eco2-own-checks eco2-final-simulations || status=1; \
+	    $(MAKE) -k eco2-plan-proof || status=1; exit $$status
 
 .PHONY: signoff
 

@@ -99,3 +99,94 @@ $(ECO2_GDS_STAMP): | $(ECO2_STAMP)
 	    change_merged=$(ECO2_FINAL)/cinnabar_merged.gds out_file=$(ECO2_FINAL)/cinnabar.gds)
 	test -s $(ECO2_FINAL)/cinnabar.gds
 	rm -f $(ECO2_STAMPS)/gds-* && touch $@
+
+# the own checks and final-netlist simulations on release 1.5, each in
+# folders of its own, with the patched bench and RTL where they read them
+# (set when used, since the bench's rules come later)
+ECO2_CHECK_VARIABLES = OWN=build/own_eco2 OWN_FINAL=$(ECO2_FINAL) \
+    OWN_SIGNOFF_POWER=build/signoff/cinnabar_eco2/power/instances.tsv \
+    FINAL_DIR=$(ECO2_FINAL) FINAL_SDF_DIR=build/final_sim_eco2/sdf BIST_OUT=build/bist_eco2 \
+    BSCAN_OUT=build/bscan_eco2 BSCAN_HANDOFF=$(ECO2_BUILD)/handoff \
+    BIST_TB=$(R15_TB_DIR) BIST_RTL=$(R15_RTL_DIR) BSCAN_RTL=$(R15_RTL_DIR)
+
+.PHONY: eco2-own-checks eco2-final-simulations eco2-scan-out-test eco2-mask-diff drc-extra-eco2
+
+eco2-own-checks: $(ECO2_GDS_STAMP) r15-rtl r15-tb
+	$(MAKE) -k own-checks $(ECO2_CHECK_VARIABLES)
+
+eco2-final-simulations: $(ECO2_GDS_STAMP) r15-rtl r15-tb
+	status=0; $(MAKE) -k $(FINAL_SIMULATIONS) $(ECO2_CHECK_VARIABLES) || status=1; \
+	    $(MAKE) -k eco2-scan-out-test eco2-mask-diff || status=1; exit $$status
+
+# scan_out stays 0 in functional mode on the release 1.5 netlist too
+eco2-scan-out-test: $(ECO_TEST_BENCH) $(ECO2_GDS_STAMP)
+	$(ECO_TEST_PYTHON) eco/scan_out_test.py $(ECO2_FINAL)/cinnabar.v --bench $(ECO_TEST_BENCH) \
+	    --out $(ECO_TEST)/eco2 --expect pass --timeout $(ECO_TEST_TIMEOUT)
+
+# masks against release 1.4: the base layers, Metal1 to Metal5, their vias
+# and fill may differ; TopVia1, TopMetal1, TopVia2 and TopMetal2 may not
+ECO2_MASK_FIXED := 125/0,126/0,133/0,134/0,125/22,126/22,134/22
+
+eco2-mask-diff: $(ECO2_GDS_STAMP)
+	$(call klayout_batch,eco/gds_layers.py,$(ECO2_BUILD)/mask_layers.txt,gds=$(ECO_FINAL)/cinnabar.gds \
+	    except_layers=$(ECO2_MASK_FIXED))
+	test -s $(ECO2_BUILD)/mask_layers.txt
+	$(call klayout_batch,eco/mask_diff.py,$(ECO2_BUILD)/mask_diff.log,top=cinnabar \
+	    before=$(ECO_FINAL)/cinnabar.gds after=$(ECO2_FINAL)/cinnabar.gds allowed=$$(tail -1 $(ECO2_BUILD)/mask_layers.txt)); \
+	    status=$$?; grep -v ' same$$' $(ECO2_BUILD)/mask_diff.log; exit $$status
+
+# the kit's extra DRC rules on the release 1.5 GDS
+drc-extra-eco2: $(ECO2_GDS_STAMP)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/cinnabar.common.toml \
+	    > $(ECO2_BUILD)/cinnabar-extra-drc.common.toml
+	grep -q '^extra_rules = true$$' $(ECO2_BUILD)/cinnabar-extra-drc.common.toml
+	sed -e 's|signoff/cinnabar.common.toml|$(ECO2_BUILD)/cinnabar-extra-drc.common.toml|' \
+	    -e 's|^include = .*|&\nname = "cinnabar_eco2"|' signoff/cinnabar_eco2.toml > $(ECO2_BUILD)/cinnabar-extra-drc.toml
+	grep -q 'cinnabar-extra-drc.common.toml' $(ECO2_BUILD)/cinnabar-extra-drc.toml
+	signoff run $(ECO2_BUILD)/cinnabar-extra-drc.toml --only drc --out build/signoff/drc-extra-eco2
+
+# hand-off views of release 1.5
+ECO2_HANDOFF := $(ECO2_BUILD)/handoff
+ECO2_HANDOFF_RUN := $(ECO2_HANDOFF)/run
+ECO2_HANDOFF_VIEWS := $(ECO2_HANDOFF)/cinnabar.lef $(ECO2_HANDOFF)/cinnabar.cdl \
+    $(foreach mode,$(MODES),$(ECO2_HANDOFF)/cinnabar_$(mode).sdc)
+ECO2_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_HANDOFF)/cinnabar_$(corner).lib)
+ECO2_HANDOFF_COPIES := $(ECO2_HANDOFF)/cinnabar.v $(ECO2_HANDOFF)/cinnabar.gds $(ECO2_HANDOFF)/cinnabar_lvs.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(ECO2_HANDOFF)/cinnabar_$(corner).spef)
+ECO2_SIGNOFF_LVS_NETLIST := build/signoff/cinnabar_eco2/layout/final.pg.v
+
+.PHONY: handoff-eco2
+
+handoff-eco2: $(ECO2_HANDOFF_VIEWS) $(ECO2_HANDOFF_MODELS) $(ECO2_HANDOFF_COPIES)
+	$(MAKE) bsdl $(ECO2_CHECK_VARIABLES)
+	cmp -s $(ECO2_HANDOFF_RUN)/pad_map.rst doc/pad_map.rst || \
+	    { echo "handoff-eco2: doc/pad_map.rst differs from the changed layout"; exit 1; }
+
+$(ECO2_HANDOFF_RUN):
+	mkdir -p $@
+
+$(ECO2_HANDOFF_VIEWS) &: $(ECO2_GDS_STAMP) flow/handoff.tcl $(CONSTRAINTS) | $(ECO2_HANDOFF_RUN)
+	rm -f $(ECO2_HANDOFF_VIEWS)
+	HANDOFF_CORNER= HANDOFF_MODES="$(MODES)" \
+	    $(call place_and_route,flow/handoff.tcl,$(ECO2_BUILD),$(NETLIST),$(SDC),$(ECO2_HANDOFF_RUN)/views.log)
+	for view in $(ECO2_HANDOFF_VIEWS); do test -s $$view || { echo "handoff-eco2: $$view not written"; exit 1; }; done
+
+$(ECO2_HANDOFF)/cinnabar_%.lib: $(ECO2_HANDOFF)/cinnabar_func.sdc $(ECO2_GDS_STAMP) flow/handoff.tcl | $(ECO2_HANDOFF_RUN)
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_MODES= \
+	    $(call place_and_route,flow/handoff.tcl,$(ECO2_BUILD),$(NETLIST),$(SDC),$(ECO2_HANDOFF_RUN)/model_$*.log)
+	test -s $@
+
+$(ECO2_HANDOFF)/cinnabar.v $(ECO2_HANDOFF)/cinnabar.gds: $(ECO2_HANDOFF)/%: $(ECO2_GDS_STAMP) | $(ECO2_HANDOFF_RUN)
+	cp $(ECO2_FINAL)/$* $@
+
+$(ECO2_HANDOFF)/cinnabar_lvs.v: $(ECO2_GDS_STAMP) | $(ECO2_HANDOFF_RUN)
+	test -s $(ECO2_SIGNOFF_LVS_NETLIST) || { echo "handoff-eco2: no LVS netlist, run make signoff first"; exit 1; }
+	python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	    digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	    sys.exit(0 if inputs.get(sys.argv[2]) == digest else "handoff-eco2: the last sign-off run read another layout")' \
+	    build/signoff/cinnabar_eco2/report.json $(ECO2_FINAL)/cinnabar.gds
+	cp $(ECO2_SIGNOFF_LVS_NETLIST) $@
+
+$(ECO2_HANDOFF)/cinnabar_%.spef: $(ECO2_GDS_STAMP) | $(ECO2_HANDOFF_RUN)
+	cp $(ECO2_FINAL)/cinnabar_$*.spef $@

@@ -24,6 +24,16 @@ set dbu [$block getDbUnitsPerMicron]
 set report $results/functional.rpt
 file delete $report
 
+# pins of every net at the start, to find the nets that the change rewires
+proc pin_signature {net} {
+    return [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set start_pins [$net getName] [pin_signature $net]
+}
+
 proc report_line {text} {
     set out [open $::report a]
     puts $out $text
@@ -35,8 +45,13 @@ proc um {value} {
     return [format %.1f [expr {$value / double($::dbu)}]]
 }
 
+# names as the layout keeps them, with the hierarchy and bit brackets escaped
+proc layout_name {name} {
+    return [regsub -all {([/\[\]])} $name {\\\1}]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [layout_name $name]]
     if {$inst eq "NULL"} {
         error "eco: no instance $name"
     }
@@ -86,6 +101,7 @@ proc new_net {name} {
 # cells and connections of the graft plan
 set changed [dict create]
 set pin_changed {}
+set lost_pin {}
 set new_cells {}
 set flops {}
 set rewired 0
@@ -99,7 +115,7 @@ while {[gets $plan line] >= 0} {
             if {[regexp {^sg13g2_dfrbp} $master]} {
                 set master $scan_flop
             }
-            set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+            set cell [odb::dbInst_create $block [$db findMaster $master] [layout_name $name]]
             if {$cell eq "NULL"} {
                 error "eco: instance $name of $master not made"
             }
@@ -121,6 +137,7 @@ while {[gets $plan line] >= 0} {
                 set old [$iterm getNet]
                 if {$old ne "NULL"} {
                     dict set changed [$old getName] 1
+                    lappend lost_pin [$old getName]
                 }
                 $iterm disconnect
                 incr rewired
@@ -426,7 +443,7 @@ foreach run $runs {
     set previous [output_net $from]
     dict set changed [$previous getName] 1
     if {[clock_branch $from] ne $branch} {
-        set previous [add_lockup $previous [[$from findITerm CLK] getNet] [lindex $order 0]]
+        set previous [add_lockup $previous [[$from findITerm CLK] getNet] $from]
     }
     foreach flop $order {
         [$flop findITerm SCD] connect $previous
@@ -439,6 +456,7 @@ foreach run $runs {
     }
     set data [$to findITerm SCD]
     lappend pin_changed $to
+    lappend lost_pin [[$data getNet] getName]
     $data disconnect
     $data connect $previous
     lset added_to $chain [expr {[lindex $added_to $chain] + $size}]
@@ -486,6 +504,148 @@ foreach inst [$block getInsts] {
 }
 report_line "[llength $removed] decap and fill cells moved out of the way for legalization"
 detailed_placement -max_displacement $place_max_displacement
+
+# timing repair on the new cells alone: each gated clock of the change gets
+# a buffer at its flops, and the new logic is sized and buffered against the
+# slow corner with every cell and net of release 1.4 left untouched
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach size $sram_sizes {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+}
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source flow/technology.tcl
+set clock_buffers 0
+set gates {}
+foreach cell $new_cells {
+    if {[regexp {lgcp} [[$cell getMaster] getName]]} {
+        lappend gates $cell
+    }
+}
+foreach cell $gates {
+    set gated [[$cell findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] eq $cell} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [$box xCenter] [$box yCenter] $iterm]
+    }
+    if {[llength $loads] <= $clock_buffer_fanout} continue
+    # loads in groups along x, a buffer at each group's centre
+    set groups [expr {([llength $loads] + $clock_buffer_fanout - 1) / $clock_buffer_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    [$cell findITerm GCLK] disconnect
+    set feed [new_net ${eco_prefix}clkbuf_${clock_buffers}_in]
+    [$cell findITerm GCLK] connect $feed
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set xs 0.0; set ys 0.0
+        foreach load $group {
+            set xs [expr {$xs + [lindex $load 0]}]; set ys [expr {$ys + [lindex $load 1]}]
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] ${eco_prefix}clkbuf_$clock_buffers]
+        incr clock_buffers
+        $buffer setLocation [expr {round($xs / [llength $group])}] [expr {round($ys / [llength $group])}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        if {$first == 0} {
+            set out $gated
+        } else {
+            set out [new_net ${eco_prefix}clkbuf_${clock_buffers}_out]
+        }
+        [$buffer findITerm X] connect $out
+        foreach load $group {
+            set iterm [lindex $load 2]
+            if {[$iterm getNet] ne $out} {
+                $iterm disconnect
+                $iterm connect $out
+            }
+        }
+        lappend new_cells $buffer
+        dict set is_new [$buffer getName] 1
+    }
+}
+report_line "$clock_buffers buffers on the change's gated clocks"
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+# the change's clock nets keep the buffers placed above
+foreach cell $new_cells {
+    foreach iterm [$cell getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GATE_N GCLK} && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+    if {[string match ${eco_prefix}clkbuf_* [$cell getName]]} {
+        foreach iterm [$cell getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+set before_repair [llength [$block getInsts]]
+set sizes_before [dict create]
+foreach cell $new_cells {
+    dict set sizes_before [$cell getName] [[$cell getMaster] getName]
+}
+estimate_parasitics -placement
+set_dont_use $dont_use
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+set repaired_sizes 0
+set repair_buffers 0
+set kept [dict create]
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [is_fill $inst]} continue
+    set name [$inst getName]
+    lappend new_cells $inst
+    dict set kept $name 1
+    if {![dict exists $sizes_before $name]} {
+        incr repair_buffers
+        dict set is_new $name 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set changed [[$iterm getNet] getName] 1
+            }
+        }
+    } elseif {[dict get $sizes_before $name] ne [[$inst getMaster] getName]} {
+        incr repaired_sizes
+    }
+}
+set repair_removed [expr {[dict size $sizes_before] - ([llength $new_cells] - $repair_buffers)}]
+foreach cell $new_cells {
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $changed] {
+    if {[$block findNet $name] eq "NULL"} {
+        dict unset changed $name
+    }
+}
+report_line "repair: $repaired_sizes new cells sized, $repair_buffers cells added and $repair_removed new cells taken out again"
+report_worst_slack -max
+detailed_placement -max_displacement $place_max_displacement
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 foreach entry $held {
     lassign $entry inst status
     $inst setPlacementStatus $status
@@ -548,7 +708,7 @@ foreach cell $new_cells {
     set modules [dict create]
     foreach other [pin_cells $cell] {
         if {[dict exists $is_new [$other getName]] || [is_fill $other]} continue
-        set name [$other getName]
+        set name [string map {\\ ""} [$other getName]]
         if {[regexp {^(u_core/[^/]+|[^/]+)/} $name -> module]} {
             dict incr modules $module
         }
@@ -661,7 +821,26 @@ foreach net [$block getNets] {
 }
 report_line "[llength $held_nets] nets held as $held_shapes fixed shapes"
 
+# a net whose pins changed is routed anew, since its old wire still lands
+# where a pin was
+set rewired_nets 0
+dict for {name flag} $changed {
+    set net [$block findNet $name]
+    if {![dict exists $start_pins $name] || [$net getWire] eq "NULL"} continue
+    if {[pin_signature $net] ne [dict get $start_pins $name]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired_nets
+    }
+}
+report_line "$rewired_nets nets whose pins changed lose their wires"
+
 # the changed nets keep their sound wires; the router routes what is open
+foreach name [dict keys $changed] {
+    if {[[$block findNet $name] isSpecial] && [lsearch -exact [lmap net $held_nets {$net getName}] $name] < 0} {
+        report_line "supply net $name is left to the power grid"
+        dict unset changed $name
+    }
+}
 set routed_nets [get_nets -quiet [dict keys $changed]]
 if {[llength $routed_nets] != [dict size $changed]} {
     error "eco: [llength $routed_nets] of [dict size $changed] changed nets found for their layers"

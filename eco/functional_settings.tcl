@@ -18,3 +18,13 @@ set eco_top_layer Metal5
 # wires over a new cell on these layers would block its pins
 set cross_layers {Metal1 Metal2}
 set cross_margin 0.5
+
+# a gated clock of the change with more loads than this gets buffers, each
+# driving at most this many
+set clock_buffer sg13g2_buf_4
+set clock_buffer_fanout 8
+
+# The new cells sit where decap gave way, farther apart than the placement
+# estimate assumes: the first routed change missed setup by 0.26 ns where
+# the estimate had left 0.57 ns, so the repair aims 1.0 ns above the clock.
+set eco_setup_margin 1.0

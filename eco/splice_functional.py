@@ -52,7 +52,9 @@ def main():
     routed_cells, routed_order, _, _ = section(routed_lines, "COMPONENTS")
     removed = [name for name in cell_order if name not in routed_cells]
     added = [name for name in routed_order if name not in start_cells]
-    moved = [name for name in cell_order if name in routed_cells and routed_cells[name] != start_cells[name]]
+    # cells that the scratch session took out and put back lose their SOURCE
+    same = lambda lines: [line.replace(" + SOURCE DIST", "") for line in lines]
+    moved = [name for name in cell_order if name in routed_cells and same(routed_cells[name]) != same(start_cells[name])]
     if moved:
         fail(f"{len(moved)} cells differ between the DEFs: {' '.join(moved[:5])}")
     cells = [line for name in cell_order if name in routed_cells for line in start_cells[name]]
