@@ -321,6 +321,71 @@ R4-1 and R4-2 stay open for a later functional change.
      - ``make eco-scan-out-test`` on the release 1.4 netlist and
        ``make eco-scan-out-test-release``, which must fail on release 1.3's
 
+Release 1.5 closes R4-1 and R4-2 in the RTL and carries the change into the
+release 1.4 layout as a functional change (Floorplan chapter, section
+Functional change of release 1.5). The failing lines below come from the
+patched testbench on the release 1.4 RTL (``make r15-bench-rtl14``). The
+plan of the change was reviewed before it was made, and four faults found
+there were fixed in the plan. Each has a row of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - As above. With the patched testbench on the release 1.4 RTL the
+       ``block_time`` counts fail first with ``block_time: ping 1 block N:
+       BLOCK_CYCLES ..., expected ...``, where each expected count is the
+       block's own time.
+     - low
+     - Release 1.5: three timers a side, the newest block's count moving on
+       as later blocks complete, and a write measuring the oldest block in
+       flight (Interface chapter, section Registers).
+     - Patched bench run ``overrun`` (case ``block_time``, every count
+       exact) on the patched RTL and the release 1.5 netlist
+   * - R4-2
+     - As above. The patched testbench fails on the release 1.4 RTL with
+       ``ping 2's port line carries ping number 1, expected 2`` and the same
+       for the starboard line.
+     - low
+     - Release 1.5: the number is also taken at port block 0's first output.
+       A ping that loses both block 0s still carries an earlier number
+       (Interface chapter, section Line port).
+     - Patched bench run ``overrun`` (both header numbers of every ping)
+   * - R6-1
+     - Plan fault: a configuration that names a design file while an
+       included file sets one too cannot be read, since an included value
+       cannot be set again.
+     - medium
+     - The design file and the final-netlist BIST bench moved out of the
+       shared settings into each configuration.
+     - ``signoff validate`` on all three configurations, and their runs
+   * - R6-2
+     - Plan fault: the locked BIST bench and the BSDL rule expect IDCODE
+       version 1 and would fail on release 1.5.
+     - medium
+     - A patched copy of the BIST bench is release 1.5's extra bench, and
+       the BIST netlist script and the BSDL rule take their bench and RTL
+       folders as variables that default to the frozen ones.
+     - Release 1.5's BIST and boundary-register runs and its BSDL
+   * - R6-3
+     - Plan fault: decap and fill cells carry only supply pins, so the
+       sign-off comparison of the layouts does not see those that give way.
+     - low
+     - The ECO report and the own decap check count them.
+     - Frozen check and goals of release 1.5, ECO report, own decap check
+   * - R6-4
+     - Plan fault: ``ID`` left at 0x524C5001 would leave host software, which
+       reaches the chip only over SPI, unable to tell release 1.5 parts.
+     - medium
+     - ``ID`` reads 0x524C5002 in release 1.5.
+     - Patched bench run ``resets`` (``ID after rst_n``)
+
 The review also recomputed the following and found them sound:
 
 * the pad count (54 signal and 20 supply pads, 74 in all, with 49 boundary

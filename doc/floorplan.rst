@@ -263,3 +263,62 @@ A group that gave its multiplexer to the change still counts as a tied-off
 spare group through its other cells. The own spare check counts the given
 multiplexer as a logic cell, which must be within 150 um of a remaining
 spare like any other (Own sign-off checks chapter, section Spare cells).
+
+Functional change of release 1.5
+--------------------------------
+
+Release 1.5 carries an RTL change into the release 1.4 layout: three block
+timers a side, the header's ping number also taken at port block 0, and the
+``ID`` and IDCODE revision 2 (Interface chapter). The RTL change is the patch
+``eco/r15_rtl.patch``, applied by make to a copy of ``rtl/``.
+
+The netlist change is derived from the RTL difference. The patched RTL is
+synthesized with the release settings (``make r15-synth``), and
+``eco/graft.py`` compares that netlist with the release synthesis. Registers
+and clock gates that only the patched netlist has are new, and
+``eco/r15_changes.txt`` names the existing ones whose inputs the patch
+changes (the block measurements, ``timer_running``, the timer's clock-gate
+enable, ``reply_data[1:0]``, ``ping_first`` and ``identification[29:28]``).
+The combinational cones that feed their inputs are copied from the patched
+netlist back to registers, clock gates, pads and macros that both netlists
+have, and the plan lists each copied cell with its connections. New
+registers keep the patched synthesis's names, so the equivalence checks
+pair them with the patched RTL's registers, and copied logic is named
+``eco15_`` and its synthesis name. ``make eco2-plan-proof`` applies the plan
+to the release synthesis and proves the result equal to the patched
+synthesis.
+
+``eco/functional.tcl`` applies the plan to the release 1.4 DEF. Every object
+is found by query: a cone input is the net at the named pin of a cell that
+both layouts have, a new clock gate takes the clock net of its sibling
+gate's clock pin, and a new register takes its clock and reset nets from a
+register of the same module on the same nets in the patched netlist. Each
+new cell is first placed at the mean of the cells it connects to. The decap
+and fill cells within 30 um of the new cells are taken out, every other cell
+is held, and legalization places the new cells alone. Each new gated clock
+then gets a buffer at its flops, and the new logic is sized and buffered
+against the slow corner with every cell and net of release 1.4 left
+untouched. The decap and fill cells that no new cell covers are put back as
+they were, and the gaps left are filled again with the release's decap and
+fill cells.
+
+The new scan flops go into the chains as runs, one clock branch a run, so
+that the four chains end within one flop of each other. A run goes between
+two flops of a chain that share a clock branch, nearest to the run's centre,
+with a lockup latch (and its tie cell) at each end where the branches
+differ, as the release stitch does.
+
+Routing is done as for release 1.4, in a scratch session where every net
+that the change does not touch is a fixed special net. The changed nets are
+the new nets, the nets that gain or lose a pin, and the nets whose Metal1 or
+Metal2 wires cross a new cell or a changed pin, which would shut its pins
+in. A net whose pins changed loses its wire and is routed anew, and the
+others keep their sound wires. New wire is routed on Metal2 to Metal5, with
+vias down to the Metal1 pins. ``eco/splice_functional.py`` takes the added
+and removed cells and the changed nets into the release 1.4 DEF, whose other
+lines stay as they are.
+
+The GDS is the release 1.4 GDS with the differences of the two merged
+layouts applied, vias and standard cells included (``eco/gds_functional.py``),
+and metal fill redone within 10 um of the changed shapes and cells on each
+metal layer that changes. Base-layer fill lies outside the rows and stays.
