@@ -131,8 +131,9 @@ eco2-mask-diff: $(ECO2_GDS_STAMP)
 	$(call klayout_batch,eco/gds_layers.py,$(ECO2_BUILD)/mask_layers.txt,gds=$(ECO_FINAL)/cinnabar.gds \
 	    except_layers=$(ECO2_MASK_FIXED))
 	test -s $(ECO2_BUILD)/mask_layers.txt
-	$(call klayout_batch,eco/mask_diff.py,$(ECO2_BUILD)/mask_diff.log,top=cinnabar \
-	    before=$(ECO_FINAL)/cinnabar.gds after=$(ECO2_FINAL)/cinnabar.gds allowed=$$(tail -1 $(ECO2_BUILD)/mask_layers.txt)); \
+	layers=$$(cat $(ECO2_BUILD)/mask_layers.txt); \
+	    $(call klayout_batch,eco/mask_diff.py,$(ECO2_BUILD)/mask_diff.log,top=cinnabar \
+	    before=$(ECO_FINAL)/cinnabar.gds after=$(ECO2_FINAL)/cinnabar.gds allowed=$$layers); \
 	    status=$$?; grep -v ' same$$' $(ECO2_BUILD)/mask_diff.log; exit $$status
 
 # the kit's extra DRC rules on the release 1.5 GDS
@@ -190,3 +191,9 @@ $(ECO2_HANDOFF)/cinnabar_lvs.v: $(ECO2_GDS_STAMP) | $(ECO2_HANDOFF_RUN)
 
 $(ECO2_HANDOFF)/cinnabar_%.spef: $(ECO2_GDS_STAMP) | $(ECO2_HANDOFF_RUN)
 	cp $(ECO2_FINAL)/cinnabar_$*.spef $@
+
+# the ECO report: the change's records with each added cell's logic
+.PHONY: eco2-report
+
+eco2-report: $(ECO2_STAMP)
+	python3 eco/eco_report.py $(ECO2_BUILD) > $(ECO2_BUILD)/eco_report.txt
