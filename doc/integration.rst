@@ -313,7 +313,7 @@ reset.
      - action
      - addresses
    * - 1
-     - read ``ID`` and check 0x524C5001
+     - read ``ID`` and check 0x524C5002 (0x524C5001 before release 1.5)
      - 0x0000
    * - 2
      - load the twiddle table, 256 words

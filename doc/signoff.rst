@@ -89,6 +89,22 @@ final-netlist simulations on its netlist and SDF into ``build/bist_eco``,
 runs and the mask comparison. ``make signoff`` runs both after the release
 1.3 checks.
 
+Release 1.5 is a functional change of the release 1.4 layout (Floorplan
+chapter, section Functional change of release 1.5), built in
+``build/cinnabar_eco2`` and judged by the ``cinnabar_eco2`` configuration,
+which names release 1.5's design file (``designs/cinnabar_r15.json``, the
+patched RTL and bench copies in ``build/cinnabar_r15``) and its copy of the
+BIST bench. ``make eco2-own-checks`` and ``make eco2-final-simulations`` run
+the own checks, the final-netlist simulations with the patched bench and
+RTL (the BSDL then carries IDCODE version 2), the ``scan_out`` run on the
+release 1.5 netlist and the mask comparison against release 1.4, where only
+TopVia1, TopMetal1, TopVia2, TopMetal2 and their fill must stay. ``make
+eco2-plan-proof`` proves the graft plan on the release synthesis equal to
+the patched synthesis, and ``make eco2-report`` writes the ECO report.
+``make signoff`` runs them after the release 1.4 checks. The configurations
+run one after the other, since a whole sign-off of this layout takes most
+of the machine's memory.
+
 The ``scan_out`` check is a patch (``eco/scan_out_zero.patch``) that make
 applies to a copy of ``tb/cinnabar_tb.sv``, since the bench is locked. From
 the first release of ``rst_n`` it fails the run at any rising ``clk`` edge

@@ -273,7 +273,7 @@ checks.
    * - step
      - checks
    * - TAP reset
-     - IDCODE selected after ``trst_n``, 0x1C1AB001, 32 bits
+     - IDCODE selected after ``trst_n``, 0x1C1AB001 (0x2C1AB001 from release 1.5), 32 bits
    * - every opcode
      - IR capture 0001 and the length of the selected register (BYPASS 1,
        IDCODE 32, boundary 50, BIST 12)
