@@ -322,3 +322,29 @@ The GDS is the release 1.4 GDS with the differences of the two merged
 layouts applied, vias and standard cells included (``eco/gds_functional.py``),
 and metal fill redone within 10 um of the changed shapes and cells on each
 metal layer that changes. Base-layer fill lies outside the rows and stays.
+
+=====================================================  =====================
+Figure (ECO report, ``build/cinnabar_eco2``)            Release 1.5
+=====================================================  =====================
+cells added                                            763
+of which scan flops, clock gates, clock buffers        70, 4, 12
+of which lockup latches and their tie cells            8, 7
+of which logic (copied cones and the repair's cells)   662
+decap and fill cells that gave way                     1,299 (13,534 um2)
+decap and fill cells placed in the gaps again          547
+release cells moved, removed or resized                0
+nets routed or rewired (frozen check: wires changed)   1,925 (1,297)
+scan chain lengths before and after                    1,070, 1,071, 1,070,
+                                                       1,070 and 1,087,
+                                                       1,088, 1,088, 1,088
+=====================================================  =====================
+
+The new flops are 32 timer bits and two valid bits a side and the two
+``blk_unstaged`` pulses. The runs of timer flops lie in the regs unit near
+(1,300 to 1,600, 1,310 to 1,820) um; two of the four chains have no link
+near it, so their runs hang 223 and 551 um from their chain's link, each
+behind a lockup latch at its source. The masks that differ from release 1.4
+are Activ, GatPoly, Cont, pSD, NWell, Metal1 to Metal5 and Via1 to Via4,
+with the metal fill of Metal1 to Metal5. TopVia1, TopMetal1, TopVia2,
+TopMetal2 and their fill, the Activ and GatPoly fill and the seal ring are
+unchanged (``make eco2-mask-diff``).
