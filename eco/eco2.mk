@@ -197,3 +197,16 @@ $(ECO2_HANDOFF)/cinnabar_%.spef: $(ECO2_GDS_STAMP) | $(ECO2_HANDOFF_RUN)
 
 eco2-report: $(ECO2_STAMP)
 	python3 eco/eco_report.py $(ECO2_BUILD) > $(ECO2_BUILD)/eco_report.txt
+
+# the committed picture of the change: its routed and rewired nets over the
+# cells
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_STAMP)
+	grep -v -x -e VDD -e VSS $(ECO2_BUILD)/changed_nets.txt > $(ECO2_BUILD)/picture_nets.txt
+	area=$$(python3 eco/picture_def.py $(ECO2_FINAL)/cinnabar.def $(ECO2_BUILD)/picture_nets.txt \
+	    $(ECO2_BUILD)/picture_nets.def) && \
+	    PICTURE_DEF=$(ECO2_BUILD)/picture_nets.def PICTURE_AREA="$$area" PICTURE_PNG=doc/eco_functional.png \
+	    QT_QPA_PLATFORM=offscreen FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(ECO2_BUILD) \
+	    openroad -exit eco/picture.tcl > $(ECO2_BUILD)/eco_picture.log 2>&1
+	test -s doc/eco_functional.png
