@@ -6,7 +6,9 @@ instance by instance (vias, and the standard cells that the change adds and
 removes) in the top cell. Metal fill is then redone only on the metal layers
 that the change touches, and there only within a halo of the changed shapes
 and cells; the fill of every other layer and area, and every other cell,
-stay. Base-layer fill lies outside the rows and is kept as it is.
+stay. Only the fill elements within 1 um of a changed shape are taken out,
+and the free area of the halo is filled again. Base-layer fill lies outside
+the rows and is kept as it is.
 """
 
 import sys
@@ -30,6 +32,7 @@ METAL_DISTANCE_UM = 0.425
 TRANS_DISTANCE_UM = 1.0
 GRID_DBU = 5
 HALO_UM = 10.0
+FILL_CLEARANCE_UM = 1.0
 
 
 def setting(name):
@@ -215,7 +218,11 @@ def main():
                       for column in range(max(array.na, 1)) for row in range(max(array.nb, 1))] \
                 if array.is_regular_array() else [array.trans.disp]
             elements[key] = [(shift, box.moved(shift)) for shift in shifts]
-        reached = pya.Region([moved for parts in elements.values() for _, moved in parts]).interacting(window)
+        # only the fill elements that the changed shapes come near give way;
+        # taking every element in the halo out left Metal2 under its density
+        # floor in an 800 um window (24.77% against 25%)
+        conflict = touched[(number, 0)].sized(um(FILL_CLEARANCE_UM)).merged()
+        reached = pya.Region([moved for parts in elements.values() for _, moved in parts]).interacting(conflict)
         doomed = {str(polygon.bbox()) for polygon in reached.each()}
         dropped = 0
         for key, instance in touching.items():
