@@ -330,8 +330,8 @@ cells added                                            763
 of which scan flops, clock gates, clock buffers        70, 4, 12
 of which lockup latches and their tie cells            8, 7
 of which logic (copied cones and the repair's cells)   662
-decap and fill cells that gave way                     1,299 (13,534 um2)
-decap and fill cells placed in the gaps again          547
+decap and fill cells that gave way                     1,298 (13,568 um2)
+decap and fill cells placed in the gaps again          564
 release cells moved, removed or resized                0
 nets routed or rewired (frozen check: wires changed)   1,925 (1,297)
 scan chain lengths before and after                    1,070, 1,071, 1,070,

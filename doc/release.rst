@@ -1,6 +1,123 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is a functional change of the release 1.4 layout, on new base
+layers, so it is a new revision of the part. It closes review items R4-1
+and R4-2 (Design review chapter):
+
+* ``BLOCK_CYCLES`` holds the largest block time over all blocks since the
+  register was last written, each block counted from its own completion to
+  its last line-memory write at any sample rate. Above 2.5 MS/s releases 1.0
+  to 1.4 restarted a side's one timer when its next block completed, so the
+  register read less than the largest block time just when a host read it
+  to see how far the chip was overrun.
+* Both line headers of a ping carry that ping's own number, also when its
+  starboard block 0 never reached the engine. Releases 1.0 to 1.4 sent the
+  number of an earlier ping there. A ping that loses both of its block 0s
+  still carries an earlier number (Interface chapter, section Line port).
+* ``ID`` reads 0x524C5002 and the IDCODE is 0x2C1AB001 (version field 2), so
+  host software, which reaches the chip only over SPI, tells release 1.5
+  parts by ``ID``, and a board by IDCODE (BSDL of release 1.5).
+
+At 2.5 MS/s and below every block is taken within a few cycles of its
+completion, so ``BLOCK_CYCLES`` reads as before (5,573 cycles in the
+workload run). The RTL, testbench and bench cases stay frozen: the change is
+a patch applied by make to copies, with release 1.5's own cases where they
+differ (``overrun``: ping 2's two header numbers). The masks that differ
+from release 1.4 are the base layers that the new cells use (Activ, GatPoly,
+Cont, pSD, NWell), Metal1 to Metal5 with their fill, and Via1 to Via4;
+TopVia1, TopMetal1, TopVia2, TopMetal2, the Activ and GatPoly fill and the
+seal ring are unchanged (Floorplan chapter, section Functional change of
+release 1.5).
+
+Run R024 rebuilt all three layouts from a fresh clone with an empty build
+folder (release 1.3's DEF identical to R013's, R019's and R021's, release
+1.4's to R021's) and signed off release 1.3 again (SIGNOFF PASS, 29 checks).
+The sign-off of release 1.5 passes 29 checks: the frozen check (no release
+cell moved, removed or resized, the new clock cells excepted), the proofs
+of the netlist against the patched synthesis and the patched RTL, the
+patched bench with every new check, coverage, the mutant bars (26 of 30 and
+14 of 20), timing in every mode and corner, LVS, IR drop and the goals. It
+fails DRC on the Metal2 density rule M2Fil.h in two 800 um windows, where
+the change's metal fill had left 24.77% against 25%. The fill step now keeps
+every fill element that no changed shape comes near (25.23% in that
+window, commit 61f7611); its DRC (run R025) had not finished at this
+commit. Release 1.5 is therefore not signed off yet: a whole sign-off run on
+the new GDS, the release run and its hand-off views remain (README,
+status). The final-netlist BIST and boundary-register simulations with and
+without SDF, the ``scan_out`` run, the mask comparison, the graft proof and
+the own checks pass on release 1.5 (R024), but for the own clock-slew check:
+the feeds from the four new clock gates to their group buffers reach
+0.51 ns at the slow corner against 0.35 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.4 (R021)
+     - release 1.5 (R024)
+     - target
+   * - ``BLOCK_CYCLES`` above 2.5 MS/s
+     - restarts with the next block
+     - every block's own time
+     - Interface chapter
+   * - header ping number, starboard block 0 dropped
+     - an earlier ping's
+     - the ping's own
+     - Interface chapter
+   * - ``ID``, IDCODE
+     - 0x524C5001, 0x1C1AB001
+     - 0x524C5002, 0x2C1AB001
+     - revision 2
+   * - power at full load, typical corner
+     - 42.45 mW
+     - 42.59 mW
+     - at most 42.7 mW
+   * - setup and hold slack, func, mbist and bscan
+     - +0.930, +0.062 ns
+     - +0.589, +0.062 ns
+     - 0
+   * - setup and hold slack, shift
+     - +3.870, +0.062 ns
+     - +3.197, +0.062 ns
+     - 0
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 763, 0, 0, 0
+     - at most 763, 0, 0, 0
+   * - decap and fill cells that gave way
+     - .
+     - 1,298 (564 placed again)
+     - .
+   * - nets routed or rewired (frozen count)
+     - 14
+     - 1,925 (1,297)
+     - at most 1,925
+   * - scan chains
+     - 1,070, 1,071, 1,070, 1,070
+     - 1,087, 1,088, 1,088, 1,088
+     - within one flop
+   * - static IR drop
+     - 0.56%
+     - 0.56%
+     - 1.6%
+   * - DRC, LVS
+     - pass, 26 of 26
+     - M2Fil.h in two windows, 26 of 26
+     - clean
+   * - mutants, bench time
+     - 26 of 30, 14 of 20; 75 s
+     - 26 of 30, 14 of 20; 110 s
+     - 26 and 14; 40 s note
+
+Releases 1.4 and 1.3 stay buildable: ``make signoff`` at this commit builds
+both on the way to release 1.5, and ``git checkout fd29b24`` (release 1.4)
+or ``git checkout 4948b5b`` (release 1.3) rebuilds each alone.
+
 Release 1.4
 -----------
 

@@ -601,3 +601,39 @@ Release 1.0's bench caught 26 of 30 and 15 of 20 of its draw, after the
 ``test_mode`` check of the line port's clock mux was added to ``cases``.
 Release 1.1 moved the draw with its register clock gates and line-memory read
 reuse, and the bench, then locked, caught 23 of 30 and 14 of 20 (run R012).
+
+Release 1.5 bench
+-----------------
+
+Release 1.5 keeps ``tb/`` and the bench cases locked and judges its RTL with
+a patched copy of the testbench (``eco/r15_tb.patch``) and of the BIST bench
+(``eco/r15_bist_tb.patch``), built by ``make r15-tb`` into
+``build/cinnabar_r15/tb``, with the cases of ``tests/cases`` and release
+1.5's ``overrun`` case (``eco/cases/overrun``, ping 2's header numbers 2) in
+``build/cinnabar_r15/cases``. Each changed line of the patch gives its
+reason, and no check is removed or loosened.
+
+* ``ID`` and IDCODE are expected as 0x524C5002 and 0x2C1AB001.
+* ``block_time`` expects every block's own count in pings 1 and 2 as well,
+  where the next block of the side completes before the write.
+* ``overrun`` judges both header numbers of every ping against the ping's
+  own number, clears ``BLOCK_CYCLES`` before its reference reading, and
+  ends with ``block_queue``: one side's words alone, at one word an
+  ``smp_clk`` edge, bring blocks of that side about 3,033 cycles apart, so
+  that in the second ping a third block completes 3 or 4 cycles before the
+  first one's last write while the second is already in the engine. Every
+  count is judged exactly against the write cycles that the first ping's
+  readings give, on the port side and then the starboard side. The sample
+  data overrun the staging ring there, so no line is judged.
+
+``make r15-bench-rtl14`` runs the patched bench on the release 1.4 RTL and
+passes only if it fails with each new check's line, among them ``ID after
+rst_n of 200 ns: register 0x0000 reads 0x524c5001, expected 0x524c5002``,
+``ping 2's port line carries ping number 1, expected 2`` and ``block_time:
+ping 1 block 5: BLOCK_CYCLES 1, expected 11088``. With the third timer's
+valid hold stuck at 0 (the one new survivor of the first draw)
+``block_queue`` fails with ``ping 1 starboard block 1: BLOCK_CYCLES 3556,
+expected 7368``. On the release 1.5 configuration the bench catches 26 of
+30 mutants over all modules and 14 of 20 in control logic, covers 99.5% of
+lines and 98.9% of branches, and its ten runs take 110 s beside the rest of
+the run (R024).

@@ -14,69 +14,55 @@ interface chapter.
 <img src="doc/layout.png" width="420" alt="routed layout of cinnabar">
 
 The picture is the routed layout of releases 1.1 to 1.4 (runs R013, R017,
-R019 and R021; release 1.4 changes fourteen nets in metal only): the staging
-SRAMs on the west edge, the four engine banks around the butterfly channel
-in the middle, the replica memory on the south edge, the line memories and
-the gain memory on the north and east edges, inside the 74-pad ring. The
-nets of the metal change are drawn in
-[doc/eco_scan_out.png](doc/eco_scan_out.png).
+R019 and R021): the staging SRAMs on the west edge, the four engine banks
+around the butterfly channel in the middle, the replica memory on the south
+edge, the line memories and the gain memory on the north and east edges,
+inside the 74-pad ring. Release 1.5 adds 763 cells north of the engine
+banks, whose nets are drawn in
+[doc/eco_functional.png](doc/eco_functional.png); the metal change of
+release 1.4 is in [doc/eco_scan_out.png](doc/eco_scan_out.png).
 
-**Status: release 1.4, signed off.** Release 1.4 is a metal-only change of
-the release 1.3 layout, as for a second metal spin on wafers made up to the
-base layers. The layout of releases 1.0 to 1.3 let each `scan_out` pad
-follow its scan chain's last flop in normal operation, against the Interface
-chapter's 0 (review item R5-1). A spare multiplexer in each chain now passes
-the chain end to the `scan_out` boundary cell only while `test_mode` is 1.
-No cell is added, removed, moved or resized, and the base layers, placement,
-pins and clock tree are release 1.3's (sign-off frozen check). Fourteen nets
-are routed again; the masks that differ are Via1, Metal2, Via2, Metal3, Via3
-and Metal4, with the fill of Metal2 to Metal4 redone near the change. The
-RTL, constraints, locked limits, testbench and the release 1.3 flow are
-unchanged. Run R021 built both releases with `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of commit fd29b24 with an empty
-build folder and the locked limits beside it: release 1.3 rebuilt exactly
-(DEF identical to R013's and R019's) and passed as before, and release 1.4
-gives SIGNOFF PASS with 30 checks passed and nothing pending, with every own
-check, final-netlist simulation, `scan_out` run and the mask comparison
-passing. Run R022, the sign-off command with `--release` on release 1.4,
-gives SIGNOFF PASS with 31 checks passed and the record within its
-bounds, and `make handoff-eco` built every hand-off view there
-([runs/R021-release-1.4-record.rst](runs/R021-release-1.4-record.rst),
-[doc/release.rst](doc/release.rst)). Commits after fd29b24 change
-documents, run records and the picture, add make targets that the run did
-not use (`make eco-picture`, `make drc-extra-eco`, the mask self-test in
-`make ci`), pass the boundary-scan checks of release 1.4 their hand-off
-folder by another variable, and add a report of the `scan_out` paths to the
-change's finish stage; the layout they build is the same (DEF and netlist
-identical to R021's in the working tree).
+**Status: release 1.5 built and judged, not signed off yet; release 1.4
+signed off.** Release 1.5 is a functional change of the release 1.4
+layout on new base layers. It closes review items R4-1 and R4-2:
+`BLOCK_CYCLES` now times every block from its own completion at any sample
+rate (three timers a side), both line headers of a ping carry the ping's
+own number also when its starboard block 0 was dropped, and `ID` and the
+IDCODE carry revision 2 (0x524C5002, 0x2C1AB001). The RTL and bench changes
+are patches in `eco/` applied to copies; the netlist change is the patched
+synthesis's cones grafted onto the release 1.4 layout (763 cells added into
+decap space, no release cell moved, removed or resized, four balanced
+chains of 1,087 and 1,088 flops, 1,925 nets routed or rewired), proved
+equal to the patched synthesis and, by the sign-off command, to the patched
+RTL ([doc/floorplan.rst](doc/floorplan.rst), section Functional change of
+release 1.5; [doc/release.rst](doc/release.rst)).
 
-Release 1.3 (commit 4948b5b, runs R019 and R020) and release 1.0 (commit
-19e45a1, runs R010 and R011) are signed off; releases 1.1 (commit 06ea8d2,
-runs R013 and R014) and 1.2 (commit 4fdf972, runs R017 and R018) are not, on
-the mutant bar. `git checkout 4948b5b && make signoff` rebuilds release 1.3,
-`git checkout 19e45a1 && make signoff` release 1.0, `git checkout 06ea8d2 &&
-make signoff` release 1.1 and `git checkout 4fdf972 && make signoff` release
-1.2 ([doc/release.rst](doc/release.rst)). `make signoff` at this commit
-builds release 1.3 and then release 1.4 and signs off both.
+Run R024 rebuilt all three releases from a fresh clone (release 1.3 and 1.4
+DEFs identical to R021's) and signed off release 1.3 again. Release 1.5's
+sign-off passes 29 checks, among them frozen, equivalence, RTL, bench,
+coverage, mutants (26 of 30 and 14 of 20), timing in all modes and corners
+(setup +0.589 ns, hold +0.062 ns), LVS, IR drop and the goals (42.59 mW),
+and fails DRC on Metal2 density (rule M2Fil.h, 24.77% against 25% in two
+800 um windows), because the change's metal fill was sparser than the
+release's. The fill step now keeps every fill element that no changed shape
+comes near (25.23% there, commit 61f7611); run R025, the sign-off DRC and
+LVS of that GDS, had not finished at this commit
+([runs/R024-release-1.5-record.rst](runs/R024-release-1.5-record.rst)).
+Open for release 1.5: the own clock-slew check (0.51 ns against 0.35 ns
+on the new gated-clock feeds), a whole sign-off run on the refilled GDS,
+the release run, its hand-off views and the kit's extra DRC rules. The final-netlist BIST
+and boundary-register simulations with and without SDF, the `scan_out` run
+on the release 1.5 netlist and the mask comparison against release 1.4 pass
+(R024).
 
-Closed in release 1.4: `scan_out` at 0 in normal operation (the workload
-run on the final netlist), the frozen base layers, placement, pins, outline
-and clock tree and the change's own goals (no cell added, removed, moved or
-resized, at most 14 nets routed again, power at most 42.7 mW), the masks
-outside the change (own comparison of the GDS), and everything that release
-1.3 closed, judged again on the changed layout: timing in all four modes at
-the slow, typical and fast corners with a 0.35 ns clock-path transition
-limit, the shift mode's budgets on `scan_out`, the electrical limits,
-placement, routing, the power grid and static IR drop, DRC with fill and
-seal ring, LVS, equivalence of the netlists with the RTL, the testbench on
-RTL and both netlists, coverage, the mutant bars, the goals, the own checks
-(idle power, spares, decap, TopMetal2 spacing, clock-path slew, scan shift,
-four-state reset) and the final-netlist boundary register and memory BIST
-simulations with and without SDF. Open: the bench's time (75 s in R021 beside the rest of the run against
-the command's note of 40 s), the limits of the hand-off timing models of a
-padded die and the IDCODE manufacturer field. The kit's extra DRC rules,
-which a release leaves out at this size, pass on the release 1.4 GDS
-(run R023).
+Release 1.4 (commit fd29b24, runs R021 to R023), release 1.3 (commit
+4948b5b, runs R019 and R020) and release 1.0 (commit 19e45a1, runs R010 and
+R011) are signed off; releases 1.1 (commit 06ea8d2) and 1.2 (commit 4fdf972)
+are not, on the mutant bar. `git checkout fd29b24 && make signoff` rebuilds
+release 1.4 and `git checkout 4948b5b && make signoff` release 1.3, and so
+on for the others ([doc/release.rst](doc/release.rst)). `make signoff` at
+this commit builds release 1.3, release 1.4 and release 1.5 and runs their
+three configurations one after the other.
 
 ## Targets and results
 
@@ -85,7 +71,8 @@ clone, `make signoff` building release 1.3 and then the metal change, both
 signed off in that run) and from R022, the release run on the release 1.4
 layout, unless a row names another run. Release 1.3's figures are those of
 R019 and R020 (the same in R021), and the figures of releases 1.0 to 1.3 are
-in [doc/release.rst](doc/release.rst).
+in [doc/release.rst](doc/release.rst). The last rows give release 1.5 from
+run R024 (fresh clone of commit a5a9a64, brought to 1bc6a06 for the bench).
 
 | target | specification | measured | judged by |
 |---|---|---|---|
@@ -117,6 +104,14 @@ in [doc/release.rst](doc/release.rst).
 | bench time | all runs under the sign-off command's note of 40 s | **75 s** for the ten runs beside the rest of the run (78 s in R019; 58 s on an idle machine at commit 5c1270f, before the block_time case added about 2 s) | sign-off bench, R021 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic, by the design's bench | 26 of 30, 14 of 20 (release 1.2: 25 and 14; release 1.1: 23 and 14) | sign-off mutants, R021 |
 | sign-off | SIGNOFF PASS | release 1.4: SIGNOFF PASS, 30 checks passed (R021); with `--release` SIGNOFF PASS, 31 checks passed, record within bounds (R022). Release 1.3 in the same run: SIGNOFF PASS, 29 checks | sign-off command, R021 and R022 |
+| release 1.5: `BLOCK_CYCLES` | every block from its own completion to its last line-memory write, at any rate (Interface chapter) | every count of `block_time` and `block_queue` exact, three blocks of a side in flight reached on both sides | patched bench, R024 |
+| release 1.5: header ping number | the ping's own, also without starboard block 0 | 0, 1 and 2 in both headers of the overrun case's pings | patched bench, R024 |
+| release 1.5: `ID`, IDCODE | 0x524C5002, 0x2C1AB001 | read over SPI and JTAG on RTL and netlist; BSDL version 0010 | patched bench and BIST bench, R024 |
+| release 1.5: frozen layout | release 1.4's placement, pins, outline, clock tree (new clock cells excepted), top metals; no release cell moved, removed, resized | 763 cells added, 0 moved, removed or resized, 1,297 nets with new wires | sign-off frozen and goals, R024 |
+| release 1.5: timing | as release 1.4 | setup +0.589 ns (reset recovery into the new timer flops), hold +0.062 ns, shift +3.197 ns | sign-off slack, R024 |
+| release 1.5: power | at most 42.7 mW | 42.59 mW | sign-off power and goals, R024 |
+| release 1.5: DRC | clean | M2Fil.h in two 800 um windows (24.77% against 25%) in R024; the refilled GDS's DRC (run R025) had not finished at this commit | sign-off drc, R024 and R025 |
+| release 1.5: sign-off | SIGNOFF PASS | SIGNOFF FAIL on DRC alone, 29 checks passed (R024) | sign-off command, R024 |
 
 ## Building and testing
 
@@ -139,7 +134,11 @@ run in `make signoff`. `.ci/run` installs what it needs and calls it.
 | command | result |
 |---|---|
 | `make gds` | the layout from synthesis to GDS with seal ring and fill, in `build/cinnabar/` (about 12 minutes) |
-| `make signoff` | `make gds` and `make eco-gds`, then for release 1.3 and then release 1.4 the whole sign-off command (`signoff/cinnabar.toml`, `signoff/cinnabar_eco1.toml`), the own checks and the final-netlist simulations, and for release 1.4 the `scan_out` runs and the mask comparison (142 minutes in R021, partly beside another run); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff` | `make gds`, `make eco-gds` and `make eco2-gds`, then for release 1.3, release 1.4 and release 1.5 in turn the whole sign-off command (`signoff/cinnabar.toml`, `signoff/cinnabar_eco1.toml`, `signoff/cinnabar_eco2.toml`), the own checks and the final-netlist simulations, the `scan_out` runs and mask comparisons, the graft proof and the ECO report; `SIGNOFF_FLAGS=--record` or `--release` |
+| `make eco2-gds` | the release 1.5 layout: the patched RTL synthesized (`make r15-synth`), the graft plan (`make eco2-plan`), the change on the release 1.4 layout and its GDS in `build/cinnabar_eco2/` |
+| `make eco2-plan-proof`, `make eco2-report`, `make eco2-picture` | the graft plan proved on the release synthesis; the ECO report; the picture of the change's nets |
+| `make eco2-own-checks`, `make eco2-final-simulations`, `make drc-extra-eco2`, `make handoff-eco2` | the own checks, final-netlist simulations, `scan_out` run and mask comparison of release 1.5; the kit's extra DRC rules; its hand-off views |
+| `make r15-bench`, `make r15-bench-check`, `make r15-bench-rtl14`, `make r15-bench-frozen-tb` | release 1.5's bench on the patched RTL, with coverage and mutants, on the release 1.4 RTL (must fail with every new check's line) and the frozen bench on the patched RTL (must fail on the changed rules) |
 | `make eco-gds` | the release 1.4 layout: the metal change on the release 1.3 layout, its DEF, netlist, SPEF and GDS in `build/cinnabar_eco/` (about a minute after `make gds`) |
 | `make eco-own-checks`, `make eco-final-simulations` | the own checks, the final-netlist simulations, the `scan_out` runs on both releases and the mask comparison on release 1.4 (in `make signoff`) |
 | `make drc-extra-eco`, `make eco-picture` | the kit's extra DRC rules on the release 1.4 GDS; the picture of the change's nets |
@@ -180,11 +179,27 @@ No view is committed; each is rebuilt from the committed sources.
 
 [runs/](runs/) holds the table of runs and a record of each run that decided
 something, with excerpts of the sign-off reports. No item is pending in
-either configuration. The Design review chapter lists the review findings,
+any configuration; release 1.5's DRC failure in R024 is open, as the
+status says. The Design review chapter lists the review findings,
 those of releases 1.1, 1.2 and 1.4 included (R5-1 for the scan outputs), with
 what covers each.
 
 Left open or noted:
+
+- Release 1.5's own clock-slew check fails: the feeds from its four new
+  clock gates to their group buffers reach 0.51 ns at the slow corner
+  against 0.35 ns (8 pins, R024); the sign-off command's clock check
+  passes. Idle power 2.534 mW (10.2%), spares 133.1 um and 1.38%, decap
+  95.2%, scan shift through 1,087 and 1,088 flops, four-state reset and
+  TopMetal2 spacing pass.
+- Release 1.5: the sign-off of the refilled GDS, the release run, the
+  hand-off views and the kit's extra DRC rules are not run yet. The
+  change leaves the release 1.4 logic whose outputs it bypasses in place:
+  25 nets keep a driver and lose every load. Two of the four new chain
+  runs hang 223 and 551 um from their chain's link, behind lockup latches.
+  A ping that loses both of its block 0s still carries an earlier ping's
+  number (Interface chapter). The graft plan's list of changed registers
+  is written from the RTL patch and shown complete by the graft proof.
 
 - The mutant survivors: 4 of 30 over all modules and 6 of 20 in control
   logic (R019, the same in R021), each of which changes no output under any input that the
