@@ -346,8 +346,9 @@ there were fixed in the plan. Each has a row of its own.
      - Release 1.5: three timers a side, the newest block's count moving on
        as later blocks complete, and a write measuring the oldest block in
        flight (Interface chapter, section Registers).
-     - Patched bench run ``overrun`` (case ``block_time``, every count
-       exact) on the patched RTL and the release 1.5 netlist
+     - Patched bench run ``overrun``: case ``block_time`` and the
+       ``block_queue`` check, with three blocks of a side in flight, every
+       count exact (run R024)
    * - R4-2
      - As above. The patched testbench fails on the release 1.4 RTL with
        ``ping 2's port line carries ping number 1, expected 2`` and the same
