@@ -43,10 +43,10 @@ patched bench with every new check, coverage, the mutant bars (26 of 30 and
 14 of 20), timing in every mode and corner, LVS, IR drop and the goals. It
 fails DRC on the Metal2 density rule M2Fil.h in two 800 um windows, where
 the change's metal fill had left 24.77% against 25%. The fill step now keeps
-every fill element that no changed shape comes near (25.23% in that
-window, commit 61f7611); its DRC (run R025) had not finished at this
-commit. Release 1.5 is therefore not signed off yet: a whole sign-off run on
-the new GDS, the release run and its hand-off views remain (README,
+every fill element that no changed shape comes near (commit 61f7611), and
+on that GDS run R025 passes LVS but still fails M2Fil.h in one window.
+Release 1.5 is therefore not signed off yet: denser fill there, a whole
+sign-off run, the release run and its hand-off views remain (README,
 status). The final-netlist BIST and boundary-register simulations with and
 without SDF, the ``scan_out`` run, the mask comparison, the graft proof and
 the own checks pass on release 1.5 (R024), but for the own clock-slew check:

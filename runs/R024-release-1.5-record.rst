@@ -78,8 +78,8 @@ around the changed shapes and filled the halo again more sparsely (Metal2:
 9,745 elements out, 4,981 in). In the 800 um window from (800, 1200) um the
 Metal2 coverage fell from release 1.4's 25.49% to 24.77%. The fill step now
 takes out only the elements within 1 um of a changed shape (Metal2: 2,988
-out, 334 in) and the window holds 25.23%. Run R025, the sign-off DRC and
-LVS of that GDS, had not finished when this record was written.
+out, 334 in) and the window holds 25.23%. Run R025 judges that GDS: LVS
+passes, and M2Fil.h still fails in one of the two windows.
 
 ========================================  =================  =================
 figure                                    release 1.4        release 1.5 (R024)

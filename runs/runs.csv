@@ -23,3 +23,4 @@ R021,fd29b24 (fresh clone; locked limits beside it),make signoff --record in one
 R022,fd29b24 (clone of R021; release 1.4 layout of R021),release run on the R021 release 1.4 layout,+0.930,0.000,+0.062,0,DRC pass,651613,"--release on cinnabar_eco1: SIGNOFF PASS, 31 passed, record 20 of 20 within bounds, mutants 26 of 30, control 14 of 20; make handoff-eco built every view, pad map and BSDL as release 1.3; 40 min"
 R023,f7b9c07 (main checkout; release 1.4 layout of R021),extra DRC rules on the release 1.4 GDS,+0.930,0.000,+0.062,0,DRC pass,651613,"make drc-extra-eco: 863 rules and density pass, 896 markers only inside the kit's pad cells as on release 1.3; 54 min beside R021"
 R024,a5a9a64 then 1bc6a06 (fresh clone; locked limits beside it),make signoff --record: all three layouts; release 1.3 and release 1.5 signed off by hand after the make process was stopped,+0.589,0.000,+0.062,0,DRC fail (M2Fil.h),663033,"release 1.3: DEFs of 1.3 and 1.4 identical to R021, SIGNOFF PASS 29; release 1.5: SIGNOFF FAIL on DRC alone (Metal2 density in two windows), 29 passed, frozen/equiv/rtl/bench/mutants 26 of 30/LVS pass, 42.59 mW; final-netlist simulations, scan_out run, mask comparison and graft proof pass"
+R025,61f7611 (main checkout; release 1.5 layout of R024 with the refilled GDS),sign-off DRC and LVS of the refilled release 1.5 GDS,+0.589,0.000,+0.062,0,DRC fail (M2Fil.h),663033,"Metal2 density: one of R024's two 800 um windows still under 25%; LVS 26 of 26, antenna pass; 30 min"

@@ -45,12 +45,13 @@ coverage, mutants (26 of 30 and 14 of 20), timing in all modes and corners
 and fails DRC on Metal2 density (rule M2Fil.h, 24.77% against 25% in two
 800 um windows), because the change's metal fill was sparser than the
 release's. The fill step now keeps every fill element that no changed shape
-comes near (25.23% there, commit 61f7611); run R025, the sign-off DRC and
-LVS of that GDS, had not finished at this commit
+comes near (commit 61f7611); on that GDS run R025 passes LVS and fails
+M2Fil.h in one of the two windows
 ([runs/R024-release-1.5-record.rst](runs/R024-release-1.5-record.rst)).
-Open for release 1.5: the own clock-slew check (0.51 ns against 0.35 ns
-on the new gated-clock feeds), a whole sign-off run on the refilled GDS,
-the release run, its hand-off views and the kit's extra DRC rules. The final-netlist BIST
+Open for release 1.5: Metal2 density in one window, the own clock-slew
+check (0.51 ns against 0.35 ns on the new gated-clock feeds), a whole
+sign-off run once both are mended, the release run, its hand-off views and
+the kit's extra DRC rules. The final-netlist BIST
 and boundary-register simulations with and without SDF, the `scan_out` run
 on the release 1.5 netlist and the mask comparison against release 1.4 pass
 (R024).
@@ -110,7 +111,7 @@ run R024 (fresh clone of commit a5a9a64, brought to 1bc6a06 for the bench).
 | release 1.5: frozen layout | release 1.4's placement, pins, outline, clock tree (new clock cells excepted), top metals; no release cell moved, removed, resized | 763 cells added, 0 moved, removed or resized, 1,297 nets with new wires | sign-off frozen and goals, R024 |
 | release 1.5: timing | as release 1.4 | setup +0.589 ns (reset recovery into the new timer flops), hold +0.062 ns, shift +3.197 ns | sign-off slack, R024 |
 | release 1.5: power | at most 42.7 mW | 42.59 mW | sign-off power and goals, R024 |
-| release 1.5: DRC | clean | M2Fil.h in two 800 um windows (24.77% against 25%) in R024; the refilled GDS's DRC (run R025) had not finished at this commit | sign-off drc, R024 and R025 |
+| release 1.5: DRC | clean | M2Fil.h in two 800 um windows (24.77% against 25%) in R024; R025 on the refilled GDS: one window still under 25%, LVS 26 of 26 | sign-off drc, R024 and R025 |
 | release 1.5: sign-off | SIGNOFF PASS | SIGNOFF FAIL on DRC alone, 29 checks passed (R024) | sign-off command, R024 |
 
 ## Building and testing
@@ -192,8 +193,9 @@ Left open or noted:
   passes. Idle power 2.534 mW (10.2%), spares 133.1 um and 1.38%, decap
   95.2%, scan shift through 1,087 and 1,088 flops, four-state reset and
   TopMetal2 spacing pass.
-- Release 1.5: the sign-off of the refilled GDS, the release run, the
-  hand-off views and the kit's extra DRC rules are not run yet. The
+- Release 1.5: Metal2 density fails in one 800 um window (R025); the
+  release run, the hand-off views and the kit's extra DRC rules are not
+  run yet. The
   change leaves the release 1.4 logic whose outputs it bypasses in place:
   25 nets keep a driver and lose every load. Two of the four new chain
   runs hang 223 and 551 um from their chain's link, behind lockup latches.
