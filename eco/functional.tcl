@@ -517,6 +517,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 source flow/technology.tcl
 set clock_buffers 0
+set clock_roots 0
 set gates {}
 foreach cell $new_cells {
     if {[regexp {lgcp} [[$cell getMaster] getName]]} {
@@ -537,8 +538,21 @@ foreach cell $gates {
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     set loads [lsort -integer -index 0 $loads]
     [$cell findITerm GCLK] disconnect
-    set feed [new_net ${eco_prefix}clkbuf_${clock_buffers}_in]
-    [$cell findITerm GCLK] connect $feed
+    # the gate drives one strong buffer beside it, which drives the group
+    # buffers: the gate's own output drove them over 200 um of wire and
+    # missed the clock-pin slew limit at the slow corner (0.51 ns)
+    set root_in [new_net ${eco_prefix}clkbuf_root_${clock_roots}_in]
+    [$cell findITerm GCLK] connect $root_in
+    set root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${eco_prefix}clkbuf_root_$clock_roots]
+    set gate_box [$cell getBBox]
+    $root setLocation [$gate_box xMin] [$gate_box yMin]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $root_in
+    set feed [new_net ${eco_prefix}clkbuf_root_${clock_roots}_out]
+    [$root findITerm X] connect $feed
+    incr clock_roots
+    lappend new_cells $root
+    dict set is_new [$root getName] 1
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
         set group [lrange $loads $first [expr {$first + $size - 1}]]
         set xs 0.0; set ys 0.0
@@ -567,7 +581,7 @@ foreach cell $gates {
         dict set is_new [$buffer getName] 1
     }
 }
-report_line "$clock_buffers buffers on the change's gated clocks"
+report_line "$clock_buffers buffers on the change's gated clocks, fed by $clock_roots buffers beside their gates"
 foreach inst [$block getInsts] {
     if {![dict exists $is_new [$inst getName]]} {
         $inst setDoNotTouch 1

@@ -23,6 +23,8 @@ set cross_margin 0.5
 # driving at most this many
 set clock_buffer sg13g2_buf_4
 set clock_buffer_fanout 8
+# and such a gate drives them through one buffer of this kind beside it
+set clock_root_buffer sg13g2_buf_8
 
 # The new cells sit where decap gave way, farther apart than the placement
 # estimate assumes: the first routed change missed setup by 0.26 ns where

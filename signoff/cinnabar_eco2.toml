@@ -46,10 +46,11 @@ plusargs = [
 
 # the ECO report's counts (build/cinnabar_eco2/functional.rpt): the graft
 # plan's registers, clock gates and logic, the lockup latches and their
-# ties, the gated clocks' buffers and the repair's cells
+# ties, the gated clocks' buffers and the buffers beside their gates, and
+# the repair's cells
 [[goal]]
 figure = "cells_added"
-max = 763
+max = 768
 
 # the change sizes no cell of release 1.4
 [[goal]]
@@ -69,7 +70,7 @@ max = 0
 # check counts those whose wires changed)
 [[goal]]
 figure = "nets_rerouted"
-max = 1925
+max = 1932
 
 [[goal]]
 figure = "power_mw"
