@@ -7,7 +7,8 @@ removes) in the top cell. Metal fill is then redone only on the metal layers
 that the change touches, and there only within a halo of the changed shapes
 and cells; the fill of every other layer and area, and every other cell,
 stay. Only the fill elements within 1 um of a changed shape are taken out,
-and the free area of the halo is filled again. Base-layer fill lies outside
+and the free area of the halo is filled again, more densely than the
+release fill. Base-layer fill lies outside
 the rows and is kept as it is.
 """
 
@@ -27,7 +28,11 @@ SLIT = 24
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
 SEAL = (39, 0)
-METAL_FILL = [(4.0, 2.0), (2.0, 1.0), (1.0, 0.6)]
+# the release fill's sizes; in the halo they are set closer, at the kit's
+# fill space of 0.42 um plus a margin for the grid snap, since the change's
+# wires leave less room there and the release fill's spaces left Metal2 under
+# its 25% floor in one 800 um window (24.83%)
+METAL_FILL = [(4.0, 0.5), (2.0, 0.5), (1.0, 0.5)]
 METAL_DISTANCE_UM = 0.425
 TRANS_DISTANCE_UM = 1.0
 GRID_DBU = 5
@@ -249,8 +254,13 @@ def main():
                 break
             cell = release.cell(f"{name}_FILL_{size:g}")
             left_over = pya.Region()
-            scratch.fill_region(area, cell.cell_index(), pya.Box(0, 0, um(size + space), um(size + space)),
-                                None, left_over, pya.Vector(), None)
+            # the element's own box must lie in the free area, which keeps
+            # the fill distances already; its pitch and the margin that the
+            # next size keeps give the fill space
+            pitch = um(size + space)
+            scratch.fill_region(area, cell.cell_index(), pya.Box(0, 0, um(size), um(size)),
+                                pya.Vector(pitch, 0), pya.Vector(0, pitch), None, left_over,
+                                pya.Vector(um(space), um(space)), None)
             area = left_over
         placed = 0
         for instance in scratch.each_inst():
