@@ -879,7 +879,7 @@ proc wire_length {net} {
         set layer [[odb::dbShape_getTechLayer $shape] getName]
         set dx [expr {[odb::dbShape_xMax $shape] - [odb::dbShape_xMin $shape]}]
         set dy [expr {[odb::dbShape_yMax $shape] - [odb::dbShape_yMin $shape]}]
-        dict set lengths $layer [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0} + max($dx, $dy)]
+        dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0) + max($dx, $dy)}]
     }
     return [join [lmap {layer length} $lengths {format "%s %.1f" $layer [expr {$length / double($::dbu)}]}] ", "]
 }
