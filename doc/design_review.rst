@@ -386,6 +386,26 @@ there were fixed in the plan. Each has a row of its own.
      - medium
      - ``ID`` reads 0x524C5002 in release 1.5.
      - Patched bench run ``resets`` (``ID after rst_n``)
+   * - R6-5
+     - Found in run R024: each new clock gate drove the buffers of its flop
+       groups over one net of more than 200 um, and the own clock-slew check
+       failed with 0.51 ns against 0.35 ns at the slow corner on eight pins
+       (``eco15_clkbuf_9/A`` worst). The sign-off command's clock check, at
+       the typical corner, passed.
+     - medium
+     - A ``sg13g2_buf_8`` beside each new gate drives the group buffers
+       (Floorplan chapter, section Functional change of release 1.5).
+     - Own clock-slew check on release 1.5, every mode and corner (runs
+       R026 and R027)
+   * - R6-6
+     - Found in runs R024 and R025: the change's metal fill left Metal2 under
+       the kit's 25% coverage floor (M2Fil.h) in an 800 um window, 24.77%
+       with a 10 um halo emptied of fill and 24.83% with only the fill near
+       changed shapes taken out.
+     - medium
+     - The halo is filled again with the release fill's sizes at 0.5 um
+       spacing, each element's own box inside the free area.
+     - Sign-off DRC of release 1.5 (runs R026 and R027)
 
 The review also recomputed the following and found them sound:
 

@@ -296,7 +296,10 @@ register of the same module on the same nets in the patched netlist. Each
 new cell is first placed at the mean of the cells it connects to. The decap
 and fill cells within 30 um of the new cells are taken out, every other cell
 is held, and legalization places the new cells alone. Each new gated clock
-then gets a buffer at its flops, and the new logic is sized and buffered
+then gets a buffer at each group of at most eight of its flops, fed by one
+stronger buffer beside the gate (the gate's own output, driving the group
+buffers over 200 um of wire, missed the own clock-pin slew limit with
+0.51 ns at the slow corner in run R024), and the new logic is sized and buffered
 against the slow corner with every cell and net of release 1.4 left
 untouched. The decap and fill cells that no new cell covers are put back as
 they were, and the gaps left are filled again with the release's decap and
@@ -320,20 +323,26 @@ lines stay as they are.
 
 The GDS is the release 1.4 GDS with the differences of the two merged
 layouts applied, vias and standard cells included (``eco/gds_functional.py``),
-and metal fill redone within 10 um of the changed shapes and cells on each
-metal layer that changes. Base-layer fill lies outside the rows and stays.
+and metal fill redone near the change on each metal layer that changes: the
+fill elements within 1 um of a changed shape are taken out, and the free
+area within 10 um of the changed shapes and cells is filled again with the
+release fill's sizes at 0.5 um spacing (the kit's fill space is 0.42 um),
+denser than the release fill, since the change's wires leave less room
+there. With the release fill's spacing, Metal2 fell under its 25% floor in
+one 800 um window (24.83%, run R025). Base-layer fill lies outside the rows
+and stays.
 
 =====================================================  =====================
-Figure (ECO report, ``build/cinnabar_eco2``)            Release 1.5
+Figure (ECO report, ``build/cinnabar_eco2``, R026)     Release 1.5
 =====================================================  =====================
-cells added                                            763
-of which scan flops, clock gates, clock buffers        70, 4, 12
-of which lockup latches and their tie cells            8, 7
-of which logic (copied cones and the repair's cells)   662
-decap and fill cells that gave way                     1,298 (13,568 um2)
-decap and fill cells placed in the gaps again          564
+cells added                                            768
+of which scan flops, clock gates, clock buffers        70, 4, 16
+of which lockup latches and their tie cells            8, 6
+of which logic (copied cones and the repair's cells)   664
+decap and fill cells that gave way                     1,300 (13,637 um2)
+decap and fill cells placed in the gaps again          569
 release cells moved, removed or resized                0
-nets routed or rewired (frozen check: wires changed)   1,925 (1,297)
+nets routed or rewired (frozen check: wires changed)   1,932 (1,299)
 scan chain lengths before and after                    1,070, 1,071, 1,070,
                                                        1,070 and 1,087,
                                                        1,088, 1,088, 1,088
