@@ -102,8 +102,8 @@ TopVia1, TopMetal1, TopVia2, TopMetal2 and their fill must stay. ``make
 eco2-plan-proof`` proves the graft plan on the release synthesis equal to
 the patched synthesis, and ``make eco2-report`` writes the ECO report.
 ``make signoff`` runs them after the release 1.4 checks. The configurations
-run one after the other, since a whole sign-off of this layout takes most
-of the machine's memory.
+run one after the other, since a whole sign-off of this layout keeps every
+core of the machine busy, and one whole sign-off runs at a time.
 
 The ``scan_out`` check is a patch (``eco/scan_out_zero.patch``) that make
 applies to a copy of ``tb/cinnabar_tb.sv``, since the bench is locked. From
