@@ -6,10 +6,10 @@ instance by instance (vias, and the standard cells that the change adds and
 removes) in the top cell. Metal fill is then redone only on the metal layers
 that the change touches, and there only within a halo of the changed shapes
 and cells; the fill of every other layer and area, and every other cell,
-stay. Only the fill elements within 1 um of a changed shape are taken out,
-and the free area of the halo is filled again, more densely than the
-release fill. Base-layer fill lies outside
-the rows and is kept as it is.
+stay. The fill elements that reach into the halo are taken out, and its
+free area is filled again with the release fill's sizes set closer than the
+release fill, at the kit's fill space. Base-layer fill lies outside the rows
+and is kept as it is.
 """
 
 import sys
@@ -30,14 +30,18 @@ NO_METAL_FILL = (160, 0)
 SEAL = (39, 0)
 # the release fill's sizes; in the halo they are set closer, at the kit's
 # fill space of 0.42 um plus a margin for the grid snap, since the change's
-# wires leave less room there and the release fill's spaces left Metal2 under
-# its 25% floor in one 800 um window (24.83%)
-METAL_FILL = [(4.0, 0.5), (2.0, 0.5), (1.0, 0.5)]
+# wires leave less room there. With the release fill's spaces Metal2 fell
+# under its 25% floor in an 800 um window: 24.77% with the whole halo
+# refilled, 24.83% with only the elements within 1 um of a changed shape.
+METAL_FILL = [(4.0, 0.45), (2.0, 0.45), (1.0, 0.45)]
 METAL_DISTANCE_UM = 0.425
 TRANS_DISTANCE_UM = 1.0
 GRID_DBU = 5
 HALO_UM = 10.0
-FILL_CLEARANCE_UM = 1.0
+# fill elements that come this near a changed shape give way: the whole
+# halo, which the closer fill then covers more densely (25.61% in that
+# window, against 25.09% when only the elements within 1 um give way)
+FILL_CLEARANCE_UM = HALO_UM
 
 
 def setting(name):
@@ -223,9 +227,7 @@ def main():
                       for column in range(max(array.na, 1)) for row in range(max(array.nb, 1))] \
                 if array.is_regular_array() else [array.trans.disp]
             elements[key] = [(shift, box.moved(shift)) for shift in shifts]
-        # only the fill elements that the changed shapes come near give way;
-        # taking every element in the halo out left Metal2 under its density
-        # floor in an 800 um window (24.77% against 25%)
+        # the fill elements that the changed shapes come near give way
         conflict = touched[(number, 0)].sized(um(FILL_CLEARANCE_UM)).merged()
         reached = pya.Region([moved for parts in elements.values() for _, moved in parts]).interacting(conflict)
         doomed = {str(polygon.bbox()) for polygon in reached.each()}
@@ -254,13 +256,13 @@ def main():
                 break
             cell = release.cell(f"{name}_FILL_{size:g}")
             left_over = pya.Region()
-            # the element's own box must lie in the free area, which keeps
-            # the fill distances already; its pitch and the margin that the
-            # next size keeps give the fill space
-            pitch = um(size + space)
-            scratch.fill_region(area, cell.cell_index(), pya.Box(0, 0, um(size), um(size)),
-                                pya.Vector(pitch, 0), pya.Vector(0, pitch), None, left_over,
-                                pya.Vector(um(space), um(space)), None)
+            # the box that must lie in the free area holds the element and
+            # the space on its right and top: elements of neighbouring free
+            # polygons and of the next size then keep the space too (with
+            # the element's own box alone, elements of two polygons that
+            # meet at a corner came 0.415 um apart, under the kit's 0.42)
+            scratch.fill_region(area, cell.cell_index(), pya.Box(0, 0, um(size + space), um(size + space)),
+                                None, left_over, pya.Vector(), None)
             area = left_over
         placed = 0
         for instance in scratch.each_inst():
