@@ -403,9 +403,13 @@ there were fixed in the plan. Each has a row of its own.
        with a 10 um halo emptied of fill and 24.83% with only the fill near
        changed shapes taken out.
      - medium
-     - The halo is filled again with the release fill's sizes at 0.5 um
-       spacing, each element's own box inside the free area.
-     - Sign-off DRC of release 1.5 (runs R026 and R027)
+     - The whole 10 um halo is filled again with the release fill's sizes
+       at 0.45 um spacing, each element with its space inside the free area
+       (25.61% in that window). A first version, with only the element's own
+       box inside the free area, passed the sign-off deck but broke the
+       kit's extra fill-space rules at seven places (run R026).
+     - Sign-off DRC and the kit's extra DRC rules on release 1.5 (runs R026
+       and R028)
 
 The review also recomputed the following and found them sound:
 

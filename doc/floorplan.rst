@@ -324,13 +324,18 @@ lines stay as they are.
 The GDS is the release 1.4 GDS with the differences of the two merged
 layouts applied, vias and standard cells included (``eco/gds_functional.py``),
 and metal fill redone near the change on each metal layer that changes: the
-fill elements within 1 um of a changed shape are taken out, and the free
-area within 10 um of the changed shapes and cells is filled again with the
-release fill's sizes at 0.5 um spacing (the kit's fill space is 0.42 um),
-denser than the release fill, since the change's wires leave less room
-there. With the release fill's spacing, Metal2 fell under its 25% floor in
-one 800 um window (24.83%, run R025). Base-layer fill lies outside the rows
-and stays.
+fill elements within 10 um of the changed shapes and cells are taken out,
+and the free area there is filled again with the release fill's sizes at
+0.45 um spacing (the kit's fill space is 0.42 um), denser than the release
+fill, since the change's wires leave less room there. With the release
+fill's spacing, Metal2 fell under its 25% floor in one 800 um window
+(24.77% in run R024, and 24.83% in R025 with only the elements within 1 um
+of a changed shape taken out); the closer fill gives 25.61% there (R026).
+The box that each element must find free holds the element and its space
+on the right and top, as in the release fill, so that elements of two free
+areas that meet at a corner keep the space (an element-only box gave seven
+spaces of 0.415 um under the kit's extra rules, R026). Base-layer fill lies
+outside the rows and stays.
 
 =====================================================  =====================
 Figure (ECO report, ``build/cinnabar_eco2``, R026)     Release 1.5

@@ -85,3 +85,39 @@ The worst clock pin is a release 1.4 buffer; the new gated clocks are under
 it. The power breakdown failed for want of the whole sign-off run's power
 file (``build/signoff/cinnabar_eco2/power/instances.tsv``), which the part
 run wrote into its own folder; the whole run R027 judges it.
+
+The kit's extra DRC rules on that GDS
+-------------------------------------
+
+``make drc-extra-eco2`` on the GDS of commit 52aaaf1 (48 minutes, beside
+the fresh-clone run R027)::
+
+    FAIL  drc          3 of 6 items passed
+            fail rule/M2Fil.b: 3 of 'Min. Metal2:filler space = 0.42' at (1210.00, 1426.49) in cinnabar, (1210.00, 1426.49) in cinnabar, (1216.70, 1448.18) in cinnabar
+            fail rule/M3Fil.b: 2 of 'Min. Metal3:filler space = 0.42' at (1663.56, 1573.41) in cinnabar, (1663.56, 1573.41) in cinnabar
+            fail rule/M4Fil.b: 2 of 'Min. Metal4:filler space = 0.42' at (1258.91, 1495.22) in cinnabar, (1476.98, 1328.78) in cinnabar
+
+The halo fill of 52aaaf1 asked only for each element's own box to lie in
+the free area. Two free polygons that meet near a corner then took
+elements 0.415 um apart corner to corner (Metal3 at (1663.36, 1573.41)
+um). Commit a881806 puts the element and its space on the right and top
+into the box that must lie in the free area, as the release fill does,
+which keeps the space between elements of neighbouring polygons and of
+the next size, and sets the space to 0.45 um. Each element then needs more
+room, so the whole 10 um halo gives its fill up and is filled again
+closely. A KLayout probe (not a project check) over the change's area,
+(900, 900) to (2100, 2100) um, finds the seven fill-to-fill spaces under
+0.42 um on the 52aaaf1 GDS and none on a881806's, and no fill nearer than
+0.42 um to metal on either. Metal2 coverage, the same probe's sum of
+Metal2 and its fill over an 800 um window (it gives 24.77% for R024's GDS
+in the window from (800, 1200) um, as the sign-off deck did):
+
+=====================================  ==========  ==========
+window from                            52aaaf1     a881806
+=====================================  ==========  ==========
+(800, 800) um                          25.08%      25.61%
+(800, 1200) um                         25.51%      26.08%
+=====================================  ==========  ==========
+
+The DEF and netlist of a881806 are those of 52aaaf1. Run R028 judges the
+a881806 GDS.
