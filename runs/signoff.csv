@@ -40,7 +40,7 @@ cinnabar_eco2,bench_full_end_ns,1.00489e+07
 cinnabar_eco2,bench_full_start_ns,1.00129e+07
 cinnabar_eco2,bench_idle_end_ns,9.03703e+06
 cinnabar_eco2,bench_idle_start_ns,8.88523e+06
-cinnabar_eco2,cell_area_um2,663033
+cinnabar_eco2,cell_area_um2,663098
 cinnabar_eco2,core_area_um2,2.77892e+06
 cinnabar_eco2,die_area_um2,5.65488e+06
 cinnabar_eco2,excepted_endpoints,12106
@@ -48,8 +48,8 @@ cinnabar_eco2,exceptions,50
 cinnabar_eco2,hold_slack_ns,0.061937
 cinnabar_eco2,max_delays_ns,178.474
 cinnabar_eco2,period_ns,8.474
-cinnabar_eco2,power_mw,42.5908
-cinnabar_eco2,setup_slack_ns,0.589078
+cinnabar_eco2,power_mw,42.5904
+cinnabar_eco2,setup_slack_ns,0.659679
 cinnabar_eco2,synth_cells,27293
 cinnabar_eco2,timed_endpoints,64916
-cinnabar_eco2,wire_length_um,2.6255e+06
+cinnabar_eco2,wire_length_um,2.62521e+06
