@@ -156,7 +156,8 @@ signoff: $(GDS_STAMP) $(ECO_GDS_STAMP) $(ECO2_GDS_STAMP) $(R15_RTL_STAMP) $(R15_
 	    $(MAKE) -k -j2 eco-own-checks eco-final-simulations || status=1; \
 	    signoff run signoff/cinnabar_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) -k -j2 eco2-own-checks eco2-final-simulations || status=1; \
-	    $(MAKE) -k eco2-plan-proof eco2-report || status=1; exit $$status
+	    $(MAKE) -k eco2-plan-proof eco2-report || status=1; \
+	    $(MAKE) -k drc-extra-eco2 || status=1; exit $$status
 
 .PHONY: signoff
 
