@@ -25,3 +25,5 @@ R023,f7b9c07 (main checkout; release 1.4 layout of R021),extra DRC rules on the 
 R024,a5a9a64 then 1bc6a06 (fresh clone; locked limits beside it),make signoff --record: all three layouts; release 1.3 and release 1.5 signed off by hand after the make process was stopped,+0.589,0.000,+0.062,0,DRC fail (M2Fil.h),663033,"release 1.3: DEFs of 1.3 and 1.4 identical to R021, SIGNOFF PASS 29; release 1.5: SIGNOFF FAIL on DRC alone (Metal2 density in two windows), 29 passed, frozen/equiv/rtl/bench/mutants 26 of 30/LVS pass, 42.59 mW; final-netlist simulations, scan_out run, mask comparison and graft proof pass"
 R025,61f7611 (main checkout; release 1.5 layout of R024 with the refilled GDS),sign-off DRC and LVS of the refilled release 1.5 GDS,+0.589,0.000,+0.062,0,DRC fail (M2Fil.h),663033,"Metal2 density: one of R024's two 800 um windows still under 25%; LVS 26 of 26, antenna pass; 30 min"
 R026,52aaaf1 and 01e4f0d (main checkout),release 1.5 layout with clock buffers beside the new gates and denser halo fill; part of the sign-off and the own checks,+0.660,0.000,+0.062,0,DRC pass,663098,"12 of 13 part-run checks pass (goals err only on the bench figure that the part run leaves out); DRC (Metal2 density) and LVS 26 of 26 pass; own clock slew 0.296 ns at most in every mode and corner; 768 cells added, 1,932 nets routed or rewired, 1,299 with changed wires; 37 min, 11.0 GB peak"
+R027,52aaaf1 (fresh clone; locked limits beside it),make signoff --record: releases 1.3 and 1.4 and 1.5 built and signed off in one piece,+0.660,0.000,+0.062,0,DRC pass,663098,"DEFs of 1.3 and 1.4 identical to R021; SIGNOFF PASS cinnabar 29, cinnabar_eco1 30, cinnabar_eco2 30; release 1.5 own checks (clock slew 0.296 ns at most), simulations, scan_out run, mask comparison and graft proof pass; 4 h 19 min"
+R028,3e0a231 (main checkout; release 1.5 DEF of R027 with the mended fill of a881806),release run of release 1.5 and its hand-off views,+0.660,0.000,+0.062,0,DRC pass,663098,"SIGNOFF PASS cinnabar_eco2 31, record 20 of 20; extra DRC rules pass (863 rules and density); make handoff-eco2 built every view; GDS identical to the one rebuilt in R027's clone at 360253f; 57 min"
