@@ -33,25 +33,27 @@ TopVia1, TopMetal1, TopVia2, TopMetal2, the Activ and GatPoly fill and the
 seal ring are unchanged (Floorplan chapter, section Functional change of
 release 1.5).
 
-Run R024 rebuilt all three layouts from a fresh clone with an empty build
-folder (release 1.3's DEF identical to R013's, R019's and R021's, release
-1.4's to R021's) and signed off release 1.3 again (SIGNOFF PASS, 29 checks).
-The sign-off of release 1.5 passes 29 checks: the frozen check (no release
-cell moved, removed or resized, the new clock cells excepted), the proofs
-of the netlist against the patched synthesis and the patched RTL, the
-patched bench with every new check, coverage, the mutant bars (26 of 30 and
-14 of 20), timing in every mode and corner, LVS, IR drop and the goals. It
-fails DRC on the Metal2 density rule M2Fil.h in two 800 um windows, where
-the change's metal fill had left 24.77% against 25%. The fill step now keeps
-every fill element that no changed shape comes near (commit 61f7611), and
-on that GDS run R025 passes LVS but still fails M2Fil.h in one window.
-Release 1.5 is therefore not signed off yet: denser fill there, a whole
-sign-off run, the release run and its hand-off views remain (README,
-status). The final-netlist BIST and boundary-register simulations with and
-without SDF, the ``scan_out`` run, the mask comparison, the graft proof and
-the own checks pass on release 1.5 (R024), but for the own clock-slew check:
-the feeds from the four new clock gates to their group buffers reach
-0.51 ns at the slow corner against 0.35 ns.
+Run R027, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 52aaaf1 with an empty build folder and the locked limits beside it,
+rebuilt all three layouts (release 1.3's and 1.4's DEFs identical to
+R021's) and gave SIGNOFF PASS for release 1.3 (29 checks), release 1.4 (30)
+and release 1.5 (30): the frozen check (no release cell moved, removed or
+resized, the new clock cells excepted), the proofs of the netlist against
+the patched synthesis and the patched RTL, the patched bench with every new
+check, coverage, the mutant bars (26 of 30 and 14 of 20), timing in every
+mode and corner, DRC, LVS, IR drop and the goals. Release 1.5's own checks,
+final-netlist BIST and boundary-register simulations with and without SDF,
+``scan_out`` run, mask comparison and graft proof pass. Against run R024
+each new clock gate drives its group buffers through a buffer beside it,
+which mends the own clock-slew check (0.51 ns there, 0.296 ns at most now,
+on a release 1.4 buffer), and the change's metal fill is closer, which
+lifts Metal2 over its 25% floor in every 800 um window. The kit's extra DRC
+rules then found seven fill-to-fill spaces of 0.415 um in that fill (run
+R026); commit a881806 mends the fill, changing the GDS alone. Run R028, the
+release run on the mended GDS (main checkout, commit 3e0a231, DEF and
+netlist those of R027): SIGNOFF PASS with 31 checks, record 20 of 20. The kit's extra DRC rules pass on
+that GDS, and ``make handoff-eco2`` built the hand-off views of release 1.5
+there.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +61,7 @@ the feeds from the four new clock gates to their group buffers reach
 
    * - figure
      - release 1.4 (R021)
-     - release 1.5 (R024)
+     - release 1.5 (R027)
      - target
    * - ``BLOCK_CYCLES`` above 2.5 MS/s
      - restarts with the next block
@@ -79,24 +81,24 @@ the feeds from the four new clock gates to their group buffers reach
      - at most 42.7 mW
    * - setup and hold slack, func, mbist and bscan
      - +0.930, +0.062 ns
-     - +0.589, +0.062 ns
+     - +0.660, +0.062 ns
      - 0
    * - setup and hold slack, shift
      - +3.870, +0.062 ns
-     - +3.197, +0.062 ns
+     - +2.935, +0.062 ns
      - 0
    * - cells added, removed, resized, moved
      - 0, 0, 0, 0
-     - 763, 0, 0, 0
-     - at most 763, 0, 0, 0
+     - 768, 0, 0, 0
+     - at most 768, 0, 0, 0
    * - decap and fill cells that gave way
      - .
-     - 1,298 (564 placed again)
+     - 1,300 (569 placed again)
      - .
    * - nets routed or rewired (frozen count)
      - 14
-     - 1,925 (1,297)
-     - at most 1,925
+     - 1,932 (1,299)
+     - at most 1,932
    * - scan chains
      - 1,070, 1,071, 1,070, 1,070
      - 1,087, 1,088, 1,088, 1,088
@@ -107,11 +109,11 @@ the feeds from the four new clock gates to their group buffers reach
      - 1.6%
    * - DRC, LVS
      - pass, 26 of 26
-     - M2Fil.h in two windows, 26 of 26
+     - pass, 26 of 26
      - clean
    * - mutants, bench time
      - 26 of 30, 14 of 20; 75 s
-     - 26 of 30, 14 of 20; 110 s
+     - 26 of 30, 14 of 20; 97 s
      - 26 and 14; 40 s note
 
 Releases 1.4 and 1.3 stay buildable: ``make signoff`` at this commit builds

@@ -635,5 +635,5 @@ valid hold stuck at 0 (the one new survivor of the first draw)
 ``block_queue`` fails with ``ping 1 starboard block 1: BLOCK_CYCLES 3556,
 expected 7368``. On the release 1.5 configuration the bench catches 26 of
 30 mutants over all modules and 14 of 20 in control logic, covers 99.5% of
-lines and 98.9% of branches, and its ten runs take 110 s beside the rest of
-the run (R024).
+lines and 98.9% of branches, and its ten runs take 97 s beside the rest of
+the run (R027; 110 s in R024).

@@ -17,49 +17,47 @@ The picture is the routed layout of releases 1.1 to 1.4 (runs R013, R017,
 R019 and R021): the staging SRAMs on the west edge, the four engine banks
 around the butterfly channel in the middle, the replica memory on the south
 edge, the line memories and the gain memory on the north and east edges,
-inside the 74-pad ring. Release 1.5 adds 763 cells north of the engine
+inside the 74-pad ring. Release 1.5 adds 768 cells north of the engine
 banks, whose nets are drawn in
-[doc/eco_functional.png](doc/eco_functional.png); the metal change of
+[doc/eco_functional.png](doc/eco_functional.png) (the release 1.5 DEF of
+run R027); the metal change of
 release 1.4 is in [doc/eco_scan_out.png](doc/eco_scan_out.png).
 
-**Status: release 1.5 built and judged, not signed off yet; release 1.4
-signed off.** Release 1.5 is a functional change of the release 1.4
-layout on new base layers. It closes review items R4-1 and R4-2:
-`BLOCK_CYCLES` now times every block from its own completion at any sample
-rate (three timers a side), both line headers of a ping carry the ping's
-own number also when its starboard block 0 was dropped, and `ID` and the
-IDCODE carry revision 2 (0x524C5002, 0x2C1AB001). The RTL and bench changes
-are patches in `eco/` applied to copies; the netlist change is the patched
-synthesis's cones grafted onto the release 1.4 layout (763 cells added into
-decap space, no release cell moved, removed or resized, four balanced
-chains of 1,087 and 1,088 flops, 1,925 nets routed or rewired), proved
-equal to the patched synthesis and, by the sign-off command, to the patched
-RTL ([doc/floorplan.rst](doc/floorplan.rst), section Functional change of
-release 1.5; [doc/release.rst](doc/release.rst)).
+**Status: release 1.5 signed off (runs R027 and R028); releases 1.4 and 1.3
+signed off again in R027.** Release 1.5 is a functional change of the
+release 1.4 layout on new base layers. It closes review items R4-1 and
+R4-2: `BLOCK_CYCLES` now times every block from its own completion at any
+sample rate (three timers a side), both line headers of a ping carry the
+ping's own number also when its starboard block 0 was dropped, and `ID` and
+the IDCODE carry revision 2 (0x524C5002, 0x2C1AB001). The RTL and bench
+changes are patches in `eco/` applied to copies; the netlist change is the
+patched synthesis's cones grafted onto the release 1.4 layout (768 cells
+added into decap space, no release cell moved, removed or resized, four
+balanced chains of 1,087 and 1,088 flops, 1,932 nets routed or rewired),
+proved equal to the patched synthesis and, by the sign-off command, to the
+patched RTL ([doc/floorplan.rst](doc/floorplan.rst), section Functional
+change of release 1.5; [doc/release.rst](doc/release.rst)).
 
-Run R024 rebuilt all three releases from a fresh clone (release 1.3 and 1.4
-DEFs identical to R021's) and signed off release 1.3 again. Release 1.5's
-sign-off passes 29 checks, among them frozen, equivalence, RTL, bench,
-coverage, mutants (26 of 30 and 14 of 20), timing in all modes and corners
-(setup +0.589 ns, hold +0.062 ns), LVS, IR drop and the goals (42.59 mW),
-and fails DRC on Metal2 density (rule M2Fil.h, 24.77% against 25% in two
-800 um windows), because the change's metal fill was sparser than the
-release's. The fill step now keeps every fill element that no changed shape
-comes near (commit 61f7611); on that GDS run R025 passes LVS and fails
-M2Fil.h in one of the two windows
-([runs/R024-release-1.5-record.rst](runs/R024-release-1.5-record.rst)).
-Open for release 1.5: Metal2 density in one window, the own clock-slew
-check (0.51 ns against 0.35 ns on the new gated-clock feeds), a whole
-sign-off run once both are mended, the release run, its hand-off views and
-the kit's extra DRC rules. The final-netlist BIST
-and boundary-register simulations with and without SDF, the `scan_out` run
-on the release 1.5 netlist and the mask comparison against release 1.4 pass
-(R024).
+Run R027 (`make signoff SIGNOFF_FLAGS=--record`, fresh clone of commit
+52aaaf1, empty build folder, locked limits beside it) rebuilt all three
+layouts, release 1.3's and 1.4's DEFs identical to R021's, and gave
+SIGNOFF PASS for release 1.3 (29 checks), release 1.4 (30) and release 1.5
+(30). Release 1.5's own checks, final-netlist BIST and boundary-register
+simulations with and without SDF, `scan_out` run, mask comparison, graft
+proof and ECO report pass. The kit's extra DRC rules then found seven
+fill-space markers in the change's fill (run R026); commit a881806 mends the
+fill, which changes the GDS alone (DEF and netlist identical). R028 ran the
+release run on the mended GDS in the main checkout at commit 3e0a231, whose
+layout files are a881806's and whose release 1.5 DEF is R027's:
+SIGNOFF PASS with 31 checks, record 20 of 20. The kit's extra DRC rules pass on that GDS (863 rules and
+density), and `make handoff-eco2` built release 1.5's hand-off views there
+(R028).
 
-Release 1.4 (commit fd29b24, runs R021 to R023), release 1.3 (commit
-4948b5b, runs R019 and R020) and release 1.0 (commit 19e45a1, runs R010 and
-R011) are signed off; releases 1.1 (commit 06ea8d2) and 1.2 (commit 4fdf972)
-are not, on the mutant bar. `git checkout fd29b24 && make signoff` rebuilds
+Release 1.5 (commit 3e0a231, runs R027 and R028), release 1.4 (commit
+fd29b24, runs R021 to R023), release 1.3 (commit 4948b5b, runs R019 and
+R020) and release 1.0 (commit 19e45a1, runs R010 and R011) are signed off; releases 1.1 (commit 06ea8d2) and 1.2 (commit 4fdf972)
+are not, on the mutant bar. `git checkout 3e0a231 && make signoff` rebuilds
+release 1.5 with releases 1.3 and 1.4 on the way, `git checkout fd29b24 && make signoff` rebuilds
 release 1.4 and `git checkout 4948b5b && make signoff` release 1.3, and so
 on for the others ([doc/release.rst](doc/release.rst)). `make signoff` at
 this commit builds release 1.3, release 1.4 and release 1.5 and runs their
@@ -73,7 +71,9 @@ signed off in that run) and from R022, the release run on the release 1.4
 layout, unless a row names another run. Release 1.3's figures are those of
 R019 and R020 (the same in R021), and the figures of releases 1.0 to 1.3 are
 in [doc/release.rst](doc/release.rst). The last rows give release 1.5 from
-run R024 (fresh clone of commit a5a9a64, brought to 1bc6a06 for the bench).
+run R027 (fresh clone of commit 52aaaf1, `make signoff SIGNOFF_FLAGS=--record`)
+and R028 (the release run on the mended GDS of commit 3e0a231, whose DEF and
+netlist are R027's).
 
 | target | specification | measured | judged by |
 |---|---|---|---|
@@ -105,14 +105,17 @@ run R024 (fresh clone of commit a5a9a64, brought to 1bc6a06 for the bench).
 | bench time | all runs under the sign-off command's note of 40 s | **75 s** for the ten runs beside the rest of the run (78 s in R019; 58 s on an idle machine at commit 5c1270f, before the block_time case added about 2 s) | sign-off bench, R021 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic, by the design's bench | 26 of 30, 14 of 20 (release 1.2: 25 and 14; release 1.1: 23 and 14) | sign-off mutants, R021 |
 | sign-off | SIGNOFF PASS | release 1.4: SIGNOFF PASS, 30 checks passed (R021); with `--release` SIGNOFF PASS, 31 checks passed, record within bounds (R022). Release 1.3 in the same run: SIGNOFF PASS, 29 checks | sign-off command, R021 and R022 |
-| release 1.5: `BLOCK_CYCLES` | every block from its own completion to its last line-memory write, at any rate (Interface chapter) | every count of `block_time` and `block_queue` exact, three blocks of a side in flight reached on both sides | patched bench, R024 |
-| release 1.5: header ping number | the ping's own, also without starboard block 0 | 0, 1 and 2 in both headers of the overrun case's pings | patched bench, R024 |
-| release 1.5: `ID`, IDCODE | 0x524C5002, 0x2C1AB001 | read over SPI and JTAG on RTL and netlist; BSDL version 0010 | patched bench and BIST bench, R024 |
-| release 1.5: frozen layout | release 1.4's placement, pins, outline, clock tree (new clock cells excepted), top metals; no release cell moved, removed, resized | 763 cells added, 0 moved, removed or resized, 1,297 nets with new wires | sign-off frozen and goals, R024 |
-| release 1.5: timing | as release 1.4 | setup +0.589 ns (reset recovery into the new timer flops), hold +0.062 ns, shift +3.197 ns | sign-off slack, R024 |
-| release 1.5: power | at most 42.7 mW | 42.59 mW | sign-off power and goals, R024 |
-| release 1.5: DRC | clean | M2Fil.h in two 800 um windows (24.77% against 25%) in R024; R025 on the refilled GDS: one window still under 25%, LVS 26 of 26 | sign-off drc, R024 and R025 |
-| release 1.5: sign-off | SIGNOFF PASS | SIGNOFF FAIL on DRC alone, 29 checks passed (R024) | sign-off command, R024 |
+| release 1.5: `BLOCK_CYCLES` | every block from its own completion to its last line-memory write, at any rate (Interface chapter) | every count of `block_time` and `block_queue` exact, three blocks of a side in flight reached on both sides | patched bench, R027 |
+| release 1.5: header ping number | the ping's own, also without starboard block 0 | 0, 1 and 2 in both headers of the overrun case's pings | patched bench, R027 |
+| release 1.5: `ID`, IDCODE | 0x524C5002, 0x2C1AB001 | read over SPI and JTAG on RTL and netlist; BSDL version 0010 | patched bench and BIST bench, R027 |
+| release 1.5: frozen layout | release 1.4's placement, pins, outline, clock tree (new clock cells excepted), top metals; no release cell moved, removed, resized | 768 cells added, 0 moved, removed or resized, 1,299 nets with new wires | sign-off frozen and goals, R027 |
+| release 1.5: timing | as release 1.4 | setup +0.660 ns (the new timers' own count), hold +0.062 ns, shift +2.935 ns (reset recovery into a new timer flop) | sign-off slack, R027 |
+| release 1.5: power | at most 42.7 mW | 42.59 mW | sign-off power and goals, R027 |
+| release 1.5: clock-path transition | at most 0.35 ns on every clock pin | 0.296 ns at most (slow), on a release 1.4 buffer; the new gated clocks under it | own clock-slew check, R027 |
+| release 1.5: spares, decap, idle power, scan | as release 1.4 | spares 133.1 um and 1.38%; decap 95.2%; idle 2.534 mW, 10.2%; chains of 1,087 and 1,088 flops flushed | own checks, R027 |
+| release 1.5: bench, mutants, coverage | as release 1.4 | 97 s; 26 of 30 and 14 of 20; 99.5% of lines, 98.9% of branches | sign-off bench, mutants and coverage, R027 |
+| release 1.5: DRC, extra rules, LVS | clean | DRC and density pass (Metal2 25.61% in its weakest 800 um window by a KLayout probe, R026); the kit's extra rules pass on the mended fill; LVS 26 of 26 | sign-off drc and lvs, R027 and R028; make drc-extra-eco2, R028 |
+| release 1.5: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (R027); release run SIGNOFF PASS, 31 checks, record within bounds (R028) | sign-off command, R027 and R028 |
 
 ## Building and testing
 
@@ -135,7 +138,7 @@ run in `make signoff`. `.ci/run` installs what it needs and calls it.
 | command | result |
 |---|---|
 | `make gds` | the layout from synthesis to GDS with seal ring and fill, in `build/cinnabar/` (about 12 minutes) |
-| `make signoff` | `make gds`, `make eco-gds` and `make eco2-gds`, then for release 1.3, release 1.4 and release 1.5 in turn the whole sign-off command (`signoff/cinnabar.toml`, `signoff/cinnabar_eco1.toml`, `signoff/cinnabar_eco2.toml`), the own checks and the final-netlist simulations, the `scan_out` runs and mask comparisons, the graft proof and the ECO report; `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff` | `make gds`, `make eco-gds` and `make eco2-gds`, then for release 1.3, release 1.4 and release 1.5 in turn the whole sign-off command (`signoff/cinnabar.toml`, `signoff/cinnabar_eco1.toml`, `signoff/cinnabar_eco2.toml`), the own checks and the final-netlist simulations, the `scan_out` runs and mask comparisons, the graft proof, the ECO report and the kit's extra DRC rules on release 1.5; `SIGNOFF_FLAGS=--record` or `--release` |
 | `make eco2-gds` | the release 1.5 layout: the patched RTL synthesized (`make r15-synth`), the graft plan (`make eco2-plan`), the change on the release 1.4 layout and its GDS in `build/cinnabar_eco2/` |
 | `make eco2-plan-proof`, `make eco2-report`, `make eco2-picture` | the graft plan proved on the release synthesis; the ECO report; the picture of the change's nets |
 | `make eco2-own-checks`, `make eco2-final-simulations`, `make drc-extra-eco2`, `make handoff-eco2` | the own checks, final-netlist simulations, `scan_out` run and mask comparison of release 1.5; the kit's extra DRC rules; its hand-off views |
@@ -173,6 +176,8 @@ Release 1.4 is handed off from `build/cinnabar_eco/` in the same way:
 LVS netlist of the `cinnabar_eco1` sign-off run, writes its LEF, CDL,
 Liberty and SDC in `build/cinnabar_eco/handoff/`, and writes the pad map and
 BSDL there, which must equal release 1.3's committed pad map.
+Release 1.5 is handed off from `build/cinnabar_eco2/` by `make handoff-eco2`
+in the same way, with its own BSDL (IDCODE 0x2C1AB001).
 
 No view is committed; each is rebuilt from the committed sources.
 
@@ -180,28 +185,28 @@ No view is committed; each is rebuilt from the committed sources.
 
 [runs/](runs/) holds the table of runs and a record of each run that decided
 something, with excerpts of the sign-off reports. No item is pending in
-any configuration; release 1.5's DRC failure in R024 is open, as the
-status says. The Design review chapter lists the review findings,
-those of releases 1.1, 1.2 and 1.4 included (R5-1 for the scan outputs), with
-what covers each.
+any configuration. The Design review chapter lists the review findings,
+those of releases 1.1, 1.2, 1.4 and 1.5 included (R5-1 for the scan
+outputs, R6-1 to R6-6 for release 1.5's plan and runs), with what covers
+each.
 
 Left open or noted:
 
-- Release 1.5's own clock-slew check fails: the feeds from its four new
-  clock gates to their group buffers reach 0.51 ns at the slow corner
-  against 0.35 ns (8 pins, R024); the sign-off command's clock check
-  passes. Idle power 2.534 mW (10.2%), spares 133.1 um and 1.38%, decap
-  95.2%, scan shift through 1,087 and 1,088 flops, four-state reset and
-  TopMetal2 spacing pass.
-- Release 1.5: Metal2 density fails in one 800 um window (R025); the
-  release run, the hand-off views and the kit's extra DRC rules are not
-  run yet. The
-  change leaves the release 1.4 logic whose outputs it bypasses in place:
-  25 nets keep a driver and lose every load. Two of the four new chain
-  runs hang 223 and 551 um from their chain's link, behind lockup latches.
-  A ping that loses both of its block 0s still carries an earlier ping's
-  number (Interface chapter). The graft plan's list of changed registers
-  is written from the RTL patch and shown complete by the graft proof.
+- Release 1.5 leaves the release 1.4 logic whose outputs it bypasses in
+  place: 25 nets keep a driver and lose every load. Two of the four new
+  chain runs hang 223 and 551 um from their chain's link, behind lockup
+  latches. A ping that loses both of its block 0s still carries an earlier
+  ping's number (Interface chapter). The graft plan's list of changed
+  registers is written from the RTL patch and shown complete by the graft
+  proof.
+- Release 1.5's sign-off with `--record` (R027) judged the GDS of commit
+  52aaaf1, whose halo fill broke the kit's extra fill-space rules at seven
+  places (R026); the release run (R028) judged the mended GDS of
+  commit 3e0a231, with the same DEF and netlist, in the main checkout
+  rather than in R027's clone. The Metal2 density margin
+  in the weakest 800 um window is 0.61%.
+- Release 1.5's bench takes 97 s for its ten runs beside the rest of the
+  sign-off run (R027), over the sign-off command's note of 40 s.
 
 - The mutant survivors: 4 of 30 over all modules and 6 of 20 in control
   logic (R019, the same in R021), each of which changes no output under any input that the
@@ -222,12 +227,11 @@ Left open or noted:
 - The `overrun` run holds fixed sample positions for its two MBIST holds and
   its `GATE` write, made for block times of 5,400 to 5,720 cycles; it fails
   outside them, and the case must then be made again.
-- Above 2.5 MS/s `BLOCK_CYCLES` can read less than the largest block time,
-  because each side has one timer (review item R4-1, now compared by the
-  `block_time` case), and a ping that loses its starboard block 0 to a hold
-  carries the ping number of the last ping that kept it (R4-2, now judged by
-  the `overrun` run). Both are stated in the Interface chapter and stay open
-  for a later RTL change.
+- In releases 1.0 to 1.4, above 2.5 MS/s `BLOCK_CYCLES` can read less than
+  the largest block time, because each side has one timer (review item
+  R4-1), and a ping that loses its starboard block 0 to a hold carries the
+  ping number of the last ping that kept it (R4-2). Both are stated in the
+  Interface chapter for those releases and closed in release 1.5.
 - The BIST read path from `A_BIST_CLK` is timed by nothing: the SRAM
   Liberty has no arc from it to `A_DOUT`. The SDF simulation of BIST gives it
   the functional read's delay (at least 1.86 ns at the fast corner), against
