@@ -30,22 +30,6 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 figure = "power_mw"
 max = 48.0
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "bscan"
-sdc = ["constraints/bscan.sdc"]
-
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -57,11 +41,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-[[timing.clock]]
-name = "line_phase"
-modes = ["func", "mbist", "bscan"]
-period_ns = 33.896
-uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = "tck"

@@ -13,6 +13,29 @@ synth = "$r15/synth/cinnabar.v"
 def = "$build/final/cinnabar.def"
 gds = "$build/final/cinnabar.gds"
 
+# release 1.3's four modes at 118 MHz, and the line port's output phase
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "bscan"
+sdc = ["constraints/bscan.sdc"]
+
+[[timing.clock]]
+name = "line_phase"
+modes = ["func", "mbist", "bscan"]
+period_ns = 33.896
+uncertainty_ns = [0.05, 0.25]
+
 [frozen]
 start = "$start/final/cinnabar.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
