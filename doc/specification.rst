@@ -8,7 +8,9 @@ each line from slant range to ground range, and sends one 8-bit line per side
 per ping to the host. The host configures the chip over SPI, and production
 tests the towfish board through the TAP. The chip is one level, ``cinnabar``,
 laid out flat with 74 pads, eleven single-port SRAMs and about 31,000 standard
-cells, and its core clock runs at 118 MHz.
+cells. Its core clock runs at 118 MHz in releases 1.0 to 1.5 and at 130 MHz
+in the 130 MHz grade (release 2.0), which has release 1.5's function on a
+layout of its own (section Clocking, subsection The 130 MHz grade).
 
 What is seen at the pins and registers is specified in the Interface chapter,
 and the arithmetic is fixed to the bit in the Signal processing chapter. This
@@ -40,7 +42,8 @@ has 0.25 ns of setup and 0.05 ns of hold uncertainty, and 5% OCV is applied.
      - ``clk`` at 40 ns driving every scanned flop, for shift and for capture
    * - ``mbist``
      - ``test_mode`` = 0
-     - the BIST controller, the collars and the SRAM BIST pins at 118 MHz
+     - the BIST controller, the collars and the SRAM BIST pins at ``clk``
+       (118 MHz, 130 MHz in the 130 MHz grade)
    * - ``bscan``
      - ``test_mode`` = 0
      - the TAP and the boundary register at ``tck``, and the EXTEST paths to
@@ -181,14 +184,15 @@ chapter, section Samples and framing.
 The starboard offset is required. When a block completes, the next sample of
 that side is written one sample period later to the address of the block's
 oldest sample. The engine must therefore start the block within one sample
-period (47 ``clk`` cycles at 2.5 MS/s) and read it oldest first, at one sample
-a cycle against one write every 47 cycles. If both sides completed in the same
-sample period, one of them would wait for the other's whole block and lose its
-oldest samples. With the offset, blocks of the two sides complete alternately
-129 and 128 sample periods apart. The shorter gap is 128 periods of 400 ns,
-51.2 us or 6,041 ``clk`` cycles, and the engine's budget of 6,000 cycles a
-block fits in it, so the engine is free again before the other side's next
-block completes.
+period (47 ``clk`` cycles at 2.5 MS/s and 118 MHz) and read it oldest first, at
+one sample a cycle against one write every 47 cycles. If both sides completed
+in the same sample period, one of them would wait for the other's whole block
+and lose its oldest samples. With the offset, blocks of the two sides complete
+alternately 129 and 128 sample periods apart. At 2.5 MS/s and 118 MHz the
+shorter gap is 128 periods of 400 ns, 51.2 us or 6,041 ``clk`` cycles, and the
+engine's budget of 6,000 cycles a block fits in it, so the engine is free again
+before the other side's next block completes. The same arithmetic for 2.75 MS/s
+at 130 MHz is in section Clocking, subsection The 130 MHz grade.
 
 A ping spans 2,439 samples, since the last starboard block (b = 1927) completes
 at x[2438]. This is also the shortest ping period. An ``smp_ping`` that comes
@@ -225,24 +229,26 @@ Staging and block sequencing
 ----------------------------
 
 The sample port carries one 16-bit word per ``smp_clk`` cycle, so at 20 MHz it
-can deliver 5 MS/s per side, twice the sustained 2.5 MS/s. The ``smp_clk``
-domain only captures words. The FIFO into ``clk`` is read one word a cycle, six
-times faster than words can arrive, so its depth only has to cover the round
-trip through the pointer synchronizers, about four words, and eight entries
-are used. Sample assembly, ping acceptance and the staging writes all happen
-at ``clk``.
+can deliver 5 MS/s per side, twice the 2.5 MS/s sustained at 118 MHz and 1.8
+times the 2.75 MS/s of the 130 MHz grade. The ``smp_clk`` domain only captures
+words. The FIFO into ``clk`` is read one word a cycle, six times faster than
+words can arrive, so its depth only has to cover the round trip through the
+pointer synchronizers, about four words, and eight entries are used. Sample
+assembly, ping acceptance and the staging writes all happen at ``clk``.
 
 A sample write takes its staging memory in the cycle in which it is made. An
 engine read of the same memory in that cycle is not acknowledged and is issued
 again in the next cycle. A side's staging memory takes one write a sample
 period, and a load lasts about 530 cycles, which is 11.2 sample periods at
-2.5 MS/s, so at most 12 reads of a load are displaced.
+2.5 MS/s and 118 MHz, and also at 2.75 MS/s and 130 MHz, so at most 12 reads
+of a load are displaced.
 
 A completed block raises ``blk_req`` and waits until the engine takes it.
 Blocks waiting on both sides are served in completion order. A block that
 completes while the same side's previous block is still waiting replaces it and
-sets ``FLAGS.BLOCK_DROP``. At 2.5 MS/s or less this does not happen, because
-each block is taken within a few cycles of its completion.
+sets ``FLAGS.BLOCK_DROP``. At 2.5 MS/s or less, or 2.75 MS/s or less in the
+130 MHz grade, this does not happen, because each block is taken within a few
+cycles of its completion.
 
 Engine
 ------
@@ -339,9 +345,11 @@ replica product.
    * - 9
      - bank write
 
-A 256-deep macro leaves about 2.3 ns of the 8.474 ns period after its 5.3 ns
-clock-to-output time, and a 512-deep macro (staging, replica, line memories)
-leaves 1.1 ns or less after up to 6.4 ns. Their outputs go straight into the
+At 8.474 ns (releases 1.0 to 1.5) a 256-deep macro leaves about 2.3 ns of the
+period after its 5.3 ns clock-to-output time, and a 512-deep macro (staging,
+replica, line memories) leaves 1.1 ns or less after up to 6.4 ns. At the 130
+MHz grade's 7.692 ns these margins shrink to about 1.6 ns and 0.25 ns (section
+Clocking, subsection The 130 MHz grade). Their outputs go straight into the
 wrapper's register for that reason. The twiddle and replica reads are issued so
 that their data arrive with the operands in cycle 3.
 
@@ -481,7 +489,9 @@ without arbitration and without stalling the engine.
 A new ping's blocks are written into a line memory that the resampler may still
 be reading for the previous ping. A write at slant range r is correct once the
 resampler has passed r or finished that side. At ping periods of 2,439 samples
-or more and 2.5 MS/s or less this always holds. The first write of a ping
+or more and 2.5 MS/s or less this always holds at 118 MHz, and at 2.75 MS/s
+or less in the 130 MHz grade, whose sample period of 47.3 ``clk`` cycles is no
+shorter than the 47.2 cycles of 2.5 MS/s at 118 MHz. The first write of a ping
 comes at least 383 sample periods (18,000 cycles) after the previous ping's
 last sample, when its starboard block 0 completes. By then the port line has
 been sent, and the starboard line is more than 400 samples into its output,
@@ -543,24 +553,27 @@ it with ``clk``, so the output registers shift like the other scanned flops.
 The constraints give the phase clock as ``line_phase``, generated from
 ``clk`` with that waveform at the mux output.
 
-Data then change one ``clk`` period after ``line_clk`` rises and have
-33.896 - 8.474 = 25.4 ns, less the difference between the phase clock's path
-to the data pads and the divider's path to the ``line_clk`` pad, before the
-next rising edge. The host needs 15 ns, which leaves 10.4 ns for that
-difference. Both paths end in the same output pad cell, so the difference is
-mainly the phase clock's tree against the divider. The hold margin at the host
-is about 8.5 ns. The ten output registers sit beside the east pads on one
-leaf of the phase clock.
+At 118 MHz (releases 1.0 to 1.5) data then change one ``clk`` period after
+``line_clk`` rises and have 33.896 - 8.474 = 25.4 ns, less the difference
+between the phase clock's path to the data pads and the divider's path to the
+``line_clk`` pad, before the next rising edge. The host needs 15 ns, which
+leaves 10.4 ns for that difference. Both paths end in the same output pad cell,
+so the difference is mainly the phase clock's tree against the divider. The
+hold margin at the host is about 8.5 ns. The ten output registers sit beside
+the east pads on one leaf of the phase clock. The budget at 130 MHz is derived
+in section Clocking, subsection The 130 MHz grade.
 
 A register on ``clk`` with an enable would be launched by any ``clk`` edge in
 the timing analysis and would be timed against the next ``clk`` edge, 8.474 ns
-against the 15 ns output delay, about -6.8 ns on all ten outputs. It would need
-a multicycle pair with a written reason and a testbench assertion on the launch
-phase. The phase clock needs neither.
+against the 15 ns output delay, about -6.8 ns on all ten outputs (7.692 ns and
+about -7.6 ns at 130 MHz). It would need a multicycle pair with a written
+reason and a testbench assertion on the launch phase. The phase clock needs
+neither.
 
 A line is a 4-byte header and 2,048 sample bytes at one byte per ``line_clk``,
 so the two lines of a ping take 16,416 cycles, 14% of the shortest ping at
-2.5 MS/s (2,439 sample periods, about 115,100 cycles).
+2.5 MS/s and 118 MHz (2,439 sample periods, about 115,100 cycles), and about
+the same at 2.75 MS/s and 130 MHz (about 115,300 cycles).
 
 Host interface
 --------------
@@ -576,21 +589,21 @@ pad, its tree, the flop and the tri-state output pad (2.6 to 4.6 ns at 1 to
 setup.
 
 A frame crosses to ``clk`` by a toggle handshake. ``rlp_spi`` holds the
-command, address and write data in holding registers and flips a request
-toggle after edge 24 for a read and after edge 56 for a write. ``rlp_regs``
-sees the toggle through ``rlp_sync``, makes the access, and for a read loads
-the data into a read register that ``rlp_spi`` captures at edge 32. The eight
-dummy bits give the read 800 ns, 94 ``clk`` cycles. Of these, up to three go to
-the synchronizer, a register takes one cycle, and a memory window access ends
-within a time-out of 32 cycles, after which it returns 0. The constraints
-allow one more cycle on each of the two crossings, so the read data settle
-within 38 cycles of edge 24 and are stable for at least 470 ns before edge 32.
-Eight SCLK periods cover the 38 cycles whenever an SCLK period spans five
-``clk`` periods, the ratio that the Interface chapter requires. The capture
-at edge 32 is
-therefore a transfer of settled data and is bounded in the constraints like
-the other crossings. The write data stay in the holding registers until the
-next frame's address, at least 2.5 us later.
+command, address and write data in holding registers and flips a request toggle
+after edge 24 for a read and after edge 56 for a write. ``rlp_regs`` sees the
+toggle through ``rlp_sync``, makes the access, and for a read loads the data
+into a read register that ``rlp_spi`` captures at edge 32. The eight dummy bits
+give the read 800 ns, 94 ``clk`` cycles at 118 MHz and 104 at 130 MHz. Of
+these, up to three go to the synchronizer, a register takes one cycle, and a
+memory window access ends within a time-out of 32 cycles, after which it
+returns 0. The constraints allow one more cycle on each of the two crossings,
+so the read data settle within 38 cycles of edge 24 and are stable for at least
+470 ns before edge 32 (500 ns at 130 MHz). Eight SCLK periods cover the 38
+cycles whenever an SCLK period spans five ``clk`` periods, the ratio that the
+Interface chapter requires. The capture at edge 32 is therefore a transfer of
+settled data and is bounded in the constraints like the other crossings. The
+write data stay in the holding registers until the next frame's address, at
+least 2.5 us later.
 
 The request toggle and the holding registers are reset by ``rst_n`` alone.
 ``spi_cs_n`` high clears only the bit counter, the shift register and the MISO
@@ -610,35 +623,43 @@ Clocking
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 18 36
+   :widths: 14 26 17 17 26
 
    * - clock
      - source
-     - period
+     - period, releases 1.0 to 1.5
+     - period, 130 MHz grade
      - use
    * - ``clk``
      - pad ``clk``
      - 8.474 ns (118 MHz), 40 ns in ``shift``
+     - 7.692 ns (130 MHz) in ``func``, ``mbist`` and ``bscan``, 40 ns in
+       ``shift``
      - core
    * - ``line_clk``
      - ``clk`` / 4, generated on output port ``line_clk``
      - 33.896 ns
+     - 30.768 ns
      - forwarded with the line port
    * - ``line_phase``
      - ``clk`` / 4 from the divider in ``rlp_line_out``, rising one ``clk``
        period after ``line_clk``
      - 33.896 ns
+     - 30.768 ns
      - line port output registers
    * - ``smp_clk``
      - pad ``smp_clk``, forwarded by the front end
+     - 50 ns
      - 50 ns
      - sample capture
    * - ``spi_sclk``
      - pad ``spi_sclk``, running only inside a frame
      - 100 ns
+     - 100 ns
      - SPI frames
    * - ``tck``
      - pad ``tck``
+     - 100 ns
      - 100 ns
      - TAP and boundary register
 
@@ -791,6 +812,229 @@ Every mode's constraints set the limit with ``set_max_transition
 -clock_path``, the tree is built to it, and the clock-slew check of the
 project judges every clock pin against it on the flow's extraction.
 
+The 130 MHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a second speed grade for front ends that deliver up to
+2.75 MS/s a side. It has release 1.5's function at the pins, cycle for cycle,
+on a layout of its own. It is closed at 7.692 ns at ``slow_1p08V_125C`` with
+5% OCV and 0.25 ns of setup uncertainty, and for hold at slow and fast with
+0.05 ns. Its clocks are those of the table above, and the ``shift`` mode keeps
+``clk`` at 40 ns. The bounds that the constraints tie to the ``clk`` period
+follow it. The crossings are bounded to 7.692 ns in ``func``, ``mbist`` and
+``bscan``, the settling of ``irq`` in ``func`` and ``mbist``, and the spread
+of ``rst_n`` in every mode, ``shift`` included.
+
+Throughput
+^^^^^^^^^^
+
+At 2.75 MS/s a sample period is 363.6 ns, 47.3 ``clk`` cycles at 130 MHz, so
+a completed block must be started within 47 cycles, as at 2.5 MS/s and
+118 MHz. The shorter gap between the completions of the two sides, 128 sample
+periods, is 46.5 us or 6,050 ``clk`` cycles, and the budget of 6,000 cycles a
+block fits in it. The budget allows 128 x 130 / 6,000 = 2.77 MS/s a side at
+130 MHz, against 2.52 MS/s at 118 MHz. Block times are counted in ``clk``
+cycles and are those of release 1.5.
+
+Macro reads
+^^^^^^^^^^^
+
+Each macro read goes straight into the wrapper's read data register, an
+``sg13g2_sdfrbp_1`` with about 0.33 ns of setup at slow. The table takes the
+kit's Liberty delay from ``A_CLK`` to ``A_DOUT`` at ``slow_1p08V_125C`` for a
+rising output, the larger of the two, at a clock transition of 0.1072 ns and a
+load of 0.0339 pF. These are the table points just above the 0.09 ns and 17 fF
+of the staging read in release 1.5 (run R028). What is left is the period less
+the setup uncertainty, the setup time and the derated delay, with the register
+clocked at the same time as the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 11 11 11 11
+
+   * - macro
+     - instances
+     - clock to output (ns)
+     - with 5% OCV (ns)
+     - left at 8.474 ns
+     - left at 7.692 ns
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``u_replica``, ``u_line_port``, ``u_line_stbd``
+     - 6.534
+     - 6.861
+     - 1.03
+     - 0.25
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``u_stage_port``, ``u_stage_stbd``
+     - 6.499
+     - 6.824
+     - 1.07
+     - 0.29
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``u_bank0`` .. ``u_bank3``, ``u_twiddle``
+     - 5.245
+     - 5.507
+     - 2.39
+     - 1.61
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - ``u_tvg``
+     - 5.113
+     - 5.368
+     - 2.53
+     - 1.74
+
+At the 0.35 ns clock-path limit and the macro's maximum load of 0.064 pF the
+512x64 read takes 6.640 ns, 6.971 ns with the derate, and still leaves 0.14 ns
+at 7.692 ns.
+
+The 512-deep reads leave almost no room for clock skew against their
+registers. In release 1.5 the staging read register, clocked through its
+``u_cg_read`` gate, took its clock 0.19 ns before the macro's ``A_CLK`` after
+reconvergence pessimism, and the path had +0.930 ns at 8.474 ns (run R028,
+and the worst path of release 1.4 in run R022). With the same placement it
+would have +0.148 ns at 7.692 ns. The read registers therefore stay bare at
+the macro pins, and the macros' clock insertion is balanced against the gated
+clock of their registers.
+
+The BIST read into each collar has the same budget. The macros' timing model
+has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so static timing cannot judge
+it, and the final-netlist BIST simulation with SDF at slow and fast is its
+only check.
+
+Paths between registers
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A cycle from register to register leaves 7.692 - 0.25 - 0.33 - 0.35 = 6.76 ns
+for logic and wire, after the setup uncertainty, the setup time and a clock to
+output of about 0.35 ns for ``sg13g2_sdfrbp_1`` at slow. Under the 5% derate
+that is 6.44 ns of library delay, against 7.54 and 7.18 ns at 8.474 ns. No
+pipeline gains a stage. The butterfly keeps its 9 cycles from read to write,
+because each added cycle costs 18 cycles a block, and block times and line
+bytes are seen at the pins.
+
+The table gives the worst path of each long-path group of release 1.5 at
+8.474 ns (run R028) and the slack that the same path would have at 7.692 ns,
+0.782 ns less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 12 12
+
+   * - path
+     - endpoint
+     - slack at 8.474 ns
+     - slack at 7.692 ns
+   * - block timer, 16-bit count and its ceiling compare
+     - ``u_regs/g_side[0].timer_2[15]``
+     - +0.660
+     - -0.122
+   * - staging read
+     - ``u_stage_stbd/rdata[28]``
+     - +0.930
+     - +0.148
+   * - replica read
+     - ``u_replica/rdata[31]``
+     - +1.136
+     - +0.354
+   * - slant step of the resampler
+     - ``u_resampler/residual[7]``
+     - +1.189
+     - +0.407
+   * - complex multiply, first stage
+     - ``u_butterfly/u_multiplier/real_imag_low[23]``
+     - +1.212
+     - +0.430
+   * - line memory read
+     - ``u_line_port/rdata[31]``
+     - +1.247
+     - +0.465
+   * - twiddle read
+     - ``u_twiddle/rdata[29]``
+     - +1.348
+     - +0.566
+   * - altitude filter of the tracker
+     - ``u_tracker/altitude[14]``
+     - +1.530
+     - +0.748
+   * - product rounding and post-add
+     - ``u_butterfly/result_low[27]``
+     - +1.569
+     - +0.787
+   * - pre-add, scaling and saturation
+     - ``u_butterfly/multiplier_data[17]``
+     - +1.693
+     - +0.911
+   * - bank read
+     - ``u_bank0/rdata[0]``
+     - +2.090
+     - +1.308
+   * - bank select into the bank address
+     - ``u_bank_ports/bank_addr[1]``
+     - +2.127
+     - +1.345
+   * - write crossbar into the opposite pair
+     - ``u_bank_ports/bank_wdata[77]``
+     - +2.210
+     - +1.428
+   * - read crossbar, pair and parity select
+     - ``u_read_crossbar/operand_low[18]``
+     - +5.800
+     - +5.018
+   * - altitude into the resampler
+     - ``u_resampler/pending_altitude[11]``
+     - +6.413
+     - +5.631
+
+Of these paths only the block timer would miss, by 0.122 ns. In release 1.5 its
+path runs through logic that the functional change placed in decap space (run
+R027), and the grade places that logic as a first layout does. The altitude
+loop stays broken as section Resampler describes. The altitude enters the
+resampler through a register loaded at the end of the ping, and the slant step
+closes within one cycle, so neither needs a multicycle path at 7.692 ns.
+
+Line port timing
+^^^^^^^^^^^^^^^^
+
+``line_phase`` rises one ``clk`` period after ``line_clk``, so at 130 MHz data
+change 7.692 ns after ``line_clk`` rises and have 30.768 - 7.692 = 23.08 ns,
+less the path difference, before the next rising edge. The host needs 15 ns,
+which leaves 8.08 ns for the difference, or 7.83 ns after the setup
+uncertainty. In release 1.5 the phase clock's path to a data pad took 3.51 ns
+longer than the divider's path to the ``line_clk`` pad, for +6.818 ns on
+``line_data[5]`` (run R028). The same paths would leave +4.47 ns at 130 MHz.
+The hold margin at the host is about one ``clk`` period, 7.7 ns.
+
+Crossings, rst_n and irq
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each crossing between ``clk`` and an asynchronous clock is bounded to one
+``clk`` period, 7.692 ns, and so are the MBIST result and the core outputs
+that ``tck`` captures. The longest crossing of release 1.5, a sample FIFO word
+into the ``clk`` domain, had +7.018 ns against 8.474 ns (run R028) and would
+have +6.236 ns against 7.692 ns. The synchronizers and the SPI handshake count
+in ``clk`` cycles, and at 130 MHz an ``spi_sclk`` period spans 13 ``clk``
+periods, against the five that the Interface chapter requires.
+
+The spread of ``rst_n`` from its pad to the first stages and the settling of
+``irq`` at its pin are each bounded to one ``clk`` period. In release 1.5 the
+worst ``rst_n`` path (to its boundary cell) had +5.621 ns, and ``irq`` (from
+the EXTEST select through its pad into the board's 8 pF) had +2.102 ns,
+against 8.474 ns (run R028). The same paths would have +4.839 ns and
++1.320 ns against 7.692 ns.
+
+Bench and simulation periods
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench of releases 1.0 to 1.5 and their final-netlist BIST and
+boundary-register simulations run ``clk`` at 8.474 ns. The grade's bench runs
+at 7.692 ns in every run except ``overrun``, which runs at 8.474 ns, the period
+that its locked case was planned for. That case places its MBIST holds and its
+``GATE`` write at fixed sample positions for the block times at 8.474 ns, and
+its schedule does not hold at 7.692 ns. The overrun scenario at the grade's own
+ratio of ``clk`` to the sample clock is therefore not simulated. The grade's
+final-netlist BIST simulations (zero delay, and with SDF at slow and fast) and
+its boundary-register simulations run at 7.692 ns.
+
 Resets
 ------
 
@@ -829,15 +1073,16 @@ Interface chapter, section Resets.
        discarded.
 
 All flops are cleared at the assertion, so no clock edge is needed to clear the
-deepest pipeline (the nine butterfly cycles), a word in the FIFO or a
-handshake in flight, and both ends of each crossing are cleared together. The
-minimum length of ``rst_n`` is set by the clocks instead. It is two periods of
-the slowest clock that the reset serves, ``spi_sclk``, which is four periods of
-``smp_clk`` and 23 of ``clk``. Each domain therefore also sees the reset across
-at least one rising edge of its own clock, whatever the phases, and the
-deepest synchronizer, two flops, holds its reset value across two edges of any
-clock that runs. ``trst_n`` spans one ``tck`` period for the same reason, and
-the high time of ``spi_cs_n`` is one ``spi_sclk`` period.
+deepest pipeline (the nine butterfly cycles), a word in the FIFO or a handshake
+in flight, and both ends of each crossing are cleared together. The minimum
+length of ``rst_n`` is set by the clocks instead. It is two periods of the
+slowest clock that the reset serves, ``spi_sclk``, which is four periods of
+``smp_clk`` and 23 of ``clk`` at 118 MHz (26 at 130 MHz). Each domain therefore
+also sees the reset across at least one rising edge of its own clock, whatever
+the phases, and the deepest synchronizer, two flops, holds its reset value
+across two edges of any clock that runs. ``trst_n`` spans one ``tck`` period
+for the same reason, and the high time of ``spi_cs_n`` is one ``spi_sclk``
+period.
 
 After ``rst_n`` rises, the ``smp_clk`` reset synchronizer releases at the
 second edge, so words at the first two edges are ignored, a word at the third
@@ -946,15 +1191,16 @@ Power
 -----
 
 Full load is the bench workload: back-to-back blocks on both sides at
-2.5 MS/s, with the resampler sending lines. While blocks arrive, the engine
-is busy for about 92% of the time. Over a whole ping, however, the engine and
-the resampler overlap for only about 4,500 of 115,100 cycles, about 4%,
-because the lines are sent in the gap after a ping's last block. The power
+2.5 MS/s, with the resampler sending lines. At 118 MHz the engine is busy for
+about 92% of the time while blocks arrive. Over a whole ping, however, the
+engine and the resampler overlap for only about 4,500 of 115,100 cycles, about
+4%, because the lines are sent in the gap after a ping's last block. The power
 window is therefore taken from that overlap, where the engine processes blocks
 while the resampler sends lines. The window lies within one block, and the
 testbench checks from the line port and from ``STATUS`` that both are active
 throughout it. This is the activity used for power and for the static IR
-drop.
+drop. The 130 MHz grade's bench keeps the workload at 2.5 MS/s, so the grade's
+power at 2.75 MS/s is an estimate from it.
 
 Idle is the engine waiting for samples: samples arrive at 2.5 MS/s but no
 block has completed yet, as before the first block of a ping, with the tracker
@@ -1022,7 +1268,8 @@ Targets
      - value
      - judged by
    * - core clock
-     - 118 MHz at slow with OCV, hold at slow and fast
+     - 118 MHz in releases 1.0 to 1.5, 130 MHz in the 130 MHz grade, at slow
+       with OCV, hold at slow and fast
      - sign-off timing, every mode
    * - throughput
      - at most 6,000 cycles a block, completion to last line-memory write
