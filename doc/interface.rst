@@ -4,13 +4,34 @@ Interface
 Cinnabar-RLP has 54 signal pads and 20 supply pads. Every signal is 3.3 V
 I/O through the kit's pad cells, with the core at 1.2 V.
 
+Speed grades
+------------
+
+The chip comes in two speed grades of one part. The 130 MHz grade has release
+1.5's function at the pins, cycle for cycle, its pads, pad map and package,
+and its ``ID`` register value and IDCODE, so host software and a board cannot
+tell it from a release 1.5 part. A part's grade is told only by its marking
+and by the production test program that screened it.
+
+==========  ==========  ========  =========  ===============  ==========  ==========
+grade       releases    clk       line_clk   samples a side   ID          IDCODE
+==========  ==========  ========  =========  ===============  ==========  ==========
+118 MHz     1.0 to 1.4  8.474 ns  33.896 ns  up to 2.5 MS/s   0x524C5001  0x1C1AB001
+118 MHz     1.5         8.474 ns  33.896 ns  up to 2.5 MS/s   0x524C5002  0x2C1AB001
+130 MHz     2.0         7.692 ns  30.768 ns  up to 2.75 MS/s  0x524C5002  0x2C1AB001
+==========  ==========  ========  =========  ===============  ==========  ==========
+
+The other clocks, the port timing and every cycle count in this chapter are
+the same in both grades. Where a rule differs between releases, the 130 MHz
+grade follows release 1.5.
+
 Ports
 -----
 
 =================  =====  ==========  ==================================================
 port               dir    clock       function
 =================  =====  ==========  ==================================================
-clk                in     .           core clock, 118 MHz
+clk                in     .           core clock, 118 MHz or 130 MHz by speed grade
 rst_n              in     async       chip reset, active low, not the TAP
 smp_clk            in     .           sample clock from the front end, up to 20 MHz
 smp_valid          in     smp_clk     a sample word is on smp_data
@@ -58,10 +79,10 @@ completed, whether they wait in staging or are in the engine, are finished and
 written to the line memory, but the ping's lines are not sent and the tracker
 is not updated.
 
-The chip sustains 2.5 MS/s per side with a ping period of at least 2,439
-samples. The block of a side that completes while the previous block of the
-same side is still waiting for the engine replaces it, and ``FLAGS.BLOCK_DROP``
-is set.
+The chip sustains 2.5 MS/s per side in the 118 MHz grade and 2.75 MS/s per side
+in the 130 MHz grade, with a ping period of at least 2,439 samples. The block
+of a side that completes while the previous block of the same side is still
+waiting for the engine replaces it, and ``FLAGS.BLOCK_DROP`` is set.
 
 A block completes when the sample that ends it (x[257 j + 511] for port block
 j, x[257 j + 382] for starboard block j) is written to staging. Its last word
@@ -70,10 +91,11 @@ FIFO at the rising ``smp_clk`` edge after the one that captures it, and the
 block completes at the fourth rising ``clk`` edge after the first one that
 follows that FIFO write. The latency from the capturing edge is therefore one
 ``smp_clk`` period plus more than four and at most five ``clk`` periods, 83.9
-to 92.4 ns at 20 MHz and 118 MHz, and its spread of one ``clk`` period comes
-from the phase of the two clocks. In simulation the first ``clk`` edge after
-the FIFO write always counts. In silicon an edge within the synchronizer's
-setup window can miss it, which adds one ``clk`` period.
+to 92.4 ns at 20 MHz and 118 MHz and 80.8 to 88.5 ns at 20 MHz and 130 MHz, and
+its spread of one ``clk`` period comes from the phase of the two clocks. In
+simulation the first ``clk`` edge after the FIFO write always counts. In
+silicon an edge within the synchronizer's setup window can miss it, which adds
+one ``clk`` period.
 
 Line port
 ---------
@@ -108,11 +130,11 @@ that ping. A block 0 can miss the engine because a hold dropped it (MBIST
 loaded and withdrawn before the grant) or the next block of its side
 replaced it.
 
-In release 1.5 the number is taken at port block 0 and at starboard block 0,
-so both headers of a ping carry its own number whether or not its starboard
-block 0 reached the engine. A ping that lost both block 0s carries the number
-of the last earlier ping that kept one, or 0 if no ping has done so since
-reset.
+In release 1.5 and the 130 MHz grade the number is taken at port block 0 and at
+starboard block 0, so both headers of a ping carry its own number whether or
+not its starboard block 0 reached the engine. A ping that lost both block 0s
+carries the number of the last earlier ping that kept one, or 0 if no ping has
+done so since reset.
 
 In releases 1.0 to 1.4 the number is taken at starboard block 0 only. A ping
 whose starboard block 0 never reaches the engine carries in both headers the
@@ -204,12 +226,12 @@ never reach the line memory are never counted, and these are:
 * the partly filled block of a ping ended by clearing ``CTRL.RUN``, whose
   completed blocks are counted as usual.
 
-In release 1.5 every block is timed from its own completion at any sample
-rate. Each side times up to three blocks at once, one waiting in staging, one
-in the engine and one whose last outputs are still being written. A block
-that replaces another in staging is timed from its own completion. A block
-in flight when the register is written is still timed from its own
-completion and counts toward the new maximum at its last write.
+In release 1.5 and the 130 MHz grade every block is timed from its own
+completion at any sample rate. Each side times up to three blocks at once, one
+waiting in staging, one in the engine and one whose last outputs are still
+being written. A block that replaces another in staging is timed from its own
+completion. A block in flight when the register is written is still timed from
+its own completion and counts toward the new maximum at its last write.
 
 In releases 1.0 to 1.4 each side has one timer. Above 2.5 MS/s a side's next
 block can complete while the engine still works on the one before, and the
@@ -253,9 +275,9 @@ MBIST        1000    BIST, 12 bits   start memory BIST, read its result
 BYPASS       1111    bypass          also every other code
 ===========  ======  ==============  ==============================================
 
-The IDCODE version field (bits 31:28) is 2 in release 1.5 and 1 in releases
-1.0 to 1.4. The manufacturer field is 0x000, to be replaced by the customer's
-JEDEC code at integration.
+The IDCODE version field (bits 31:28) is 2 in release 1.5 and in the 130 MHz
+grade, and 1 in releases 1.0 to 1.4. The manufacturer field is 0x000, to be
+replaced by the customer's JEDEC code at integration.
 
 The BIST register captures {fail[10:0], done}, done in bit 0, shifted out
 first. The fail bits are, from bit 1 up: u_stage_port, u_stage_stbd, u_bank0,
