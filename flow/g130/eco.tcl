@@ -1,0 +1,133 @@
+set previous_stage route
+set clock_tree_built 1
+source flow/g130/backend_setup.tcl
+set block [ord::get_db_block]
+set report $results/eco.rpt
+file delete $report
+
+# parasitics: sign-off's own where a run left them, else extracted here
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach scene [get_scenes] {
+        set corner [lindex [split [get_name $scene] _] end]
+        read_spef -corner [get_name $scene] $::env(ECO_SPEF_DIR)/[lindex [dict get $corners $corner] 0].spef
+    }
+} else {
+    extract_corners $results/eco_before
+}
+timing_summary $report before
+
+# place and master of every cell, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair with the fill out of the rows
+remove_fillers
+global_route -start_incremental
+
+# clock-path transition on the extracted tree: a clock buffer whose net's
+# pins exceed the aim at any corner is sized up, since the tree builder
+# bounds the slew at the register pins only
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_resized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set resized_now 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$driver eq "" || $worst <= $clock_slew_aim} continue
+        set inst [$driver getInst]
+        set index [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $buffer_sizes] - 1 || [$inst isDoNotTouch]} continue
+        replace_cell [get_cells [$inst getName]] [lindex $buffer_sizes [expr {$index + 1}]]
+        incr resized_now
+    }
+    incr clock_resized $resized_now
+    if {$resized_now == 0} break
+}
+set out [open $report a]
+puts $out "eco: $clock_resized clock buffers sized up for the clock-path transition"
+close $out
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold $hold_uncertainty $sram_clock_pins
+
+# repair buffers can land out of reach of every spare group: new groups there
+top_up_spares $spare_reach
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# wires of every net that a changed cell touches are routed again
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt -allow_congestion
+set out [open $report a]
+puts $out "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+close $out
+
+# decap and fill back into the rows, then the router finishes the nets
+filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
+global_connect
+check_placement -verbose
+set_thread_count $route_threads
+detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+    -output_drc $results/eco_drc.rpt -verbose 1
+set_thread_count $threads
+set antennas [check_antennas -report_file $results/eco_antennas.rpt]
+
+write_db $results/eco.odb
+write_def $results/eco.def
+
+extract_corners $results/eco_after
+timing_summary $report after
+set out [open $report a]
+puts $out "antenna violations after the eco route: $antennas"
+close $out

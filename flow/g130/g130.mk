@@ -1,0 +1,143 @@
+# release 2.0, the 130 MHz grade: release 1.5's function synthesized,
+# placed, stitched and routed as a first layout, with the grade's own flow
+# scripts and constraints; every stage is stamped as release 1.3's are
+
+G130_BUILD := build/cinnabar_g130
+G130_STAMPS := $(G130_BUILD)/stamps
+G130_FINAL := $(G130_BUILD)/final
+G130_NETLIST := $(G130_BUILD)/synth/cinnabar.v
+G130_SDC := constraints/g130/func.sdc
+G130_MODES := func shift mbist bscan
+
+# the grade's RTL: release 1.3's files, with the grade's own in place of
+# their namesakes
+G130_OWN_RTL := $(sort $(wildcard rtl/g130/*.sv))
+G130_RTL := $(sort $(filter-out $(patsubst rtl/g130/%,rtl/%,$(G130_OWN_RTL)),$(RTL)) $(G130_OWN_RTL))
+G130_CONSTRAINTS := $(sort $(wildcard constraints/g130/*.sdc)) $(CONSTRAINTS)
+
+# the grade's runs keep to cores of their own beside other work
+G130_CPUS ?= 8-11
+G130_ROUTE_CPUS ?= 7-14
+
+G130_SYNTH_HASH := $(shell echo '$(TOOL_VERSIONS)' $(call hash,$(G130_RTL) $(G130_CONSTRAINTS) tools/synth.tcl tools/tools.mk) | sha256sum | cut -c1-16)
+G130_COMMON := flow/g130/settings.tcl flow/g130/setup.tcl flow/g130/technology.tcl
+G130_BACKEND_COMMON := $(G130_COMMON) flow/g130/settings_backend.tcl flow/g130/backend_setup.tcl
+
+# stage name, script, stage before; each stamp names a hash of its script,
+# the settings it reads and the stamp before it
+G130_STAGES := floorplan scan_swap pdn place scan_stitch spares cts route eco finish
+g130_previous_floorplan := synth
+g130_previous_scan_swap := floorplan
+g130_previous_pdn := scan_swap
+g130_previous_place := pdn
+g130_previous_scan_stitch := place
+g130_previous_spares := scan_stitch
+g130_previous_cts := spares
+g130_previous_route := cts
+g130_previous_eco := route
+g130_previous_finish := eco
+g130_common_floorplan := $(G130_COMMON)
+g130_common_scan_swap := $(G130_COMMON)
+g130_common_pdn := $(G130_COMMON)
+g130_common_place := $(G130_COMMON)
+g130_common_scan_stitch := $(G130_COMMON)
+g130_common_spares := $(G130_BACKEND_COMMON)
+g130_common_cts := $(G130_BACKEND_COMMON)
+g130_common_route := $(G130_BACKEND_COMMON)
+g130_common_eco := $(G130_BACKEND_COMMON)
+g130_common_finish := $(G130_BACKEND_COMMON)
+
+G130_HASH_synth := $(G130_SYNTH_HASH)
+$(foreach stage,$(G130_STAGES),$(eval G130_HASH_$(stage) := $$(shell echo $$(G130_HASH_$(g130_previous_$(stage))) \
+    $$(call hash,$(g130_common_$(stage)) flow/g130/$(stage).tcl) | sha256sum | cut -c1-16)))
+G130_GDS_HASH := $(shell echo $(G130_HASH_finish) $(call hash,flow/gds.py) | sha256sum | cut -c1-16)
+$(foreach stage,synth $(G130_STAGES),$(eval G130_STAMP_$(stage) := $(G130_STAMPS)/$(stage)-$(G130_HASH_$(stage))))
+G130_GDS_STAMP := $(G130_STAMPS)/gds-$(G130_GDS_HASH)
+G130_EQUIV_STAMP := $(G130_STAMPS)/equivalence-$(shell echo $(G130_HASH_scan_stitch) $(call hash,tools/equivalence.yaml) \
+    | sha256sum | cut -c1-16)
+
+.PHONY: g130-synth g130-gds g130-equivalence g130-constraints-check g130-early g130-ci-flow g130-rtl \
+    $(addprefix g130-,$(G130_STAGES))
+
+g130-synth: $(G130_STAMP_synth)
+$(foreach stage,$(G130_STAGES),$(eval g130-$(stage): $(G130_STAMP_$(stage))))
+g130-gds: $(G130_GDS_STAMP)
+
+$(G130_STAMPS):
+	mkdir -p $@
+
+$(G130_STAMP_synth): private CPUS = $(G130_CPUS)
+$(G130_STAMP_synth): | $(G130_STAMPS)
+	rm -rf $(G130_BUILD)/synth && mkdir -p $(G130_BUILD)/synth
+	$(call synthesize,$(G130_BUILD)/synth,$(G130_SDC),$(G130_RTL))
+	rm -f $(G130_STAMPS)/synth-* && touch $@
+
+# layout stage: name; each leaves a picture of its database from the
+# backend on
+define g130_stage
+$(G130_STAMP_$(1)): private CPUS = $(if $(filter route eco,$(1)),$(G130_ROUTE_CPUS),$(G130_CPUS))
+$(G130_STAMP_$(1)): | $(G130_STAMP_$(g130_previous_$(1)))
+	$$(call place_and_route,flow/g130/$(1).tcl,$(G130_BUILD),$(G130_NETLIST),$(G130_SDC),$(G130_BUILD)/$(1).log)
+	$(if $(filter spares cts route eco finish,$(1)),$$(call g130_picture,$(G130_BUILD)/$(if $(filter finish,$(1)),final/cinnabar,$(1)).def,$(G130_BUILD)/$(1).png))
+	rm -f $(G130_STAMPS)/$(1)-* && touch $$@
+endef
+$(foreach stage,$(G130_STAGES),$(eval $(call g130_stage,$(stage))))
+
+g130_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+    FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(G130_BUILD) $(pinned) openroad -exit flow/g130/picture.tcl \
+    > $(basename $(2))_picture.log 2>&1
+
+# GDS: cells, pads and SRAMs streamed in, the kit's seal ring, then fill
+$(G130_GDS_STAMP): | $(G130_STAMP_finish)
+	rm -f $(G130_FINAL)/cinnabar.gds $(G130_FINAL)/cinnabar_merged.gds $(G130_FINAL)/cinnabar_sealed.gds
+	$(call klayout_batch,flow/gds.py,$(G130_BUILD)/gds_merge.log,step=merge top=cinnabar \
+	    sram_sizes=$(BACKEND_SRAMS) def_file=$(G130_FINAL)/cinnabar.def out_file=$(G130_FINAL)/cinnabar_merged.gds)
+	side=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit; exit}' \
+	    $(G130_FINAL)/cinnabar.def) && \
+	    $(call klayout_batch,$(SEALRING),$(G130_BUILD)/gds_seal.log,width=$$side height=$$side \
+	    input=$(G130_FINAL)/cinnabar_merged.gds output=$(G130_FINAL)/cinnabar_sealed.gds)
+	$(call klayout_batch,flow/gds.py,$(G130_BUILD)/gds_fill.log,step=fill top=cinnabar \
+	    in_file=$(G130_FINAL)/cinnabar_sealed.gds out_file=$(G130_FINAL)/cinnabar.gds)
+	test -s $(G130_FINAL)/cinnabar.gds
+	rm -f $(G130_STAMPS)/gds-* && touch $@
+
+# the grade's RTL in one folder, for the checks that read a folder
+G130_RTL_DIR := $(G130_BUILD)/rtl
+G130_RTL_STAMP := $(G130_STAMPS)/rtl-$(shell echo $(call hash,$(G130_RTL)) | sha256sum | cut -c1-16)
+
+g130-rtl: $(G130_RTL_STAMP)
+
+$(G130_RTL_STAMP): | $(G130_STAMPS)
+	rm -rf $(G130_RTL_DIR) $(G130_STAMPS)/rtl-* && mkdir -p $(G130_RTL_DIR)
+	cp $(G130_RTL) $(G130_RTL_DIR)/
+	touch $@
+
+# the placed netlist, scan chains stitched, against the grade's RTL
+$(G130_EQUIV_STAMP): | $(G130_STAMP_scan_stitch)
+	rm -rf $(G130_BUILD)/equivalence && mkdir -p $(G130_BUILD)/equivalence/in
+	$(call write_reference,$(G130_BUILD)/equivalence/in/ref.v,$(G130_RTL))
+	$(call strip_scan_outputs,$(G130_BUILD)/placed.v,$(G130_BUILD)/equivalence/in/net.v)
+	cp -r $(G130_BUILD)/synth/stages $(G130_BUILD)/equivalence/in/stages
+	$(call equivalence,$(realpath $(G130_BUILD))/equivalence)
+	rm -f $(G130_STAMPS)/equivalence-* && touch $@
+
+g130-equivalence: $(G130_EQUIV_STAMP)
+
+# every mode's constraints on the placed design: no unconstrained endpoint,
+# no name that matches nothing; and the grade's bounds are the release's
+# with the period in place of its figure
+g130-constraints-check: $(G130_STAMP_scan_stitch)
+	for file in host resets; do \
+	    sed -e 's/8\.474/$$grade_period/' constraints/$$file.sdc | cmp -s - constraints/g130/$$file.sdc \
+	        || { echo "g130-constraints-check: constraints/g130/$$file.sdc differs from constraints/$$file.sdc beyond the period"; exit 1; }; done
+	for mode in $(G130_MODES); do \
+	    $(call place_and_route,flow/g130/check.tcl,$(G130_BUILD),$(G130_NETLIST),constraints/g130/$$mode.sdc,$(G130_BUILD)/check_$$mode.log) \
+	        || { echo "g130-constraints-check: $$mode failed, see $(G130_BUILD)/check_$$mode.log"; exit 1; }; \
+	    if grep -E 'STA-0(36[0-9]|47[0-9])' $(G130_BUILD)/check_$$mode.log; then \
+	        echo "g130-constraints-check: $$mode names objects that do not exist"; exit 1; fi; \
+	done
+
+g130-early: $(G130_STAMP_scan_stitch)
+	signoff run signoff/cinnabar_g130.toml --early $(G130_BUILD)/placed.def --out build/signoff/g130-early
+
+g130-ci-flow: g130-constraints-check g130-equivalence g130-early
