@@ -129,6 +129,7 @@ include eco/scan_out_test.mk
 include eco/eco2.mk
 include eco/r15.mk
 include flow/g130/g130.mk
+include scripts/g130_bench.mk
 
 # continuous integration: the README's test command
 ci: model-test bench-check ci-flow own-selftest own-fourstate bist-selftest eco-mask-diff-selftest
