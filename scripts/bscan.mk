@@ -6,6 +6,7 @@ include scripts/final_sim.mk
 BSCAN_OUT ?= build/bscan
 BSCAN_PYTHON ?= python3
 BSCAN_TIMEOUT ?= 1800
+BSCAN_PERIOD_NS ?= 8.474
 
 # final layout, and the BSDL and pad map written from it beside the hand-off views
 BSCAN_NETLIST ?= $(FINAL_DIR)/cinnabar.v
@@ -31,14 +32,14 @@ bsdl:
 	    --csv $(BSCAN_PAD_MAP) --bsdl $(BSCAN_BSDL) --rst $(BSCAN_HANDOFF)/run/pad_map.rst
 
 final-bscan: bsdl
-	$(BSCAN_PYTHON) scripts/bscan_netlist.py $(BSCAN_NETLIST) --bsdl $(BSCAN_BSDL) \
+	$(BSCAN_PYTHON) scripts/bscan_netlist.py $(BSCAN_NETLIST) --bsdl $(BSCAN_BSDL) --period-ns $(BSCAN_PERIOD_NS) \
 	    --timeout $(BSCAN_TIMEOUT) --out $(BSCAN_OUT)/zero_delay
 
 final-bscan-sdf: $(foreach corner,$(BSCAN_SDF_CORNERS),final-bscan-sdf-$(corner))
 
 final-bscan-sdf-%: bsdl $(FINAL_SDF_DIR)/cinnabar_%.sdf
 	$(BSCAN_PYTHON) scripts/bscan_netlist.py $(BSCAN_NETLIST) --bsdl $(BSCAN_BSDL) \
-	    --sdf $(FINAL_SDF_DIR)/cinnabar_$*.sdf --delays $(bscan_delays_$*) \
+	    --sdf $(FINAL_SDF_DIR)/cinnabar_$*.sdf --delays $(bscan_delays_$*) --period-ns $(BSCAN_PERIOD_NS) \
 	    --timeout $(BSCAN_TIMEOUT) --out $(BSCAN_OUT)/sdf_$*
 
 # each bad input must fail with its reason, and the BSDL as written must pass
@@ -63,6 +64,8 @@ bscan-selftest: bsdl $(FINAL_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf
 	@$(call bscan_expect,bscan_unread,fail,SIM_RUN="echo BSCAN PADS {top} {files}" $(call bscan_case,unread) \
 	    --bsdl $(BSCAN_BSDL),unread line)
 	@$(call bscan_expect,bscan_timeout,fail,$(call bscan_case,timeout) --bsdl $(BSCAN_BSDL) --timeout 0.01,ran past)
+	@$(call bscan_expect,bscan_slow_clock,fail,$(call bscan_case,slow_clock) --bsdl $(BSCAN_BSDL) \
+	    --period-ns 1000,line_clk shows .* not the running core)
 	@$(call bscan_expect,bscan_core_as_scan_logic,fail,$(call bscan_case,core_as_scan_logic) --bsdl $(BSCAN_BSDL) \
 	    --sdf $(FINAL_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf --scan-logic u_core/,timing violations in the TAP)
 	$(BSCAN_PYTHON) tests/cases/bad_bsdl/make_rtl.py $(BSCAN_RTL) $(BSCAN_OUT)/selftest/rtl

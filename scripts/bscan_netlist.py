@@ -2,7 +2,7 @@
 """Boundary-scan simulation of a netlist against its BSDL.
 
 usage: bscan_netlist.py NETLIST --bsdl FILE [--top cinnabar] [--out DIR]
-                        [--sdf FILE --delays min|max] [--timeout S]
+                        [--sdf FILE --delays min|max] [--period-ns NS] [--timeout S]
 
 Every expectation is taken from the BSDL. The simulator command comes from
 SIM_RUN, or SIM_SDF_RUN with --sdf (both set in tools/sim.mk).
@@ -62,9 +62,10 @@ def literal(bits):
 
 
 class Bench:
-    def __init__(self, bsdl, ports, clock, reset, running, idle, tck_half):
+    def __init__(self, bsdl, ports, clock, reset, running, idle, tck_half, clock_period):
         self.bsdl = bsdl
         self.tck_half = tck_half
+        self.clock_period = clock_period
         self.length = bsdl["boundary_length"]
         self.cells = bsdl["cells"]
         tap = set(bsdl["tap"].values())
@@ -164,7 +165,7 @@ class Bench:
         lines = [
             "`timescale 1ns/1ps",
             "module bscan_netlist_tb;",
-            f"  localparam real CLOCK_HALF = {CLOCK_PERIOD_NS / 2:.4f};",
+            f"  localparam real CLOCK_HALF = {self.clock_period / 2:.4f};",
             f"  logic [{len(self.inputs) - 1}:0] drive = '0;",
             "  logic clock_run = 1'b0;",
             "  logic clock = 1'b0;",
@@ -445,6 +446,7 @@ def main():
     parser.add_argument("--running", default="line_clk", help="output that toggles once the core runs")
     parser.add_argument("--idle", default="spi_cs_n=1", help="input values other than 0 while the core runs")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period-ns", type=float, default=CLOCK_PERIOD_NS, help="clk period while the core runs")
     parser.add_argument("--timeout", type=float, default=3600.0)
     args = parser.parse_args()
 
@@ -487,7 +489,10 @@ def main():
     tck_hz = 0.5e9 / float(match.group(1))
     if tck_hz > bsdl["tck_hz"] * 1.0001:
         fail(f"the bench runs TCK at {tck_hz / 1e6:g} MHz, above the BSDL's {bsdl['tck_hz'] / 1e6:g} MHz")
-    bench = Bench(bsdl, ports, pin(args.clock), pin(args.reset), pin(args.running), idle, float(match.group(1)))
+    if args.period_ns <= 0.0:
+        fail(f"clk period {args.period_ns:g} ns")
+    bench = Bench(bsdl, ports, pin(args.clock), pin(args.reset), pin(args.running), idle, float(match.group(1)),
+                  args.period_ns)
     patterns, running = program(bench, bsdl, args.seed)
 
     faults, pads, pairs, neighbours, tap_pairs = coverage(bench, bsdl, patterns)
@@ -521,7 +526,7 @@ def main():
     words = shlex.split(command)
     mode = f"SDF {Path(args.sdf).name} ({args.delays})" if args.sdf else "zero delay"
     print(f"bscan_netlist: {netlist.name}, {mode}, TCK {tck_hz / 1e6:g} MHz (BSDL limit {bsdl['tck_hz'] / 1e6:g}), "
-          f"{len(bench.checks)} records")
+          f"{args.clock} period {args.period_ns:g} ns, {len(bench.checks)} records")
     start = time.monotonic()
     try:
         result = subprocess.run(words, cwd=out, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -564,6 +569,7 @@ def main():
         fail(f"the bench did not finish, log in {log}")
 
     misses = []
+    pads_after_trst = [records.get(("PADS", label)) for label in running]
     for kind, label, check in bench.checks:
         seen = records.pop((kind, label), None)
         if seen is None:
@@ -577,9 +583,8 @@ def main():
 
     # after trst_n: the running output toggles, the others are at their core values
     index = bench.outputs.index(pin(args.running))
-    trace = [records.get(("PADS", label)) for label in running]
-    if None not in trace:
-        values = {seen[index] for seen in trace}
+    if None not in pads_after_trst:
+        values = {seen[index] for seen in pads_after_trst}
         if values != {"0", "1"}:
             misses.append(f"after trst_n {args.running} shows {sorted(values)}, not the running core")
     # timing checks: the scan logic must have none once the TAP is reset, since
