@@ -2,14 +2,18 @@
 """Activity files of the workload's idle and full-load windows on a netlist.
 
 usage: activity_window.py NETLIST [--out DIR] [--period-ns NS] [--timeout S]
+                          [--design FILE] [--clk-period-ns NS]
 
-Runs the bench of design.json with its workload plusargs on the netlist and
-reads FIGURE idle_start_ns, idle_end_ns, full_start_ns and full_end_ns. The
-run must end with BENCH PASS. Each window is then simulated again and dumped
-from its start to its end as DIR/idle.vcd and DIR/full.vcd, under the scope
-activity_tb/bench/dut. With --period-ns, a third window of that length from
-the start of the full-load window is dumped as DIR/period.vcd. The simulator
-command comes from SIM_RUN (tools/sim.mk).
+Runs the bench of design.json, or of the design file that --design names,
+with its workload plusargs on the netlist and reads FIGURE idle_start_ns,
+idle_end_ns, full_start_ns and full_end_ns. The run must end with BENCH PASS.
+Each window is then simulated again and dumped from its start to its end as
+DIR/idle.vcd and DIR/full.vcd, under the scope activity_tb/bench/dut. With
+--period-ns, a third window of that length from the start of the full-load
+window is dumped as DIR/period.vcd. With --clk-period-ns every run gets
++period_ns, and the clk period measured at the netlist's clk port in each
+window must equal it. The simulator command comes from SIM_RUN
+(tools/sim.mk).
 """
 
 import argparse
@@ -39,10 +43,28 @@ module activity_tb;
     #(start_ns * 1ns);
     $dumpfile(file_name);
     $dumpvars(0, bench.dut);
+    fork
+      measure_clock();
+    join_none
     #((end_ns - start_ns) * 1ns);
     $display("ACTIVITY WINDOW %0.0f %0.0f", start_ns, end_ns);
     $finish;
   end
+
+  // shortest of eight periods, so that a stopped clock does not count
+  task automatic measure_clock();
+    realtime rise;
+    realtime shortest = 0.0;
+    @(posedge bench.dut.clk);
+    rise = $realtime;
+    repeat (8) begin
+      @(posedge bench.dut.clk);
+      if (shortest == 0.0 || $realtime - rise < shortest)
+        shortest = $realtime - rise;
+      rise = $realtime;
+    end
+    $display("ACTIVITY CLOCK %0.4f", shortest);
+  endtask
 endmodule
 """
 
@@ -74,6 +96,8 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build/own/activity"))
     parser.add_argument("--period-ns", type=float)
     parser.add_argument("--timeout", type=float, default=3600.0)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--clk-period-ns", type=float)
     args = parser.parse_args()
 
     command = os.environ.get("SIM_RUN")
@@ -82,11 +106,19 @@ def main():
     netlist = Path(args.netlist).resolve()
     if not netlist.is_file():
         fail(f"missing netlist {netlist}")
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]
+    try:
+        bench = json.loads((ROOT / args.design).read_text())["bench"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the bench of {args.design}: {error}")
     plusargs = [entry for entry in bench["plusargs"] if "workload" in entry]
     if len(plusargs) != 1:
-        fail("design.json has no single workload run")
+        fail(f"{args.design} has no single workload run")
     plusargs = plusargs[0].split()
+    if args.clk_period_ns:
+        if any(word.startswith("+period_ns=") for word in plusargs):
+            fail(f"{args.design} sets the workload's period itself")
+        plusargs.append(f"+period_ns={args.clk_period_ns:g}")
+        print(f"activity_window: bench of {args.design} at a clk period of {args.clk_period_ns:g} ns")
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -126,6 +158,15 @@ def main():
                        out, window, args.timeout)
         if f"ACTIVITY WINDOW {start:.0f} {end:.0f}" not in log or not dump.is_file() or dump.stat().st_size == 0:
             fail(f"{window}: no complete dump, log in {out / (window + '.log')}")
+        clock = re.search(r"^ACTIVITY CLOCK ([\d.]+)\s*$", log, re.M)
+        if clock:
+            print(f"activity_window: {window}: clk period {float(clock.group(1)):.3f} ns")
+        if args.clk_period_ns:
+            if not clock:
+                fail(f"{window}: no clk period measured, log in {out / (window + '.log')}")
+            if abs(float(clock.group(1)) - args.clk_period_ns) > 0.0005:
+                fail(f"{window}: clk period {float(clock.group(1)):.3f} ns in the simulation, "
+                     f"{args.clk_period_ns:g} ns asked")
         print(f"activity_window: {dump} ({dump.stat().st_size / 1e6:.0f} MB)")
     print("activity_window: PASS")
 

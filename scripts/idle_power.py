@@ -3,7 +3,7 @@
 
 usage: idle_power.py --netlist V --sdc SDC --lib LIB... --idle ACT --full ACT
                      [--spef SPEF] [--idle-bound-mw MW] [--period ACT] [--top cinnabar]
-                     [--scope cinnabar_tb/dut] [--out DIR]
+                     [--scope cinnabar_tb/dut] [--clk-period-ns NS] [--out DIR]
 
 Each activity file (VCD, or SAIF by its suffix) holds one window of the
 bench's workload run on the netlist: idle from idle_start_ns to idle_end_ns,
@@ -11,9 +11,11 @@ full load from full_start_ns to full_end_ns. Standard-cell power is the
 sequential, combinational and clock groups of the timer's power report, so
 macros and pads are left out. Idle must be at most 15% of full load, and at
 most --idle-bound-mw where that is given, and the activity file must annotate
-at least 90% of the pins. Each window's power of every instance is written to
-WINDOW_instances.tsv beside the reports. A --period activity file, a longer
-window from the start of full load, is reported as well and judged by nothing.
+at least 90% of the pins. With --clk-period-ns the constraints must give the
+clock clk that period, the one the activity was simulated at. Each window's
+power of every instance is written to WINDOW_instances.tsv beside the reports.
+A --period activity file, a longer window from the start of full load, is
+reported as well and judged by nothing.
 """
 
 import argparse
@@ -43,6 +45,9 @@ def window_power(args, window, activity, out):
     script += [f"read_sdc {sdc}" for sdc in args.sdc]
     if args.spef:
         script.append(f"read_spef {args.spef}")
+    if args.clk_period_ns:
+        script += ["set clocks [get_clocks -quiet clk]",
+                   'if {[llength $clocks] == 1} { puts "CLOCK clk [get_property $clocks period]" }']
     instances = out / f"{window}_instances.tsv"
     instances.unlink(missing_ok=True)
     script += [f"{reader} -scope {args.scope} {activity}",
@@ -69,6 +74,15 @@ def window_power(args, window, activity, out):
     if result.returncode != 0 or re.search(r"^Error", result.stdout, re.M):
         print("\n".join(result.stdout.splitlines()[-10:]))
         fail(f"{window}: timer exit code {result.returncode}, log in {out / (window + '.log')}")
+
+    if args.clk_period_ns:
+        clock = re.search(r"^CLOCK clk ([\d.]+)\s*$", result.stdout, re.M)
+        if clock is None:
+            fail(f"{window}: the constraints define no clock clk, log in {out / (window + '.log')}")
+        if abs(float(clock.group(1)) - args.clk_period_ns) > 0.0005:
+            fail(f"{window}: the constraints give clk {float(clock.group(1)):g} ns, "
+                 f"the activity was simulated at {args.clk_period_ns:g} ns")
+        print(f"idle_power: {window}: clk {float(clock.group(1)):g} ns in the constraints")
 
     counts = {word: int(number) for word, number in
               re.findall(r"^(vcd|saif|unannotated|user|constant|clock|input|default)\s+(\d+)\s*$",
@@ -103,6 +117,7 @@ def main():
     parser.add_argument("--period")
     parser.add_argument("--top", default="cinnabar")
     parser.add_argument("--scope", default="cinnabar_tb/dut")
+    parser.add_argument("--clk-period-ns", type=float)
     parser.add_argument("--out", default=str(ROOT / "build/own/idle_power"))
     parser.add_argument("--timeout", type=float, default=1800.0)
     args = parser.parse_args()

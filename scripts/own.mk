@@ -28,6 +28,11 @@ OWN_LEF = $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(OWN_KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
     $(foreach size,$(OWN_SRAMS),$(OWN_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 OWN_MODES := func shift mbist bscan
+# each mode's constraints, the bench's design file and the clk period that the
+# activity is simulated at and the power constraints must give
+OWN_SDC_DIR ?= constraints
+OWN_DESIGN ?= design.json
+OWN_CLK_PERIOD_NS ?= 8.474
 # the pad cells' outer pins and the bond pads carry the board's edge
 OWN_BOARD_PINS := IO_BOND_* u_pad_*/u_io/pad
 OWN_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -68,7 +73,7 @@ own-clock-slew-%:
 	CLOCK_SLEW_DEF=$(OWN_DEF) CLOCK_SLEW_LEF="$(OWN_LEF)" \
 	    CLOCK_SLEW_LIB="$(call own_liberty,$(word 2,$(subst -, ,$*)))" \
 	    CLOCK_SLEW_SPEF=$(call OWN_SPEF,$(word 2,$(subst -, ,$*))) \
-	    CLOCK_SLEW_SDC=constraints/$(word 1,$(subst -, ,$*)).sdc CLOCK_SLEW_MODE=$(word 1,$(subst -, ,$*)) \
+	    CLOCK_SLEW_SDC=$(OWN_SDC_DIR)/$(word 1,$(subst -, ,$*)).sdc CLOCK_SLEW_MODE=$(word 1,$(subst -, ,$*)) \
 	    CLOCK_SLEW_CORNER=$(word 2,$(subst -, ,$*)) CLOCK_SLEW_REPORT=$(OWN)/clock_slew/$*.txt \
     CLOCK_SLEW_BOARD_PINS="$(OWN_BOARD_PINS)" \
 	    timeout $(OWN_TIMEOUT) $(OWN_TIMER) scripts/check_clock_slew.tcl > $(OWN)/clock_slew/$*.log 2>&1; \
@@ -85,28 +90,32 @@ own-fourstate-netlist:
 own-activity: $(OWN)/activity/idle.vcd
 
 $(OWN)/activity/idle.vcd $(OWN)/activity/full.vcd &: $(OWN_NETLIST)
-	$(OWN_PYTHON) scripts/activity_window.py $(OWN_NETLIST) --out $(OWN)/activity
+	$(OWN_PYTHON) scripts/activity_window.py $(OWN_NETLIST) --design $(OWN_DESIGN) \
+	    --clk-period-ns $(OWN_CLK_PERIOD_NS) --out $(OWN)/activity
 
 own-idle-power: $(OWN_IDLE_ACTIVITY) $(OWN_FULL_ACTIVITY)
-	$(OWN_PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --sdc constraints/func.sdc \
+	$(OWN_PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --sdc $(OWN_SDC_DIR)/func.sdc \
 	    --lib $(call own_liberty,typ_1p20V_25C) $(if $(OWN_POWER_SPEF),--spef $(OWN_POWER_SPEF)) \
 	    --idle $(OWN_IDLE_ACTIVITY) --full $(OWN_FULL_ACTIVITY) --scope activity_tb/bench/dut \
-	    --idle-bound-mw $(OWN_IDLE_BOUND_MW) --out $(OWN)/idle_power
+	    --idle-bound-mw $(OWN_IDLE_BOUND_MW) --clk-period-ns $(OWN_CLK_PERIOD_NS) --out $(OWN)/idle_power
 
 # standard-cell power over one block of each side (12,130 cycles at 2.5 MS/s)
-# from the start of full load, beside the workload's shorter window
+# from the start of full load, beside the workload's shorter window; the
+# window is the samples' time, so it stays at any clk period
 OWN_PERIOD_NS ?= 102800
 
 own-power-period:
-	$(OWN_PYTHON) scripts/activity_window.py $(OWN_NETLIST) --period-ns $(OWN_PERIOD_NS) --out $(OWN)/activity_period
-	$(OWN_PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --sdc constraints/func.sdc \
+	$(OWN_PYTHON) scripts/activity_window.py $(OWN_NETLIST) --design $(OWN_DESIGN) --period-ns $(OWN_PERIOD_NS) \
+	    --clk-period-ns $(OWN_CLK_PERIOD_NS) --out $(OWN)/activity_period
+	$(OWN_PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --sdc $(OWN_SDC_DIR)/func.sdc \
 	    --lib $(call own_liberty,typ_1p20V_25C) $(if $(OWN_POWER_SPEF),--spef $(OWN_POWER_SPEF)) \
 	    --idle $(OWN)/activity_period/idle.vcd --full $(OWN)/activity_period/full.vcd \
-	    --period $(OWN)/activity_period/period.vcd --scope activity_tb/bench/dut --out $(OWN)/power_period
+	    --period $(OWN)/activity_period/period.vcd --scope activity_tb/bench/dut \
+	    --clk-period-ns $(OWN_CLK_PERIOD_NS) --out $(OWN)/power_period
 
 # power by unit and cell group: the sign-off figure and the two own windows
 own-power-breakdown: own-idle-power
-	$(OWN_PYTHON) scripts/power_breakdown.py --netlist $(OWN_NETLIST) --sdc constraints/func.sdc \
+	$(OWN_PYTHON) scripts/power_breakdown.py --netlist $(OWN_NETLIST) --sdc $(OWN_SDC_DIR)/func.sdc \
 	    --lib $(call own_liberty,typ_1p20V_25C) \
 	    --table "sign-off, full load=$(OWN_SIGNOFF_POWER)" "flow extraction, full load=$(OWN)/idle_power/full_instances.tsv" \
 	    "flow extraction, idle=$(OWN)/idle_power/idle_instances.tsv" --out $(OWN)/power_breakdown.txt
@@ -124,7 +133,8 @@ own_expect = log=$(OWN)/selftest/$(1).log; \
 
 own-selftest:
 	rm -rf $(OWN)/selftest && mkdir -p $(OWN)/selftest/tm2 $(OWN)/selftest/spares \
-	    $(OWN)/selftest/decap $(OWN)/selftest/slew $(OWN)/selftest/power $(OWN)/selftest/scan
+	    $(OWN)/selftest/decap $(OWN)/selftest/slew $(OWN)/selftest/power $(OWN)/selftest/scan \
+	    $(OWN)/selftest/activity
 	$(OWN_LAYOUT_PYTHON) tests/cases/bad_tm2_spacing/make_gds.py $(OWN)/selftest/tm2
 	@$(call own_expect,tm2_bad,fail,$(OWN_LAYOUT_PYTHON) scripts/check_tm2_spacing.py $(OWN)/selftest/tm2/bad.gds tm2_case,FAIL 2 violations)
 	@$(call own_expect,tm2_good,pass,$(OWN_LAYOUT_PYTHON) scripts/check_tm2_spacing.py $(OWN)/selftest/tm2/good.gds tm2_case,PASS)
@@ -151,6 +161,13 @@ own-selftest:
 	@$(call own_expect,idle_power_idle,pass,$(call own_power_case,idle),PASS)
 	@$(call own_expect,idle_power_bound,fail,$(call own_power_case,idle) --idle-bound-mw 1e-9 \
 	    --out $(OWN)/selftest/power/bound,over 1e-09 mW)
+	@$(call own_expect,idle_power_other_clock,fail,$(call own_power_case,idle) --clk-period-ns 7.692 \
+	    --out $(OWN)/selftest/power/other_clock,constraints give clk 10 ns)
+	@$(call own_expect,idle_power_same_clock,pass,$(call own_power_case,idle) --clk-period-ns 10 \
+	    --out $(OWN)/selftest/power/same_clock,clk 10 ns in the constraints)
+	$(OWN_PYTHON) tests/cases/bad_activity_period/make_case.py $(OWN)/selftest/activity
+	@$(call own_expect,activity_period_ignored,fail,$(call own_activity_case,ignored),clk period 8.474 ns in the simulation)
+	@$(call own_expect,activity_period_kept,pass,$(call own_activity_case,kept),full: clk period 7.692 ns)
 	$(OWN_PYTHON) tests/cases/bad_scan_shift/make_netlist.py $(OWN)/selftest/scan
 	@$(call own_expect,scan_shift_cut,fail,$(call own_scan_case,cut),1 broken chains)
 	@$(call own_expect,scan_shift_unbalanced,fail,$(call own_scan_case,unbalanced),chains differ by 2)
@@ -173,6 +190,9 @@ own_power_case = $(OWN_PYTHON) scripts/idle_power.py --netlist $(OWN)/selftest/p
     --sdc $(OWN)/selftest/power/power_case.sdc --lib $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     --idle $(OWN)/selftest/power/$(1).vcd --full $(OWN)/selftest/power/full.vcd --scope tb/dut \
     --out $(OWN)/selftest/power/$(1)
+
+own_activity_case = $(OWN_PYTHON) scripts/activity_window.py $(OWN)/selftest/activity/period_case.v \
+    --design $(OWN)/selftest/activity/$(1).json --clk-period-ns 7.692 --out $(OWN)/selftest/activity/$(1)
 
 own_scan_case = $(OWN_PYTHON) scripts/scan_shift.py $(OWN)/selftest/scan/$(1).v --top scan_case \
     --out $(OWN)/selftest/scan/$(1)
