@@ -17,20 +17,22 @@ BIST_NETLIST ?= $(FINAL_DIR)/cinnabar.v
 BIST_SDF_DIR ?= $(FINAL_SDF_DIR)
 BIST_SDF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 BIST_SDF_RUNS ?= fault_free,u_replica_last_sa0
+BIST_PERIOD_NS ?= 8.474
 bist_delays_slow_1p08V_125C := max
 bist_delays_fast_1p32V_m40C := min
 
 .PHONY: final-bist final-bist-sdf bist-selftest bist-sdf-selftest
 
 final-bist:
-	$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) --tb-dir $(BIST_TB) --jobs $(BIST_JOBS) --out $(BIST_OUT)/zero_delay
+	$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) --tb-dir $(BIST_TB) --period-ns $(BIST_PERIOD_NS) \
+	    --jobs $(BIST_JOBS) --out $(BIST_OUT)/zero_delay
 
 final-bist-sdf: $(foreach corner,$(BIST_SDF_CORNERS),final-bist-sdf-$(corner))
 
 # an empty BIST_SDF_DIR leaves the prerequisite out, and the script then fails on the missing SDF
 final-bist-sdf-%: $(if $(BIST_SDF_DIR),$(BIST_SDF_DIR)/cinnabar_%.sdf)
 	$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) --tb-dir $(BIST_TB) --sdf $(BIST_SDF_DIR)/cinnabar_$*.sdf \
-	    --delays $(bist_delays_$*) --only $(BIST_SDF_RUNS) --jobs 2 --out $(BIST_OUT)/sdf_$*
+	    --delays $(bist_delays_$*) --only $(BIST_SDF_RUNS) --period-ns $(BIST_PERIOD_NS) --jobs 2 --out $(BIST_OUT)/sdf_$*
 
 # the check on the RTL must miss a wrong expectation, a fault that was never
 # injected, an unknown memory, a crash and a hang, and pass on good runs
