@@ -1,7 +1,7 @@
 {
   "top": "cinnabar",
   "files": [
-    "rtl/cinnabar.sv",
+    "rtl/g130/cinnabar.sv",
     "rtl/rlp_bist_collar.sv",
     "rtl/rlp_bsr.sv",
     "rtl/rlp_butterfly.sv",

@@ -24,13 +24,8 @@ module rlp_core (
   output logic [11:0] mbist_result
 );
 
-  // scan chain ends, stitched in the layout, each gated by test_mode
-  for (genvar chain = 0; chain < 4; chain++) begin : g_scan_out
-    rlp_scan_out_gate u_gate (
-      .test_mode (test_mode),
-      .scan_out  (scan_out[chain])
-    );
-  end
+  // scan chains are stitched in the layout
+  assign scan_out = 4'b0000;
 
   // clocks in test
   logic smp_clk_core;
