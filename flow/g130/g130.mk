@@ -2,7 +2,7 @@
 # placed, stitched and routed as a first layout, with the grade's own flow
 # scripts and constraints; every stage is stamped as release 1.3's are
 
-G130_BUILD := build/cinnabar_g130
+G130_BUILD ?= build/cinnabar_g130
 G130_STAMPS := $(G130_BUILD)/stamps
 G130_FINAL := $(G130_BUILD)/final
 G130_NETLIST := $(G130_BUILD)/synth/cinnabar.v
@@ -141,3 +141,11 @@ g130-early: $(G130_STAMP_scan_stitch)
 	signoff run signoff/cinnabar_g130.toml --early $(G130_BUILD)/placed.def --out build/signoff/g130-early
 
 g130-ci-flow: g130-constraints-check g130-equivalence g130-early
+
+# the small picture of the grade's final layout that the README shows
+g130-layout-picture: $(G130_STAMP_finish)
+	PICTURE_DEF=$(G130_FINAL)/cinnabar.def PICTURE_PNG=doc/layout_g130.png PICTURE_RESOLUTION=4.0 \
+	    QT_QPA_PLATFORM=offscreen FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(G130_BUILD) \
+	    openroad -exit flow/g130/picture.tcl > $(G130_BUILD)/layout_picture.log 2>&1
+
+.PHONY: g130-layout-picture

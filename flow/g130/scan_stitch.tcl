@@ -181,35 +181,20 @@ foreach order $ordered_chains {
     }
 
     # the chain end goes into the free input of the chain's scan_out gate,
-    # which test_mode selects and which feeds the scan_out boundary cell
-    set boundary [driver_of [pad_net scan_out_$index c2p]]
-    while {$boundary ne "" && [set input [buffer_input $boundary]] ne ""} {
-        set boundary [driver_of $input]
+    # which test_mode selects and which drives the scan_out pad
+    set gate [driver_of [pad_net scan_out_$index c2p]]
+    while {$gate ne "" && [set input [buffer_input $gate]] ne ""} {
+        set gate [driver_of $input]
     }
-    set gate ""
-    foreach iterm [$boundary getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set driver [driver_of [$iterm getNet]]
-        while {$driver ne "" && [set input [buffer_input $driver]] ne ""} {
-            set driver [driver_of $input]
-        }
-        if {$driver ne "" && [string match "u_core/g_scan_out\\\[$index\\\].u_gate/u_cell" [plain_name $driver]]} {
-            set gate $driver
-        }
+    if {$gate eq "" || ![string match "u_scan_out_gate_$index/u_cell" [plain_name $gate]]} {
+        error "scan stitch: the scan_out_$index pad is not driven by its scan_out gate"
     }
-    if {$gate eq ""} {
-        error "scan stitch: no scan_out gate of chain $index behind the boundary cell [plain_name $boundary]"
+    set select [[$gate findITerm S] getNet]
+    while {[set source [driver_of $select]] ne "" && [set input [buffer_input $source]] ne ""} {
+        set select $input
     }
-    if {[[$gate findITerm S] getNet] ne [pad_net test_mode p2c]} {
-        set select [[$gate findITerm S] getNet]
-        set source [driver_of $select]
-        while {$source ne "" && [set input [buffer_input $source]] ne ""} {
-            set select $input
-            set source [driver_of $input]
-        }
-        if {$select ne [pad_net test_mode p2c]} {
-            error "scan stitch: the scan_out gate of chain $index is not selected by test_mode"
-        }
+    if {$select ne [pad_net test_mode p2c]} {
+        error "scan stitch: the scan_out gate of chain $index is not selected by test_mode"
     }
     set tied [$gate findITerm A1]
     if {![constant_net [$tied getNet]]} {
