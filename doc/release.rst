@@ -1,6 +1,23 @@
 Releases
 ========
 
+Each release is a commit from which ``make signoff`` rebuilds its layout.
+From release 2.0 on, ``make signoff`` builds and judges the 130 MHz grade
+alone, and ``make signoff-r15`` rebuilds releases 1.3 to 1.5 and runs their
+three configurations (``signoff/cinnabar.toml``,
+``signoff/cinnabar_eco1.toml`` and ``signoff/cinnabar_eco2.toml``) as run
+R027 did. At the commit of an earlier release the lock check (``signoff
+lock``, and the ``lock`` check of ``signoff run``) now fails on the files
+locked after that commit, the grade's limits
+``signoff/cinnabar_g130.limits.toml`` among them, so a rebuild there gives
+no SIGNOFF PASS. Releases 1.3 to 1.5 are therefore rebuilt and judged by
+``make signoff-r15`` at the commit of release 2.0 or later.
+
+Release 2.0
+-----------
+
+TODO-G130-RELEASE-NOTE
+
 Release 1.5
 -----------
 
@@ -10,10 +27,10 @@ and R4-2 (Design review chapter):
 
 * ``BLOCK_CYCLES`` holds the largest block time over all blocks since the
   register was last written, each block counted from its own completion to
-  its last line-memory write at any sample rate. Above 2.5 MS/s releases 1.0
-  to 1.4 restarted a side's one timer when its next block completed, so the
-  register read less than the largest block time just when a host read it
-  to see how far the chip was overrun.
+  its last line-memory write at any sample rate, with three timers a side.
+  Above 2.5 MS/s releases 1.0 to 1.4 restarted a side's one timer when its
+  next block completed, so the register read less than the largest block
+  time just when a host read it to see how far the chip was overrun.
 * Both line headers of a ping carry that ping's own number, also when its
   starboard block 0 never reached the engine. Releases 1.0 to 1.4 sent the
   number of an earlier ping there. A ping that loses both of its block 0s
@@ -33,6 +50,20 @@ TopVia1, TopMetal1, TopVia2, TopMetal2, the Activ and GatPoly fill and the
 seal ring are unchanged (Floorplan chapter, section Functional change of
 release 1.5).
 
+The netlist change is the patched synthesis's cones grafted onto the release
+1.4 layout. 768 cells are added into decap space north of the engine banks,
+no release cell is moved, removed or resized, the four chains are balanced
+at 1,087 and 1,088 flops, and 1,932 nets are routed or rewired. The grafted
+netlist is proved equal to the patched synthesis and, by the sign-off
+command, to the patched RTL.
+
+.. figure:: eco_functional.png
+   :width: 520
+
+   The nets that release 1.5 routes or rewires, with its new cells and the
+   clock buffers beside the new gates (``make eco2-picture``, release 1.5
+   DEF of run R027).
+
 Run R027, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
 commit 52aaaf1 with an empty build folder and the locked limits beside it,
 rebuilt all three layouts (release 1.3's and 1.4's DEFs identical to
@@ -43,17 +74,19 @@ the patched synthesis and the patched RTL, the patched bench with every new
 check, coverage, the mutant bars (26 of 30 and 14 of 20), timing in every
 mode and corner, DRC, LVS, IR drop and the goals. Release 1.5's own checks,
 final-netlist BIST and boundary-register simulations with and without SDF,
-``scan_out`` run, mask comparison and graft proof pass. Against run R024
-each new clock gate drives its group buffers through a buffer beside it,
+``scan_out`` run, mask comparison, graft proof and ECO report pass. Against
+run R024 each new clock gate drives its group buffers through a buffer beside it,
 which mends the own clock-slew check (0.51 ns there, 0.296 ns at most now,
 on a release 1.4 buffer), and the change's metal fill is closer, which
 lifts Metal2 over its 25% floor in every 800 um window. The kit's extra DRC
 rules then found seven fill-to-fill spaces of 0.415 um in that fill (run
-R026); commit a881806 mends the fill, changing the GDS alone. Run R028, the
-release run on the mended GDS (main checkout, commit 3e0a231, DEF and
-netlist those of R027): SIGNOFF PASS with 31 checks, record 20 of 20. The kit's extra DRC rules pass on
-that GDS, and ``make handoff-eco2`` built the hand-off views of release 1.5
-there.
+R026). Commit a881806 mends the fill, changing the GDS alone (DEF and
+netlist identical). Run R028 is the release run on the mended GDS, in the
+main checkout at commit 3e0a231, whose layout files are a881806's and whose
+release 1.5 DEF and netlist are those of R027. It gives SIGNOFF PASS with 31
+checks, record 20 of 20. The kit's extra DRC rules pass on that GDS (863
+rules and density), and ``make handoff-eco2`` built the hand-off views of
+release 1.5 there.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +149,138 @@ there.
      - 26 of 30, 14 of 20; 97 s
      - 26 and 14; 40 s note
 
-Releases 1.4 and 1.3 stay buildable: ``make signoff`` at this commit builds
-both on the way to release 1.5, and ``git checkout fd29b24`` (release 1.4)
-or ``git checkout 4948b5b`` (release 1.3) rebuilds each alone.
+The figures that the sign-off runs gave for release 1.5 against its targets
+are below, from run R027 (fresh clone of commit 52aaaf1, ``make signoff
+SIGNOFF_FLAGS=--record``) and R028 (the release run on the mended GDS of
+commit 3e0a231, whose DEF and netlist are R027's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 32 24
+
+   * - target
+     - specification
+     - measured
+     - judged by
+   * - ``BLOCK_CYCLES``
+     - every block from its own completion to its last line-memory write,
+       at any rate (Interface chapter)
+     - every count of ``block_time`` and ``block_queue`` exact, three blocks
+       of a side in flight reached on both sides
+     - patched bench, R027
+   * - header ping number
+     - the ping's own, also without starboard block 0
+     - 0, 1 and 2 in both headers of the ``overrun`` case's pings
+     - patched bench, R027
+   * - ``ID``, IDCODE
+     - 0x524C5002, 0x2C1AB001
+     - read over SPI and JTAG on RTL and netlist, BSDL version 0010
+     - patched bench and BIST bench, R027
+   * - frozen layout
+     - release 1.4's placement, pins, outline, clock tree (new clock cells
+       excepted) and top metals, no release cell moved, removed or resized
+     - 768 cells added, 0 moved, removed or resized, 1,299 nets with new
+       wires
+     - sign-off frozen and goals, R027
+   * - timing
+     - as release 1.4
+     - setup +0.660 ns (the new timers' own count), hold +0.062 ns, shift
+       +2.935 ns (reset recovery into a new timer flop)
+     - sign-off slack, R027
+   * - power
+     - at most 42.7 mW
+     - 42.59 mW
+     - sign-off power and goals, R027
+   * - clock-path transition
+     - at most 0.35 ns on every clock pin
+     - 0.296 ns at most (slow), on a release 1.4 buffer, with the new gated
+       clocks under it
+     - own clock-slew check, R027
+   * - spares, decap, idle power, scan
+     - as release 1.4
+     - spares 133.1 um and 1.38%, decap 95.2%, idle 2.534 mW (10.2% of
+       24.840 mW), chains of 1,087 and 1,088 flops flushed
+     - own checks, R027
+   * - static IR drop
+     - under 1.6% at full load
+     - 0.561% on VDD, 0.336% on VSS
+     - sign-off ir, R027
+   * - bench, mutants, coverage
+     - as release 1.4
+     - 97 s, 26 of 30 and 14 of 20, 99.5% of lines and 98.9% of branches
+       over both benches (99.4% and 98.8% by the design's bench alone)
+     - sign-off bench, mutants and coverage, R027
+   * - DRC, extra rules, LVS
+     - clean
+     - DRC and density pass (Metal2 25.61% in its weakest 800 um window by a
+       KLayout probe, R026), the kit's extra rules pass on the mended fill,
+       LVS 26 of 26
+     - sign-off drc and lvs, R027 and R028, ``make drc-extra-eco2``, R028
+   * - die area
+     - at most 5,730,000 um2
+     - 5,654,884 um2, release 1.4's outline
+     - sign-off goals, R028
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks (R027), release run SIGNOFF PASS, 31 checks,
+       record within bounds (R028)
+     - sign-off command, R027 and R028
+
+Release 1.5 is built by ``make eco2-gds``, which synthesizes the patched RTL
+(``make r15-synth``), writes the graft plan (``make eco2-plan``), makes the
+change on the release 1.4 layout and writes its GDS in
+``build/cinnabar_eco2/``. The targets below judge it, and ``make
+signoff-r15`` runs the graft proof, the ECO report, the own checks, the
+final-netlist simulations and the extra DRC rules after the sign-off
+command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``make eco2-plan-proof``, ``make eco2-report``, ``make eco2-picture``
+     - the graft plan proved on the release synthesis, the ECO report, the
+       picture of the change's nets
+   * - ``make eco2-own-checks``, ``make eco2-final-simulations``
+     - the own checks, final-netlist simulations, ``scan_out`` run and mask
+       comparison of release 1.5
+   * - ``make drc-extra-eco2``
+     - the kit's extra DRC rules on the release 1.5 GDS
+   * - ``make r15-bench``, ``make r15-bench-check``
+     - release 1.5's bench on the patched RTL, with coverage and mutants
+   * - ``make r15-bench-rtl14``
+     - the same bench on the release 1.4 RTL, which must fail with every new
+       check's line
+   * - ``make r15-bench-frozen-tb``
+     - the frozen bench on the patched RTL, which must fail on the changed
+       rules
+
+``make handoff-eco2`` hands release 1.5 off from ``build/cinnabar_eco2/`` in
+the same way as release 1.4, with its own BSDL (IDCODE 0x2C1AB001).
+
+Known limits of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The release 1.4 logic whose outputs release 1.5 bypasses stays in place,
+  so 25 nets keep a driver and lose every load. Two of the four new chain
+  runs hang 223 and 551 um from their chain's link, behind lockup latches.
+* The graft plan's list of changed registers is written from the RTL patch
+  and shown complete by the graft proof.
+* The sign-off with ``--record`` (R027) judged the GDS of commit 52aaaf1,
+  whose halo fill broke the kit's extra fill-space rules at seven places
+  (R026). The release run (R028) judged the mended GDS of commit 3e0a231,
+  with the same DEF and netlist, in the main checkout rather than in R027's
+  clone. The Metal2 density margin in the weakest 800 um window is 0.61%.
+* The bench takes 97 s for its ten runs beside the rest of the sign-off run
+  (R027), over the sign-off command's note of 40 s.
+
+Releases 1.4 and 1.3 stay buildable. At commit 3e0a231 ``make signoff``
+builds both on the way to release 1.5, as ``make signoff-r15`` does at the
+commit of release 2.0, and ``git checkout fd29b24`` (release 1.4) or ``git
+checkout 4948b5b`` (release 1.3) rebuilds each alone, with the lock check
+failing there as stated at the top of this chapter.
 
 Release 1.4
 -----------
@@ -132,6 +294,12 @@ R5-1). In each chain a spare multiplexer now passes the chain end only while
 1.4). The RTL, constraints, locked limits, testbench, bench cases and the
 release 1.3 flow are unchanged, and ``make signoff`` builds release 1.3
 before the change.
+
+.. figure:: eco_scan_out.png
+   :width: 560
+
+   The fourteen nets of the metal change of release 1.4 over the cells
+   (``make eco-picture``).
 
 No cell is added, removed, moved or resized, and the base layers, the seal
 ring, every placement and the clock tree are those of release 1.3. The masks
@@ -225,6 +393,206 @@ every hand-off view of release 1.4 there.
      - 133.1 um, 1.40%
      - 150 um, 1.0% to 2.5%
 
+The figures of release 1.4 against every target are below. They are those
+of run R021 (commit fd29b24, fresh clone, ``make signoff`` building release
+1.3 and then the metal change, both signed off in that run) and of R022,
+the release run on the release 1.4 layout, unless a row names another run.
+Release 1.3's figures are those of R019 and R020, the same in R021.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 34 24
+
+   * - target
+     - specification
+     - measured
+     - judged by
+   * - core clock
+     - 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns setup
+       uncertainty
+     - setup slack +0.930 ns, every mode and corner met
+     - sign-off slack, R021
+   * - hold
+     - met at slow and fast, 0.05 ns uncertainty
+     - hold slack +0.062 ns
+     - sign-off slack, R021
+   * - modes
+     - func, shift (25 MHz), mbist, bscan
+     - 81 of 81 slack items
+     - sign-off slack, R021
+   * - port budgets
+     - samples 22 ns in, line port 15 ns out against ``line_clk``, SPI
+       45 ns each way, ``scan_out`` in shift 10 ns out
+     - met, ``scan_out`` in shift with setup slack 19.45 ns at slow and hold
+       slack 2.86 ns at fast
+     - sign-off sdc and slack, R021, flow timing of the change
+       (``finish_scan_out.rpt``)
+   * - clock-path transition
+     - at most 0.35 ns on every clock pin, every mode and corner
+       (Specification chapter, section Clocking)
+     - 0.288 ns at most (slow), 117 ps at register clock pins (typical,
+       limit 150)
+     - own clock-slew check, R021, sign-off clocks, R022
+   * - throughput
+     - at most 6,000 cycles a block
+     - 5,573 cycles (``BLOCK_CYCLES``)
+     - testbench workload run, R021
+   * - size
+     - about 31,000 cells, ``ENGINE_MULTIPLIERS`` set
+     - 27,100 cells with 2 multipliers (release 1.0: 29,953, and 1
+       multiplier gave 24,683 in R001)
+     - synthesis count, R021
+   * - outline
+     - die area at most 5,730,000 um2 (goal)
+     - 5,654,884 um2 (2,378 um square)
+     - sign-off goals, R021
+   * - utilization
+     - 52%
+     - 52.1% at placement
+     - own check_floorplan, CI run on commit e589aa1
+   * - static IR drop
+     - under 2% at 1.25 times full load (1.6% at 1 x)
+     - 0.56% at full load (6.7 mV)
+     - sign-off ir, R022
+   * - power
+     - at most 48.0 mW in the full-load window of the workload, typical
+       corner (release 1.1 goal), and at most 42.7 mW (release 1.4 goal)
+     - 42.45 mW (release 1.3: 43.21 mW), the pads 6.75 mW against 7.50
+     - sign-off power and goals, R021
+   * - idle power
+     - standard cells at most 15% of full load, and at most 3.0 mW
+       (release 1.1)
+     - 2.431 mW, 9.8% of 24.740 mW (flow extraction, typical)
+     - own idle-power check, R021
+   * - spare cells
+     - every instance within 150 um, about 1.5% of cell area
+     - 133.1 um at most, 1.40% with the four multiplexers given to the
+       change counted as logic
+     - own spare check, R021
+   * - decap
+     - at least half the free row space
+     - 95.3%
+     - own decap check, R021
+   * - scan
+     - four balanced chains on dedicated pads
+     - 1,070, 1,071, 1,070 and 1,070 flops, each flushed through the gated
+       ``scan_out``
+     - own scan-shift simulation, R021
+   * - ``scan_out`` in normal operation
+     - 0 (Interface chapter, port table)
+     - 0 at every ``clk`` edge after reset in the workload run on the
+       release 1.4 netlist, release 1.3's netlist fails on all four bits
+     - ``make eco-scan-out-test`` and ``eco-scan-out-test-release``, R021
+   * - metal-only change
+     - base layers, placement, pins, outline and clock tree of release 1.3,
+       no cell added, removed, resized or moved, at most 14 nets routed
+       again (release 1.4 goals)
+     - 0, 0, 0, 0 cells, 14 nets, Via4 to TopMetal2 unchanged, masks that
+       differ: Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - sign-off frozen and goals, R021, ``make eco-mask-diff``, R021
+   * - memory BIST
+     - every macro, done within 12,000 cycles, exact fail bits
+     - 63 fault runs on the final netlist, done at 10,343 cycles, each fail
+       bit exact, with SDF at slow and fast, the BIST read given the
+       functional read's delay
+     - final-bist and final-bist-sdf, R021
+   * - boundary scan
+     - BSDL, IDCODE, SAMPLE, EXTEST over every pad
+     - 277 records pass, 102 EXTEST patterns, with SDF at slow and fast
+     - final-bscan, R021
+   * - TopMetal2 spacing
+     - 5 um beside lines over 5 um wide for over 50 um
+     - no violation
+     - own check on the GDS, R021
+   * - layers
+     - signals Metal1 to Metal5, power Metal5, TopMetal1, TopMetal2
+     - met
+     - sign-off routing, R021
+   * - GDS
+     - seal ring and fill, DRC clean
+     - DRC and density pass
+     - sign-off drc, R021
+   * - LVS
+     - layout matches the netlist
+     - 26 of 26 items
+     - sign-off lvs, R021
+   * - extra DRC rules
+     - the kit's extra rules clean
+     - 863 rules and density pass, no marker outside the kit's pad cells
+       (896 inside them, as on release 1.3 in R016)
+     - ``make drc-extra-eco``, R023 (GDS equal to R021's)
+   * - coverage
+     - 90% of lines and branches
+     - 99.4% of lines, 99.0% of branches by the design's bench
+     - sign-off coverage, R021
+   * - bench time
+     - all runs under the sign-off command's note of 40 s
+     - **75 s** for the ten runs beside the rest of the run (78 s in R019,
+       58 s on an idle machine at commit 5c1270f, before the ``block_time``
+       case added about 2 s)
+     - sign-off bench, R021
+   * - mutants
+     - 26 of 30 over all modules, 14 of 20 in control logic, by the
+       design's bench
+     - 26 of 30, 14 of 20 (release 1.2: 25 and 14, release 1.1: 23 and 14)
+     - sign-off mutants, R021
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks passed (R021), with ``--release`` SIGNOFF
+       PASS, 31 checks passed, record within bounds (R022), release 1.3 in
+       the same run SIGNOFF PASS, 29 checks
+     - sign-off command, R021 and R022
+
+Release 1.4 is built by ``make eco-gds``, which makes the metal change on the
+release 1.3 layout and writes its DEF, netlist, SPEF and GDS in
+``build/cinnabar_eco/`` (about a minute after ``make gds``). ``make
+eco-own-checks`` and ``make eco-final-simulations`` run the own checks, the
+final-netlist simulations, the ``scan_out`` runs on both releases and the
+mask comparison on release 1.4 (both in ``make signoff-r15``), ``make
+drc-extra-eco`` runs the kit's extra DRC rules on the release 1.4 GDS and
+``make eco-picture`` draws the change's nets.
+
+``make handoff-eco``, after the sign-off, hands release 1.4 off from
+``build/cinnabar_eco/`` in the same way as release 1.3. It copies the GDS,
+netlist, SPEF and the LVS netlist of the ``cinnabar_eco1`` sign-off run,
+writes the LEF, CDL, Liberty and SDC in ``build/cinnabar_eco/handoff/``, and
+writes the pad map and BSDL there, which must equal release 1.3's committed
+pad map.
+
+Known limits of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench takes 75 s for its ten runs in R021 (78 s in R019), beside the
+  rest of the sign-off run, over the sign-off command's note of 40 s. On an
+  idle machine the ten runs of release 1.2 took 58 s (commit 5c1270f), and
+  the ``block_time`` case adds about 2 s. Whole-bench times on this host
+  varied by more than that between repeats, so no idle total for release
+  1.3 is given. The simulator covers about 1.4 ms of simulated time a
+  second, so meeting the note would need shorter runs. Gate-level and
+  mutant runs finished within their time limits in R021.
+* ``scan_out`` is 0 outside test mode from release 1.4 on, as the Interface
+  chapter gives it. In releases 1.0 to 1.3 each pad follows its chain's last
+  flop in normal operation (review item R5-1), and ``scan_out[0]`` toggles
+  at full load and takes 0.76 mW at the board's 8 pF.
+* The equivalence checks still take ``scan_out`` as an inserted port and do
+  not compare it. The RTL drives it low in every mode while the layout
+  passes the chain end in test mode, so the two agree only with
+  ``test_mode`` held at 0, and holding it would leave the RTL's test-mode
+  logic (reset bypass, clock-gate test enables, clock multiplexers)
+  unproved. A trial with ``scan_out`` compared and nothing more held fails
+  on all four bits. The workload run with the ``scan_out`` check on the
+  final netlist stands alone for it. It checks from the first release of
+  ``rst_n``, never leaves functional mode and samples only at ``clk``
+  edges.
+* The metal change also alters Via3 and Metal4, at two places where the
+  router joined an existing Metal4 wire through a new Via3 and one where it
+  removed a dead branch of a chain-end net to the old boundary input.
+  Metal1, Via4, Metal5 and the top metals are unchanged. Three of the four
+  spare multiplexers are 171 to 215 um from the boundary cells, since only
+  one group stands within 150 um of them, and the nearest ``test_mode``
+  pins lie 29 to 267 um from the spares, so the change adds about 1.8 mm of
+  Metal2 and Metal3.
+
 Releases 1.3 to 1.0 stay buildable: ``git checkout 4948b5b``, ``git
 checkout 4fdf972``, ``git checkout 06ea8d2`` or ``git checkout 19e45a1`` and
 ``make signoff`` rebuild their layouts, and ``make signoff`` at a release
@@ -287,6 +655,33 @@ view there. Release 1.3 is signed off.
 
 Every other figure is release 1.1's below. The behaviours of review items R4-1
 and R4-2 stay in the RTL and are now stated and compared by the bench.
+
+The layout of release 1.3 is built by ``make gds``, from synthesis to GDS
+with seal ring and fill, in ``build/cinnabar/`` (about 12 minutes). ``make
+own-checks`` runs the project's own checks on the final views (Own sign-off
+checks chapter). ``make own-power-breakdown`` gives power by unit and cell
+group from the sign-off and own power tables, and ``make own-power-period``
+gives standard-cell power over a whole block period. ``make drc-extra`` runs
+the sign-off command's DRC with the kit's extra rules on the final GDS
+(about 45 minutes). ``make handoff`` builds the hand-off views as for release
+1.0 below.
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The mutant survivors are 4 of 30 over all modules and 6 of 20 in control
+  logic (R019, the same in R021), each of which changes no output under any
+  input that the specification allows. The Verification chapter, section
+  Mutants, gives each verdict and the four kinds of test made against them.
+* The ``block_time`` case is planned for an engine period of 5,548 cycles a
+  waiting block and fails if ping 0's next blocks complete outside 1 to 34
+  cycles after the writes. No point of its walk falls in the very cycle of a
+  write.
+* The ``overrun`` run holds fixed sample positions for its two MBIST holds
+  and its ``GATE`` write, made for block times of 5,400 to 5,720 cycles. It
+  fails outside them, and the case must then be made again.
+* The release run leaves the kit's extra DRC rules out at this size. They
+  passed on this layout in run R016.
 
 Releases 1.2, 1.1 and 1.0 stay buildable: ``git checkout 4fdf972``, ``git
 checkout 06ea8d2`` or ``git checkout 19e45a1`` and ``make signoff`` rebuild
@@ -368,6 +763,17 @@ clock gates and RTL freeze). The layout is the one that ``make signoff``
 builds from commit 06ea8d2 (run R013); later commits add the overrun bench
 and change no RTL, constraint or flow file.
 
+.. figure:: layout.png
+   :width: 420
+
+   The routed layout of releases 1.1 to 1.4 (runs R013, R017, R019 and R021,
+   ``make layout-picture``).
+
+The staging SRAMs stand on the west edge, the four engine banks around the
+butterfly channel in the middle, the replica memory on the south edge, and
+the line memories and the gain memory on the north and east edges, inside
+the 74-pad ring.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
@@ -418,10 +824,22 @@ lists the survivors. Every other check of the sign-off command, every own
 check and every final-netlist simulation passes; the BIST simulation with
 SDF passes at both corners once the BIST reads are given the functional
 read's delay, which the SDF lacks (run R015 on the R013 layout).
+The BIST read path from ``A_BIST_CLK`` is timed by nothing, since the SRAM
+Liberty has no arc from it to ``A_DOUT``. The SDF simulation of BIST gives
+it the functional read's delay (at least 1.86 ns at the fast corner),
+against which the 512x64 read registers' clock lags the BIST clock by about
+0.1 ns. Run R013 missed at the fast corner without that arc. A first trial
+that put the delay on the SRAM output nets counted it twice on functional
+reads and was dropped.
 The release run R014 (``signoff run --release`` on the R013 layout) passes 29
 checks, the record within its bounds, and fails on the mutant bar, since a
 release takes no pending row. ``make handoff`` built every hand-off view
 there, and the items and their limits are those of release 1.0 below.
+
+``make equivalence-frozen`` checks the synthesized netlist against the RTL
+as it stood before the BIST collar moved into a module of its own. It
+applies to release 1.0 only, because the register clock gates of release
+1.1 change what registers do when ``test_mode`` is high.
 
 Release 1.0 stays buildable: ``git checkout 19e45a1`` and ``make signoff``
 rebuild its layout, and runs R010 and R011 record it.
@@ -449,7 +867,11 @@ Hand-off
 
 ``make signoff`` followed by ``make handoff`` builds every item from the
 committed sources. The Integration chapter lists each view with what made
-it, what it was checked against and its limits.
+it, what it was checked against and its limits. The GDS is that of ``make
+gds`` (``build/cinnabar/final/cinnabar.gds``) and the LVS netlist that of the
+sign-off command's LVS, both copied by ``make handoff``. ``make bsdl`` writes
+the BSDL alone, and ``make pad-map-doc`` writes the committed Pad map
+chapter.
 
 ======================================  ==============================================
 item                                    file
