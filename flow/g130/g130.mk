@@ -149,3 +149,10 @@ g130-layout-picture: $(G130_STAMP_finish)
 	    openroad -exit flow/g130/picture.tcl > $(G130_BUILD)/layout_picture.log 2>&1
 
 .PHONY: g130-layout-picture
+
+# each SRAM's read data and the registers that take it, on the placement
+g130-macro-report: $(G130_STAMP_scan_stitch)
+	$(call place_and_route,flow/g130/macro_report.tcl,$(G130_BUILD),$(G130_NETLIST),$(G130_SDC),$(G130_BUILD)/macro_report.log)
+	cat $(G130_BUILD)/macro_report.txt
+
+.PHONY: g130-macro-report

@@ -76,6 +76,10 @@ set engine_strap_pitch 40.0
 
 # placement
 set place_density 0.62
+# the read registers' region in front of each SRAM's data pins: at least
+# this deep, and deeper where the registers would fill more than this share
+set read_region_depth 20.0
+set read_region_density 0.5
 set signal_layers Metal2-Metal5
 
 # scan
