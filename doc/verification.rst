@@ -637,3 +637,167 @@ expected 7368``. On the release 1.5 configuration the bench catches 26 of
 30 mutants over all modules and 14 of 20 in control logic, covers 99.5% of
 lines and 98.9% of branches, and its ten runs take 97 s beside the rest of
 the run (R027; 110 s in R024).
+
+Release 2.0: the 130 MHz grade
+------------------------------
+
+The 130 MHz grade is judged by release 1.5's bench unchanged: the testbench
+copies of ``make r15-tb`` and the cases of ``make r15-cases``, named in the
+grade's design file and run through its sign-off configuration. Every run
+has ``clk`` at 7.692 ns except ``overrun``, which keeps the 8.474 ns that its
+case was planned for. The design file gives that run as ``+test=overrun
++period_ns=8.474``. The sign-off command appends ``+period_ns=7.692`` and the
+testbench takes the first match, so the run's command line reads
+``+test=overrun +period_ns=8.474 +period_ns=7.692``, and the bench check
+reports that the runs applied 7.692 and 8.474 ns to ``clk``.
+
+Overrun at the grade's period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``overrun`` case places its two MBIST holds and its ``GATE`` write at
+fixed sample positions, chosen so that every block time from 5,400 to 5,720
+cycles of 8.474 ns gives the same lost blocks and the same order of block
+writes and line reads. At 7.692 ns the same cycles end about 9% sooner
+against the samples, and that schedule no longer holds. The case's
+generator, with its ``clk`` period set to 7.692 ns in an interactive session
+(its file is locked and stays as it is), stops with ``make_case: FAIL at a
+block time of 5400 cycles, a hold is not covered by a busy engine``.
+
+``make g130-overrun-at-grade-period`` shows the failure in the testbench. It
+writes a trial design file without ``+period_ns=8.474`` and a configuration
+naming it into ``build/cinnabar_g130/trial``, runs the design and bench
+checks, and passes only if the design check and the other nine runs pass and
+the first error of ``overrun`` is the one below. The first hold is granted at
+once, since the engine has already finished ping 1's last block (``STATUS``
+0x0a is ping active and BIST hold granted):
+
+::
+
+    ERROR 10859153.100 ns: STATUS in the first hold: ping 1's last block still in the engine: register 0x0002 reads 0x0000000a, expected 0x00000001 (mask 0x00000001)
+
+The run ends with 15,638 errors, in the line bytes, ``FLAGS`` and
+``ALTITUDE`` of the case and in cases ``block_time`` and ``block_queue``,
+whose sample schedules were planned at 8.474 ns as well. The target's
+judging step (``make g130-overrun-at-grade-period-judge``) was seen to fail
+on the grade's own bench result, where ``overrun`` passes at 8.474 ns, and
+on a copy of the trial's log without the line above.
+
+The overrun scenario at the grade's ratio of ``clk`` to ``smp_clk`` is
+therefore not simulated: a block write to a line that the resampler has not
+yet passed, MBIST withdrawn before its grant, ``BLOCK_DROP``, the ping number
+of a ping without its starboard block 0, and the ``BLOCK_CYCLES`` walk above
+2.5 MS/s of cases ``block_time`` and ``block_queue``, which run inside
+``overrun``. These are simulated at the 118 MHz ratio only. No run supplies
+samples at 2.75 MS/s either. The workload runs at 2.5 MS/s as before, and its
+block time in cycles is the figure that bounds the grade's rate.
+
+Figures
+~~~~~~~
+
+From ``signoff run signoff/cinnabar_g130.toml --only lock,design,bench --out
+build/signoff/g130-bench``, run in this commit's working tree while it held
+the grade's RTL and design file of commit 9f39dd6 (the later ``scan_out``
+change is under Open items): lock, design and all ten runs pass.
+
+========================  ============================  ============================
+figure                    130 MHz grade                 release 1.5 (R027)
+========================  ============================  ============================
+``block_cycles``          5,572                         5,573
+idle window               8,885,228 to 9,037,028 ns     8,885,230 to 9,037,030 ns
+window of full load       10,012,928 to 10,031,397 ns   10,012,900 to 10,048,900 ns
+ten runs together         113 s                         97 s
+========================  ============================  ============================
+
+The release 1.5 windows are the recorded figures, rounded to six digits.
+The runs are over the command's note of 40 s, so the mutant check takes
+about 35 minutes on three cores.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+From ``signoff run signoff/cinnabar_g130.toml --only coverage,mutants --out
+build/signoff/g130-mutants``, with the same RTL:
+
+========================  =======================  =======================  ==========
+figure                    130 MHz grade            release 1.5 (R027)       bar
+========================  =======================  =======================  ==========
+lines                     99.5% (1,778 of 1,787)   99.5% (1,778 of 1,787)   90%
+branches                  98.9% (725 of 733)       98.9% (725 of 733)       90%
+mutants, all modules      25 of 30                 26 of 30                 26 of 30
+mutants, control logic    14 of 20                 14 of 20                 14 of 20
+========================  =======================  =======================  ==========
+
+The mutant check fails: 25 of 30 is 83.3% against 85%. The draw is release
+1.5's in every place but one. Mutant 24 (the test enable of a write-data
+clock gate stuck at 0) is set aside by rule in both, and its replacement,
+mutant 30, was ``tdo``'s pad enable in release 1.5 (caught by ``jtag``) and
+is the select pin of the grade's new ``scan_out`` gate here. The coverage
+counts equal release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - mutant
+     - place and change
+     - verdict
+   * - 30 (all)
+     - ``rlp_scan_out_gate``, ``u_core.g_scan_out[3].u_gate.u_cell``:
+       ``test_mode`` inverted at pin S
+     - New. No test on the RTL can show it, because both data pins of the
+       mux are tied low there and ``scan_out`` is 0 whatever S is. The
+       command's proof cuts kit cell instances out, so it cannot replace the
+       mutant as equivalent. The select is judged only on the stitched
+       netlist, by the scan shift simulation and the ``scan_out`` check,
+       which were not run here.
+   * - 1 (all)
+     - bank 1 collar: ``bist_address[7]`` inverted
+     - As release 1.5. It permutes the March order in a fault-free macro.
+   * - 12 (all)
+     - ``u_line_stbd``: read data register without its reset
+     - As release 1.5. Every use follows a read that loads it.
+   * - 13 (all)
+     - bank 0: ``bist_read`` stuck at 1 in ``read_load``
+     - As release 1.5. Reloading the register copies the same word.
+   * - 23 (all)
+     - read crossbar: ``replica_low`` without its reset
+     - As release 1.5. Every fused stage loads it before use.
+   * - 90 (control)
+     - ``u_spi``: ``request_write`` inverted at edge 23
+     - As release 1.5. Not visible at the SPI to ``clk`` ratio of the
+       specification.
+   * - 92 (control)
+     - ``u_magnitude``: ``ping_first`` without its reset
+     - As release 1.5. It differs only while its reader is held in reset.
+   * - 96 (control)
+     - read crossbar: replica gate enabled by ``load`` alone
+     - As release 1.5. Power only.
+   * - 103 (control)
+     - ``u_sequencer``: ``stg_rd_side`` stuck at 0 on a take
+     - As release 1.5. The next take reloads it before any reader acts.
+   * - 108 (control)
+     - ``u_tracker``: ``state == UPDATE`` inverted for ``line_detected``
+     - As release 1.5. The flag is latched while its source is stable.
+   * - 109 (control)
+     - ``u_tracker``: clock request stuck at 1
+     - As release 1.5. Power only.
+
+The nine survivors of release 1.5 lie in code that the grade keeps
+unchanged, and the Mutants section gives their full reasons. Mutant 30 can
+be caught by no bench on the RTL and the locked bench takes no new test, so
+the miss stays until the grade's RTL or the draw changes.
+
+Open items
+~~~~~~~~~~
+
+* The mutant check misses its bar over all modules (25 of 30).
+* Commit 8e7d79d moved the ``scan_out`` gates from the core to the pads,
+  after the boundary register, with the boundary value on the mux's other
+  data pin. On that RTL the ``jtag`` run fails, because EXTEST drives the
+  ``test_mode`` pad from its pattern and the gate then takes ``scan_out``
+  from the tied chain end instead of the boundary cells 5 to 8::
+
+      ERROR 159763.300 ns: EXTEST pattern 1: output cell 5 holds 1, pad 0
+
+  ``make g130-overrun-at-grade-period`` fails on it as well. The bench,
+  coverage and mutants of that RTL are not judged.
