@@ -1,7 +1,7 @@
 {
   "top": "cinnabar",
   "files": [
-    "rtl/g130/cinnabar.sv",
+    "rtl/cinnabar.sv",
     "rtl/rlp_bist_collar.sv",
     "rtl/rlp_bsr.sv",
     "rtl/rlp_butterfly.sv",
@@ -27,7 +27,6 @@
     "rtl/rlp_resampler.sv",
     "rtl/rlp_reset_sync.sv",
     "rtl/g130/rlp_sample_in.sv",
-    "rtl/g130/rlp_scan_out_gate.sv",
     "rtl/rlp_spi.sv",
     "rtl/rlp_sram_256x16.sv",
     "rtl/rlp_sram_256x32.sv",

@@ -180,29 +180,37 @@ foreach order $ordered_chains {
         set previous_flop $flop
     }
 
-    # the chain end goes into the free input of the chain's scan_out gate,
-    # which test_mode selects and which drives the scan_out pad
-    set gate [driver_of [pad_net scan_out_$index c2p]]
-    while {$gate ne "" && [set input [buffer_input $gate]] ne ""} {
-        set gate [driver_of $input]
+    # The chain end reaches the scan_out boundary cell's core input, which
+    # synthesis tied low, through a new multiplexer that test_mode selects,
+    # so that the pad stays 0 outside test mode and the boundary register
+    # still drives it in EXTEST.
+    set boundary [driver_of [pad_net scan_out_$index c2p]]
+    while {$boundary ne "" && [set input [buffer_input $boundary]] ne ""} {
+        set boundary [driver_of $input]
     }
-    if {$gate eq "" || ![string match "u_scan_out_gate_$index/u_cell" [plain_name $gate]]} {
-        error "scan stitch: the scan_out_$index pad is not driven by its scan_out gate"
+    set tied {}
+    foreach iterm [$boundary getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [constant_net [$iterm getNet]]} {
+            lappend tied $iterm
+        }
     }
-    set select [[$gate findITerm S] getNet]
-    while {[set source [driver_of $select]] ne "" && [set input [buffer_input $source]] ne ""} {
-        set select $input
+    if {[llength $tied] != 1} {
+        error "scan stitch: [llength $tied] tied inputs on the scan_out_$index boundary cell [plain_name $boundary]"
     }
-    if {$select ne [pad_net test_mode p2c]} {
-        error "scan stitch: the scan_out gate of chain $index is not selected by test_mode"
-    }
-    set tied [$gate findITerm A1]
-    if {![constant_net [$tied getNet]]} {
-        error "scan stitch: input A1 of the scan_out gate of chain $index is not tied"
-    }
+    set tied [lindex $tied 0]
+    set tie_net [$tied getNet]
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$index]
+    set location [$boundary getLocation]
+    $gate setLocation [lindex $location 0] [lindex $location 1]
+    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
     $tied disconnect
-    $tied connect $previous
-    puts "scan stitch: chain $index has [llength $order] flops, from scan_in\[$index\] to [plain_name $gate]"
+    $tied connect $gated
+    [$gate findITerm X] connect $gated
+    [$gate findITerm A0] connect $tie_net
+    [$gate findITerm A1] connect $previous
+    [$gate findITerm S] connect [pad_net test_mode p2c]
+    puts "scan stitch: chain $index has [llength $order] flops, from scan_in\[$index\] through [$gate getName] to [plain_name $boundary]"
     incr index
 }
 puts "scan stitch: $latches lockup latches"

@@ -85,6 +85,8 @@ set signal_layers Metal2-Metal5
 # scan
 set scan_chains 4
 set scan_flop sg13g2_sdfrbp_1
+# the gate that holds each scan_out pad at 0 outside test mode
+set scan_out_gate sg13g2_mux2_1
 set lockup_latch sg13g2_dllrq_1
 set scan_band 60.0
 set scan_excluded {u_tap/* u_bsr/*}
