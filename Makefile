@@ -130,6 +130,7 @@ include eco/eco2.mk
 include eco/r15.mk
 include flow/g130/g130.mk
 include scripts/g130_bench.mk
+include scripts/g130_checks.mk
 
 # continuous integration: the README's test command
 ci: model-test bench-check ci-flow own-selftest own-fourstate bist-selftest eco-mask-diff-selftest
