@@ -75,6 +75,72 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each SRAM's clock pin leaves the tree's leaves and hangs on a buffer fed
+# from the clock pin of its own read register's clock gate, so that the
+# macro clocks ahead of the register that takes its read data: the tree had
+# clocked the replica 0.4 ns after its read register, and its 6.8 ns read at
+# the slow corner then missed setup. The leaf buffers left without a load
+# go.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set macro_clock_buffers 0
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach macro $macros {
+    set gate ""
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                set clock [[[$load getInst] findITerm CLK] getNet]
+                while {$clock ne "NULL" && [set driver [driver_of $clock]] ne ""
+                       && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                    set clock [[$driver findITerm A] getNet]
+                }
+                if {$clock ne "NULL" && $driver ne "" && [string match *slgcp* [[$driver getMaster] getName]]} {
+                    set gate $driver
+                }
+                break
+            }
+        }
+        if {$gate ne ""} break
+    }
+    if {$gate eq ""} {
+        error "cts: no read register clock gate found for [plain_name $macro]"
+    }
+    set source [[$gate findITerm CLK] getNet]
+    set pin [$macro findITerm A_CLK]
+    set old_net [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] \
+        macro_clock_[string map {/ _} [plain_name $macro]]]
+    set net [odb::dbNet_create $block macro_clock_[string map {/ _} [plain_name $macro]]]
+    $net setSigType CLOCK
+    set box [$pin getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $pin disconnect
+    $pin connect $net
+    incr macro_clock_buffers
+    # leaf buffers that drove the macro alone
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+        set driver [driver_of $old_net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $upstream
+    }
+}
+detailed_placement
+puts "cts: $macro_clock_buffers SRAM clock pins hung on their read gates' clock"
+
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_modes

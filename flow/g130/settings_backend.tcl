@@ -49,6 +49,8 @@ set clock_pads {clk smp_clk spi_sclk tck}
 # 0.35 ns, less the 20% that the other repairs keep in hand
 set clock_slew_aim 0.28
 set clock_pad_buffer sg13g2_buf_16
+# the buffer that hangs each SRAM's clock pin on its read gate's clock
+set macro_clock_buffer sg13g2_buf_4
 set clock_pad_clearance 10.0
 
 # timing repair after the tree
