@@ -133,13 +133,14 @@ include scripts/g130_bench.mk
 include scripts/g130_checks.mk
 
 # continuous integration: the README's test command
-ci: model-test bench-check ci-flow own-selftest own-fourstate bist-selftest eco-mask-diff-selftest
+ci: model-test bench-check ci-flow g130-ci-flow own-selftest own-fourstate bist-selftest eco-mask-diff-selftest
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-bench-check:
-	signoff run signoff/cinnabar.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+# the bench, coverage and mutants of release 2.0, the 130 MHz grade
+bench-check: $(R15_TB_STAMP) $(R15_CASES_STAMP)
+	signoff run signoff/cinnabar_g130.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 # the whole sign-off from a clean checkout: layout to GDS, the sign-off
 # command, then the project's own checks and the simulations of the final
@@ -148,10 +149,18 @@ bench-check:
 SIGNOFF_FLAGS ?=
 FINAL_SIMULATIONS := final-bscan final-bscan-sdf final-bist final-bist-sdf bscan-selftest bist-sdf-selftest
 
-# The three configurations run one after the other: a whole sign-off of
-# this layout keeps every core of the machine busy (11 GB of memory at its
-# peak in run R026), and one whole sign-off runs at a time.
-signoff: $(GDS_STAMP) $(ECO_GDS_STAMP) $(ECO2_GDS_STAMP) $(R15_RTL_STAMP) $(R15_TB_STAMP) $(R15_CASES_STAMP)
+# release 2.0, the 130 MHz grade, alone: every own check and final-netlist
+# simulation at 7.692 ns, and the kit's extra DRC rules
+signoff: $(G130_GDS_STAMP) $(G130_RTL_STAMP) $(R15_TB_STAMP) $(R15_CASES_STAMP)
+	status=0; signoff run signoff/cinnabar_g130.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) -k -j2 g130-own-checks g130-final-simulations || status=1; \
+	    $(MAKE) -k drc-extra-g130 || status=1; exit $$status
+
+# Releases 1.3 to 1.5, rebuilt and judged as in run R027. The three
+# configurations run one after the other: a whole sign-off of this layout
+# keeps every core of the machine busy (11 GB of memory at its peak in run
+# R026), and one whole sign-off runs at a time.
+signoff-r15: $(GDS_STAMP) $(ECO_GDS_STAMP) $(ECO2_GDS_STAMP) $(R15_RTL_STAMP) $(R15_TB_STAMP) $(R15_CASES_STAMP)
 	status=0; signoff run signoff/cinnabar.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) -k own-checks || status=1; \
 	    $(MAKE) -k $(FINAL_SIMULATIONS) || status=1; \
@@ -162,7 +171,7 @@ signoff: $(GDS_STAMP) $(ECO_GDS_STAMP) $(ECO2_GDS_STAMP) $(R15_RTL_STAMP) $(R15_
 	    $(MAKE) -k eco2-plan-proof eco2-report || status=1; \
 	    $(MAKE) -k drc-extra-eco2 || status=1; exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-r15
 
 # the kit's extra DRC rules, which the configuration leaves out as a release
 # does at this size, once on the final GDS in a folder of their own
