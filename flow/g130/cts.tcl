@@ -117,7 +117,7 @@ foreach macro $macros {
     set pin [$macro findITerm A_CLK]
     set old_net [$pin getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] \
-        macro_clock_[string map {/ _} [plain_name $macro]]]
+        macro_clkbuf_[string map {/ _} [plain_name $macro]]]
     set net [odb::dbNet_create $block macro_clock_[string map {/ _} [plain_name $macro]]]
     $net setSigType CLOCK
     set box [$pin getBBox]
