@@ -75,12 +75,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each SRAM's clock pin leaves the tree's leaves and hangs on a buffer fed
-# from the clock pin of its own read register's clock gate, so that the
-# macro clocks ahead of the register that takes its read data: the tree had
-# clocked the replica 0.4 ns after its read register, and its 6.8 ns read at
-# the slow corner then missed setup. The leaf buffers left without a load
-# go.
+# Each SRAM's clock pin leaves the tree's leaves and joins its read
+# register's clock gate behind a new buffer that drives the two alone, so
+# that the macro clocks ahead of the register that takes its read data: the
+# tree had clocked the replica 0.4 ns after its read register, and its 6.8 ns
+# read at the slow corner then missed setup. The buffer takes the gate's
+# place on its leaf net, which keeps that net's fanout. The leaf buffers
+# left without a load go.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -113,18 +114,21 @@ foreach macro $macros {
     if {$gate eq ""} {
         error "cts: no read register clock gate found for [plain_name $macro]"
     }
-    set source [[$gate findITerm CLK] getNet]
+    set gate_pin [$gate findITerm CLK]
+    set source [$gate_pin getNet]
     set pin [$macro findITerm A_CLK]
     set old_net [$pin getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] \
-        macro_clkbuf_[string map {/ _} [plain_name $macro]]]
-    set net [odb::dbNet_create $block macro_clock_[string map {/ _} [plain_name $macro]]]
+    set name [string map {/ _} [plain_name $macro]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clkbuf_$name]
+    set net [odb::dbNet_create $block macro_clock_$name]
     $net setSigType CLOCK
-    set box [$pin getBBox]
-    $buffer setLocation [$box xCenter] [$box yCenter]
+    set box [$gate getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
+    $gate_pin disconnect
+    $gate_pin connect $net
     $pin disconnect
     $pin connect $net
     incr macro_clock_buffers
@@ -139,7 +143,7 @@ foreach macro $macros {
     }
 }
 detailed_placement
-puts "cts: $macro_clock_buffers SRAM clock pins hung on their read gates' clock"
+puts "cts: $macro_clock_buffers SRAM clock pins moved to their read gates' clock"
 
 # port budgets count from the built tree
 set ::clock_tree_built 1

@@ -61,6 +61,10 @@ puts $out "eco: $clock_resized clock buffers sized up for the clock-path transit
 close $out
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins
+# capacitance and slew on the extracted wires: a routed net can come out
+# heavier than its placement estimate (311 fF against 300 on one output in a
+# sign-off trial of the grade)
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_clock_uncertainty -hold $hold_uncertainty $sram_clock_pins
