@@ -87,18 +87,19 @@ g130_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
     FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(G130_BUILD) $(pinned) openroad -exit flow/g130/picture.tcl \
     > $(basename $(2))_picture.log 2>&1
 
-# GDS: cells, pads and SRAMs streamed in, the kit's seal ring, then fill
+# GDS: cells, pads and SRAMs streamed in, the kit's seal ring, then fill,
+# always in the grade's own build folder, whatever G130_FINAL names
 $(G130_GDS_STAMP): | $(G130_STAMP_finish)
-	rm -f $(G130_FINAL)/cinnabar.gds $(G130_FINAL)/cinnabar_merged.gds $(G130_FINAL)/cinnabar_sealed.gds
+	rm -f $(G130_BUILD)/final/cinnabar.gds $(G130_BUILD)/final/cinnabar_merged.gds $(G130_BUILD)/final/cinnabar_sealed.gds
 	$(call klayout_batch,flow/gds.py,$(G130_BUILD)/gds_merge.log,step=merge top=cinnabar \
-	    sram_sizes=$(BACKEND_SRAMS) def_file=$(G130_FINAL)/cinnabar.def out_file=$(G130_FINAL)/cinnabar_merged.gds)
+	    sram_sizes=$(BACKEND_SRAMS) def_file=$(G130_BUILD)/final/cinnabar.def out_file=$(G130_BUILD)/final/cinnabar_merged.gds)
 	side=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit; exit}' \
-	    $(G130_FINAL)/cinnabar.def) && \
+	    $(G130_BUILD)/final/cinnabar.def) && \
 	    $(call klayout_batch,$(SEALRING),$(G130_BUILD)/gds_seal.log,width=$$side height=$$side \
-	    input=$(G130_FINAL)/cinnabar_merged.gds output=$(G130_FINAL)/cinnabar_sealed.gds)
+	    input=$(G130_BUILD)/final/cinnabar_merged.gds output=$(G130_BUILD)/final/cinnabar_sealed.gds)
 	$(call klayout_batch,flow/gds.py,$(G130_BUILD)/gds_fill.log,step=fill top=cinnabar \
-	    in_file=$(G130_FINAL)/cinnabar_sealed.gds out_file=$(G130_FINAL)/cinnabar.gds)
-	test -s $(G130_FINAL)/cinnabar.gds
+	    in_file=$(G130_BUILD)/final/cinnabar_sealed.gds out_file=$(G130_BUILD)/final/cinnabar.gds)
+	test -s $(G130_BUILD)/final/cinnabar.gds
 	rm -f $(G130_STAMPS)/gds-* && touch $@
 
 # the grade's RTL in one folder, for the checks that read a folder
