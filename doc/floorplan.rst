@@ -362,3 +362,45 @@ are Activ, GatPoly, Cont, pSD, NWell, Metal1 to Metal5 and Via1 to Via4,
 with the metal fill of Metal1 to Metal5. TopVia1, TopMetal1, TopVia2,
 TopMetal2 and their fill, the Activ and GatPoly fill and the seal ring are
 unchanged (``make eco2-mask-diff``).
+
+Release 2.0: the 130 MHz grade
+------------------------------
+
+The grade is a first layout of release 1.5's function at 7.692 ns, built by
+the grade's own copy of the flow (``flow/g130/``, ``make g130-gds``); the
+release 1.3 to 1.5 flow stays as it is, so those releases rebuild unchanged.
+Outline, pad ring, pad map, macro plan, power grid, halos and channel are
+release 1.3's, and so is the core sizing (51.9% expected utilization). The
+macro plan already serves the grade's long paths: the bank quad stands
+around the crossbar channel with its pins facing it, the twiddle memory at
+the channel's west mouth and the replica under pair B both face the
+multipliers, the staging memories face the sample input on the west edge,
+and the line memories and the gain curve line the north and east edges
+beside the resampler and the tracker.
+
+Three things differ from release 1.3's flow.
+
+* Read registers at the macro pins. Before global placement, each SRAM's
+  read data register and the clock gate that loads it go into a region just
+  outside the macro's halo in front of its data pins, 20 um deep and as long
+  as the pin row (``flow/g130/place.tcl``). ``make g130-macro-report`` gives,
+  for every macro on the stitched placement, the distance from each data pin
+  to the register at the end of its latest path and that path's slack.
+* SRAM clocks ahead of their read registers. The tree builder hung the
+  macros' clock pins on its deepest leaves and clocked the replica 0.4 ns
+  after its read register, so the 6.8 ns read at the slow corner missed setup
+  once routed. After the tree is built, each SRAM's clock pin is fed by its
+  own ``sg13g2_buf_4`` from the clock pin of its read register's clock gate,
+  and the leaf buffers that drove the macro alone are removed
+  (``flow/g130/cts.tcl``). The macro then clocks about half a nanosecond
+  before its read register; writes into the macro keep more than 2 ns.
+* The ``scan_out`` gate. The scan stitch (``flow/g130/scan_stitch.tcl``)
+  adds a ``sg13g2_mux2_1`` per chain beside the ``scan_out`` boundary cell:
+  ``test_mode`` selects between the tie-low net that synthesis left on the
+  boundary cell's core input and the chain end, so the pad stays 0 outside
+  test mode and the boundary register still drives it in EXTEST. This is the
+  logic of release 1.4's spare gate, placed and routed as part of a first
+  layout.
+
+The design review table (rows R7-1 and R7-2) gives the runs that led to the
+second and third of these.
