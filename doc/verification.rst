@@ -694,13 +694,12 @@ block time in cycles is the figure that bounds the grade's rate.
 Figures
 ~~~~~~~
 
-From ``signoff run signoff/cinnabar_g130.toml --only lock,design,bench --out
-build/signoff/g130-bench``, run in this commit's working tree while it held
-the grade's RTL and design file of commit 9f39dd6 (the later ``scan_out``
-change is under Open items): lock, design and all ten runs pass.
+Run R029 (``signoff run signoff/cinnabar_g130.toml --only
+lock,design,bench,coverage,mutants``, on the grade's RTL from commit
+eeb761e on, release 1.5's files alone): lock, design and all ten runs pass.
 
 ========================  ============================  ============================
-figure                    130 MHz grade                 release 1.5 (R027)
+figure                    130 MHz grade (R029)          release 1.5 (R027)
 ========================  ============================  ============================
 ``block_cycles``          5,572                         5,573
 idle window               8,885,228 to 9,037,028 ns     8,885,230 to 9,037,030 ns
@@ -710,29 +709,23 @@ ten runs together         113 s                         97 s
 
 The release 1.5 windows are the recorded figures, rounded to six digits.
 The runs are over the command's note of 40 s, so the mutant check takes
-about 35 minutes on three cores.
+about 13 minutes on the whole machine.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-From ``signoff run signoff/cinnabar_g130.toml --only coverage,mutants --out
-build/signoff/g130-mutants``, with the same RTL:
-
 ========================  =======================  =======================  ==========
-figure                    130 MHz grade            release 1.5 (R027)       bar
+figure                    130 MHz grade (R029)     release 1.5 (R027)       bar
 ========================  =======================  =======================  ==========
 lines                     99.5% (1,778 of 1,787)   99.5% (1,778 of 1,787)   90%
 branches                  98.9% (725 of 733)       98.9% (725 of 733)       90%
-mutants, all modules      25 of 30                 26 of 30                 26 of 30
+mutants, all modules      26 of 30                 26 of 30                 26 of 30
 mutants, control logic    14 of 20                 14 of 20                 14 of 20
 ========================  =======================  =======================  ==========
 
-The mutant check fails: 25 of 30 is 83.3% against 85%. The draw is release
-1.5's in every place but one. Mutant 24 (the test enable of a write-data
-clock gate stuck at 0) is set aside by rule in both, and its replacement,
-mutant 30, was ``tdo``'s pad enable in release 1.5 (caught by ``jtag``) and
-is the select pin of the grade's new ``scan_out`` gate here. The coverage
-counts equal release 1.5's.
+The grade's RTL is release 1.5's, and so are the draw and the survivors: 1,
+12, 13 and 23 over all modules, 90, 92, 96, 103, 108 and 109 in control
+logic. The Mutants section gives their reasons:
 
 .. list-table::
    :header-rows: 1
@@ -741,63 +734,50 @@ counts equal release 1.5's.
    * - mutant
      - place and change
      - verdict
-   * - 30 (all)
-     - ``rlp_scan_out_gate``, ``u_core.g_scan_out[3].u_gate.u_cell``:
-       ``test_mode`` inverted at pin S
-     - New. No test on the RTL can show it, because both data pins of the
-       mux are tied low there and ``scan_out`` is 0 whatever S is. The
-       command's proof cuts kit cell instances out, so it cannot replace the
-       mutant as equivalent. The select is judged only on the stitched
-       netlist, by the scan shift simulation and the ``scan_out`` check,
-       which were not run here.
    * - 1 (all)
      - bank 1 collar: ``bist_address[7]`` inverted
-     - As release 1.5. It permutes the March order in a fault-free macro.
+     - It permutes the March order in a fault-free macro.
    * - 12 (all)
      - ``u_line_stbd``: read data register without its reset
-     - As release 1.5. Every use follows a read that loads it.
+     - Every use follows a read that loads it.
    * - 13 (all)
      - bank 0: ``bist_read`` stuck at 1 in ``read_load``
-     - As release 1.5. Reloading the register copies the same word.
+     - Reloading the register copies the same word.
    * - 23 (all)
      - read crossbar: ``replica_low`` without its reset
-     - As release 1.5. Every fused stage loads it before use.
+     - Every fused stage loads it before use.
    * - 90 (control)
      - ``u_spi``: ``request_write`` inverted at edge 23
-     - As release 1.5. Not visible at the SPI to ``clk`` ratio of the
-       specification.
+     - Not visible at the SPI to ``clk`` ratio of the specification.
    * - 92 (control)
      - ``u_magnitude``: ``ping_first`` without its reset
-     - As release 1.5. It differs only while its reader is held in reset.
+     - It differs only while its reader is held in reset.
    * - 96 (control)
      - read crossbar: replica gate enabled by ``load`` alone
-     - As release 1.5. Power only.
+     - Power only.
    * - 103 (control)
      - ``u_sequencer``: ``stg_rd_side`` stuck at 0 on a take
-     - As release 1.5. The next take reloads it before any reader acts.
+     - The next take reloads it before any reader acts.
    * - 108 (control)
      - ``u_tracker``: ``state == UPDATE`` inverted for ``line_detected``
-     - As release 1.5. The flag is latched while its source is stable.
+     - The flag is latched while its source is stable.
    * - 109 (control)
      - ``u_tracker``: clock request stuck at 1
-     - As release 1.5. Power only.
+     - Power only.
 
-The nine survivors of release 1.5 lie in code that the grade keeps
-unchanged, and the Mutants section gives their full reasons. Mutant 30 can
-be caught by no bench on the RTL and the locked bench takes no new test, so
-the miss stays until the grade's RTL or the draw changes.
+Earlier forms of the scan_out gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Open items
-~~~~~~~~~~
+Two earlier forms of the grade's RTL carried the ``scan_out`` gate as a kit
+cell, and both were judged in run R029. With the gate in the core (commit
+9f39dd6) the bench passed, but the mutant check missed its bar over all
+modules with 25 of 30: mutant 30 fell on the gate's select pin, which no RTL
+bench can show, since both data pins of the cell were tied low there. With
+the gate between the boundary register and the pad (commit 8e7d79d) the
+``jtag`` run failed, because EXTEST drives ``test_mode`` from its pattern
+and the gate then took ``scan_out`` from the tied chain end::
 
-* The mutant check misses its bar over all modules (25 of 30).
-* Commit 8e7d79d moved the ``scan_out`` gates from the core to the pads,
-  after the boundary register, with the boundary value on the mux's other
-  data pin. On that RTL the ``jtag`` run fails, because EXTEST drives the
-  ``test_mode`` pad from its pattern and the gate then takes ``scan_out``
-  from the tied chain end instead of the boundary cells 5 to 8::
+    ERROR 159763.300 ns: EXTEST pattern 1: output cell 5 holds 1, pad 0
 
-      ERROR 159763.300 ns: EXTEST pattern 1: output cell 5 holds 1, pad 0
-
-  ``make g130-overrun-at-grade-period`` fails on it as well. The bench,
-  coverage and mutants of that RTL are not judged.
+The grade's scan stitch now adds the gate in the layout (design review
+R7-1), and the RTL is release 1.5's.
