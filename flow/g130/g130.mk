@@ -56,7 +56,7 @@ G130_GDS_STAMP := $(G130_STAMPS)/gds-$(G130_GDS_HASH)
 G130_EQUIV_STAMP := $(G130_STAMPS)/equivalence-$(shell echo $(G130_HASH_scan_stitch) $(call hash,tools/equivalence.yaml) \
     | sha256sum | cut -c1-16)
 
-.PHONY: g130-synth g130-gds g130-equivalence g130-constraints-check g130-early g130-ci-flow g130-rtl \
+.PHONY: g130-synth g130-gds g130-equivalence g130-constraints-check g130-constraints-check-fails g130-early g130-ci-flow g130-rtl \
     $(addprefix g130-,$(G130_STAGES))
 
 g130-synth: $(G130_STAMP_synth)
@@ -138,10 +138,19 @@ g130-constraints-check: $(G130_STAMP_scan_stitch)
 	        echo "g130-constraints-check: $$mode names objects that do not exist"; exit 1; fi; \
 	done
 
+# the placed-timing bound must reject the same placement timed at 6.5 ns
+g130-constraints-check-fails: $(G130_STAMP_scan_stitch)
+	mkdir -p $(G130_BUILD)/trial
+	sed -e 's|^source constraints/g130/period.sdc$$|set grade_period 6.5|' constraints/g130/func.sdc \
+	    > $(G130_BUILD)/trial/func_6p5.sdc
+	grep -q '^set grade_period 6.5$$' $(G130_BUILD)/trial/func_6p5.sdc
+	! $(call place_and_route,flow/g130/check.tcl,$(G130_BUILD),$(G130_NETLIST),$(G130_BUILD)/trial/func_6p5.sdc,$(G130_BUILD)/check_fails.log)
+	grep -q 'misses setup by .* over 10% of 6.5' $(G130_BUILD)/check_fails.log
+
 g130-early: $(G130_STAMP_scan_stitch)
 	signoff run signoff/cinnabar_g130.toml --early $(G130_BUILD)/placed.def --out build/signoff/g130-early
 
-g130-ci-flow: g130-constraints-check g130-equivalence g130-early
+g130-ci-flow: g130-constraints-check g130-constraints-check-fails g130-equivalence g130-early
 
 # the small picture of the grade's final layout that the README shows
 g130-layout-picture: $(G130_STAMP_finish)
