@@ -6,8 +6,10 @@ plan alone and working concrete cases through it: area and pad counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Only faults that could be shown
 with a failing case are listed. Findings DR-1 to DR-11 come from the first
-reading and R2-1 to R2-4 from a second reading of the revised plan. Every fix
-is part of the Specification chapter. The column "covered by" names the bench
+reading and R2-1 to R2-4 from a second reading of the revised plan; DR-16
+to DR-19 come from the review of the 130 MHz grade's plan, and R7-1 to R7-6
+from the grade's layouts and runs. Every fix is part of the Specification
+chapter or of the chapter that its row names. The column "covered by" names the bench
 runs of the Verification chapter, unit tests, the own checks and the run
 records that cover each fix.
 
@@ -410,6 +412,130 @@ there were fixed in the plan. Each has a row of its own.
        kit's extra fill-space rules at seven places (run R026).
      - Sign-off DRC and the kit's extra DRC rules on release 1.5 (runs R026
        and R028)
+   * - DR-16
+     - Review of the 130 MHz grade's plan: the locked ``overrun`` case was
+       planned for block times of 5,400 to 5,720 cycles at 8.474 ns, with
+       its BIST holds and ``GATE`` write at fixed sample positions. At
+       7.692 ns its generator's schedule check stops with a hold not covered
+       by a busy engine, and the testbench run fails with ``STATUS in the
+       first hold: ping 1's last block still in the engine``.
+     - high
+     - Every bench run of the grade at 7.692 ns but ``overrun``, which runs
+       at the 8.474 ns its case was planned for; its failure at 7.692 ns is
+       shown by ``make g130-overrun-at-grade-period``, and the overrun
+       scenario at the grade's ratio is listed as not simulated
+       (Verification chapter, section Release 2.0).
+     - The grade's bench runs in runs R029 and R030;
+       ``make g130-overrun-at-grade-period`` (run R029)
+   * - DR-17
+     - Review of the 130 MHz grade's plan: ``clk_period`` 8.474 stands in
+       the func, mbist and bscan constraint files and in the ``rst_n`` and
+       ``irq`` bounds, and the four modes sat in the shared sign-off
+       settings, which no configuration can override; editing those files
+       would re-synthesize release 1.3.
+     - medium
+     - ``constraints/g130/`` holds an entry file per mode that takes the
+       period from ``constraints/g130/period.sdc`` and reads the release's
+       interface files, with the ``rst_n`` and ``irq`` bounds following the
+       period (``make g130-constraints-check`` holds them to the release's
+       files but for the period). The modes moved into each configuration.
+     - ``signoff validate`` of all four configurations; the ``sdc`` check of
+       the grade (run R030); release 1.3 to 1.5 DEF hashes equal to R027's
+       (run R032)
+   * - DR-18
+     - Review of the 130 MHz grade's plan: ``signoff run`` alone drops the
+       own checks and final-netlist simulations, and with them the only
+       check of the BIST read, whose scripts defaulted to 8.474 ns.
+     - medium
+     - ``make signoff`` of the grade runs the sign-off command, every own
+       check and the final-netlist BIST and boundary-register simulations
+       with and without SDF at 7.692 ns (period options with the release's
+       defaults, each seen to fail on a bench or constraints that ignore
+       it), and the kit's extra DRC rules.
+     - The grade's own checks and final-netlist simulations (run R030)
+   * - DR-19
+     - Review of the 130 MHz grade's plan: the mutant bars are met with no
+       survivor to spare and the locked bench takes no new test, so a
+       timing restructure of drawn logic could fail the mutant check with
+       no repair.
+     - medium
+     - Timing closed by floorplan, placement and clock skew alone (read
+       registers at the macro pins, SRAM clocks ahead of their read
+       registers); the grade's RTL is release 1.5's files, unrestructured.
+     - ``--only coverage,mutants`` on the grade's RTL: 26 of 30 and 14 of
+       20, the draw of release 1.5 (runs R029 and R030)
+   * - R7-1
+     - Found in the grade's first layouts (run R029): a ``scan_out`` gate
+       in the RTL ahead of the boundary register fed the chain ends into
+       boundary cells 5 to 8, which the equivalence checks found differing
+       from the synthesis and the crossings check reported as four unlisted
+       clk-to-tck crossings in shift mode; one behind the boundary register
+       failed the locked bench's EXTEST run (``EXTEST pattern 1: output
+       cell 5 holds 1, pad 0``), since the pattern drives ``test_mode``;
+       and a kit cell with tied data inputs in the RTL was a mutant site
+       that no RTL bench reaches (25 of 30).
+     - medium
+     - The grade's scan stitch adds the gate, a ``sg13g2_mux2_1`` beside the
+       boundary cell between the chain end and the boundary cell's tied
+       core input, as release 1.4's spare did (Floorplan chapter, section
+       Release 2.0).
+     - Equivalence, crossings and bench of the grade; the ``scan_out`` run
+       and scan shift on its final netlist (run R030)
+   * - R7-2
+     - Found in run R029: with release 1.5's RTL as plain source the
+       synthesis drew other cells, and the tree builder clocked the replica
+       0.4 ns after its read register; the 6.8 ns read at the slow corner
+       missed setup by 0.18 ns after routing.
+     - medium
+     - Each SRAM's clock pin and its read gate's clock pin hang on one new
+       buffer after the tree is built, so the macro clocks ahead of its
+       read register; each read register sits in a region in front of its
+       macro's data pins.
+     - Slack and clocks checks of the grade (runs R029 and R030)
+   * - R7-3
+     - Found while pointing the boundary-register simulation at the grade:
+       its check that ``line_clk`` toggles after the TAP reset read the pad
+       records after an earlier loop had removed them, so it never ran in
+       releases 1.3 to 1.5. Their logs show ``line_clk`` toggling, so their
+       verdicts stand.
+     - low
+     - The check runs, and a self-test with a 1 us ``clk`` fails on a
+       ``line_clk`` that cannot toggle.
+     - ``make bscan-selftest``; the grade's boundary-register simulations
+       (run R030)
+   * - R7-4
+     - Found while deriving the grade's budgets: release 1.5's worst path is
+       a block timer (+0.660 ns), not the staging read, and would miss by
+       0.12 ns at 7.692 ns with release 1.5's placement; the 512-deep
+       macros' read is 6.45 to 6.53 ns at the slow corner, not "up to
+       6.4 ns"; a comment in the shared clock constraints gives the line
+       port's 8.5 ns offset, which holds at 118 MHz only.
+     - low
+     - The Clocking chapter gives the grade's budgets from the kit's
+       Liberty; the shared constraint file stays as it is, since releases
+       1.3 to 1.5 read it.
+     - Specification, section The 130 MHz grade; the grade's slack per
+       path group (run R030)
+   * - R7-5
+     - Found in the CI trial of commit 7848b9d: the constraint check holds
+       placed timing to 5% of the period, and the grade's placement misses
+       by 0.59 ns (7.7% of 7.692 ns) on one multiplier path before the
+       tree's repair, so ``make ci`` failed.
+     - low
+     - The grade's copy of the check holds placed timing to 10% of the
+       period, and ``make g130-constraints-check-fails`` shows it rejecting
+       the same placement timed at 6.5 ns.
+     - ``make ci`` (run R031's CI trial)
+   * - R7-6
+     - Found in run R030: the core is sized by release 1.3's rule from the
+       grade's own netlist, so the die is 2,385 um square against release
+       1.5's 2,378 um; pad order and pad map are the same, but each pad and
+       bond pad sits up to 3.5 um from its release 1.5 place.
+     - low
+     - Open: within the 5,730,000 um2 limit, and listed among the known
+       limits; a die fixed at release 1.5's size would need a new layout
+       and sign-off of the grade.
+     - Placement check (die area) and the pad map of run R031
 
 The review also recomputed the following and found them sound:
 
