@@ -392,8 +392,10 @@ Three things differ from release 1.3's flow.
   once routed. After the tree is built, each SRAM's clock pin is fed by its
   own ``sg13g2_buf_4`` from the clock pin of its read register's clock gate,
   and the leaf buffers that drove the macro alone are removed
-  (``flow/g130/cts.tcl``). The macro then clocks about half a nanosecond
-  before its read register; writes into the macro keep more than 2 ns.
+  (``flow/g130/cts.tcl``). The macro then clocks ahead of its read
+  register by the gate and the gated branch below it: the 512-deep reads
+  keep +0.98 to +1.04 ns at the slow corner, and the paths into the macros
+  +2.87 ns (run R030).
 * The ``scan_out`` gate. The scan stitch (``flow/g130/scan_stitch.tcl``)
   adds a ``sg13g2_mux2_1`` per chain beside the ``scan_out`` boundary cell:
   ``test_mode`` selects between the tie-low net that synthesis left on the
