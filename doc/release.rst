@@ -16,7 +16,120 @@ no SIGNOFF PASS. Releases 1.3 to 1.5 are therefore rebuilt and judged by
 Release 2.0
 -----------
 
-TODO-G130-RELEASE-NOTE
+Release 2.0 is the 130 MHz grade of release 1.5, for front ends that deliver
+up to 2.75 MS/s a side: release 1.5's function at the pins, cycle for cycle,
+with its ``ID`` (0x524C5002), IDCODE (0x2C1AB001), pads, pad map and package,
+on a new layout of every mask, closed at 130 MHz (``clk`` 7.692 ns,
+``line_clk`` 30.768 ns; shift stays at 40 ns). The block budget stays 6,000
+cycles, 2.75 MS/s a side at 130 MHz (Specification chapter, section
+Clocking, subsection The 130 MHz grade). Host software and a board see the
+same part as release 1.5; the grade is told apart by its marking and its
+test program, as speed grades of one part are (Interface chapter, section
+Speed grades).
+
+* RTL: release 1.5's files as plain source (``rtl/g130/`` in place of their
+  namesakes in ``rtl/``), unrestructured; timing was closed by floorplan,
+  placement, sizing and clock skew alone.
+* Constraints: ``constraints/g130/``, an entry file per mode taking the
+  period from one file, with the ``rst_n`` and ``irq`` bounds following it.
+* Layout: the grade's own copy of the flow (``flow/g130/``) on release 1.3's
+  outline rule, pad ring, macro plan and grid, with each SRAM's read register
+  in a region at its data pins, each SRAM clocked ahead of its read
+  register, and the ``scan_out`` gate added by the scan stitch beside its
+  boundary cell (Floorplan chapter, section Release 2.0).
+* Bench: release 1.5's, unchanged, every run at 7.692 ns but ``overrun``,
+  which runs at the 8.474 ns its case was planned for (Verification chapter,
+  section Release 2.0).
+
+Before and after, release 1.5 from runs R027 and R028 and release 2.0 from
+runs R030 and R031:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.5 (118 MHz)
+     - release 2.0 (130 MHz)
+   * - setup slack, func, slow (mbist, bscan alike)
+     - +0.660 ns at 8.474 ns
+     - +0.602 ns at 7.692 ns
+   * - setup slack, func, typical and fast
+     - +2.043 and +2.459 ns
+     - +1.528 and +2.029 ns
+   * - setup slack, shift, slow (40 ns)
+     - +5.621 ns
+     - +4.726 ns
+   * - hold slack, slow, typical, fast
+     - +0.215, +0.125, +0.062 ns
+     - +0.212, +0.125, +0.061 ns
+   * - recovery slack, func and shift, slow
+     - +3.301 and +2.935 ns
+     - +0.961 and +1.429 ns
+   * - worst path
+     - block timer (+0.660 ns)
+     - butterfly pre-add and select into ``pass_multiply[4]`` (+0.602 ns)
+   * - power, full load, typical
+     - 42.59 mW
+     - 42.81 mW
+   * - of which SRAMs, pads, clock tree
+     - .
+     - 11.01, 7.47 and 5.71 mW
+   * - power at 2.75 MS/s
+     - .
+     - about 42.9 mW, estimated (below)
+   * - idle standard-cell power
+     - 2.534 mW, 10.2% of 24.840 mW
+     - 2.446 mW, 9.8% of 24.870 mW
+   * - cells (synthesis; placed, with fill and decap out)
+     - 27,293; .
+     - 27,402; 38,243 placed instances
+   * - cell area, die
+     - 663,098 um2; 5,654,884 um2 (2,378 um)
+     - 633,574 um2; 5,688,225 um2 (2,385 um)
+   * - utilization, placed
+     - 52.1% at release 1.3's placement, plus the change's cells
+     - 52.0%
+   * - scan chains
+     - 1,087, 1,088, 1,088, 1,088 flops
+     - 1,087 to 1,088 flops, 429 lockup latches
+   * - DRC, LVS, extra rules
+     - pass, 26 of 26, pass
+     - pass, 26 of 26, pass (863 rules and density)
+   * - static IR drop, VDD and VSS
+     - 0.561% and 0.336%
+     - 0.299% and 0.282%
+   * - block cycles in the workload
+     - 5,573
+     - 5,572
+   * - mutants, coverage
+     - 26 of 30, 14 of 20; 99.5% and 98.9%
+     - 26 of 30, 14 of 20; 99.5% and 98.9%
+
+Power at 2.75 MS/s. The sign-off workload runs at 2.5 MS/s, and its
+full-load window lies inside a block's processing, where the engine, the
+resampler and the line port work every cycle whatever the sample rate. At
+2.75 MS/s only the sample input's share (0.77 mW) rises with the rate, by a
+tenth, so the full-load power is about 42.9 mW. Were every unit but the
+pads and the clock tree to rise by a tenth, it would be 45.8 mW, and every
+unit 47.1 mW; all lie under the 48.0 mW bound. No run simulates 2.75 MS/s.
+
+Known limits of release 2.0:
+
+* The overrun scenario at the grade's ratio of ``clk`` to the sample clock
+  is not simulated (design review DR-16).
+* Open: the die is 7 um wider than release 1.5's, with the same pads, pad
+  order, cells and boundary cells; each pad and bond pad sits up to 3.5 um a
+  side from its release 1.5 place (7 um in die coordinates), so ``make
+  handoff-g130`` fails its comparison with release 1.5's pad map (run R031,
+  design review R7-6).
+* The four-state reset check runs at its locked harness's own clock.
+
+Release 2.0 is built by ``make g130-gds`` and judged by ``make signoff``
+(2 hours 34 minutes from a fresh clone in run R030, SIGNOFF PASS with 29
+checks; the release run R031, SIGNOFF PASS with 30 and the record check's
+20 figures within bounds); ``make handoff-g130`` writes its views after the
+sign-off, and stops on the pad map comparison above.
 
 Release 1.5
 -----------

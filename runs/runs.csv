@@ -27,3 +27,7 @@ R025,61f7611 (main checkout; release 1.5 layout of R024 with the refilled GDS),s
 R026,52aaaf1 and 01e4f0d (main checkout),release 1.5 layout with clock buffers beside the new gates and denser halo fill; part of the sign-off and the own checks,+0.660,0.000,+0.062,0,DRC pass,663098,"12 of 13 part-run checks pass (goals err only on the bench figure that the part run leaves out); DRC (Metal2 density) and LVS 26 of 26 pass; own clock slew 0.296 ns at most in every mode and corner; 768 cells added, 1,932 nets routed or rewired, 1,299 with changed wires; 37 min, 11.0 GB peak"
 R027,52aaaf1 (fresh clone; locked limits beside it),make signoff --record: releases 1.3 and 1.4 and 1.5 built and signed off in one piece,+0.660,0.000,+0.062,0,DRC pass,663098,"DEFs of 1.3 and 1.4 identical to R021; SIGNOFF PASS cinnabar 29, cinnabar_eco1 30, cinnabar_eco2 30; release 1.5 own checks (clock slew 0.296 ns at most), simulations, scan_out run, mask comparison and graft proof pass; 4 h 19 min"
 R028,3e0a231 (main checkout; release 1.5 DEF of R027 with the mended fill of a881806),release run of release 1.5 and its hand-off views,+0.660,0.000,+0.062,0,DRC pass,663098,"SIGNOFF PASS cinnabar_eco2 31, record 20 of 20; extra DRC rules pass (863 rules and density); make handoff-eco2 built every view; GDS identical to the one rebuilt in R027's clone at 360253f; 57 min"
+R029,5430f60 to 060e61a (main checkout),130 MHz grade: first synthesis and seven trial layouts to GDS; part sign-offs of two,+0.392,0.000,+0.060,0,DRC pass,644700,"first synthesis 27,399 cells (release 1.5's RTL, 7.692 ns); routed slack +0.111 (a) to +0.320 (e), -0.196 on the replica read in layout d until each SRAM clocked ahead of its read register; layout a part sign-off: 19 pass, equiv/rtl/crossings fail on the RTL's scan_out gate; final RTL mutants 26 of 30 and 14 of 20"
+R030,060e61a (fresh clone; locked limits beside it),make signoff --record: the 130 MHz grade built and signed off in one piece,+0.602,0.000,+0.061,0,DRC pass,633574,"SIGNOFF PASS cinnabar_g130 29; 42.81 mW; IR 0.299%; own checks at 7.692 ns pass (clock slew 0.314 ns, idle 2.446 mW, 9.8%); final-netlist BIST and boundary-register simulations with and without SDF pass; extra DRC rules pass (863 rules and density); 2 h 34 min"
+R031,060e61a (R030's clone),release run of the 130 MHz grade and its hand-off views,+0.602,0.000,+0.061,0,DRC pass,633574,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20 (62 min); make handoff-g130 wrote every view (BSDL = release 1.5's) and stopped on its pad map comparison: same 74 pads in the same order, coordinates up to 7 um apart with the die 2,385 um against 2,378 um (open); CI passed on 338c8ba in 27 min 42 s beside this run"
+R032,bc637e6 (fresh clone),releases 1.3 to 1.5 rebuilt,+0.660,0.000,+0.062,0,.,663098,"DEFs 51fe0aa3 (1.3) 72e6c59a (1.4) a90d0ca1 (1.5) equal R027's; 1.5 GDS identical by KLayout to R028's; release configurations read every mode at 8.474 ns (sdc 41, clocks 53, corners 18); 31 min"

@@ -13,11 +13,16 @@ the Interface chapter.
 
 <img src="doc/layout_g130.png" width="420" alt="final layout of the 130 MHz grade">
 
-The final layout of release 2.0, the 130 MHz grade (run R029).
+The final layout of release 2.0, the 130 MHz grade (`make g130-layout-picture`, from the DEF that runs R029 and R030 built at commit 060e61a).
 
 ## Status
 
-**Release 2.0 (130 MHz grade): TODO-G130-STATUS.** Release 2.0 keeps the
+**Release 2.0 (130 MHz grade): SIGNOFF PASS at commit 060e61a**, from a fresh
+clone in run R030 and in the release run R031, with every own check and
+final-netlist simulation passing at 7.692 ns and the kit's extra DRC rules
+clean. One item is open: the die is 2,385 um square, 7 um wider than release
+1.5's, so the hand-off's comparison with release 1.5's pad map fails on the
+pad coordinates (same pads, order and boundary cells). Release 2.0 keeps the
 function, `ID` (0x524C5002), IDCODE (0x2C1AB001), pads, pad map and package
 of release 1.5 on a new layout of every mask, closed at 130 MHz (`clk`
 7.692 ns, `line_clk` 30.768 ns). At the block budget of 6,000 cycles it takes
@@ -37,32 +42,50 @@ known limits of each.
 
 ## Targets and results
 
-The release 1.5 column gives the 118 MHz part from run R027 (fresh clone of
-commit 52aaaf1) and the release run R028 on its mended GDS (commit 3e0a231).
+The release 2.0 column gives the 130 MHz grade from run R030 (fresh clone of
+commit 060e61a, `make signoff SIGNOFF_FLAGS=--record`) and its release run
+R031 in the same clone; the run column names release 1.5's runs. The release
+1.5 column gives the 118 MHz part from run R027 (fresh clone of commit
+52aaaf1) and the release run R028 on its mended GDS (commit 3e0a231).
 
 | target | release 2.0 measured | release 1.5 | run |
 |---|---|---|---|
-| SIGNOFF PASS, every mode and corner | TODO-G130 | SIGNOFF PASS, 30 checks; release run 31 | R027, R028 |
-| setup at 7.692 ns, slow corner, 5% OCV | TODO-G130 | +0.660 ns at 8.474 ns (shift +2.935 ns) | R027 |
-| hold at fast | TODO-G130 | +0.062 ns | R027 |
-| port budgets as release 1.5 | TODO-G130 | met | R027 |
-| block at most 6,000 cycles | TODO-G130 | 5,573 cycles in the 2.5 MS/s workload | R027 |
-| power at most 48.0 mW, full load, typical | TODO-G130 | 42.59 mW (release goal 42.7 mW) | R027 |
-| power at 2.75 MS/s (estimate) | TODO-G130 | not applicable at 118 MHz | . |
-| idle power at most 15% of full load and 3.0 mW | TODO-G130 | 2.534 mW, 10.2% of 24.840 mW | R027 |
-| static IR drop under 1.6% | TODO-G130 | 0.561% on VDD, 0.336% on VSS | R027 |
-| signals on Metal1 to Metal5 | TODO-G130 | met | R028 |
-| seal ring and fill | TODO-G130 | present, fill mended in commit a881806 | R028 |
-| DRC, LVS, the kit's extra rules clean | TODO-G130 | all pass, LVS 26 of 26 | R027, R028 |
-| die at most 5,730,000 um2 | TODO-G130 | 5,654,884 um2 (2,378 um square) | R028 |
-| core utilization 52% | TODO-G130 | 52.1% at release 1.3's placement, plus 768 cells in decap space | CI on e589aa1, R027 |
-| mutants 26 of 30 and 14 of 20 | TODO-G130 | 26 of 30, 14 of 20 | R027 |
-| coverage 90% of lines and branches | TODO-G130 | 99.5%, 98.9% | R027 |
-| own checks and final-netlist simulations | TODO-G130 | every one passes | R027 |
+| SIGNOFF PASS, every mode and corner | SIGNOFF PASS, 29 checks; release run 30, record 20 of 20 | SIGNOFF PASS, 30 checks; release run 31 | R027, R028 |
+| setup at 7.692 ns, slow corner, 5% OCV | +0.602 ns (shift +4.726 ns) | +0.660 ns at 8.474 ns (shift +2.935 ns) | R027 |
+| hold at fast | +0.061 ns | +0.062 ns | R027 |
+| port budgets as release 1.5 | met (sdc 41 of 41, clocks 53 of 53) | met | R027 |
+| block at most 6,000 cycles | 5,572 cycles in the 2.5 MS/s workload | 5,573 cycles in the 2.5 MS/s workload | R027 |
+| power at most 48.0 mW, full load, typical | 42.81 mW | 42.59 mW (release goal 42.7 mW) | R027 |
+| power at 2.75 MS/s (estimate) | about 42.9 mW; at most 47.1 mW if every unit rose with the rate | not applicable at 118 MHz | . |
+| idle power at most 15% of full load and 3.0 mW | 2.446 mW, 9.8% of 24.870 mW | 2.534 mW, 10.2% of 24.840 mW | R027 |
+| static IR drop under 1.6% | 0.299% on VDD, 0.282% on VSS | 0.561% on VDD, 0.336% on VSS | R027 |
+| signals on Metal1 to Metal5 | met, nothing above Metal5 | met | R028 |
+| seal ring and fill | present | present, fill mended in commit a881806 | R028 |
+| DRC, LVS, the kit's extra rules clean | all pass, LVS 26 of 26, extra rules 863 and density | all pass, LVS 26 of 26 | R027, R028 |
+| die at most 5,730,000 um2 | 5,688,225 um2 (2,385 um square) | 5,654,884 um2 (2,378 um square) | R028 |
+| core utilization 52% | 52.0% placed | 52.1% at release 1.3's placement, plus 768 cells in decap space | CI on e589aa1, R027 |
+| mutants 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | R027 |
+| coverage 90% of lines and branches | 99.5%, 98.9% | 99.5%, 98.9% | R027 |
+| own checks and final-netlist simulations | every one passes, at 7.692 ns (four-state at its harness's clock); the hand-off's pad map comparison fails (coordinates, die 7 um wider) | every one passes | R027 |
 
 ## Open items and known limits
 
-- Release 2.0: TODO-G130-LIMITS
+- Release 2.0: the locked `overrun` case was planned for the 118 MHz ratio
+  of `clk` to the sample clock and runs at 8.474 ns; at 7.692 ns it fails
+  (`make g130-overrun-at-grade-period`), so overrun, BIST holds against a
+  busy engine and the `BLOCK_CYCLES` walk above 2.5 MS/s are not simulated at
+  the grade's ratio, and no run supplies samples at 2.75 MS/s. The power at
+  2.75 MS/s is an estimate (Releases chapter, section Release 2.0).
+- Open in release 2.0: the die is 2,385 um square, 7 um wider than release
+  1.5's, since the core is sized by release 1.3's rule from the grade's own
+  netlist. Pads, their order, cells and boundary cells are release 1.5's, but
+  each pad and bond pad sits up to 3.5 um a side from its release 1.5 place
+  (7 um in die coordinates), so `make handoff-g130` fails its comparison with
+  release 1.5's pad map and the package's bond diagram must follow (design
+  review R7-6).
+- Release 2.0's four-state reset check runs the locked harness, whose clock
+  is its own (8.474 ns, without delays); every other own check and
+  final-netlist simulation runs at 7.692 ns.
 - A ping that loses both of its block 0s carries an earlier ping's number in
   its line headers (Interface chapter, section Line port).
 - The BIST read path from `A_BIST_CLK` is timed by nothing, since the SRAM
@@ -88,28 +111,28 @@ pytest, and the sign-off command `signoff`, which is the project's sign-off
 and equivalence run on the tools named in [tools/](tools/README.rst), which
 holds everything specific to them.
 
-The test command is `make ci`. On release 1.3's configuration and flow it
-runs the reference model's tests, the
-sign-off command's lock, design, bench and mutant checks, the flow from
-synthesis through stitched global placement with its constraint, floorplan and
-equivalence checks and the early sign-off run, the own checks' self-tests,
-the memory BIST check's self-test on the RTL and the mask comparison's
-self-test (11 minutes on commit e589aa1, `.ci/run` in a fresh clone with no
-HOME). The self-tests of the
-final-netlist simulations need a layout and run in `make signoff`. `.ci/run`
-installs what it needs and calls it.
+The test command is `make ci`. It runs the reference model's tests, the
+sign-off command's lock, design, bench, coverage and mutant checks of the
+130 MHz grade, the flows of release 1.3 and of the grade from synthesis
+through stitched global placement with their constraint and equivalence
+checks and early sign-off runs (release 1.3's floorplan check too), the own
+checks' self-tests, the memory BIST check's self-test on the RTL and the mask
+comparison's self-test (27 minutes 42 seconds on commit 338c8ba, `.ci/run`
+in a fresh clone with no HOME, beside a whole sign-off; run R031). The self-tests of the final-netlist
+simulations need a layout and run in `make signoff`. `.ci/run` installs what
+it needs and calls it.
 
 `make signoff` builds and judges release 2.0 alone: its GDS, `signoff run
 signoff/cinnabar_g130.toml`, the grade's own checks and final-netlist
-simulations at 7.692 ns and the kit's extra DRC rules (TODO-G130-TIME from a
-fresh clone). `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
+simulations at 7.692 ns and the kit's extra DRC rules (2 h 34 min from a
+fresh clone in run R030). `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
 three configurations, own checks and final-netlist simulations one after the
 other, as run R027 did in 4 h 19 min from a fresh clone. Both take
 `SIGNOFF_FLAGS=--record` or `--release`.
 
 | release | commit | runs | signed off | rebuilt by |
 |---|---|---|---|---|
-| 2.0 (130 MHz) | this one | TODO-G130 | TODO-G130 | `make signoff` |
+| 2.0 (130 MHz) | 060e61a | R029 to R032 | yes, but for the pad map comparison (open) | `make signoff` |
 | 1.5 | 3e0a231 | R027, R028 | yes | `git checkout 3e0a231 && make signoff` (builds 1.3 and 1.4 on the way) |
 | 1.4 | fd29b24 | R021 to R023 | yes | `git checkout fd29b24 && make signoff` (builds 1.3 on the way) |
 | 1.3 | 4948b5b | R019, R020 | yes | `git checkout 4948b5b && make signoff` |
