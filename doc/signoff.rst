@@ -603,3 +603,60 @@ to that of run R012. Release 1.0's results are in run R010.
 
 In the idle window the clock tree accounts for 1.392 mW and the sequential
 cells for 0.814 mW of the standard-cell power.
+
+Release 2.0: the 130 MHz grade
+------------------------------
+
+``make g130-own-checks`` and ``make g130-final-simulations``
+(``scripts/g130_checks.mk``) run the same scripts on the grade's final
+layout in ``build/cinnabar_g130/final``, with the grade's constraints
+(``constraints/g130/``) and its ``clk`` period, which the make include reads
+once from ``constraints/g130/period.sdc``. Options with the release's
+defaults carry it: ``OWN_SDC_DIR``, ``OWN_DESIGN`` and ``OWN_CLK_PERIOD_NS``
+for the clock-slew, activity and power checks, ``BIST_PERIOD_NS`` and
+``BSCAN_PERIOD_NS`` for the final-netlist simulations, and the ``scan_out``
+run takes the period on its simulator command, which it must echo. The
+activity windows run release 1.5's bench of the grade's design file at that
+period, and the idle-power check fails unless the constraints give ``clk``
+the same period. Self-tests fail on a bench that ignores the period, on
+constraints at another period, on a boundary-register run whose core clock
+cannot toggle, and on a ``scan_out`` run without the period. The four-state
+reset check runs the locked four-state harness, whose clock is its own
+(8.474 ns, without delays). ``make handoff-g130`` also holds the hand-off's
+SDC to ``clk`` at the grade's period and compares its pad map with release
+1.5's ``doc/pad_map.rst``.
+
+Results of run R030 (``make signoff`` from a fresh clone of commit 060e61a):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - placed utilization
+     - 52.0% of a 1,672.3 x 1,674.5 um core
+   * - spare cells
+     - 528 in 66 groups, farthest cell 132.0 um, 1.46% of cell area
+   * - decap
+     - 95.4% of the free row space
+   * - TopMetal2 spacing
+     - 0 violations
+   * - clock-path slew
+     - pass in every mode and corner, worst 0.314 ns (func, slow)
+   * - reset to known outputs
+     - pass
+   * - idle power
+     - 2.446 mW, 9.8% of 24.870 mW, under the bound of 3.0 mW
+   * - scan shift
+     - 4 chains of 1,087 to 1,088 flops
+   * - ``scan_out`` at 0 in a functional run
+     - pass, workload at 7.692 ns
+   * - BIST on the final netlist
+     - 63 runs without delays, 2 with the slow and 2 with the fast SDF, pass
+   * - boundary register on the final netlist
+     - 277 records without delays and with both SDF files, pass
+   * - pad map and BSDL (run R031)
+     - BSDL equal to release 1.5's; pad map fails the comparison on its
+       coordinates, the die being 2,385 um against 2,378 um (Design review
+       chapter, R7-6)
