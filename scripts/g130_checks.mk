@@ -50,7 +50,7 @@ G130_CHECK_VARIABLES = OWN=$(G130_OWN) OWN_FINAL=$(G130_FINAL) OWN_SDC_DIR=$(G13
     BSCAN_OUT=$(G130_BSCAN) BSCAN_HANDOFF=$(G130_HANDOFF) BSCAN_RTL=$(G130_RTL_DIR) \
     BSCAN_PERIOD_NS=$(G130_PERIOD_NS)
 
-.PHONY: g130-inputs g130-own-checks g130-floorplan-check g130-final-simulations g130-scan-out-test \
+.PHONY: g130-inputs g130-own-checks g130-floorplan-check g130-pad-map-check g130-final-simulations g130-scan-out-test \
     drc-extra-g130 handoff-g130
 
 # finished layout, RTL folder and release 1.5's bench
@@ -64,7 +64,18 @@ g130-inputs:
 
 g130-own-checks: g130-inputs
 	status=0; $(MAKE) -k own-checks $(G130_CHECK_VARIABLES) || status=1; \
-	    $(MAKE) g130-floorplan-check || status=1; exit $$status
+	    $(MAKE) g130-floorplan-check || status=1; \
+	    $(MAKE) g130-pad-map-check || status=1; exit $$status
+
+# the pad map and BSDL written from the grade's layout, against release
+# 1.5's pad map: the same pads, order, cells and boundary cells, and the
+# same places
+g130-pad-map-check:
+	$(MAKE) bsdl $(G130_CHECK_VARIABLES)
+	cmp -s $(G130_HANDOFF)/run/pad_map.rst doc/pad_map.rst || \
+	    { diff $(G130_HANDOFF)/run/pad_map.rst doc/pad_map.rst | head -8; \
+	      echo "g130-pad-map-check: FAIL the grade's pad map differs from doc/pad_map.rst"; exit 1; }
+	@echo "g130-pad-map-check: PASS"
 
 g130-floorplan-check:
 	$(OWN_PYTHON) scripts/check_floorplan.py $(G130_PLACED_DEF) $(G130_SETTINGS)
