@@ -535,7 +535,8 @@ there were fixed in the plan. Each has a row of its own.
      - Open: within the 5,730,000 um2 limit, and listed among the known
        limits; a die fixed at release 1.5's size would need a new layout
        and sign-off of the grade.
-     - Placement check (die area) and the pad map of run R031
+     - Placement check (die area); the pad map comparison of ``make
+       handoff-g130`` (run R031) and ``make g130-pad-map-check``, which fail
 
 The review also recomputed the following and found them sound:
 

@@ -622,9 +622,11 @@ the same period. Self-tests fail on a bench that ignores the period, on
 constraints at another period, on a boundary-register run whose core clock
 cannot toggle, and on a ``scan_out`` run without the period. The four-state
 reset check runs the locked four-state harness, whose clock is its own
-(8.474 ns, without delays). ``make handoff-g130`` also holds the hand-off's
-SDC to ``clk`` at the grade's period and compares its pad map with release
-1.5's ``doc/pad_map.rst``.
+(8.474 ns, without delays). ``make g130-pad-map-check``, part of
+``make g130-own-checks`` after run R030, writes the grade's pad map and BSDL
+and compares the pad map with release 1.5's ``doc/pad_map.rst``; ``make
+handoff-g130`` does the same and also holds the hand-off's SDC to ``clk`` at
+the grade's period.
 
 Results of run R030 (``make signoff`` from a fresh clone of commit 060e61a):
 

@@ -125,7 +125,9 @@ it needs and calls it.
 `make signoff` builds and judges release 2.0 alone: its GDS, `signoff run
 signoff/cinnabar_g130.toml`, the grade's own checks and final-netlist
 simulations at 7.692 ns and the kit's extra DRC rules (2 h 34 min from a
-fresh clone in run R030). `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
+fresh clone in run R030). From commit 539787e on, its own checks also
+compare the pad map with release 1.5's, which fails on the open item above,
+so `make signoff` ends with exit status 1 until it is closed. `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
 three configurations, own checks and final-netlist simulations one after the
 other, as run R027 did in 4 h 19 min from a fresh clone. Both take
 `SIGNOFF_FLAGS=--record` or `--release`.
