@@ -21,10 +21,10 @@ The final layout of release 2.0, the 130 MHz grade (`make g130-layout-picture`, 
 clone in run R030 and in the release run R031, with every own check and
 final-netlist simulation passing at 7.692 ns and the kit's extra DRC rules
 clean. One item is open: the die is 2,385 um square, 7 um wider than release
-1.5's, so the hand-off's comparison with release 1.5's pad map fails on the
-pad coordinates (same pads, order and boundary cells). Release 2.0 keeps the
-function, `ID` (0x524C5002), IDCODE (0x2C1AB001), pads, pad map and package
-of release 1.5 on a new layout of every mask, closed at 130 MHz (`clk`
+1.5's, so the comparison with release 1.5's pad map fails on the pad
+coordinates (same pads, order and boundary cells). Release 2.0 keeps the
+function, `ID` (0x524C5002), IDCODE (0x2C1AB001), pads and pad order of
+release 1.5 on a new layout of every mask, closed at 130 MHz (`clk`
 7.692 ns, `line_clk` 30.768 ns). At the block budget of 6,000 cycles it takes
 2.75 MS/s a side (Specification chapter, section Clocking, subsection The
 130 MHz grade). Its RTL is `rtl/*.sv` with `rtl/g130/*.sv` in place of their
