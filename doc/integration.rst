@@ -215,10 +215,11 @@ The integrator constrains the chip's pins with the clocks and budgets below.
      - period
      - source and use
    * - ``clk``
-     - 8.474 ns, 40 ns in ``shift``
+     - 8.474 ns in releases 1.0 to 1.5, 7.692 ns in release 2.0 (the
+       130 MHz grade); 40 ns in ``shift``
      - pad ``clk``, the core clock
    * - ``line_clk``
-     - 33.896 ns
+     - 33.896 ns in releases 1.0 to 1.5, 30.768 ns in release 2.0
      - ``clk`` / 4, generated on the output port ``line_clk`` and forwarded
        with the line port
    * - ``smp_clk``
@@ -278,7 +279,7 @@ The integrator constrains the chip's pins with the clocks and budgets below.
      - scan shift and capture at 25 MHz, chosen by ``scan_en``
    * - ``mbist``
      - ``test_mode`` = 0, ``scan_en`` = 0
-     - memory BIST at 118 MHz, started from the TAP
+     - memory BIST at the core clock (118 or 130 MHz), started from the TAP
    * - ``bscan``
      - ``test_mode`` = 0, ``scan_en`` = 0
      - boundary scan at ``tck``
