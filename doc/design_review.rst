@@ -533,8 +533,9 @@ there were fixed in the plan. Each has a row of its own.
        bond pad sits up to 3.5 um from its release 1.5 place.
      - low
      - Open: within the 5,730,000 um2 limit, and listed among the known
-       limits; a die fixed at release 1.5's size would need a new layout
-       and sign-off of the grade.
+       limits. A trial layout with the core set to give release 1.5's die
+       routes with +0.367 ns at slow by the flow's figures (run R033); it
+       needs the grade's whole sign-off again.
      - Placement check (die area); the pad map comparison of ``make
        handoff-g130`` (run R031) and ``make g130-pad-map-check``, which fail
 

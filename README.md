@@ -82,7 +82,8 @@ R031 in the same clone; the run column names release 1.5's runs. The release
   each pad and bond pad sits up to 3.5 um a side from its release 1.5 place
   (7 um in die coordinates), so `make handoff-g130` fails its comparison with
   release 1.5's pad map and the package's bond diagram must follow (design
-  review R7-6).
+  review R7-6). A trial layout at release 1.5's die closes by the flow's
+  figures (run R033) but has no sign-off yet.
 - Release 2.0's four-state reset check runs the locked harness, whose clock
   is its own (8.474 ns, without delays); every other own check and
   final-netlist simulation runs at 7.692 ns.
