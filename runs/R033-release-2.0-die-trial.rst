@@ -1,7 +1,7 @@
 R033 trial: the 130 MHz grade at release 1.5's die size
 =======================================================
 
-In a scratch clone of commit d3553a3, not committed: the grade's floorplan
+In a scratch clone of commit e044e89, not committed: the grade's floorplan
 with its core side set to 1,666.98 um ahead of the rounding to sites and
 rows (``set core_side 1666.98`` in ``flow/g130/floorplan.tcl``), which gives
 release 1.5's die of 2,378 um in place of the 2,385 um that the sizing rule
