@@ -17,7 +17,8 @@ The final layout of release 2.0, the 130 MHz grade (`make g130-layout-picture`, 
 
 ## Status
 
-**Release 2.0 (130 MHz grade): SIGNOFF PASS at commit 060e61a**, from a fresh
+**Release 2.0 (130 MHz grade): SIGNOFF PASS at commit 060e61a**, whose layout
+later commits rebuild unchanged (no stage's inputs changed), from a fresh
 clone in run R030 and in the release run R031, with every own check and
 final-netlist simulation passing at 7.692 ns and the kit's extra DRC rules
 clean. One item is open: the die is 2,385 um square, 7 um wider than release
