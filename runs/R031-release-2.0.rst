@@ -62,3 +62,5 @@ CI trials
 * commit 338c8ba: passed in 27 minutes 42 seconds, beside this release run
   and the extra DRC rules (the mutant check alone took 21 minutes of it;
   13 minutes in the first trial).
+* commit d3553a3: passed in 14 minutes 21 seconds on a quiet machine (the
+  mutant check 11 minutes).

@@ -29,6 +29,6 @@ R027,52aaaf1 (fresh clone; locked limits beside it),make signoff --record: relea
 R028,3e0a231 (main checkout; release 1.5 DEF of R027 with the mended fill of a881806),release run of release 1.5 and its hand-off views,+0.660,0.000,+0.062,0,DRC pass,663098,"SIGNOFF PASS cinnabar_eco2 31, record 20 of 20; extra DRC rules pass (863 rules and density); make handoff-eco2 built every view; GDS identical to the one rebuilt in R027's clone at 360253f; 57 min"
 R029,5430f60 to 060e61a (main checkout),130 MHz grade: first synthesis and seven trial layouts to GDS; part sign-offs of two,+0.392,0.000,+0.060,0,DRC pass,644700,"first synthesis 27,399 cells (release 1.5's RTL, 7.692 ns); routed slack +0.111 (a) to +0.320 (e), -0.196 on the replica read in layout d until each SRAM clocked ahead of its read register; layout a part sign-off: 19 pass, equiv/rtl/crossings fail on the RTL's scan_out gate; final RTL mutants 26 of 30 and 14 of 20"
 R030,060e61a (fresh clone; locked limits beside it),make signoff --record: the 130 MHz grade built and signed off in one piece,+0.602,0.000,+0.061,0,DRC pass,633574,"SIGNOFF PASS cinnabar_g130 29; 42.81 mW; IR 0.299%; own checks at 7.692 ns pass (clock slew 0.314 ns, idle 2.446 mW, 9.8%); final-netlist BIST and boundary-register simulations with and without SDF pass; extra DRC rules pass (863 rules and density); 2 h 34 min"
-R031,060e61a (R030's clone),release run of the 130 MHz grade and its hand-off views,+0.602,0.000,+0.061,0,DRC pass,633574,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20 (62 min); make handoff-g130 wrote every view (BSDL = release 1.5's) and stopped on its pad map comparison: same 74 pads in the same order, coordinates up to 7 um apart with the die 2,385 um against 2,378 um (open); CI passed on 338c8ba in 27 min 42 s beside this run"
+R031,060e61a (R030's clone),release run of the 130 MHz grade and its hand-off views,+0.602,0.000,+0.061,0,DRC pass,633574,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20 (62 min); make handoff-g130 wrote every view (BSDL = release 1.5's) and stopped on its pad map comparison: same 74 pads in the same order, coordinates up to 7 um apart with the die 2,385 um against 2,378 um (open); CI passed on 338c8ba in 27 min 42 s beside this run and on d3553a3 in 14 min 21 s"
 R032,bc637e6 (fresh clone),releases 1.3 to 1.5 rebuilt,+0.660,0.000,+0.062,0,.,663098,"DEFs 51fe0aa3 (1.3) 72e6c59a (1.4) a90d0ca1 (1.5) equal R027's; 1.5 GDS identical by KLayout to R028's; release configurations read every mode at 8.474 ns (sdc 41, clocks 53, corners 18); 31 min"
 R033,e044e89 (scratch clone; floorplan change not committed),trial: the 130 MHz grade at release 1.5's 2,378 um die,+0.367,0.000,+0.058,0,.,.,"flow figures only, no sign-off: placed -0.57, after the tree +0.396, routed +0.367 ns at slow; utilization 52.3%"

@@ -119,8 +119,8 @@ sign-off command's lock, design, bench, coverage and mutant checks of the
 through stitched global placement with their constraint and equivalence
 checks and early sign-off runs (release 1.3's floorplan check too), the own
 checks' self-tests, the memory BIST check's self-test on the RTL and the mask
-comparison's self-test (27 minutes 42 seconds on commit 338c8ba, `.ci/run`
-in a fresh clone with no HOME, beside a whole sign-off; run R031). The self-tests of the final-netlist
+comparison's self-test (14 minutes 21 seconds on commit d3553a3, `.ci/run`
+in a fresh clone with no HOME; run R031). The self-tests of the final-netlist
 simulations need a layout and run in `make signoff`. `.ci/run` installs what
 it needs and calls it.
 
