@@ -43,8 +43,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core from the target utilization after placement repair, at least as large
-# as the macro plan needs
+# The die is an input: the part's package and bond diagram fix it, and the
+# core is what the pad ring leaves, on the sites' and rows' grid, the core
+# ring space kept on every side.
 set sram(512x32) {416.64 191.34}
 set sram(256x32) {416.64 118.78}
 set sram(512x64) {784.48 191.34}
@@ -52,31 +53,36 @@ set sram(256x16) {236.8 118.78}
 set quad_width [expr {2 * [lindex $sram(256x32) 0] + $bank_gap}]
 set plan_width [expr {[lindex $sram(512x32) 1] + [lindex $sram(256x32) 1] + $quad_width
                       + [lindex $sram(512x64) 1] + 3 * $macro_gap + $twiddle_gap}]
-set core_side [expr {sqrt(($cell_area * $repair_growth + $macro_area) / $utilization)}]
-if {$core_side < $plan_width} {
-    puts "floorplan: core held at $plan_width um for the macro plan, above the [format %.1f $core_side] um of the target"
-    set core_side $plan_width
-}
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
-
-# die: core, core ring space, pads, bond pads and seal ring offset, at least
-# as wide as the longest side's pads abutting
 set pad_offset [expr {$seal_offset + $bondpad_size}]
 set margin [expr {$pad_offset + $pad_depth + $ring_space}]
-set die_side [expr {max($core_width, $core_height) + 2 * $margin}]
 set pad_limited [expr {$minimum_pads_per_side * $pad_width + 2 * ($pad_offset + $pad_depth)}]
 if {$die_side < $pad_limited} {
-    set die_side $pad_limited
+    error "floorplan: the die of $die_side um is narrower than the $pad_limited um that the pads need"
 }
-set die_side [expr {ceil($die_side)}]
-set core_left [expr {round(($die_side - $core_width) / 2.0 / $site_width) * $site_width}]
-set core_bottom [expr {round(($die_side - $core_height) / 2.0 / $row_height) * $row_height}]
+set core_left [expr {ceil($margin / $site_width - 1e-9) * $site_width}]
+set core_bottom [expr {ceil($margin / $row_height - 1e-9) * $row_height}]
+set core_width [expr {floor(($die_side - $margin - $core_left) / $site_width + 1e-9) * $site_width}]
+set core_height [expr {floor(($die_side - $margin - $core_bottom) / $row_height + 1e-9) * $row_height}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f um, die %.0f um, utilization %.1f%%" \
-          $cell_area $macro_area $core_width $die_side \
-          [expr {100.0 * ($cell_area * $repair_growth + $macro_area) / $core_width / $core_height}]]
+
+# utilization after placement repair against the target; the netlist does
+# not fit if the core is narrower than the macro plan, or if the cells would
+# fill the core's free area beyond the placer's density
+set needed [expr {$cell_area * $repair_growth + $macro_area}]
+set core_area [expr {$core_width * $core_height}]
+set fill_share [expr {$cell_area * $repair_growth / ($core_area - $macro_area)}]
+puts [format "floorplan: die %.3f um (input), core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
+          $die_side $core_width $core_height $cell_area $macro_area]
+puts [format "floorplan: utilization %.1f%% against the target of %.0f%%, cells fill %.1f%% of the free area (placer density %.0f%%)" \
+          [expr {100.0 * $needed / $core_area}] [expr {100.0 * $utilization}] \
+          [expr {100.0 * $fill_share}] [expr {100.0 * $place_density}]]
+if {min($core_width, $core_height) < $plan_width} {
+    error "floorplan: the netlist does not fit: the core is narrower than the macro plan's $plan_width um"
+}
+if {$fill_share > $place_density} {
+    error "floorplan: the netlist does not fit: its cells need more than the placer's density of the free area"
+}
 
 initialize_floorplan -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_left $core_bottom $core_right $core_top] -site CoreSite

@@ -12,7 +12,12 @@ set sdc $::env(FLOW_SDC)
 set results $::env(FLOW_RESULTS)
 
 # floorplan: outline
-# the core is sized from the netlist (flops at scan flop size) and the macros
+# The die side is the part's: speed grades of one part share its package and
+# bond diagram, so the grade's pads and bond pads sit where release 1.5's
+# do, on its die of 2,378 um. The core follows from it.
+set die_side 2378.0
+# target utilization, which the floorplan reports the core against (flops at
+# scan flop size)
 set utilization 0.52
 # buffers that placement repair adds, as a share of the cell area
 set repair_growth 1.08
