@@ -50,7 +50,7 @@ G130_CHECK_VARIABLES = OWN=$(G130_OWN) OWN_FINAL=$(G130_FINAL) OWN_SDC_DIR=$(G13
     BSCAN_OUT=$(G130_BSCAN) BSCAN_HANDOFF=$(G130_HANDOFF) BSCAN_RTL=$(G130_RTL_DIR) \
     BSCAN_PERIOD_NS=$(G130_PERIOD_NS)
 
-.PHONY: g130-inputs g130-own-checks g130-floorplan-check g130-pad-map-check g130-final-simulations g130-scan-out-test \
+.PHONY: g130-inputs g130-own-checks g130-floorplan-check g130-pad-map-check g130-pad-map-selftest g130-pad-map-placed g130-final-simulations g130-scan-out-test \
     drc-extra-g130 handoff-g130
 
 # finished layout, RTL folder and release 1.5's bench
@@ -65,17 +65,56 @@ g130-inputs:
 g130-own-checks: g130-inputs
 	status=0; $(MAKE) -k own-checks $(G130_CHECK_VARIABLES) || status=1; \
 	    $(MAKE) g130-floorplan-check || status=1; \
-	    $(MAKE) g130-pad-map-check || status=1; exit $$status
+	    $(MAKE) g130-pad-map-check || status=1; \
+	    $(MAKE) g130-pad-map-selftest || status=1; exit $$status
 
 # the pad map and BSDL written from the grade's layout, against release
 # 1.5's pad map: the same pads, order, cells and boundary cells, and the
-# same places
+# same places of every pad and bond pad, to the nanometre
+g130_compare_pad_map = cmp -s $(1) doc/pad_map.rst || \
+    { diff $(1) doc/pad_map.rst | head -8; \
+      echo "$(2): FAIL the grade's pad map differs from doc/pad_map.rst"; exit 1; }
+# the pad map of any DEF of the grade whose pads and bond pads are placed
+g130_pad_map = mkdir -p $(2) && $(BSCAN_PYTHON) scripts/pad_map.py $(1) $(BSCAN_PAD_LEFS) \
+    --liberty $(BSCAN_PAD_LIBERTY) --board-sdc constraints/board.sdc --rtl $(G130_RTL_DIR) \
+    --interface doc/interface.rst --csv $(2)/pad_map.csv --bsdl $(2)/cinnabar.bsdl --rst $(2)/pad_map.rst
+
 g130-pad-map-check:
 	$(MAKE) bsdl $(G130_CHECK_VARIABLES)
-	cmp -s $(G130_HANDOFF)/run/pad_map.rst doc/pad_map.rst || \
-	    { diff $(G130_HANDOFF)/run/pad_map.rst doc/pad_map.rst | head -8; \
-	      echo "g130-pad-map-check: FAIL the grade's pad map differs from doc/pad_map.rst"; exit 1; }
+	$(call g130_compare_pad_map,$(G130_HANDOFF)/run/pad_map.rst,g130-pad-map-check)
 	@echo "g130-pad-map-check: PASS"
+
+# the comparison fails on a pad moved by one pad site (1 um) along its side,
+# and names that pad's line alone; the layout is the placed one, whose pads
+# and bond pads are the final layout's
+G130_PAD_MAP_SELFTEST := $(G130_OWN)/pad_map_selftest
+g130-pad-map-selftest:
+	test -e $(G130_PLACED_DEF) && test -e $(G130_RTL_STAMP) \
+	    || { echo "g130-pad-map-selftest: no placed layout or RTL folder of the grade"; exit 1; }
+	rm -rf $(G130_PAD_MAP_SELFTEST) && mkdir -p $(G130_PAD_MAP_SELFTEST)
+	$(BSCAN_PYTHON) tests/cases/bad_pad_map/move_pad.py $(G130_PLACED_DEF) $(G130_PAD_MAP_SELFTEST)/moved.def u_pad_clk/u_io
+	$(call g130_pad_map,$(G130_PAD_MAP_SELFTEST)/moved.def,$(G130_PAD_MAP_SELFTEST))
+	if ( $(call g130_compare_pad_map,$(G130_PAD_MAP_SELFTEST)/pad_map.rst,moved pad) ) \
+	    > $(G130_PAD_MAP_SELFTEST)/compare.log 2>&1; then \
+	    cat $(G130_PAD_MAP_SELFTEST)/compare.log; \
+	    echo "g130-pad-map-selftest: FAIL a pad moved by 1 um passed the comparison"; exit 1; fi
+	cat $(G130_PAD_MAP_SELFTEST)/compare.log
+	test "$$(grep -c '^[<>] ' $(G130_PAD_MAP_SELFTEST)/compare.log)" = 2 \
+	    && grep -q '^< .*u_pad_clk/u_io, sg13g2_IOPadIn, clk, input, 1373\.000, 230\.000, 1372\.000, 105\.000,' \
+	        $(G130_PAD_MAP_SELFTEST)/compare.log \
+	    || { echo "g130-pad-map-selftest: FAIL the comparison did not name the moved pad alone"; exit 1; }
+	@echo "g130-pad-map-selftest: the moved pad failed the comparison, as expected"
+
+# the placed layout's pad map, in the CI flow: the pads and bond pads are
+# placed with the floorplan and do not move after it
+G130_PAD_MAP_PLACED := $(G130_OWN)/pad_map_placed
+g130-pad-map-placed:
+	test -e $(G130_PLACED_DEF) && test -e $(G130_RTL_STAMP) \
+	    || { echo "g130-pad-map-placed: no placed layout or RTL folder of the grade"; exit 1; }
+	rm -rf $(G130_PAD_MAP_PLACED)
+	$(call g130_pad_map,$(G130_PLACED_DEF),$(G130_PAD_MAP_PLACED))
+	$(call g130_compare_pad_map,$(G130_PAD_MAP_PLACED)/pad_map.rst,g130-pad-map-placed)
+	@echo "g130-pad-map-placed: PASS"
 
 g130-floorplan-check:
 	$(OWN_PYTHON) scripts/check_floorplan.py $(G130_PLACED_DEF) $(G130_SETTINGS)
