@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Worst slack per mode and corner, and per path group, from a sign-off run.
 
-usage: slack_groups.py RUN_DIR [RUN_DIR ...] [--label NAME ...]
+usage: slack_groups.py RUN [RUN ...] [--label NAME ...]
 
-Reads RUN_DIR/timing/MODE/CORNER/sta.tsv as the sign-off command leaves it
-(one 'slack' line per endpoint: side, check, value, endpoint pin, start pin)
+A RUN is a sign-off run folder, whose RUN/timing/MODE/CORNER/sta.tsv it
+reads as the sign-off command leaves it (one 'slack' line per endpoint:
+side, check, value, endpoint pin, start pin), or a stage's file of endpoint
+slacks in the same lines, which the flow writes for func at the slow corner
+(flow/g130/endpoint_slack.tcl) and which fills that mode and corner alone
 and prints two tables: the worst setup, hold, recovery and removal slack of
 each mode and corner, and the worst setup slack of each group of paths at
 the slow corner in func, with its endpoint. Several runs print side by side.
@@ -53,6 +56,8 @@ def fail(message):
 
 
 def read_run(run):
+    if Path(run).is_file():
+        return {("func", "slow_1p08V_125C"): read_slacks(Path(run))}
     timing = Path(run) / "timing"
     if not timing.is_dir():
         fail(f"no timing folder in {run}")
@@ -62,22 +67,26 @@ def read_run(run):
             path = timing / mode / corner / "sta.tsv"
             if not path.is_file():
                 fail(f"missing file {path}")
-            rows = []
-            for number, line in enumerate(path.read_text().splitlines(), 1):
-                fields = line.split("\t")
-                if fields[0] != "slack":
-                    continue
-                if len(fields) != 7:
-                    fail(f"unparsed line {path}:{number}")
-                side, check, _, value, end, start = fields[1:]
-                try:
-                    rows.append((side, check, float(value), end, start))
-                except ValueError:
-                    fail(f"unparsed slack {path}:{number}")
-            if not rows:
-                fail(f"no slack lines in {path}")
-            found[(mode, corner)] = rows
+            found[(mode, corner)] = read_slacks(path)
     return found
+
+
+def read_slacks(path):
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7:
+            fail(f"unparsed line {path}:{number}")
+        side, check, _, value, end, start = fields[1:]
+        try:
+            rows.append((side, check, float(value), end, start))
+        except ValueError:
+            fail(f"unparsed slack {path}:{number}")
+    if not rows:
+        fail(f"no slack lines in {path}")
+    return rows
 
 
 def worst(rows, side, check):
@@ -107,7 +116,8 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             for side, check in CHECKS:
-                values = [worst(run[(mode, corner)], side, check) for run in runs]
+                values = [worst(run[(mode, corner)], side, check) if (mode, corner) in run else None
+                          for run in runs]
                 if all(value is None for value in values):
                     continue
                 cells = ["-" if value is None else f"{value:+.3f}" for value in values]

@@ -60,6 +60,7 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
     read_sdc $sdc
 }
 source flow/g130/technology.tcl
+source flow/g130/endpoint_slack.tcl
 # estimates then follow the extraction, which the hold repair into the SRAMs
 # needs: by wire values alone they read cells 0.3 ns slower, and SRAM hold
 # 0.6 ns better than extracted

@@ -132,6 +132,7 @@ write_def $results/eco.def
 
 extract_corners $results/eco_after
 timing_summary $report after
+write_endpoint_slacks $results/eco_slacks.tsv -corner $setup_corner
 set out [open $report a]
 puts $out "antenna violations after the eco route: $antennas"
 close $out

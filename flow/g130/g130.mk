@@ -20,7 +20,7 @@ G130_CPUS ?= 8-11
 G130_ROUTE_CPUS ?= 7-14
 
 G130_SYNTH_HASH := $(shell echo '$(TOOL_VERSIONS)' $(call hash,$(G130_RTL) $(G130_CONSTRAINTS) tools/synth.tcl tools/tools.mk) | sha256sum | cut -c1-16)
-G130_COMMON := flow/g130/settings.tcl flow/g130/setup.tcl flow/g130/technology.tcl
+G130_COMMON := flow/g130/settings.tcl flow/g130/setup.tcl flow/g130/technology.tcl flow/g130/endpoint_slack.tcl
 G130_BACKEND_COMMON := $(G130_COMMON) flow/g130/settings_backend.tcl flow/g130/backend_setup.tcl
 
 # stage name, script, stage before; each stamp names a hash of its script,
@@ -150,7 +150,10 @@ g130-constraints-check-fails: $(G130_STAMP_scan_stitch)
 g130-early: $(G130_STAMP_scan_stitch)
 	signoff run signoff/cinnabar_g130.toml --early $(G130_BUILD)/placed.def --out build/signoff/g130-early
 
-g130-ci-flow: g130-constraints-check g130-constraints-check-fails g130-equivalence g130-early
+# the placed layout's pad map against release 1.5's, and the comparison
+# seen to fail on a moved pad (scripts/g130_checks.mk)
+g130-ci-flow: g130-constraints-check g130-constraints-check-fails g130-equivalence g130-early g130-rtl
+	$(MAKE) g130-pad-map-placed g130-pad-map-selftest
 
 # the small picture of the grade's final layout that the README shows
 g130-layout-picture: $(G130_STAMP_finish)

@@ -96,5 +96,6 @@ report_wns > $results/place_slack.rpt
 report_tns >> $results/place_slack.rpt
 report_worst_slack -max >> $results/place_slack.rpt
 report_design_area >> $results/place_slack.rpt
+write_endpoint_slacks $results/place_slacks.tsv
 
 write_db $results/place.odb

@@ -45,6 +45,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 timing_summary $report repaired
+write_endpoint_slacks $results/global_route_slacks.tsv -corner $setup_corner
 report_checks -path_delay max -corner $setup_corner -group_path_count 5 -format full_clock_expanded \
     > $results/route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/route_paths.rpt

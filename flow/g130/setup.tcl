@@ -29,6 +29,7 @@ if {[info exists previous_stage]} {
 }
 read_sdc $sdc
 source flow/g130/technology.tcl
+source flow/g130/endpoint_slack.tcl
 
 # instance names as written, without the escapes of the flat netlist
 proc plain_name {inst} {
