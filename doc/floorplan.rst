@@ -406,3 +406,38 @@ Three things differ from release 1.3's flow.
 
 The design review table (rows R7-1 and R7-2) gives the runs that led to the
 second and third of these.
+
+Release 2.1: the grade on release 1.5's die
+-------------------------------------------
+
+Speed grades of one part share its package and bond diagram, so the grade's
+pads and bond pads sit where release 1.5's do. Release 2.0 sized its core
+from its own netlist by release 1.3's rule and came out at 2,385 um, with
+every pad up to 3.5 um from its release 1.5 place (Design review chapter,
+R7-6). From release 2.1 the grade's floorplan (``flow/g130/floorplan.tcl``)
+takes the die side as an input, ``die_side`` in ``flow/g130/settings.tcl``:
+2,378 um, the part's. The core follows from it: the die less the seal
+offset, bond pad, pad cell and core ring space (355 um a side), starting on
+the first site and row at or beyond that margin and ending on the last one
+within it, 1,667.52 by 1,666.98 um. The floorplan prints the utilization
+against the 52% target (52.3% with the repair's expected growth) and stops
+if the core is narrower than the macro plan (1,624.74 um) or if the cells
+would need more of the free area than the placer's density (62%; they need
+30%). Pads, bond pads and corner cells are placed on the die as before, so
+they land at release 1.5's coordinates, and the seal ring is drawn from the
+same die size.
+
+``make g130-pad-map-placed`` compares the placed layout's pad map with
+release 1.5's (``doc/pad_map.rst``) in ``make ci``, and ``make
+g130-pad-map-check`` the final layout's in ``make signoff``; both hold the
+name, order, cell, boundary cells and the coordinates of every pad and bond
+pad. ``make g130-pad-map-selftest`` shows the comparison failing on a copy
+of the placed layout with ``u_pad_clk`` moved by one pad site (1 um), and
+naming that pad alone (run R034).
+
+The rest of the flow is release 2.0's. The layout was judged by path group
+at placement and after global route against release 2.0 (run R034): the
+multipliers, release 2.0's worst group at placement (-0.507 ns with ideal
+clocks), place at +0.240 ns, global route leaves no overflow, and sign-off
+timing of the routed layout gives +0.667 ns at slow against release 2.0's
++0.602 ns.

@@ -32,3 +32,4 @@ R030,060e61a (fresh clone; locked limits beside it),make signoff --record: the 1
 R031,060e61a (R030's clone),release run of the 130 MHz grade and its hand-off views,+0.602,0.000,+0.061,0,DRC pass,633574,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20 (62 min); make handoff-g130 wrote every view (BSDL = release 1.5's) and stopped on its pad map comparison: same 74 pads in the same order, coordinates up to 7 um apart with the die 2,385 um against 2,378 um (open); CI passed on 338c8ba in 27 min 42 s beside this run and on d3553a3 in 14 min 21 s"
 R032,bc637e6 (fresh clone),releases 1.3 to 1.5 rebuilt,+0.660,0.000,+0.062,0,.,663098,"DEFs 51fe0aa3 (1.3) 72e6c59a (1.4) a90d0ca1 (1.5) equal R027's; 1.5 GDS identical by KLayout to R028's; release configurations read every mode at 8.474 ns (sdc 41, clocks 53, corners 18); 31 min"
 R033,e044e89 (scratch clone; floorplan change not committed),trial: the 130 MHz grade at release 1.5's 2,378 um die,+0.367,0.000,+0.058,0,.,.,"flow figures only, no sign-off: placed -0.57, after the tree +0.396, routed +0.367 ns at slow; utilization 52.3%"
+R034,4fa9ca2 to 4a96ead (main checkout),release 2.1: the grade's floorplan from release 1.5's die; layout judged by path group at placement and global route; sign-off timing only,+0.667,0.000,+0.063,0,.,.,"die 2,378 um (input), core 1667.52 x 1666.98 um, utilization 52.3%; placed +0.22 (2.0: -0.51), global route +0.356, routed +0.276 by the flow's figures; signoff --only timing +0.667 ns (R030 +0.602); pad map of the placed layout equals release 1.5's, selftest with a pad moved by 1 um fails; CI dry run on 4a96ead passed in 15 min 16 s beside R035"
