@@ -28,9 +28,101 @@ global_route -start_incremental
 
 # clock-path transition on the extracted tree: a clock buffer whose net's
 # pins exceed the aim at any corner is sized up, since the tree builder
-# bounds the slew at the register pins only
+# bounds the slew at the register pins only. A buffer already at the
+# largest size has its net split: its loads are halved along the wider
+# axis, a twin beside it on the same input takes the nearer half, and the
+# farther half hangs on a repeater at its own centre, which the buffer
+# drives through a second repeater halfway. A root buffer of a gated clock
+# drove 2.4 mm of Metal3 to Metal5 to six branches 500 to 600 um away at
+# 0.44 ns (run R035), which the placement estimate had put at 0.14 ns: the
+# wire's resistance set the edge, not the buffer. A twin alone left the far
+# half at 0.38 ns, and one repeater at the far half's centre saw 0.45 ns at
+# its own input, its route running 1.55 mm round the bank quad for 0.48 mm
+# of distance. Only the first pass splits, on parasitics that every net
+# still has.
+proc split_clock_net {net driver} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] < 2} {
+        return ""
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    # mean distance of a half's loads from the buffer
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance {}
+    foreach part [list $first $second] {
+        set sum 0.0
+        foreach load $part {
+            set sum [expr {$sum + abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]
+        }
+        lappend distance [expr {$sum / [llength $part]}]
+    }
+    if {[lindex $distance 0] <= [lindex $distance 1]} {
+        set near $first
+        set far $second
+    } else {
+        set near $second
+        set far $first
+    }
+    set block [ord::get_db_block]
+    set name [$driver getName]
+    # the twin, beside the buffer on its input, takes the nearer half
+    set twin [odb::dbInst_create $block [$driver getMaster] ${name}_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach load $near {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    # the repeater, at the centre of the farther half, drives it
+    set cx [expr {round(([tcl::mathfunc::min {*}[lmap load $far {lindex $load 1}]]
+                         + [tcl::mathfunc::max {*}[lmap load $far {lindex $load 1}]]) / 2.0)}]
+    set cy [expr {round(([tcl::mathfunc::min {*}[lmap load $far {lindex $load 2}]]
+                         + [tcl::mathfunc::max {*}[lmap load $far {lindex $load 2}]]) / 2.0)}]
+    set repeater [odb::dbInst_create $block [$driver getMaster] ${name}_repeater]
+    set repeater_net [odb::dbNet_create $block [$net getName]_repeater]
+    $repeater_net setSigType CLOCK
+    $repeater setLocation $cx $cy
+    $repeater setPlacementStatus PLACED
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $repeater_net
+    }
+    [$repeater findITerm X] connect $repeater_net
+    # and a second repeater halfway to it, since the route to the far half
+    # runs round the macros at up to three times the straight distance
+    set middle [odb::dbInst_create $block [$driver getMaster] ${name}_middle]
+    set middle_net [odb::dbNet_create $block [$net getName]_middle]
+    $middle_net setSigType CLOCK
+    $middle setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
+    $middle setPlacementStatus PLACED
+    [$middle findITerm A] connect $net
+    [$middle findITerm X] connect $middle_net
+    [$repeater findITerm A] connect $middle_net
+    return $twin
+}
 set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_resized 0
+set split_nets {}
 for {set pass 0} {$pass < 3} {incr pass} {
     set resized_now 0
     foreach net [$block getNets] {
@@ -49,7 +141,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
         if {$driver eq "" || $worst <= $clock_slew_aim} continue
         set inst [$driver getInst]
         set index [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
-        if {$index < 0 || $index == [llength $buffer_sizes] - 1 || [$inst isDoNotTouch]} continue
+        if {$index < 0 || [$inst isDoNotTouch] || [$net getName] in $split_nets} continue
+        if {$index == [llength $buffer_sizes] - 1} {
+            if {$pass == 0 && [split_clock_net $net $inst] ne ""} {
+                lappend split_nets [$net getName]
+            }
+            continue
+        }
         replace_cell [get_cells [$inst getName]] [lindex $buffer_sizes [expr {$index + 1}]]
         incr resized_now
     }
@@ -58,6 +156,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set out [open $report a]
 puts $out "eco: $clock_resized clock buffers sized up for the clock-path transition"
+puts $out "eco: [llength $split_nets] clock nets split between a twin and a repeater: $split_nets"
 close $out
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins
@@ -105,6 +204,11 @@ foreach inst $changed {
             dict set touched [$net getName] $net
         }
     }
+}
+# and the nets that handed half of their loads to a twin
+foreach name $split_nets {
+    set net [$block findNet $name]
+    dict set touched $name $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
