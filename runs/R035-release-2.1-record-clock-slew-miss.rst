@@ -67,3 +67,9 @@ clock-slew check on the rebuilt ECO stage:
 The third went into the flow (commit 3e50cb0). The clock pad buffer's net
 into ``u_cg_resampler`` has 0.4 ps of margin; the ECO stage does not split
 it, since the clock pad buffer is kept as placed.
+
+The run went on to the final-netlist simulations (BIST 63 runs without
+delays and 2 each with the slow and fast SDF, the boundary register's 277
+records, scan shift, ``scan_out`` at 0; all pass) and the kit's extra DRC
+rules (pass, 36 minutes), and ended at 14:36 with make's exit status 2 (1
+h 47 min in all).
