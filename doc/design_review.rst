@@ -7,8 +7,8 @@ the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. Only faults that could be shown
 with a failing case are listed. Findings DR-1 to DR-11 come from the first
 reading and R2-1 to R2-4 from a second reading of the revised plan; DR-16
-to DR-19 come from the review of the 130 MHz grade's plan, and R7-1 to R7-6
-from the grade's layouts and runs. Every fix is part of the Specification
+to DR-19 come from the review of the 130 MHz grade's plan, R7-1 to R7-6
+from the grade's layouts and runs, and R8-1 and R8-2 from release 2.1's. Every fix is part of the Specification
 chapter or of the chapter that its row names. The column "covered by" names the bench
 runs of the Verification chapter, unit tests, the own checks and the run
 records that cover each fix.
@@ -532,12 +532,36 @@ there were fixed in the plan. Each has a row of its own.
        1.5's 2,378 um; pad order and pad map are the same, but each pad and
        bond pad sits up to 3.5 um from its release 1.5 place.
      - low
-     - Open: within the 5,730,000 um2 limit, and listed among the known
-       limits. A trial layout with the core set to give release 1.5's die
-       routes with +0.367 ns at slow by the flow's figures (run R033); it
-       needs the grade's whole sign-off again.
-     - Placement check (die area); the pad map comparison of ``make
-       handoff-g130`` (run R031) and ``make g130-pad-map-check``, which fail
+     - Closed in release 2.1: the die side is an input of the grade's
+       floorplan (2,378 um, the part's package) and the core follows from
+       it (Floorplan chapter, section Release 2.1). Release 2.0 keeps the
+       wider die at its commit.
+     - ``make g130-pad-map-check`` passes on the final layout (run R036)
+       and ``make g130-pad-map-placed`` on the placed one in ``make ci``;
+       ``make g130-pad-map-selftest`` fails on a pad moved by 1 um (run
+       R034)
+   * - R8-1
+     - Found in run R035: a root buffer of the BIST clock, an
+       ``sg13g2_buf_16`` with no larger size, drove 2.4 mm of wire round
+       the bank quad to six branches at 0.441 ns at slow, against 0.35 ns;
+       the placement estimate had given 0.14 ns, and the ECO stage only
+       sized buffers up.
+     - medium
+     - The ECO stage splits such a net between a twin for the nearer half
+       of its loads and two repeaters towards the farther half (commit
+       3e50cb0). A twin alone (0.377 ns) and one repeater (0.452 ns) were
+       tried first.
+     - Own clock-path transition check in every mode and corner (run
+       R036, worst 0.3496 ns)
+   * - R8-2
+     - Found in runs R035 and R036: the clock pad buffer's net into
+       ``u_cg_resampler``'s clock pin reaches 0.3486 to 0.3496 ns at slow,
+       0.4 ps within the 0.35 ns target. The ECO stage leaves the clock pad
+       buffer as placed, so nothing repairs it if a later layout pushes it
+       over the target.
+     - low
+     - Open: passes in release 2.1; listed among the known limits.
+     - Own clock-path transition check (run R036)
 
 The review also recomputed the following and found them sound:
 

@@ -435,6 +435,16 @@ pad. ``make g130-pad-map-selftest`` shows the comparison failing on a copy
 of the placed layout with ``u_pad_clk`` moved by one pad site (1 um), and
 naming that pad alone (run R034).
 
+One step of the flow is new. The ECO stage, on the extracted tree, sized
+clock buffers up where their pins exceeded 0.28 ns, but a buffer at the
+largest size was left as it was, and in release 2.1's first layout the BIST
+clock's root buffer drove 2.4 mm of wire round the bank quad at 0.441 ns
+(run R035). Such a net is now split: a twin beside the buffer, on the same
+input, takes the nearer half of its loads along the wider axis, and the
+farther half hangs on a repeater at its own centre, reached through a
+second repeater halfway (``flow/g130/eco.tcl``; Design review chapter,
+R8-1).
+
 The rest of the flow is release 2.0's. The layout was judged by path group
 at placement and after global route against release 2.0 (run R034): the
 multipliers, release 2.0's worst group at placement (-0.507 ns with ideal

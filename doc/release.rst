@@ -3,7 +3,7 @@ Releases
 
 Each release is a commit from which ``make signoff`` rebuilds its layout.
 From release 2.0 on, ``make signoff`` builds and judges the 130 MHz grade
-alone, and ``make signoff-r15`` rebuilds releases 1.3 to 1.5 and runs their
+alone (release 2.1's layout from its commit on), and ``make signoff-r15`` rebuilds releases 1.3 to 1.5 and runs their
 three configurations (``signoff/cinnabar.toml``,
 ``signoff/cinnabar_eco1.toml`` and ``signoff/cinnabar_eco2.toml``) as run
 R027 did. At the commit of an earlier release the lock check (``signoff
@@ -12,6 +12,113 @@ locked after that commit, the grade's limits
 ``signoff/cinnabar_g130.limits.toml`` among them, so a rebuild there gives
 no SIGNOFF PASS. Releases 1.3 to 1.5 are therefore rebuilt and judged by
 ``make signoff-r15`` at the commit of release 2.0 or later.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 130 MHz grade on release 1.5's die and pad coordinates.
+Speed grades of one part share its package and bond diagram, so the grade
+must bond where release 1.5 bonds. Function, RTL, constraints, ``ID``
+(0x524C5002), IDCODE (0x2C1AB001), locked limits and every target are
+release 2.0's; the layout is new.
+
+* Floorplan: the die side is an input of the grade's floorplan, 2,378 um,
+  and the core follows from it (1,667.52 by 1,666.98 um, 52.3% expected
+  utilization), in place of a core sized from the cell area (Floorplan
+  chapter, section Release 2.1). Pads, bond pads, corner cells and seal
+  ring are at release 1.5's coordinates: the pad map equals release 1.5's
+  in names, order, cells, boundary cells and every coordinate, checked on
+  the placed layout in ``make ci`` and on the final one in ``make
+  signoff``, and seen to fail on a pad moved by 1 um.
+* Clock tree: the ECO stage splits the net of a clock buffer that has no
+  larger size and whose pins exceed the aim, between a twin for the nearer
+  half of its loads and two repeaters towards the farther half. Without it
+  the BIST clock's root net reached 0.441 ns at slow over 2.4 mm of wire
+  (run R035).
+* Judged by path group at placement, after global route and at sign-off
+  against release 2.0 (run R034).
+
+Before and after, release 2.0 from runs R030 and R031 and release 2.1 from
+runs R036 and R037 (release 1.5's figures are in the table of release 2.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - die, pad map
+     - 2,385 um; pads up to 7 um from release 1.5's places
+     - 2,378 um; equal to release 1.5's
+   * - setup slack, func, slow (mbist, bscan alike)
+     - +0.602 ns
+     - +0.475 ns
+   * - setup slack, func, typical and fast
+     - +1.528 and +2.029 ns
+     - +1.349 and +1.849 ns
+   * - setup slack, shift, slow (40 ns)
+     - +4.726 ns
+     - +4.960 ns
+   * - hold slack, slow, typical, fast
+     - +0.212, +0.125, +0.061 ns
+     - +0.213, +0.130, +0.063 ns
+   * - recovery slack, func and shift, slow
+     - +0.961 and +1.429 ns
+     - +2.258 and +2.102 ns
+   * - worst path
+     - butterfly pre-add and select into ``pass_multiply[4]`` (+0.602 ns)
+     - scan path from a lockup latch on the BIST clock into the bank ports
+       (+0.475 ns); functional: second multiplier (+0.667 ns)
+   * - power, full load, typical
+     - 42.81 mW
+     - 42.00 mW
+   * - of which SRAMs, pads, clock tree
+     - 11.01, 7.47 and 5.71 mW
+     - 11.01, 7.47 and 5.02 mW
+   * - idle standard-cell power
+     - 2.446 mW, 9.8% of 24.870 mW
+     - 2.161 mW, 9.0% of 24.000 mW
+   * - cells (synthesis; placed, with fill and decap out)
+     - 27,402; 38,243
+     - 27,402; 38,541
+   * - cell area, die area
+     - 633,574 um2; 5,688,225 um2
+     - 633,443 um2; 5,654,884 um2
+   * - utilization, placed
+     - 52.0%
+     - 52.4%
+   * - scan chains
+     - 1,087 to 1,088 flops, 429 lockup latches
+     - 1,087 to 1,088 flops, 435 lockup latches
+   * - worst clock pin, slow
+     - 0.314 ns
+     - 0.3496 ns (0.4 ps within 0.35 ns)
+   * - static IR drop, VDD and VSS
+     - 0.299% and 0.282%
+     - 0.321% and 0.263%
+   * - DRC, LVS, extra rules
+     - pass, 26 of 26, pass
+     - pass, 26 of 26, pass (863 rules and density)
+   * - block cycles in the workload; mutants; coverage
+     - 5,572; 26 of 30, 14 of 20; 99.5% and 98.9%
+     - 5,572; 26 of 30, 14 of 20; 99.5% and 98.9%
+
+The power at 2.75 MS/s follows release 2.0's estimate: about 42.1 mW
+(the sample input's 0.77 mW rising by a tenth), at most 46.2 mW were every
+unit to rise by a tenth; no run simulates 2.75 MS/s.
+
+Known limits of release 2.1: those of release 2.0 but the die (the overrun
+scenario at the grade's ratio not simulated, the four-state check at its
+harness's clock), and the clock pad buffer's net into ``u_cg_resampler``,
+which passes the clock-path transition check with 0.4 ps to spare and which
+the flow does not repair, the buffer being kept as placed.
+
+Release 2.1 is built by ``make g130-gds`` and judged by ``make signoff``
+(run R036 from a fresh clone, SIGNOFF PASS with 29 checks, every own check
+and final-netlist simulation passing; the release run R037); ``make
+handoff-g130`` writes its views after the sign-off. Release 2.0 stays
+buildable at commit 060e61a.
 
 Release 2.0
 -----------

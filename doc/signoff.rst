@@ -662,3 +662,52 @@ Results of run R030 (``make signoff`` from a fresh clone of commit 060e61a):
      - BSDL equal to release 1.5's; pad map fails the comparison on its
        coordinates, the die being 2,385 um against 2,378 um (Design review
        chapter, R7-6)
+
+Release 2.1: the grade on release 1.5's die
+-------------------------------------------
+
+The same checks and simulations run on release 2.1's layout. ``make
+g130-pad-map-check`` now passes: the grade's pad map equals release 1.5's
+in every line, the coordinates of each pad and bond pad included. ``make
+g130-pad-map-selftest``, part of ``make g130-own-checks``, moves
+``u_pad_clk`` by one pad site (1 um) in a copy of the placed layout and
+requires the comparison to fail and to name that pad's line alone; ``make
+g130-pad-map-placed`` compares the placed layout's pad map in ``make ci``.
+
+Results of run R036 (``make signoff`` from a fresh clone of commit
+3e50cb0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - placed utilization
+     - 52.4% of a 1,667.5 x 1,667.0 um core
+   * - spare cells
+     - 552 in 69 groups, farthest cell 129.0 um, 1.52% of cell area
+   * - decap
+     - 95.3% of the free row space
+   * - TopMetal2 spacing
+     - 0 violations
+   * - clock-path slew
+     - pass in every mode and corner, worst 0.3496 ns (func, slow, at
+       ``u_cg_resampler``'s clock pin; Design review chapter, R8-2)
+   * - reset to known outputs
+     - pass
+   * - idle power
+     - 2.161 mW, 9.0% of 24.000 mW, under the bound of 3.0 mW
+   * - scan shift
+     - 4 chains of 1,087 to 1,088 flops
+   * - ``scan_out`` at 0 in a functional run
+     - pass, workload at 7.692 ns
+   * - BIST on the final netlist
+     - 63 runs without delays, 2 with the slow and 2 with the fast SDF, pass
+   * - boundary register on the final netlist
+     - 277 records without delays and with both SDF files, pass
+   * - pad map and its selftest
+     - equal to release 1.5's; the moved pad fails the comparison
+
+Run R035, at the commit before, failed the clock-path slew check at
+0.441 ns (Design review chapter, R8-1).

@@ -174,7 +174,7 @@ Before and after
     power, full load, typical       42.00 mW                       42.81 mW                       42.59 mW
     idle standard-cell power        2.161 mW, 9.0%                 2.446 mW, 9.8%                 2.534 mW, 10.2%
     worst clock pin, slow           0.3496 ns                      0.314 ns                       -
-    DRC, LVS, extra rules           pass, 26 of 26, see below      pass, 26 of 26, pass           pass, 26 of 26, pass
+    DRC, LVS, extra rules           pass, 26 of 26, pass           pass, 26 of 26, pass           pass, 26 of 26, pass
 
 Release 1.5's placed cell count and clock figure are not in its records.
 
@@ -182,6 +182,7 @@ Extra DRC rules
 ---------------
 
 ``make drc-extra-g130`` (``signoff run`` on a copy of the configuration
-with the extra rules on, ``--only drc --out build/signoff/drc-extra-g130``)
-was still running when this record was first written; its result is added
-below when it ends.
+with the extra rules on, ``--only drc --out build/signoff/drc-extra-g130``):
+PASS, 863 KLayout rules and density, 0 shapes missing, 0 cells differing
+(38 minutes, beside the release run). ``make signoff`` ended at 15:56 with
+exit status 0, 1 hour 40 minutes after it started.

@@ -33,3 +33,6 @@ R031,060e61a (R030's clone),release run of the 130 MHz grade and its hand-off vi
 R032,bc637e6 (fresh clone),releases 1.3 to 1.5 rebuilt,+0.660,0.000,+0.062,0,.,663098,"DEFs 51fe0aa3 (1.3) 72e6c59a (1.4) a90d0ca1 (1.5) equal R027's; 1.5 GDS identical by KLayout to R028's; release configurations read every mode at 8.474 ns (sdc 41, clocks 53, corners 18); 31 min"
 R033,e044e89 (scratch clone; floorplan change not committed),trial: the 130 MHz grade at release 1.5's 2,378 um die,+0.367,0.000,+0.058,0,.,.,"flow figures only, no sign-off: placed -0.57, after the tree +0.396, routed +0.367 ns at slow; utilization 52.3%"
 R034,4fa9ca2 to 4a96ead (main checkout),release 2.1: the grade's floorplan from release 1.5's die; layout judged by path group at placement and global route; sign-off timing only,+0.667,0.000,+0.063,0,.,.,"die 2,378 um (input), core 1667.52 x 1666.98 um, utilization 52.3%; placed +0.22 (2.0: -0.51), global route +0.356, routed +0.276 by the flow's figures; signoff --only timing +0.667 ns (R030 +0.602); pad map of the placed layout equals release 1.5's, selftest with a pad moved by 1 um fails; CI dry run on 4a96ead passed in 15 min 16 s beside R035"
+R035,4a96ead (fresh clone; locked limits beside it),make signoff --record of release 2.1: SIGNOFF PASS but the own clock-slew check failed,+0.667,0.000,+0.063,0,DRC pass,632075,"SIGNOFF PASS cinnabar_g130 29; 41.99 mW; pad map equal to release 1.5's; own clock-path transition 0.441 ns at slow on the BIST clock's root net (2.4 mm, sg13g2_buf_16) against 0.35 ns, so make ended with status 2; extra DRC rules pass; 1 h 47 min"
+R036,3e50cb0 (fresh clone; locked limits beside it),make signoff --record: release 2.1 built and signed off in one piece,+0.475,0.000,+0.063,0,DRC pass,633443,"SIGNOFF PASS cinnabar_g130 29; 42.00 mW; IR 0.321%; own checks at 7.692 ns pass (clock slew 0.3496 ns, idle 2.161 mW, 9.0%; pad map equal to release 1.5's); final-netlist BIST and boundary-register simulations pass; DEF ce6c9bda"
+R037,3e50cb0 (R036's clone),release run of release 2.1 and its hand-off views,+0.475,0.000,+0.063,0,DRC pass,633443,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20 (43 min, beside R036's extra DRC rules); make handoff-g130 wrote every view and passed its pad map comparison: equal to release 1.5's in names, order and coordinates; BSDL = release 1.5's"
