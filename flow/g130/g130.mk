@@ -56,7 +56,7 @@ G130_GDS_STAMP := $(G130_STAMPS)/gds-$(G130_GDS_HASH)
 G130_EQUIV_STAMP := $(G130_STAMPS)/equivalence-$(shell echo $(G130_HASH_scan_stitch) $(call hash,tools/equivalence.yaml) \
     | sha256sum | cut -c1-16)
 
-.PHONY: g130-synth g130-gds g130-equivalence g130-constraints-check g130-constraints-check-fails g130-early g130-ci-flow g130-rtl \
+.PHONY: g130-synth g130-gds g130-equivalence g130-constraints-check g130-constraints-check-fails g130-early g130-ci-flow g130-rtl g130-floorplan-fit-fails \
     $(addprefix g130-,$(G130_STAGES))
 
 g130-synth: $(G130_STAMP_synth)
@@ -150,9 +150,29 @@ g130-constraints-check-fails: $(G130_STAMP_scan_stitch)
 g130-early: $(G130_STAMP_scan_stitch)
 	signoff run signoff/cinnabar_g130.toml --early $(G130_BUILD)/placed.def --out build/signoff/g130-early
 
+# The floorplan stops when the die is too small: on a die of 2,100 um the
+# pads do not fit, on one of 2,200 um the core is narrower than the macro
+# plan, and with the placer's density at 20% the cells need more than it of
+# the free area.
+G130_FIT_TRIAL := $(G130_BUILD)/trial/fit
+g130-floorplan-fit-fails: $(G130_STAMP_synth)
+	rm -rf $(G130_FIT_TRIAL) && mkdir -p $(G130_FIT_TRIAL)/pads $(G130_FIT_TRIAL)/die $(G130_FIT_TRIAL)/density
+	! FORCE_NAME=die_side FORCE_VALUE=2100.0 $(call place_and_route,tests/cases/bad_floorplan_g130/force_setting.tcl,$(G130_FIT_TRIAL)/pads,$(G130_NETLIST),$(G130_SDC),$(G130_FIT_TRIAL)/pads.log)
+	grep -q 'die_side held at 2100.0' $(G130_FIT_TRIAL)/pads.log
+	grep -q 'floorplan: the die of 2100.0 um is narrower than the 2160.0 um that the pads need' $(G130_FIT_TRIAL)/pads.log
+	! FORCE_NAME=die_side FORCE_VALUE=2200.0 $(call place_and_route,tests/cases/bad_floorplan_g130/force_setting.tcl,$(G130_FIT_TRIAL)/die,$(G130_NETLIST),$(G130_SDC),$(G130_FIT_TRIAL)/die.log)
+	grep -q 'die_side held at 2200.0' $(G130_FIT_TRIAL)/die.log
+	grep -q 'floorplan: the netlist does not fit: the core is narrower than the macro plan' $(G130_FIT_TRIAL)/die.log
+	! FORCE_NAME=place_density FORCE_VALUE=0.2 $(call place_and_route,tests/cases/bad_floorplan_g130/force_setting.tcl,$(G130_FIT_TRIAL)/density,$(G130_NETLIST),$(G130_SDC),$(G130_FIT_TRIAL)/density.log)
+	grep -q 'place_density held at 0.2' $(G130_FIT_TRIAL)/density.log
+	grep -q "floorplan: the netlist does not fit: its cells need more than the placer's density" $(G130_FIT_TRIAL)/density.log
+	for trial in pads die density; do test ! -e $(G130_FIT_TRIAL)/$$trial/floorplan.odb; done
+	@echo "g130-floorplan-fit-fails: the three bad floorplans stopped, as expected"
+
 # the placed layout's pad map against release 1.5's, and the comparison
 # seen to fail on a moved pad (scripts/g130_checks.mk)
-g130-ci-flow: g130-constraints-check g130-constraints-check-fails g130-equivalence g130-early g130-rtl
+g130-ci-flow: g130-constraints-check g130-constraints-check-fails g130-equivalence g130-early g130-rtl \
+    g130-floorplan-fit-fails
 	$(MAKE) g130-pad-map-placed g130-pad-map-selftest
 
 # the small picture of the grade's final layout that the README shows
