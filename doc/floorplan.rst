@@ -423,7 +423,11 @@ within it, 1,667.52 by 1,666.98 um. The floorplan prints the utilization
 against the 52% target (52.3% with the repair's expected growth) and stops
 if the core is narrower than the macro plan (1,624.74 um) or if the cells
 would need more of the free area than the placer's density (62%; they need
-30%). Pads, bond pads and corner cells are placed on the die as before, so
+30%); it also stops if the pads do not fit the die. ``make
+g130-floorplan-fit-fails``, part of ``make ci``, runs the floorplan with a
+die of 2,100 um, with one of 2,200 um and with the placer's density at 20%,
+and requires each to stop with its own message. Pads, bond pads and corner
+cells are placed on the die as before, so
 they land at release 1.5's coordinates, and the seal ring is drawn from the
 same die size.
 

@@ -124,9 +124,10 @@ sign-off command's lock, design, bench, coverage and mutant checks of the
 through stitched global placement with their constraint and equivalence
 checks and early sign-off runs (release 1.3's floorplan check too), the own
 checks' self-tests, the memory BIST check's self-test on the RTL, the mask
-comparison's self-test, and the grade's placed pad map against release
-1.5's with its self-test (15 minutes 16 seconds on commit 4a96ead beside a
-sign-off, `.ci/run` in a fresh clone with no HOME; run R034). The self-tests of the final-netlist
+comparison's self-test, the grade's placed pad map against release 1.5's
+with its self-test, and the grade's floorplan stopping on three dies or
+densities that cannot hold it (9 minutes 16 seconds on commit a00604d beside a
+sign-off, `.ci/run` in a fresh clone with no HOME; run R038). The self-tests of the final-netlist
 simulations need a layout and run in `make signoff`. `.ci/run` installs what
 it needs and calls it.
 
