@@ -229,7 +229,7 @@ Known limits of release 2.0:
   order, cells and boundary cells; each pad and bond pad sits up to 3.5 um a
   side from its release 1.5 place (7 um in die coordinates), so ``make
   handoff-g130`` fails its comparison with release 1.5's pad map (run R031,
-  design review R7-6).
+  design review R7-6). Release 2.1 closes it.
 * The four-state reset check runs at its locked harness's own clock.
 
 Release 2.0 is built by ``make g130-gds`` and judged by ``make signoff``
