@@ -215,11 +215,11 @@ The integrator constrains the chip's pins with the clocks and budgets below.
      - period
      - source and use
    * - ``clk``
-     - 8.474 ns in releases 1.0 to 1.5, 7.692 ns in release 2.0 (the
+     - 8.474 ns in releases 1.0 to 1.5, 7.692 ns in releases 2.0 and 2.1 (the
        130 MHz grade); 40 ns in ``shift``
      - pad ``clk``, the core clock
    * - ``line_clk``
-     - 33.896 ns in releases 1.0 to 1.5, 30.768 ns in release 2.0
+     - 33.896 ns in releases 1.0 to 1.5, 30.768 ns in releases 2.0 and 2.1
      - ``clk`` / 4, generated on the output port ``line_clk`` and forwarded
        with the line port
    * - ``smp_clk``
