@@ -781,3 +781,7 @@ and the gate then took ``scan_out`` from the tied chain end::
 
 The grade's scan stitch now adds the gate in the layout (design review
 R7-1), and the RTL is release 1.5's.
+
+Release 2.1 keeps the grade's RTL, bench, design file and draw: run R036
+gives 26 of 30 and 14 of 20 mutants caught, coverage 99.5% of lines and
+98.9% of branches, and the block at 5,572 cycles, the same as run R030.
