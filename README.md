@@ -151,7 +151,7 @@ other, as run R027 did in 4 h 19 min from a fresh clone. Both take
 | 1.1 | 06ea8d2 | R013 to R015 | no, mutant bar | `git checkout 06ea8d2 && make signoff` |
 | 1.0 | 19e45a1 | R010, R011 | yes | `git checkout 19e45a1 && make signoff` |
 
-At the commit of an earlier release the lock check (`signoff lock`, and the
+At the commit of a release before 2.0 the lock check (`signoff lock`, and the
 `lock` check of `signoff run`) now fails on the files locked after that
 commit, the grade's limits `signoff/cinnabar_g130.limits.toml` among them, so
 a rebuild there gives no SIGNOFF PASS. Releases 1.3 to 1.5 are rebuilt and
