@@ -36,3 +36,4 @@ R034,4fa9ca2 to 4a96ead (main checkout),release 2.1: the grade's floorplan from 
 R035,4a96ead (fresh clone; locked limits beside it),make signoff --record of release 2.1: SIGNOFF PASS but the own clock-slew check failed,+0.667,0.000,+0.063,0,DRC pass,632075,"SIGNOFF PASS cinnabar_g130 29; 41.99 mW; pad map equal to release 1.5's; own clock-path transition 0.441 ns at slow on the BIST clock's root net (2.4 mm, sg13g2_buf_16) against 0.35 ns, so make ended with status 2; extra DRC rules pass; 1 h 47 min"
 R036,3e50cb0 (fresh clone; locked limits beside it),make signoff --record: release 2.1 built and signed off in one piece,+0.475,0.000,+0.063,0,DRC pass,633443,"SIGNOFF PASS cinnabar_g130 29; 42.00 mW; IR 0.321%; own checks at 7.692 ns pass (clock slew 0.3496 ns, idle 2.161 mW, 9.0%; pad map equal to release 1.5's); final-netlist BIST and boundary-register simulations pass; DEF ce6c9bda"
 R037,3e50cb0 (R036's clone),release run of release 2.1 and its hand-off views,+0.475,0.000,+0.063,0,DRC pass,633443,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20 (43 min, beside R036's extra DRC rules); make handoff-g130 wrote every view and passed its pad map comparison: equal to release 1.5's in names, order and coordinates; BSDL = release 1.5's"
+R038,43fc3f2 (fresh clone; locked limits beside it),make signoff-r15 --record of releases 1.3 to 1.5 at release 2.1's commit; stopped in release 1.4's sign-off,+0.930,0.000,+0.062,0,DRC pass,651610,"release 1.3 SIGNOFF PASS 29 with its own checks and final-netlist simulations passing; DEFs 51fe0aa3/72e6c59a/a90d0ca1 equal R027's; releases 1.4 and 1.5 not judged (the run could not end in the session); CI dry run on a00604d passed in 9 min 16 s"
