@@ -36,10 +36,11 @@ limits `signoff/cinnabar_g130.limits.toml`).
 Release 2.0 (commit 060e61a, runs R030 and R031) is signed off on a die
 7 um wider than release 1.5's, which release 2.1 replaces. Release 1.5
 (118 MHz, commit 3e0a231) is signed off, with SIGNOFF PASS from a fresh clone
-in run R027 and in the release run R028; releases 1.3 to 1.5 have not yet
-been signed off whole again at release 2.1's commit (`make signoff-r15`,
-about 4 h 20 min), which the modes' move out of the common settings in
-release 2.0 calls for. Releases 1.0, 1.3 and 1.4 are signed off and
+in run R027 and in the release run R028. At release 2.1's commit, which
+the modes' move out of the common settings in release 2.0 calls for, `make
+signoff-r15` (about 4 h 20 min) rebuilt the three DEFs of R027 and signed
+release 1.3 off again with its own checks (run R038, stopped before
+releases 1.4 and 1.5 were judged). Releases 1.0, 1.3 and 1.4 are signed off and
 releases 1.1 and 1.2 are not, on the mutant bar, as the
 [Releases](doc/release.rst) chapter gives with the figures, runs and known
 limits of each.
@@ -87,9 +88,10 @@ release 1.5 column runs R027 and R028 (118 MHz).
 - Release 2.1's worst clock pin, `u_cg_resampler`'s clock input on the
   clock pad buffer's net, passes the 0.35 ns clock-path transition target by
   0.4 ps, and the flow does not repair that net (design review R8-2).
-- Releases 1.3 to 1.5 have not been signed off whole at release 2.1's
-  commit; their last whole sign-off is R027 and R028, and run R032 rebuilt
-  their DEFs and read their modes only.
+- Releases 1.4 and 1.5 have not been judged whole at release 2.1's commit;
+  their last whole sign-off is R027 and R028. Run R038 rebuilt their DEFs
+  unchanged and signed release 1.3 off there, and was stopped in release
+  1.4's sign-off.
 - The grade's four-state reset check runs the locked harness, whose clock
   is its own (8.474 ns, without delays); every other own check and
   final-netlist simulation runs at 7.692 ns.
@@ -142,7 +144,7 @@ other, as run R027 did in 4 h 19 min from a fresh clone. Both take
 
 | release | commit | runs | signed off | rebuilt by |
 |---|---|---|---|---|
-| 2.1 (130 MHz) | 3e50cb0 | R034 to R037 | yes | `make signoff` |
+| 2.1 (130 MHz) | 3e50cb0 | R034 to R038 | yes | `make signoff` |
 | 2.0 (130 MHz) | 060e61a | R029 to R033 | yes, on a die 7 um wider than release 1.5's | `git checkout 060e61a && make signoff` |
 | 1.5 | 3e0a231 | R027, R028 | yes | `git checkout 3e0a231 && make signoff` (builds 1.3 and 1.4 on the way) |
 | 1.4 | fd29b24 | R021 to R023 | yes | `git checkout fd29b24 && make signoff` (builds 1.3 on the way) |
