@@ -18,13 +18,13 @@
     "rtl/rlp_engine_sequencer.sv",
     "rtl/rlp_line_out.sv",
     "rtl/g130/rlp_magnitude.sv",
-    "rtl/rlp_mbist.sv",
+    "rtl/g130/rlp_mbist.sv",
     "rtl/rlp_pad_in.sv",
     "rtl/rlp_pad_out.sv",
     "rtl/rlp_pad_supply.sv",
     "rtl/rlp_pad_tri.sv",
     "rtl/g130/rlp_regs.sv",
-    "rtl/rlp_resampler.sv",
+    "rtl/g130/rlp_resampler.sv",
     "rtl/rlp_reset_sync.sv",
     "rtl/g130/rlp_sample_in.sv",
     "rtl/rlp_spi.sv",
@@ -34,7 +34,7 @@
     "rtl/rlp_sram_512x64.sv",
     "rtl/rlp_sync.sv",
     "rtl/g130/rlp_tap.sv",
-    "rtl/rlp_tracker.sv"
+    "rtl/g130/rlp_tracker.sv"
   ],
   "inc": [],
   "clocks": [
