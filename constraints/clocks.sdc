@@ -4,8 +4,8 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # line port, forwarded at clk/4 from the divider in the line output unit
 create_generated_clock -name line_clk -source [get_ports clk] -divide_by 4 [get_ports line_clk]
 
-# the line port's output registers run on a second clk/4 phase that rises one
-# core period after line_clk, so data leave 8.5 ns after the forwarded edge
+# the line port's output registers run on a second clk/4 phase, so data leave
+# one clk period after the forwarded edge
 create_generated_clock -name line_phase -source [get_ports clk] -edges {3 7 11} \
     [get_pins u_core/u_line_out/u_output_clock_mux/u_cell/X]
 

@@ -215,11 +215,11 @@ The integrator constrains the chip's pins with the clocks and budgets below.
      - period
      - source and use
    * - ``clk``
-     - 8.474 ns in releases 1.0 to 1.5, 7.692 ns in releases 2.0 and 2.1 (the
+     - 8.474 ns in releases 1.0 to 1.5, 7.692 ns in releases 2.0 to 2.2 (the
        130 MHz grade); 40 ns in ``shift``
      - pad ``clk``, the core clock
    * - ``line_clk``
-     - 33.896 ns in releases 1.0 to 1.5, 30.768 ns in releases 2.0 and 2.1
+     - 33.896 ns in releases 1.0 to 1.5, 30.768 ns in releases 2.0 to 2.2
      - ``clk`` / 4, generated on the output port ``line_clk`` and forwarded
        with the line port
    * - ``smp_clk``
@@ -335,7 +335,7 @@ reset.
      - 0x0001
    * - 7
      - start the front end's pings, at least 2,439 samples apart and at most
-       2.5 MS/s per side
+       2.5 MS/s per side (2.75 MS/s in the 130 MHz grade)
      -
 
 The 1,536 memory writes take about 9 ms at 10 MHz. Each accepted ping then
@@ -375,10 +375,14 @@ Known limitations
 * No ATPG patterns are delivered. The four chains are checked by a shift
   simulation through each chain.
 * Pings closer than 2,439 samples are ignored and set ``PING_EARLY``. The
-  throughput is specified for at most 2.5 MS/s per side, and above it blocks
-  can be dropped (``BLOCK_DROP``) and lines overrun (``LINE_OVERRUN``).
-* ``CTRL.RUN`` is cleared only while no ping is in progress, as in the reload
-  sequence above.
+  throughput is specified for at most 2.5 MS/s per side (2.75 MS/s in the
+  130 MHz grade). Above it blocks can be dropped (``BLOCK_DROP``) and lines
+  overrun (``LINE_OVERRUN``), a block that waited for the engine is computed
+  from partly overwritten samples without a flag, and a ping can give no
+  lines and leave the tracker as it was.
+* In releases 1.0 to 2.1 ``CTRL.RUN`` is cleared only while no ping is in
+  progress, as in the reload sequence above, because a ping that the clear
+  ends can flag the next ping's lines.
 * The replica, twiddle and gain memories can be read and written only while
   the engine is stopped.
 * BIST destroys every memory's contents, and leaving it needs ``rst_n`` and a

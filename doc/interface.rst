@@ -8,22 +8,24 @@ Speed grades
 ------------
 
 The chip comes in two speed grades of one part. The 130 MHz grade has release
-1.5's function at the pins, cycle for cycle, its pads, pad map and package,
-and its ``ID`` register value and IDCODE, so host software and a board cannot
-tell it from a release 1.5 part. A part's grade is told only by its marking
-and by the production test program that screened it.
+1.5's pads, pad map and package, and its ``ID`` register value and IDCODE, so
+host software and a board cannot tell it from a release 1.5 part. A part's
+grade is told only by its marking and by the production test program that
+screened it. Releases 2.0 and 2.1 have release 1.5's function at the pins,
+cycle for cycle. Release 2.2 has it too, except in the rules that this chapter
+gives separately for releases 1.0 to 2.1.
 
 ==========  ==========  ========  =========  ===============  ==========  ==========
 grade       releases    clk       line_clk   samples a side   ID          IDCODE
 ==========  ==========  ========  =========  ===============  ==========  ==========
 118 MHz     1.0 to 1.4  8.474 ns  33.896 ns  up to 2.5 MS/s   0x524C5001  0x1C1AB001
 118 MHz     1.5         8.474 ns  33.896 ns  up to 2.5 MS/s   0x524C5002  0x2C1AB001
-130 MHz     2.0         7.692 ns  30.768 ns  up to 2.75 MS/s  0x524C5002  0x2C1AB001
+130 MHz     2.0 to 2.2  7.692 ns  30.768 ns  up to 2.75 MS/s  0x524C5002  0x2C1AB001
 ==========  ==========  ========  =========  ===============  ==========  ==========
 
-The other clocks, the port timing and every cycle count in this chapter are
-the same in both grades. Where a rule differs between releases, the 130 MHz
-grade follows release 1.5.
+The other clocks, the port timing and every cycle count in this chapter are the
+same in both grades. Where a rule differs between releases 1.0 to 1.5, the
+130 MHz grade follows release 1.5.
 
 Ports
 -----
@@ -68,21 +70,41 @@ words 3 and 2. ``smp_ping`` is read only with ``smp_word`` = 0, where it starts
 a ping: the next port sample and the next starboard sample are x[0] of their
 sides.
 
-A ping is accepted only while ``CTRL.RUN`` is 1 and the current ping, if any,
-has had x[2438] on both sides. An ``smp_ping`` that comes sooner is ignored,
-its word is used as an ordinary word, and ``FLAGS.PING_EARLY`` is set. Samples
+Both sides are sampled together, at a steady rate. The four words of each
+sample period arrive within it, word 0 before words 1 and 3 and word 2 before
+word 3, and a period lasts 400 ns at 2.5 MS/s and 363.6 ns at 2.75 MS/s.
+
+A ping is accepted only while ``CTRL.RUN`` is 1 and no ping is active
+(``STATUS`` bit 1), that is once the previous ping, if any, has had x[2438] on
+both sides or has been ended. An ``smp_ping`` that comes sooner is ignored, its
+word is used as an ordinary word, and ``FLAGS.PING_EARLY`` is set. Samples
 outside an accepted ping, and samples after x[2438], are discarded. While
 ``CTRL.RUN`` is 0 every sample is discarded and a ping is ignored without a
-flag. Clearing ``CTRL.RUN`` ends the current ping, and no further block of it
-is formed. Its partly filled block never completes. Its blocks that have
+flag.
+
+A ping is complete once its starboard side has had x[2438], which completes its
+last block (port block 7 completes at x[2310] and starboard block 8 at
+x[2438]). Clearing ``CTRL.RUN`` then leaves its lines and its tracker update
+alone. Clearing ``CTRL.RUN`` before that ends the ping, and no further block of
+it is formed. Its partly filled block never completes. Its blocks that have
 completed, whether they wait in staging or are in the engine, are finished and
-written to the line memory, but the ping's lines are not sent and the tracker
-is not updated.
+written to the line memory, but its lines are not sent and the tracker is not
+updated. Nothing of an ended ping carries into later pings. Its unsent lines
+cause no ``LINE_OVERRUN`` and no overrun bit in a later header, and its clips
+set the sticky ``FLAGS.SAT`` but not the saturation bit of a later ping's
+headers. In releases 1.0 to 2.1 the next ping after an ended one can set
+``LINE_OVERRUN`` and header bit 6 on its port line, and header bit 3 from the
+ended ping's clips.
 
 The chip sustains 2.5 MS/s per side in the 118 MHz grade and 2.75 MS/s per side
 in the 130 MHz grade, with a ping period of at least 2,439 samples. The block
 of a side that completes while the previous block of the same side is still
-waiting for the engine replaces it, and ``FLAGS.BLOCK_DROP`` is set.
+waiting for the engine replaces it, and ``FLAGS.BLOCK_DROP`` is set. Above
+these rates the lines are not specified. A block that waits for the engine is
+computed from samples that the side's next ones have partly replaced, without
+a flag, and a ping whose last block of a side is replaced gives no lines and
+does not update the tracker. A block that waited shows in ``BLOCK_CYCLES`` as
+a block time longer than the engine's own.
 
 A block completes when the sample that ends it (x[257 j + 511] for port block
 j, x[257 j + 382] for starboard block j) is written to staging. Its last word
@@ -106,10 +128,10 @@ it is low in reset. ``line_data``, ``line_valid`` and ``line_start`` change one
 ``clk`` period after each rising edge of ``line_clk`` and are sampled by the host
 on the rising edge of ``line_clk``.
 
-Each accepted ping gives two lines, port first. A line is a 4-byte header and
-2,048 sample bytes, with ``line_valid`` high on all 2,052 bytes, and
-``line_start`` high on the first header byte only. Between lines ``line_valid``
-is low and ``line_data`` is 0.
+At the rated rate each accepted ping gives two lines, port first. A line is a
+4-byte header and 2,048 sample bytes, with ``line_valid`` high on all 2,052
+bytes, and ``line_start`` high on the first header byte only. Between lines
+``line_valid`` is low and ``line_data`` is 0.
 
 ==========  ==========================================================
 header      content
@@ -163,10 +185,10 @@ edges       write frame (command 0x02)       read frame (command 0x03)
 
 A write takes effect once edge 56 has sampled data bit 0. A read is requested
 at edge 24 and its data are captured at edge 32. The clk domain takes the
-request within three ``clk`` periods of edge 24, and the read data can take 38
-``clk`` periods to settle after it, so a ``spi_sclk`` period must span at
-least five ``clk`` periods (``clk`` at 50 MHz or more for a 10 MHz SCLK). The
-request is then taken before edge 25. With
+request within three ``clk`` periods of edge 24, and the read data settle
+within 38 ``clk`` periods of edge 24, those three included, so a ``spi_sclk``
+period must span at least five ``clk`` periods (``clk`` at 50 MHz or more for a
+10 MHz SCLK). The request is then taken before edge 25. With
 a slower ``clk`` a read frame can return the previous read's data or a mix of
 old and new bits, although the access is still made. Edges beyond the frame's
 length are ignored, and ``spi_miso`` then drives 0 until ``spi_cs_n`` rises. An
@@ -190,8 +212,12 @@ addr     name            acc   reset       content
                                            0x524C5001 in releases 1.0 to 1.4
 0x0001   CTRL            RW    0           [0] RUN: accept pings and samples
 0x0002   STATUS          RO    .           [0] engine busy, [1] ping active,
-                                           [2] full search, [3] BIST hold granted,
-                                           [4] line output active
+                                           from the accepted ``smp_ping`` until
+                                           x[2438] of both sides or ``CTRL.RUN``
+                                           cleared, [2] full search, [3] BIST
+                                           hold granted, [4] line output active,
+                                           from the start of a ping's port line
+                                           to the end of its starboard line
 0x0003   FLAGS           W1C   0           [0] PING_DONE, [1] PING_EARLY,
                                            [2] LINE_OVERRUN, [3] SAT,
                                            [4] ACCESS_ERR, [5] BLOCK_DROP
@@ -204,7 +230,8 @@ addr     name            acc   reset       content
 0x000A   TRACK_SHIFT     RW    2           [2:0] altitude filter shift
 0x000B   MISS_LIMIT      RW    4           [7:0] misses before a full search
 0x000C   LINE_SHIFT      RW    8           [3:0] right shift before 8-bit
-                                           saturation, 8 at most
+                                           saturation, 8 at most (a write of 9
+                                           to 15 stores 8)
 0x000D   ALTITUDE        RO    0           [14:0] altitude, Q11.4
 0x000E   PING_COUNT      RO    0           [15:0] pings accepted since reset
 0x000F   BLOCK_CYCLES    RO    0           [15:0] largest block time, see below
@@ -213,6 +240,10 @@ addr     name            acc   reset       content
 ``irq`` is high while any bit of FLAGS AND IRQ_ENABLE is set. A write of 1 to a
 FLAGS bit clears it, and an event in the same cycle as the clear sets it
 again. ``PING_DONE`` is set when the starboard line of a ping has been sent.
+
+The tracker reads ``THRESHOLD``, ``GATE``, ``BLANK``, ``TRACK_SHIFT`` and
+``MISS_LIMIT`` as it uses them. A write of one of them while the tracker
+searches may apply to that ping in part, so they are written between pings.
 
 ``BLOCK_CYCLES`` holds the largest block time over all blocks since the
 register was last written. A block time is the number of clk cycles from the
@@ -254,9 +285,11 @@ addresses       memory     layout
 ==============  =========  ======================================================
 
 The windows are served only while the engine is stopped, that is with
-``CTRL.RUN`` = 0 and ``STATUS`` bit 0 clear. Any other access is dropped, a read
-returns 0, and ``FLAGS.ACCESS_ERR`` is set. Register accesses are served at any
-time. Writes to ``FWD_SCALE`` and ``INV_SCALE`` take effect at the next block.
+``CTRL.RUN`` = 0 and ``STATUS`` bit 0 clear, and outside BIST (section
+Collisions). An access with ``CTRL.RUN`` = 1 or ``STATUS`` bit 0 set is
+dropped, a read returns 0, and ``FLAGS.ACCESS_ERR`` is set. Register accesses
+are served at any time. Writes to ``FWD_SCALE`` and ``INV_SCALE`` take effect
+at the next block.
 
 JTAG
 ----
@@ -366,8 +399,9 @@ host write of FLAGS and a flag event           the event wins
 SPI frame against ``rst_n``                    a frame that has had a rising SCLK edge
                                                while ``rst_n`` was low is ignored to its end
 BIST against functional traffic                BIST waits for the hold, granted between
-                                               blocks with the tracker and resampler idle;
-                                               sample writes are then masked
+                                               blocks with no search running, no line
+                                               being sent and no memory-window access in
+                                               progress. Sample writes are then masked
 EXTEST against functional outputs              EXTEST drives every output pad; the core keeps
                                                running and its outputs are not seen
 TAP reset during BIST                          the instruction leaves MBIST, BIST stops and
@@ -379,9 +413,25 @@ MBIST withdrawn before the hold is granted     BIST never starts and operation g
 hold granted with a ping in progress           the ping is abandoned: its remaining blocks
                                                and its lines are dropped and the tracker is
                                                not updated
-host access to a memory window during BIST     not served: a write is lost and a read
-                                               returns 0, without ``ACCESS_ERR``
+BIST started once a ping is complete           its lines that have not started are dropped,
+                                               and so is the search of a side that waits
+                                               for it. The tracker is updated only if the
+                                               starboard search ended before the grant.
+                                               Nothing is searched or sent after the hold
+                                               from the line memories that BIST wrote
+host access to a memory window during BIST     from the grant (``STATUS`` bit 3) until the
+                                               hold is released, not served: a write is
+                                               lost and a read returns 0, without
+                                               ``ACCESS_ERR`` unless ``CTRL.RUN`` is 1. The
+                                               grant waits for an access in progress, so an
+                                               access is served whole before it or not at
+                                               all
 =============================================  ==============================================
+
+In releases 1.0 to 2.1 a memory-window access during BIST with ``CTRL.RUN`` = 0
+is served and returns the memory's or the BIST's data, and a search or a line
+that still waits at the grant is made after the hold is released, from the data
+that BIST wrote.
 
 Memory BIST
 -----------

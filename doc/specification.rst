@@ -9,8 +9,9 @@ per ping to the host. The host configures the chip over SPI, and production
 tests the towfish board through the TAP. The chip is one level, ``cinnabar``,
 laid out flat with 74 pads, eleven single-port SRAMs and about 31,000 standard
 cells. Its core clock runs at 118 MHz in releases 1.0 to 1.5 and at 130 MHz
-in the 130 MHz grade (release 2.0), which has release 1.5's function on a
-layout of its own (section Clocking, subsection The 130 MHz grade).
+in the 130 MHz grade (releases 2.0, 2.1 and 2.2), which has release 1.5's
+function, apart from a few rules of release 2.2, on a layout of its own
+(section Clocking, subsection The 130 MHz grade).
 
 What is seen at the pins and registers is specified in the Interface chapter,
 and the arithmetic is fixed to the bit in the Signal processing chapter. This
@@ -815,15 +816,17 @@ project judges every clock pin against it on the flow's extraction.
 The 130 MHz grade
 ~~~~~~~~~~~~~~~~~
 
-Release 2.0 is a second speed grade for front ends that deliver up to
-2.75 MS/s a side. It has release 1.5's function at the pins, cycle for cycle,
-on a layout of its own. It is closed at 7.692 ns at ``slow_1p08V_125C`` with
-5% OCV and 0.25 ns of setup uncertainty, and for hold at slow and fast with
-0.05 ns. Its clocks are those of the table above, and the ``shift`` mode keeps
-``clk`` at 40 ns. The bounds that the constraints tie to the ``clk`` period
-follow it. The crossings are bounded to 7.692 ns in ``func``, ``mbist`` and
-``bscan``, the settling of ``irq`` in ``func`` and ``mbist``, and the spread
-of ``rst_n`` in every mode, ``shift`` included.
+The 130 MHz grade is a second speed grade for front ends that deliver up to
+2.75 MS/s a side, on a layout of its own. Releases 2.0 and 2.1 have release
+1.5's function at the pins, cycle for cycle, and release 2.2 has it except in
+the few rules that the Interface chapter gives separately for releases 1.0 to
+2.1. The grade is closed at 7.692 ns at ``slow_1p08V_125C`` with 5% OCV and
+0.25 ns of setup uncertainty, and for hold at slow and fast with 0.05 ns. Its
+clocks are those of the table above, and the ``shift`` mode keeps ``clk`` at
+40 ns. The bounds that the constraints tie to the ``clk`` period follow it. The
+crossings are bounded to 7.692 ns in ``func``, ``mbist`` and ``bscan``, the
+settling of ``irq`` in ``func`` and ``mbist``, and the spread of ``rst_n`` in
+every mode, ``shift`` included.
 
 Throughput
 ^^^^^^^^^^
@@ -1150,8 +1153,12 @@ left MBIST and the hold has been released.
 ``rlp_mbist`` first requests a hold. ``rlp_sample_in`` drops any waiting block
 and masks staging writes until the hold ends, and the engine finishes its
 current block and takes no new one. ``rlp_core`` grants the hold when the
-engine, the tracker and the resampler are idle and no block waits, which is at
-a block boundary, at most one block and the lines of a ping after the request.
+engine, the tracker and the resampler are idle, no block waits and no
+memory-window access is in progress, and only while MBIST is still loaded.
+That is at a block boundary, after at most one block, a search and a line that
+are in progress. The grant does not wait for a search or line that has not
+started, which is dropped when BIST starts (Interface chapter, section
+Collisions, which also gives releases 1.0 to 2.1).
 
 The BIST bus is broadcast from the controller, and each wrapper's collar
 registers it beside the macro and compares the wrapper's own registered read

@@ -125,7 +125,7 @@ reason = "the fail bits are final a clk cycle before done rises and then hold un
 scheme = "other"
 from = ["u_core.u_regs.reply_data"]
 to = ["u_core.u_spi.shift"]
-reason = "read data are written on the clk side within about 20 cycles of the request toggle at SCLK edge 24 and then held; the SPI shift register loads them at edge 32, 800 ns later"
+reason = "read data are written on the clk side within 38 clk cycles of the request toggle at SCLK edge 24, its synchronizer and a window read that times out included, and are then held. The SPI shift register loads them at edge 32, 800 ns after edge 24, and 38 cycles at the 50 MHz minimum clk take 760 ns"
 
 [[crossing]]
 scheme = "other"
