@@ -15,3 +15,9 @@ SIM_BATCH_LOG ?= {out}/rows/{row}/stdout
 SIM_SDF_RUN ?= poppy sim --threads 2 --seed 1 --top {top} -f {files} -sdf {delays}:{scope}={sdf} \
     -tchk_report {checks}
 export SIM_BATCH SIM_BATCH_LOG SIM_SDF_RUN
+
+# one run on one simulation thread and one build thread, so that a bench's
+# runs can go side by side; {top} and {files} are filled in and plusargs
+# appended, and the run exits non-zero on $error
+SIM_SINGLE_RUN ?= poppy sim --threads 1 --build-threads 1 -nospecify --seed 1 --top {top} -f {files}
+export SIM_SINGLE_RUN
