@@ -130,10 +130,12 @@ include eco/eco2.mk
 include eco/r15.mk
 include flow/g130/g130.mk
 include scripts/g130_bench.mk
+include scripts/pin_rules.mk
 include scripts/g130_checks.mk
 
 # continuous integration: the README's test command
-ci: model-test bench-check ci-flow g130-ci-flow own-selftest own-fourstate bist-selftest eco-mask-diff-selftest
+ci: model-test bench-check ci-flow g130-ci-flow own-selftest own-fourstate bist-selftest eco-mask-diff-selftest \
+    g130-pin-rules g130-pin-rules-before
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
