@@ -60,12 +60,13 @@ bist-selftest:
 	@$(call bist_expect,bist_good,pass,$(call bist_case,good) --runs tests/cases/bad_bist/good.runs,PASS$(comma) 2 runs)
 	@echo "bist-selftest: the check failed on every bad input"
 
-# the timing-check judgement on the final netlist: 6.8 ns is far too short a
-# clk period for the slow corner, and the run must fail on setup violations
+# the timing-check judgement on the final netlist: 6.4 ns is far too short a
+# clk period for the slow corner's SRAM reads, and the run must fail on setup
+# violations
 bist-sdf-selftest: $(if $(BIST_SDF_DIR),$(BIST_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf)
 	mkdir -p $(BIST_OUT)/selftest
 	@$(call bist_expect,bist_sdf_short_period,fail,$(BIST_PYTHON) scripts/bist_netlist.py $(BIST_NETLIST) \
-	    --tb-dir $(BIST_TB) --sdf $(BIST_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf --delays max --only fault_free --period-ns 6.8 \
+	    --tb-dir $(BIST_TB) --sdf $(BIST_SDF_DIR)/cinnabar_slow_1p08V_125C.sdf --delays max --only fault_free --period-ns 6.4 \
 	    --jobs 1 --out $(BIST_OUT)/selftest/sdf_short_period,timing violations$(comma) first \$$setup)
 
 comma := ,

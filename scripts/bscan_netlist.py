@@ -118,6 +118,7 @@ class Bench:
     def drive(self, values, running):
         self.lines.append(f"    drive = {literal(values)};")
         self.lines.append(f"    clock_run = 1'b{int(running)};")
+        self.lines.append(f'    $display("BSCAN CLOCK {int(running)} %0.0f", $realtime * 1000.0);')
 
     def idle_values(self, reset):
         values = [self.idle.get(pin, 0) for pin in self.inputs]
@@ -547,6 +548,7 @@ def main():
     records = {}
     jtag_errors = None
     tap_reset = None
+    clock_changes = []
     done = False
     for line in lines:
         if not line.startswith("BSCAN"):
@@ -561,6 +563,8 @@ def main():
             jtag_errors = int(line.split()[2])
         elif re.fullmatch(r"BSCAN TAP_RESET (\d+)", line):
             tap_reset = int(line.split()[2])
+        elif re.fullmatch(r"BSCAN CLOCK [01] (\d+)", line):
+            clock_changes.append((int(line.split()[3]), line.split()[2] == "1"))
         elif line == "BSCAN DONE":
             done = True
         else:
@@ -603,6 +607,28 @@ def main():
             scan = [row for row in rows if row.get("instance", "").startswith(prefixes)
                     and float(row.get("t") or 0) >= tap_reset]
             early = sum(row.get("instance", "").startswith(prefixes) for row in rows) - len(scan)
+
+            # The clock pad's own boundary cell samples a free-running clock
+            # whenever the bench runs the core clock, and no timing can hold
+            # that capture, whose value no check reads. Its checks then are not
+            # counted; while the clock is driven as a pattern they are.
+            if not clock_changes:
+                misses.append("no record of when the bench runs the clock")
+            clock_cell = re.compile(rf"/cells\[{bench.input_cell[bench.clock]}\](\$|$)")
+
+            def clock_runs(time):
+                running = False
+                for change, value in clock_changes:
+                    if change <= time:
+                        running = value
+                return running
+
+            sampled = [row for row in scan if clock_cell.search(row.get("instance", ""))
+                       and clock_runs(float(row.get("t") or 0))]
+            scan = [row for row in scan if row not in sampled]
+            if sampled:
+                print(f"bscan_netlist: {len(sampled)} timing violations at the boundary cell of "
+                      f"{pin_text(bench.clock)} while the clock runs, not counted")
             for row in scan[:10]:
                 print(f"bscan_netlist: {row['check']} at {row['instance']}")
             if scan:
