@@ -8,7 +8,9 @@ power plans, and the design's own hazards. Only faults that could be shown
 with a failing case are listed. Findings DR-1 to DR-11 come from the first
 reading and R2-1 to R2-4 from a second reading of the revised plan; DR-16
 to DR-19 come from the review of the 130 MHz grade's plan, R7-1 to R7-6
-from the grade's layouts and runs, and R8-1 and R8-2 from release 2.1's. Every fix is part of the Specification
+from the grade's layouts and runs, R8-1 and R8-2 from release 2.1's, and
+R9-1 to R9-7 from four faults found at the pins of release 2.1 and the
+review of their mends in release 2.2. Every fix is part of the Specification
 chapter or of the chapter that its row names. The column "covered by" names the bench
 runs of the Verification chapter, unit tests, the own checks and the run
 records that cover each fix.
@@ -560,8 +562,88 @@ there were fixed in the plan. Each has a row of its own.
        buffer as placed, so nothing repairs it if a later layout pushes it
        over the target.
      - low
-     - Open: passes in release 2.1; listed among the known limits.
-     - Own clock-path transition check (run R036)
+     - Open: passes in release 2.1, and in release 2.2 the worst clock pin
+       is 0.278 ns; the flow still does not repair that net if a later
+       layout pushes it over the target.
+     - Own clock-path transition check (runs R036 and R040)
+   * - R9-1
+     - Release 2.1: MBIST loaded with ``CTRL.RUN`` = 0, then SPI reads of the
+       twiddle, replica and gain windows while ``done`` is 0 return the March
+       data of the moment, and once ``done`` is 1 a write to 0x3005 reaches
+       the macro. ``rlp_regs`` refused a window access only with ``RUN`` or
+       the engine busy, and the collars block the macros only until
+       ``done``.
+     - high
+     - Release 2.2: ``rlp_regs`` answers 0 and drops the write from the
+       grant until the hold is released (``ACCESS_ERR`` only with ``RUN``),
+       and the grant waits for a window access in progress.
+     - Pin-rules bench, run ``window_during_bist``; fails on release 2.1
+       (``make g130-pin-rules-before``)
+   * - R9-2
+     - Release 2.1: ``CTRL.RUN`` cleared at x[2330] after port block 7 is
+       written; the next ping's first port write sets ``LINE_OVERRUN`` and
+       header bit 6, because the port line stayed owed with no line to
+       clear it.
+     - medium
+     - Release 2.2: the port line stays unconfirmed until the starboard
+       side of its ping is done, and a port write in that state releases it
+       without an overrun.
+     - Pin-rules bench, run ``ended_ping_overrun``; fails on release 2.1
+   * - R9-3
+     - Release 2.1: a ping of clipping samples ended by ``CTRL.RUN``; the
+       next ping, which clips nowhere, has header bit 3 set, because the
+       ping's saturation was cleared only at the starboard side's last
+       output.
+     - low
+     - Release 2.2: the saturation of a ping restarts when the engine takes
+       the ping's first block.
+     - Pin-rules bench, run ``ended_ping_saturation``; fails on release 2.1
+   * - R9-4
+     - Release 2.1: MBIST loaded while the engine finishes a complete
+       ping's starboard block 8; the hold is granted before the ping's
+       search, and once MBIST is left the tracker searches the memories
+       that BIST wrote, updates the altitude and sends a port line of BIST
+       data.
+     - high
+     - Release 2.2: a side waiting for its search and a line request that
+       has not started are dropped when BIST starts, and the tracker is not
+       updated for them.
+     - Pin-rules bench, runs ``bist_before_search`` at six load points;
+       fails on release 2.1
+   * - R9-5
+     - First form of the R9-4 mend: MBIST withdrawn a few cycles before the
+       grant would come; the controller keeps its hold request for about
+       five cycles while it leaves, the hold is granted in that time
+       although BIST never starts, and the grant dropped the ping's lines
+       and its tracker update.
+     - medium
+     - The grant is given only while MBIST is still loaded (the
+       controller's ``hold_wanted``), and waiting work is dropped when BIST
+       starts rather than at the grant.
+     - Pin-rules bench, run ``mbist_withdrawn``, which fails on the first
+       form (``make g130-pin-rules-review``, run R039)
+   * - R9-6
+     - First form of the R9-3 mend: pings were told apart by two bits of
+       the ping count, so after a clipping ping ended by ``CTRL.RUN`` and
+       three more pings ended before any block, the fifth ping's headers
+       carried bit 3 again.
+     - low
+     - Each waiting block carries whether it belongs to the newest ping,
+       and the first such block that the engine takes restarts the
+       saturation.
+     - Pin-rules bench, run ``ended_pings_saturation``, which fails on the
+       first form and on release 2.1
+   * - R9-7
+     - MBIST loaded while a complete ping's starboard search runs: the
+       grant waits for the search, which ends and updates the tracker from
+       the ping's own data, and the lines, not yet started, are dropped when
+       BIST starts. Neither "search and lines finish" nor "both dropped".
+     - low
+     - Stated as the outcome (Interface chapter, section Collisions): the
+       tracker is updated only if the starboard search ended before the
+       grant. Holding a started search back would change the line timing
+       that the locked overrun case relies on.
+     - Pin-rules bench, a ``bist_before_search`` load inside the search
 
 The review also recomputed the following and found them sound:
 

@@ -297,7 +297,11 @@ simulates. The pairs among ``tck``, ``tms``, ``tdi`` and ``tdo`` are covered
 by the TAP itself. With SDF, a timing violation in the TAP or the boundary
 register after the first TAP reset fails the run; violations in the core,
 where the patterns move clock, reset and data pads together, are counted
-only. ``make bscan-selftest`` shows the run failing on a BSDL with two input
+only. The ``clk`` pad's own cell is the exception while the bench runs the
+core clock: its capture then samples a free-running clock, which no timing
+can hold and no check reads, so its violations are printed and not counted
+(run R040 met one, 10 ps short of setup, in the capture with the core in
+reset). ``make bscan-selftest`` shows the run failing on a BSDL with two input
 or two output cells swapped, on a crash, an unread line and a time-out.
 
 Memory BIST
@@ -398,7 +402,7 @@ make target            what it runs
 ``bist-selftest``      on the RTL: a wrong expected fail bit, an expected fail with
                        no fault injected, an unknown memory name, a crashed and a
                        hung simulator must each fail, and two good runs pass
-``bist-sdf-selftest``  the slow corner at a 6.8 ns ``clk`` period must fail on its
+``bist-sdf-selftest``  the slow corner at a 6.4 ns ``clk`` period must fail on its
                        setup violations
 =====================  =============================================================
 
@@ -785,3 +789,77 @@ R7-1), and the RTL is release 1.5's.
 Release 2.1 keeps the grade's RTL, bench, design file and draw: run R036
 gives 26 of 30 and 14 of 20 mutants caught, coverage 99.5% of lines and
 98.9% of branches, and the block at 5,572 cycles, the same as run R030.
+
+Release 2.2: the pin-rules bench
+--------------------------------
+
+Release 2.2 mends four rules of the Interface chapter that releases 1.0 to
+2.1 break (design review R9-1 to R9-4). The locked bench stays as it is, so
+the rules have a bench of their own, ``pin_rules_tb``, written from the
+Interface chapter around the grade's ``cinnabar`` with the locked bench's
+sample source, SPI and JTAG masters and line monitor. A run is selected by
+``+test=NAME`` and ends with ``PIN RULES PASS NAME`` or ``PIN RULES FAIL``.
+Two cases in ``tests/cases/pin_rules``, written by the reference model
+(``generate.py``), give the expected lines: ``bottom`` (an echo at slant 860
+port and 862 starboard, detected at 854 and 856) and ``quiet`` (amplitude 200,
+no clip and no detection). Every run loads the twiddle, replica and gain
+tables as the Integration chapter's bring-up does.
+
+=========================  ===================================================
+run                        what it checks
+=========================  ===================================================
+``window_during_bist``     window reads while BIST runs and after ``done``
+                           return 0, a write is lost, ``ACCESS_ERR`` stays 0,
+                           and with ``CTRL.RUN`` = 1 an access sets it
+``ended_ping_overrun``     ``CTRL.RUN`` cleared at x[2330], after port block 7
+                           is written, then a whole ping: no ``LINE_OVERRUN``,
+                           no ``irq``, header bit 6 clear, no line and no
+                           ``ALTITUDE`` change from the ended ping
+``ended_ping_saturation``  a clipping ping ended at x[900], then a quiet ping
+                           with ``FLAGS`` cleared: headers 0x10 and 0x90,
+                           ``FLAGS.SAT`` set by the first
+``ended_pings_saturation`` as above with three pings ended before any block
+                           between the two
+``bist_before_search``     MBIST loaded 5,517 clk cycles after starboard block
+                           8 completes, and at 3,000, 5,600 (inside the
+                           starboard search), 6,600, 14,000 and 21,000: no
+                           line starts after the grant, the tracker changes
+                           only by the ping's own search, nothing after the
+                           hold is released
+``mbist_withdrawn``        MBIST withdrawn in steps of one clk round the point
+                           where the hold would be granted: the ping keeps
+                           both exact lines and its update until BIST starts
+=========================  ===================================================
+
+``mbist_withdrawn`` moves the TAP pins by a delay of a fraction of a ``tck``
+period, so that Update-IR steps by one ``clk``. Each point is a fresh first
+ping after ``rst_n``, placed from the end of starboard block 8 that
+``BLOCK_CYCLES`` gives.
+
+``make g130-pin-rules`` runs the eleven runs four at a time (about 45 s) on
+the tree's RTL. ``make g130-pin-rules-before`` takes the mends out of the
+tree's RTL (the grade's copies that release 2.2 added are removed and
+``tests/cases/pin_rules/release_2_2_mends.patch`` is applied in reverse) and
+passes only if each run fails with its expected first error, which is
+release 2.1's fault:
+
+::
+
+    window_during_bist: read of 0x2003 during BIST, done 0 returns 0xffffffff, expected 0x00000000
+    ended_ping_overrun: irq rose: LINE_OVERRUN, the only enabled flag, set after a ping ended by clearing CTRL.RUN
+    ended_ping_saturation: ping 1 port header byte 0 reads 0x18, expected 0x10
+    ended_pings_saturation: ping 4 port header byte 0 reads 0x18, expected 0x10
+    bist_before_search: line_start with header byte 0x30, after the hold was granted
+
+The loads at 3,000 and 5,600 fail on release 2.1 as the first does, and those
+at 6,600, 14,000 and 21,000 pass there, since the lines have started by then.
+``mbist_withdrawn`` is left out: release 2.1 keeps the ping whole up to the
+grant. Both targets are in ``make ci``. ``make g130-pin-rules-review`` holds
+``mbist_withdrawn`` and ``ended_pings_saturation`` to their failure on a
+first form of the mends (design review R9-5 and R9-6), given by hand as
+``PIN_RULES_REVIEW_RTL`` and run in run R039.
+
+The bench cannot see when the tracker updates: it reads the tracker's state
+with ``STATUS`` when the grant first shows, about 850 clk cycles after it.
+The chapters give no delay from Update-IR to the hold request, so the run
+assumes two ``clk`` cycles for the instruction to cross.
