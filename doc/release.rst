@@ -3,7 +3,7 @@ Releases
 
 Each release is a commit from which ``make signoff`` rebuilds its layout.
 From release 2.0 on, ``make signoff`` builds and judges the 130 MHz grade
-alone (release 2.1's layout from its commit on), and ``make signoff-r15`` rebuilds releases 1.3 to 1.5 and runs their
+alone (release 2.2's layout from commit b0e5cf2 on), and ``make signoff-r15`` rebuilds releases 1.3 to 1.5 and runs their
 three configurations (``signoff/cinnabar.toml``,
 ``signoff/cinnabar_eco1.toml`` and ``signoff/cinnabar_eco2.toml``) as run
 R027 did. At the commit of an earlier release the lock check (``signoff
@@ -12,6 +12,120 @@ locked after that commit, the grade's limits
 ``signoff/cinnabar_g130.limits.toml`` among them, so a rebuild there gives
 no SIGNOFF PASS. Releases 1.3 to 1.5 are therefore rebuilt and judged by
 ``make signoff-r15`` at the commit of release 2.0 or later.
+
+Release 2.2 is the release for new parts. Releases 1.0 to 2.1 are kept to be
+rebuilt at their commits, and every one of them breaks the four rules that
+release 2.2 mends (section Release 2.2), which stand among their known
+limits.
+
+Release 2.2
+-----------
+
+Release 2.2 is the 130 MHz grade with four faults at the pins mended, on a
+new layout of release 2.1's die, pads and bond pads. Releases 1.0 to 2.1
+break these rules of the Interface chapter; release 2.2 keeps them:
+
+* From the BIST grant until the hold is released a memory-window access is
+  not served: a write is lost and a read returns 0, with ``ACCESS_ERR`` only
+  under ``CTRL.RUN``, and the grant waits for an access in progress.
+  Releases up to 2.1 served it from the macro or from the BIST's read data.
+* A ping ended by clearing ``CTRL.RUN`` leaves nothing behind: the next
+  ping's port line is not flagged as overrun, and the ended ping's clips do
+  not set bit 3 of the next ping's headers.
+* A search or line that has not started when BIST starts is dropped, so
+  nothing is searched or sent from the memories that BIST wrote; the hold is
+  granted only while MBIST is loaded.
+
+``ID`` (0x524C5002), IDCODE (0x2C1AB001), constraints, flow, locked limits
+and every target are release 2.1's, so releases 2.1 and 2.2 are told apart
+only by marking. The mends are in the grade's own RTL copies
+(``rtl/g130/``: ``rlp_regs``, ``rlp_core``, ``rlp_sample_in``,
+``rlp_magnitude``, and new copies of ``rlp_mbist``, ``rlp_resampler`` and
+``rlp_tracker``), so releases 1.3 to 1.5 rebuild unchanged. Each fault has
+a run of the pin-rules bench that fails on release 2.1's RTL (Verification
+chapter, section Release 2.2; design review R9-1 to R9-7). The locked bench
+passes unchanged, with the same mutant draw and survivors.
+
+Before and after, release 2.1 from runs R036 and R037 and release 2.2 from
+runs R041 and R042:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - setup slack, func, slow (mbist, bscan alike)
+     - +0.475 ns (a scan path from a lockup latch)
+     - +0.434 ns (the first multiplier's ``imag_real_high[22]``)
+   * - setup slack, func, typical and fast
+     - +1.349 and +1.849 ns
+     - +1.554 and +2.045 ns
+   * - setup slack, shift, slow (40 ns)
+     - +4.960 ns
+     - +5.178 ns
+   * - hold slack, slow, typical, fast
+     - +0.213, +0.130, +0.063 ns
+     - +0.231, +0.104, +0.052 ns
+   * - recovery slack, func, slow
+     - +2.258 ns
+     - +2.124 ns
+   * - power, full load, typical
+     - 42.00 mW
+     - 42.68 mW
+   * - of which SRAMs, pads, clock tree
+     - 11.01, 7.47 and 5.02 mW
+     - 11.01, 7.47 and 5.68 mW
+   * - idle standard-cell power
+     - 2.161 mW, 9.0% of 24.000 mW
+     - 2.323 mW, 9.4% of 24.730 mW
+   * - cells (synthesis; placed, with fill and decap out)
+     - 27,402; 38,541
+     - 27,361; 38,358
+   * - cell area, die area
+     - 633,443 um2; 5,654,884 um2
+     - 636,450 um2; 5,654,884 um2
+   * - utilization, placed
+     - 52.4%
+     - 52.4%
+   * - scan chains
+     - 1,087 to 1,088 flops, 435 lockup latches
+     - 1,088 to 1,089 flops, 424 lockup latches
+   * - worst clock pin, slow
+     - 0.3496 ns
+     - 0.278 ns
+   * - static IR drop, VDD and VSS
+     - 0.321% and 0.263%
+     - 0.410% and 0.331%
+   * - spares, farthest and share of cell area
+     - 129.0 um, 1.52%
+     - 130.1 um, 1.49%
+   * - DRC, LVS, extra rules
+     - pass, 26 of 26, pass (863 rules and density)
+     - pass, 26 of 26, pass (863 rules and density, run R040)
+   * - block cycles in the workload; mutants; coverage
+     - 5,572; 26 of 30, 14 of 20; 99.5% and 98.9%
+     - 5,572; 26 of 30, 14 of 20; 99.4% and 98.8%
+
+The worst path moved from a lockup latch's scan path to the first
+multiplier, whose logic the mends do not touch; the mended units keep at
+least +0.779 ns (magnitude). The clock tree takes 0.66 mW more than release
+2.1's. The power at 2.75 MS/s follows release 2.0's estimate: about
+42.8 mW (the sample input's 0.79 mW rising by a tenth), at most 47.0 mW
+were every unit to rise by a tenth; no run simulates 2.75 MS/s.
+
+Known limits of release 2.2: those of release 2.1 but the clock pad
+buffer's net (now 0.278 ns at worst), and a BIST request that arrives while
+a complete ping's starboard search runs, which lets the search end and
+update the tracker while the ping's lines are dropped (design review R9-7).
+The reference model has no rule for a ping ended by ``CTRL.RUN`` or for
+BIST, and no 118 MHz release has the mends.
+
+Release 2.2 is built by ``make g130-gds`` and judged by ``make signoff``
+(run R041 from a fresh clone of commit 0ef6ed8, whose layout is that of
+b0e5cf2, run R040); ``make handoff-g130`` writes its views after the
+sign-off. Release 2.1 stays buildable at commit 14958ac.
 
 Release 2.1
 -----------

@@ -711,3 +711,48 @@ Results of run R036 (``make signoff`` from a fresh clone of commit
 
 Run R035, at the commit before, failed the clock-path slew check at
 0.441 ns (Design review chapter, R8-1).
+
+Release 2.2: the mended grade
+-----------------------------
+
+The same checks and simulations run on release 2.2's layout. Results of run
+R041 (``make signoff`` from a fresh clone of commit 0ef6ed8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - placed utilization
+     - 52.4% of a 1,667.5 x 1,667.0 um core
+   * - spare cells
+     - 544 in 68 groups, farthest cell 130.1 um, 1.49% of cell area
+   * - decap
+     - 95.2% of the free row space
+   * - TopMetal2 spacing
+     - 0 violations
+   * - clock-path slew
+     - pass in every mode and corner, worst 0.278 ns (func, slow)
+   * - reset to known outputs
+     - pass
+   * - idle power
+     - 2.323 mW, 9.4% of 24.730 mW, under the bound of 3.0 mW
+   * - scan shift
+     - 4 chains of 1,088 to 1,089 flops
+   * - ``scan_out`` at 0 in a functional run
+     - pass, workload at 7.692 ns
+   * - BIST on the final netlist
+     - 63 runs without delays, 2 with the slow and 2 with the fast SDF, pass
+   * - boundary register on the final netlist
+     - 277 records without delays and with both SDF files, pass
+   * - pad map and its selftest
+     - equal to release 1.5's; the moved pad fails the comparison
+
+Run R040, on the same layout at commit b0e5cf2, failed two of the
+final-netlist steps. The boundary-register run with the slow SDF counted a
+setup violation, 10 ps short, at the ``clk`` pad's own cell while the core
+clock ran, which samples a free-running clock; such violations are now
+printed and not counted (Verification chapter, section Boundary register).
+The BIST timing self-test no longer failed at a 6.8 ns period, since the
+layout's slow SRAM reads fit it, and now runs at 6.4 ns.

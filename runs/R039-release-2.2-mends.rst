@@ -48,6 +48,13 @@ simulated on the core) found three faults, now rows R9-5 to R9-7:
 * A request during the starboard search lets the search end and update the
   tracker, and drops the lines. This is stated as the outcome.
 
+One per-ping state of an ended ping is left as it is: when the ping ends
+after its port block 7 is written, the tracker still searches that side,
+and ``port_searched`` and the port's detection stay set. The next ping's
+own port search overwrites them before its starboard search at the rated
+rate; only a ping whose port block 7 is dropped, above the rated rate,
+could combine them.
+
 ``make g130-pin-rules-review PIN_RULES_REVIEW_RTL=<first form>`` passes on
 the first form, which is not in the repository::
 

@@ -58,16 +58,16 @@ cinnabar_g130,bench_full_end_ns,1.00314e+07
 cinnabar_g130,bench_full_start_ns,1.00129e+07
 cinnabar_g130,bench_idle_end_ns,9.03703e+06
 cinnabar_g130,bench_idle_start_ns,8.88523e+06
-cinnabar_g130,cell_area_um2,633443
+cinnabar_g130,cell_area_um2,636450
 cinnabar_g130,core_area_um2,2.77972e+06
 cinnabar_g130,die_area_um2,5.65488e+06
-cinnabar_g130,excepted_endpoints,12148
+cinnabar_g130,excepted_endpoints,12144
 cinnabar_g130,exceptions,50
-cinnabar_g130,hold_slack_ns,0.06281
+cinnabar_g130,hold_slack_ns,0.051722
 cinnabar_g130,max_delays_ns,177.692
 cinnabar_g130,period_ns,7.692
-cinnabar_g130,power_mw,41.9958
-cinnabar_g130,setup_slack_ns,0.475282
-cinnabar_g130,synth_cells,27402
-cinnabar_g130,timed_endpoints,64983
-cinnabar_g130,wire_length_um,2.55748e+06
+cinnabar_g130,power_mw,42.6819
+cinnabar_g130,setup_slack_ns,0.434295
+cinnabar_g130,synth_cells,27361
+cinnabar_g130,timed_endpoints,64979
+cinnabar_g130,wire_length_um,2.59296e+06

@@ -8,90 +8,103 @@ time-varied gain, tracks the bottom, resamples each line from slant to
 ground range and sends one 8-bit line per side per ping. The host
 configures it over SPI, and boundary scan, four scan chains and memory BIST
 serve production test. The part has one function in two speed grades,
-118 MHz (releases 1.0 to 1.5) and 130 MHz (releases 2.0 and 2.1). The specification is in [doc/](doc/index.rst), starting with
+118 MHz (releases 1.0 to 1.5) and 130 MHz (releases 2.0 to 2.2). The specification is in [doc/](doc/index.rst), starting with
 the Interface chapter.
 
 <img src="doc/layout_g130.png" width="420" alt="final layout of the 130 MHz grade">
 
-The final layout of release 2.1, the 130 MHz grade on release 1.5's die (`make g130-layout-picture`, from the DEF that the main checkout and run R036 built at commit 3e50cb0).
+The final layout of release 2.2 (`make g130-layout-picture`, from the DEF that runs R040 and R041 built, the layout of commit b0e5cf2).
 
 ## Status
 
-**Release 2.1 (130 MHz grade on release 1.5's die): SIGNOFF PASS at commit
-3e50cb0**, whose layout later commits rebuild unchanged, from a fresh clone
-in run R036 (`make signoff SIGNOFF_FLAGS=--record`, every own check and
-final-netlist simulation passing at 7.692 ns, the pad map comparison with
-release 1.5 included) and in the release run R037. Release 2.1 is release
-2.0's function, RTL, constraints, `ID` (0x524C5002), IDCODE (0x2C1AB001)
-and locked limits on a new layout whose die, pads and bond pads are release
-1.5's (2,378 um), closed at 130 MHz (`clk` 7.692 ns, `line_clk` 30.768 ns).
-At the block budget of 6,000 cycles it takes 2.75 MS/s a side
-(Specification chapter, section Clocking, subsection The 130 MHz grade). Its
-RTL is `rtl/*.sv` with `rtl/g130/*.sv` in place of their namesakes, and it
-has its own constraints (`constraints/g130/`), layout flow (`flow/g130/`,
-included by `flow/g130/g130.mk`), design file (`designs/cinnabar_g130.json`)
-and sign-off configuration (`signoff/cinnabar_g130.toml` with the locked
-limits `signoff/cinnabar_g130.limits.toml`).
+**Release 2.2 (130 MHz grade): SIGNOFF PASS on the layout of commit
+b0e5cf2**, which later commits rebuild unchanged, from a fresh clone of
+commit 0ef6ed8 in run R041 (`make signoff SIGNOFF_FLAGS=--record`, every own
+check and final-netlist simulation passing at 7.692 ns, the kit's extra DRC
+rules clean) and in the release run R042. Run R040, from a fresh clone of
+b0e5cf2, passed the sign-off command but two final-netlist checks, which
+0ef6ed8 mends (the `clk` pad's boundary cell sampling a running clock, and
+the BIST timing self-test's period). Release 2.2
+mends four faults at the pins that releases 1.0 to 2.1 have: a memory-window
+access during BIST was served, a ping ended by clearing `CTRL.RUN` could
+flag the next ping's port line as overrun and carry its clips into the next
+ping's headers, and a BIST hold granted while a complete ping waited for its
+search or lines let them run from the data that BIST wrote (Interface
+chapter, sections Sample port and Collisions; design review R9-1 to R9-7).
+The mends are in the grade's RTL (`rtl/*.sv` with `rtl/g130/*.sv` in place
+of their namesakes), each with a run of the pin-rules bench that fails on
+release 2.1's RTL. The layout is new, on release 1.5's die, pads and bond
+pads (2,378 um), closed at 130 MHz (`clk` 7.692 ns, `line_clk` 30.768 ns);
+`ID` (0x524C5002), IDCODE (0x2C1AB001), constraints, flow and locked limits
+are release 2.1's. At the block budget of 6,000 cycles it takes 2.75 MS/s a
+side (Specification chapter, section Clocking, subsection The 130 MHz
+grade). It has its own constraints (`constraints/g130/`), layout flow
+(`flow/g130/`, included by `flow/g130/g130.mk`), design file
+(`designs/cinnabar_g130.json`) and sign-off configuration
+(`signoff/cinnabar_g130.toml` with the locked limits
+`signoff/cinnabar_g130.limits.toml`).
 
-Release 2.0 (commit 060e61a, runs R030 and R031) is signed off on a die
-7 um wider than release 1.5's, which release 2.1 replaces. Release 1.5
-(118 MHz, commit 3e0a231) is signed off, with SIGNOFF PASS from a fresh clone
-in run R027 and in the release run R028. At release 2.1's commit, which
-the modes' move out of the common settings in release 2.0 calls for, `make
-signoff-r15` (about 4 h 20 min) rebuilt the three DEFs of R027 and signed
-release 1.3 off again with its own checks (run R038, stopped before
-releases 1.4 and 1.5 were judged). Releases 1.0, 1.3 and 1.4 are signed off and
-releases 1.1 and 1.2 are not, on the mutant bar, as the
+Release 2.2 is the release for new parts. It is signed off at 130 MHz only,
+and no 118 MHz release has the mends. Releases 1.0 to 2.1 are kept to be
+rebuilt at their commits and keep the four faults among their known limits:
+release 2.1 (commit 3e50cb0, runs R034 to R037), 2.0 (060e61a), 1.5
+(118 MHz, 3e0a231, runs R027 and R028, whose RTL releases 1.3 to 1.5 rebuild
+at this commit with `make signoff-r15`), and 1.0, 1.3 and 1.4, as the
 [Releases](doc/release.rst) chapter gives with the figures, runs and known
-limits of each.
+limits of each. Releases 1.1 and 1.2 are not signed off, on the mutant bar.
 
 ## Targets and results
 
-The release 2.1 column gives run R036 (fresh clone of commit 3e50cb0, `make
-signoff SIGNOFF_FLAGS=--record`) and the release run R037 in the same
-clone; the release 2.0 column runs R030 and R031 (commit 060e61a), and the
+The release 2.2 column gives run R041 (fresh clone of commit 0ef6ed8, `make
+signoff SIGNOFF_FLAGS=--record`) and the release run R042 in the same
+clone; the release 2.1 column runs R036 and R037 (commit 3e50cb0), and the
 release 1.5 column runs R027 and R028 (118 MHz).
 
-| target | release 2.1 measured | release 2.0 | release 1.5 |
+| target | release 2.2 measured | release 2.1 | release 1.5 |
 |---|---|---|---|
 | SIGNOFF PASS, every mode and corner | SIGNOFF PASS, 29 checks; release run 30, record 20 of 20 | SIGNOFF PASS, 29; release run 30 | SIGNOFF PASS, 30; release run 31 |
-| setup at 7.692 ns, slow corner, 5% OCV | +0.475 ns (shift +4.960 ns) | +0.602 ns | +0.660 ns at 8.474 ns |
-| hold at fast | +0.063 ns | +0.061 ns | +0.062 ns |
+| setup at 7.692 ns, slow corner, 5% OCV | +0.434 ns (shift +5.178 ns) | +0.475 ns | +0.660 ns at 8.474 ns |
+| hold at fast | +0.052 ns | +0.063 ns | +0.062 ns |
 | port budgets as release 1.5 | met (sdc 41 of 41, clocks 53 of 53) | met | met |
 | block at most 6,000 cycles | 5,572 cycles in the 2.5 MS/s workload | 5,572 | 5,573 |
-| power at most 48.0 mW, full load, typical | 42.00 mW | 42.81 mW | 42.59 mW |
-| power at 2.75 MS/s (estimate) | about 42.1 mW; at most 46.2 mW if every unit rose with the rate | about 42.9 mW | not applicable |
-| idle power at most 15% of full load and 3.0 mW | 2.161 mW, 9.0% of 24.000 mW | 2.446 mW, 9.8% | 2.534 mW, 10.2% |
-| static IR drop under 1.6% | 0.321% on VDD, 0.263% on VSS | 0.299%, 0.282% | 0.561%, 0.336% |
-| spares within 150 um, about 1.5% of cell area | 129.0 um, 1.52% | 132.0 um, 1.46% | met |
-| decap in at least half the free row space | 95.3% | 95.4% | met |
-| clock-path transition 0.35 ns, every corner | worst 0.3496 ns | 0.314 ns | met |
-| four chains balanced within one flop | 1,087 to 1,088 flops | 1,087 to 1,088 | 1,087 to 1,088 |
+| power at most 48.0 mW, full load, typical | 42.68 mW | 42.00 mW | 42.59 mW |
+| power at 2.75 MS/s (estimate) | about 42.8 mW; at most 46.9 mW if every unit rose with the rate | about 42.1 mW | not applicable |
+| idle power at most 15% of full load and 3.0 mW | 2.323 mW, 9.4% of 24.730 mW | 2.161 mW, 9.0% | 2.534 mW, 10.2% |
+| static IR drop under 1.6% | 0.410% on VDD, 0.331% on VSS | 0.321%, 0.263% | 0.561%, 0.336% |
+| spares within 150 um, about 1.5% of cell area | 130.1 um, 1.49% | 129.0 um, 1.52% | met |
+| decap in at least half the free row space | 95.2% | 95.3% | met |
+| clock-path transition 0.35 ns, every corner | worst 0.278 ns | 0.3496 ns | met |
+| four chains balanced within one flop | 1,088 to 1,089 flops | 1,087 to 1,088 | 1,087 to 1,088 |
 | `scan_out` 0 in a functional run | pass | pass | pass |
 | signals on Metal1 to Metal5 | met, nothing above Metal5 | met | met |
 | seal ring and fill | present | present | present |
-| DRC, LVS, the kit's extra rules clean | pass, LVS 26 of 26, extra rules pass (863 rules and density) | all pass | all pass |
-| die 5,654,884 um2 (2,378 um square), release 1.5's pad map | 5,654,884 um2; pad map equal to release 1.5's | 5,688,225 um2 (2,385 um); pads up to 7 um off | 5,654,884 um2 |
-| core utilization 52%, as placed | 52.4% | 52.0% | 52.1% at release 1.3's placement |
+| DRC, LVS, the kit's extra rules clean | pass, LVS 26 of 26, extra rules pass (863 rules and density, run R040 on the same layout) | pass, LVS 26 of 26, extra rules pass | all pass |
+| die 5,654,884 um2 (2,378 um square), release 1.5's pad map | 5,654,884 um2; pad map equal to release 1.5's | the same | 5,654,884 um2 |
+| core utilization 52%, as placed | 52.4% | 52.4% | 52.1% at release 1.3's placement |
 | mutants 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 |
-| coverage 90% of lines and branches | 99.5%, 98.9% | 99.5%, 98.9% | 99.5%, 98.9% |
-| own checks and final-netlist simulations | every one passes at 7.692 ns (four-state at its harness's clock) | all but the pad map comparison | every one passes |
+| coverage 90% of lines and branches | 99.4%, 98.8% | 99.5%, 98.9% | 99.5%, 98.9% |
+| own checks and final-netlist simulations | every one passes at 7.692 ns (four-state at its harness's clock) | every one passes | every one passes |
+| the Interface chapter's rules at the pins | pin-rules bench, 11 runs pass; release 2.1 fails its four faults | four faults (R9-1 to R9-4) | the same four faults |
 
 ## Open items and known limits
 
-- Releases 2.0 and 2.1: the locked `overrun` case was planned for the 118 MHz ratio
+- Releases 1.0 to 2.1: a memory-window access during BIST with `CTRL.RUN`
+  = 0 is served, a ping ended by clearing `CTRL.RUN` can set `LINE_OVERRUN`
+  and header bits 6 and 3 of the next ping's lines, and a search or line
+  still waiting at the BIST grant runs after the hold from the data that
+  BIST wrote (Interface chapter, sections Sample port and Collisions). No
+  118 MHz release has the mends.
+- Releases 2.0 to 2.2: the locked `overrun` case was planned for the 118 MHz ratio
   of `clk` to the sample clock and runs at 8.474 ns; at 7.692 ns it fails
   (`make g130-overrun-at-grade-period`), so overrun, BIST holds against a
   busy engine and the `BLOCK_CYCLES` walk above 2.5 MS/s are not simulated at
   the grade's ratio, and no run supplies samples at 2.75 MS/s. The power at
   2.75 MS/s is an estimate (Releases chapter, section Release 2.0).
-- Release 2.1's worst clock pin, `u_cg_resampler`'s clock input on the
-  clock pad buffer's net, passes the 0.35 ns clock-path transition target by
-  0.4 ps, and the flow does not repair that net (design review R8-2).
-- Releases 1.4 and 1.5 have not been judged whole at release 2.1's commit;
-  their last whole sign-off is R027 and R028. Run R038 rebuilt their DEFs
-  unchanged and signed release 1.3 off there, and was stopped in release
-  1.4's sign-off.
+- Release 2.2: a BIST request that arrives while a complete ping's
+  starboard search runs lets the search end and update the tracker, and the
+  ping's lines, not yet started, are dropped when BIST starts (design review
+  R9-7). The reference model has no rule for a ping ended by `CTRL.RUN` or
+  for BIST, so the pin-rules bench checks those rules itself.
 - The grade's four-state reset check runs the locked harness, whose clock
   is its own (8.474 ns, without delays); every other own check and
   final-netlist simulation runs at 7.692 ns.
@@ -103,7 +116,8 @@ release 1.5 column runs R027 and R028 (118 MHz).
   only check.
 - The IDCODE manufacturer field is 0x000 until the customer's JEDEC code is
   known, in the RTL and the BSDL together. The BSDL has been parsed only by
-  the project's own reader and simulation.
+  the project's own reader and simulation. Releases 2.1 and 2.2 have the same
+  `ID` and IDCODE and are told apart by marking.
 - The hand-off Liberty and LEF of a padded die have the limits listed in the
   Integration chapter. The LVS netlist omits the bond pads, which have no
   CDL.
@@ -127,25 +141,28 @@ through stitched global placement with their constraint and equivalence
 checks and early sign-off runs (release 1.3's floorplan check too), the own
 checks' self-tests, the memory BIST check's self-test on the RTL, the mask
 comparison's self-test, the grade's placed pad map against release 1.5's
-with its self-test, and the grade's floorplan stopping on three dies or
-densities that cannot hold it (9 minutes 16 seconds on commit a00604d beside a
-sign-off, `.ci/run` in a fresh clone with no HOME; run R038). The self-tests of the final-netlist
+with its self-test, the grade's floorplan stopping on three dies or
+densities that cannot hold it, and the pin-rules bench on the grade's RTL and
+on release 2.1's, where each of its four faults must fail (27 minutes on
+commit 7f168c5 beside a whole sign-off, `.ci/run` in a fresh clone with no
+HOME; run R040). The self-tests of the final-netlist
 simulations need a layout and run in `make signoff`. `.ci/run` installs what
 it needs and calls it.
 
-`make signoff` builds and judges the grade alone, release 2.1 from commit
-3e50cb0 on: its GDS, `signoff run signoff/cinnabar_g130.toml`, the grade's
+`make signoff` builds and judges the grade alone, release 2.2 from commit
+b0e5cf2 on: its GDS, `signoff run signoff/cinnabar_g130.toml`, the grade's
 own checks (the pad map comparison with release 1.5 among them) and
 final-netlist simulations at 7.692 ns and the kit's extra DRC rules
-(1 h 40 min from a fresh clone in run R036). `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
+(2 h 35 min from a fresh clone in run R041, beside other runs). `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
 three configurations, own checks and final-netlist simulations one after the
 other, as run R027 did in 4 h 19 min from a fresh clone. Both take
 `SIGNOFF_FLAGS=--record` or `--release`.
 
 | release | commit | runs | signed off | rebuilt by |
 |---|---|---|---|---|
-| 2.1 (130 MHz) | 3e50cb0 | R034 to R038 | yes | `make signoff` |
-| 2.0 (130 MHz) | 060e61a | R029 to R033 | yes, on a die 7 um wider than release 1.5's | `git checkout 060e61a && make signoff` |
+| 2.2 (130 MHz) | b0e5cf2 | R039 to R042 | yes | `make signoff` |
+| 2.1 (130 MHz) | 3e50cb0 | R034 to R038 | yes, with four faults at the pins | `git checkout 14958ac && make signoff` |
+| 2.0 (130 MHz) | 060e61a | R029 to R033 | yes, on a die 7 um wider than release 1.5's; four faults | `git checkout 060e61a && make signoff` |
 | 1.5 | 3e0a231 | R027, R028 | yes | `git checkout 3e0a231 && make signoff` (builds 1.3 and 1.4 on the way) |
 | 1.4 | fd29b24 | R021 to R023 | yes | `git checkout fd29b24 && make signoff` (builds 1.3 on the way) |
 | 1.3 | 4948b5b | R019, R020 | yes | `git checkout 4948b5b && make signoff` |
@@ -164,6 +181,7 @@ judged at this commit by `make signoff-r15`.
 | `make g130-gds` | the grade's layout to GDS with seal ring and fill, in `build/cinnabar_g130/` |
 | `make g130-ci-flow` | constraint check, equivalence proof, early sign-off and pad map on the grade's stitched placement |
 | `make g130-own-checks`, `make g130-final-simulations`, `make drc-extra-g130` | the steps of `make signoff` after the sign-off command |
+| `make g130-pin-rules`, `make g130-pin-rules-before` | the pin-rules bench on the grade's RTL, and on release 2.1's RTL, where each fault's run must fail |
 | `make g130-overrun-at-grade-period` | the `overrun` run at 7.692 ns, which must fail on its first hold's `STATUS` check while the other runs pass |
 | `make g130-layout-picture` | the picture above, from the grade's final DEF |
 | `make gds`, `make eco-gds`, `make eco2-gds` | the layouts of releases 1.3, 1.4 and 1.5 in `build/cinnabar/`, `build/cinnabar_eco/` and `build/cinnabar_eco2/` |
