@@ -103,7 +103,7 @@ runs R041 and R042:
      - 130.1 um, 1.49%
    * - DRC, LVS, extra rules
      - pass, 26 of 26, pass (863 rules and density)
-     - pass, 26 of 26, pass (863 rules and density, run R040)
+     - pass, 26 of 26, pass (863 rules and density)
    * - block cycles in the workload; mutants; coverage
      - 5,572; 26 of 30, 14 of 20; 99.5% and 98.9%
      - 5,572; 26 of 30, 14 of 20; 99.4% and 98.8%

@@ -6,8 +6,9 @@ with an empty build folder and the locked limits beside it, in one piece,
 started at 04:16: the grade from synthesis to GDS, the whole sign-off
 command on ``signoff/cinnabar_g130.toml`` with ``--record`` (SIGNOFF PASS
 at 05:22), the grade's own checks and final-netlist simulations at
-7.692 ns (05:51), then the kit's extra DRC rules, which run R040 had
-passed on the same layout (863 rules and density). The first 40 minutes ran
+7.692 ns (05:51), then the kit's extra DRC rules, which passed (863
+KLayout rules and density, 65 minutes), ending with exit status 0 at 06:54.
+The first 40 minutes ran
 beside the extra DRC rules of run R040. The release run R042 ran in the
 same clone beside the own checks and the extra DRC rules, from 05:24.
 

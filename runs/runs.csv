@@ -39,5 +39,5 @@ R037,3e50cb0 (R036's clone),release run of release 2.1 and its hand-off views,+0
 R038,43fc3f2 (fresh clone; locked limits beside it),make signoff-r15 --record of releases 1.3 to 1.5 at release 2.1's commit; stopped in release 1.4's sign-off,+0.930,0.000,+0.062,0,DRC pass,651610,"release 1.3 SIGNOFF PASS 29 with its own checks and final-netlist simulations passing; DEFs 51fe0aa3/72e6c59a/a90d0ca1 equal R027's; releases 1.4 and 1.5 not judged (the run could not end in the session); CI dry run on a00604d passed in 9 min 16 s"
 R039,4bb86b5 (first form and final form of the mends; separate checkout of the RTL),release 2.2: RTL mends of four faults at the pins; pin-rules bench; review of the first form; layout trial to GDS,+0.048,0.000,+0.043,0,.,.,"flow's figures, routed after the ECO stage (first form +0.399); pin-rules bench 11 runs pass on the final form, the four faults' runs fail on release 2.1; review: mbist_withdrawn and ended_pings_saturation fail on the first form; locked bench 16 runs pass; coverage 99.3%/98.7%, mutants 26 of 30 and 14 of 20 (release's draw); own clock slew 0.278 ns; DEF 13eefafc"
 R040,b0e5cf2 (fresh clone; locked limits beside it),make signoff --record of release 2.2: SIGNOFF PASS; two final-netlist steps failed,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 29; 42.68 mW; IR 0.410%/0.331%; own checks pass; boundary-register run with slow SDF failed on a setup violation 10 ps short at the clk pad's own cell while the core clock ran; BIST timing self-test at 6.8 ns met no setup violation; CI dry run on 7f168c5 beside it passed in 27 min"
-R041,0ef6ed8 (fresh clone; locked limits beside it; layout of b0e5cf2),make signoff --record: release 2.2 built and signed off in one piece,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 29; 42.68 mW; IR 0.410%/0.331%; own checks at 7.692 ns pass (clock slew 0.278 ns, idle 2.323 mW, 9.4%; pad map equal to release 1.5's); final-netlist BIST and boundary-register simulations pass; DEF 13eefafc (R040's); extra DRC rules: see the record"
+R041,0ef6ed8 (fresh clone; locked limits beside it; layout of b0e5cf2),make signoff --record: release 2.2 built and signed off in one piece,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 29; 42.68 mW; IR 0.410%/0.331%; own checks at 7.692 ns pass (clock slew 0.278 ns, idle 2.323 mW, 9.4%; pad map equal to release 1.5's); final-netlist BIST and boundary-register simulations pass; DEF 13eefafc (R040's); extra DRC rules pass (863 and density); exit 0 in 2 h 39 min"
 R042,0ef6ed8 (R041's clone),release run of release 2.2 and its hand-off views,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20 (55 min, beside R041's own checks and extra DRC rules); make handoff-g130 wrote every view, pad map equal to release 1.5's"

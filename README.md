@@ -68,7 +68,7 @@ release 1.5 column runs R027 and R028 (118 MHz).
 | port budgets as release 1.5 | met (sdc 41 of 41, clocks 53 of 53) | met | met |
 | block at most 6,000 cycles | 5,572 cycles in the 2.5 MS/s workload | 5,572 | 5,573 |
 | power at most 48.0 mW, full load, typical | 42.68 mW | 42.00 mW | 42.59 mW |
-| power at 2.75 MS/s (estimate) | about 42.8 mW; at most 46.9 mW if every unit rose with the rate | about 42.1 mW | not applicable |
+| power at 2.75 MS/s (estimate) | about 42.8 mW; at most 47.0 mW if every unit rose with the rate | about 42.1 mW | not applicable |
 | idle power at most 15% of full load and 3.0 mW | 2.323 mW, 9.4% of 24.730 mW | 2.161 mW, 9.0% | 2.534 mW, 10.2% |
 | static IR drop under 1.6% | 0.410% on VDD, 0.331% on VSS | 0.321%, 0.263% | 0.561%, 0.336% |
 | spares within 150 um, about 1.5% of cell area | 130.1 um, 1.49% | 129.0 um, 1.52% | met |
@@ -78,7 +78,7 @@ release 1.5 column runs R027 and R028 (118 MHz).
 | `scan_out` 0 in a functional run | pass | pass | pass |
 | signals on Metal1 to Metal5 | met, nothing above Metal5 | met | met |
 | seal ring and fill | present | present | present |
-| DRC, LVS, the kit's extra rules clean | pass, LVS 26 of 26, extra rules pass (863 rules and density, run R040 on the same layout) | pass, LVS 26 of 26, extra rules pass | all pass |
+| DRC, LVS, the kit's extra rules clean | pass, LVS 26 of 26, extra rules pass (863 rules and density) | pass, LVS 26 of 26, extra rules pass | all pass |
 | die 5,654,884 um2 (2,378 um square), release 1.5's pad map | 5,654,884 um2; pad map equal to release 1.5's | the same | 5,654,884 um2 |
 | core utilization 52%, as placed | 52.4% | 52.4% | 52.1% at release 1.3's placement |
 | mutants 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 |
@@ -143,9 +143,9 @@ checks' self-tests, the memory BIST check's self-test on the RTL, the mask
 comparison's self-test, the grade's placed pad map against release 1.5's
 with its self-test, the grade's floorplan stopping on three dies or
 densities that cannot hold it, and the pin-rules bench on the grade's RTL and
-on release 2.1's, where each of its four faults must fail (27 minutes on
-commit 7f168c5 beside a whole sign-off, `.ci/run` in a fresh clone with no
-HOME; run R040). The self-tests of the final-netlist
+on release 2.1's, where each of its four faults must fail (20 minutes on
+commit fe4c98a, `.ci/run` in a fresh clone with no HOME, beside run R041's
+extra DRC rules). The self-tests of the final-netlist
 simulations need a layout and run in `make signoff`. `.ci/run` installs what
 it needs and calls it.
 
@@ -153,7 +153,7 @@ it needs and calls it.
 b0e5cf2 on: its GDS, `signoff run signoff/cinnabar_g130.toml`, the grade's
 own checks (the pad map comparison with release 1.5 among them) and
 final-netlist simulations at 7.692 ns and the kit's extra DRC rules
-(2 h 35 min from a fresh clone in run R041, beside other runs). `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
+(2 h 39 min from a fresh clone in run R041, beside other runs; the extra DRC rules take 65 min). `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
 three configurations, own checks and final-netlist simulations one after the
 other, as run R027 did in 4 h 19 min from a fresh clone. Both take
 `SIGNOFF_FLAGS=--record` or `--release`.
