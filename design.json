@@ -74,15 +74,15 @@
   "bench": {
     "top": "cinnabar_tb",
     "files": [
-      "tb/sample_source.sv",
-      "tb/spi_master.sv",
-      "tb/jtag_master.sv",
-      "tb/line_monitor.sv",
-      "tb/cinnabar_tb.sv"
+      "build/cinnabar_r15/tb/sample_source.sv",
+      "build/cinnabar_r15/tb/spi_master.sv",
+      "build/cinnabar_r15/tb/jtag_master.sv",
+      "build/cinnabar_r15/tb/line_monitor.sv",
+      "build/cinnabar_r15/tb/cinnabar_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/cinnabar_r15/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,7 +109,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/g130/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -134,6 +134,7 @@ module rlp_core (
   logic               ping_early;
   logic               block_drop;
   logic [1:0]         blk_complete;
+  logic [1:0]         blk_unstaged;
 
   rlp_sample_in u_sample_in (
     .clk          (clk),
@@ -163,6 +164,7 @@ module rlp_core (
     .ping_early   (ping_early),
     .block_drop   (block_drop),
     .blk_complete (blk_complete),
+    .blk_unstaged (blk_unstaged),
     .bist_clk     (clk_bist),
     .bist_bus     (bist_bus),
     .bist_fail    (bist_fail[1:0])
@@ -434,6 +436,7 @@ module rlp_core (
     .sat                 (sat),
     .block_drop          (block_drop),
     .blk_complete        (blk_complete),
+    .blk_unstaged        (blk_unstaged),
     .blk_written         (blk_written),
     .irq                 (irq),
     .hm_active           (hm_active),

@@ -460,7 +460,8 @@ module rlp_magnitude (
       end else if (sat) begin
         saturated_since <= 1'b1;
       end
-      ping_first <= out_valid & out_side & (out_r == -12'sd129);
+      // port block 0 too, for a ping whose starboard block 0 was dropped
+      ping_first <= out_valid & (out_side ? (out_r == -12'sd129) : (out_r == 12'sd0));
     end
   end
 

@@ -33,6 +33,7 @@ module rlp_regs (
   input  logic        sat,
   input  logic        block_drop,
   input  logic [1:0]  blk_complete,
+  input  logic [1:0]  blk_unstaged,
   input  logic [1:0]  blk_written,
   output logic        irq,
 
@@ -47,7 +48,7 @@ module rlp_regs (
   input  logic        magnitude_hm_rvalid
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h524C5001;
+  localparam logic [31:0] DESIGN_ID = 32'h524C5002;
   localparam logic [4:0] TIMEOUT = 5'd31;
 
   typedef enum logic [1:0] {
@@ -278,19 +279,42 @@ module rlp_regs (
     end
   end
 
-  // block time per side, from completion in staging to the last line write
+  // block time per side, from completion in staging to the last line write.
+  // A side can have three blocks in flight (staged, in the engine, and
+  // draining to the line memory), so the newest block's count moves on to
+  // timer_1 and then timer_2 as later blocks complete, and a write measures
+  // the oldest.
+  logic [1:0] older_valid [2];
+  logic [1:0] shift_in;
+  logic [1:0] shift_on;
+  logic [1:0] pop_newest;
+  logic [1:0] pop_older;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      pop_newest[side] = blk_written[side] & ~(|older_valid[side]);
+      pop_older[side] = blk_written[side] & ~older_valid[side][1];
+      shift_in[side] = blk_complete[side] & timer_running[side] & ~blk_unstaged[side] & ~pop_newest[side];
+      shift_on[side] = shift_in[side] & older_valid[side][0] & ~pop_older[side];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timer_running <= '0;
       measured_valid <= '0;
+      older_valid[0] <= '0;
+      older_valid[1] <= '0;
     end else begin
       for (int side = 0; side < 2; side++) begin
-        measured_valid[side] <= blk_written[side] & timer_running[side];
+        measured_valid[side] <= blk_written[side] & (timer_running[side] | (|older_valid[side]));
         if (blk_complete[side]) begin
           timer_running[side] <= 1'b1;
-        end else if (blk_written[side]) begin
+        end else if (blk_unstaged[side] | pop_newest[side]) begin
           timer_running[side] <= 1'b0;
         end
+        older_valid[side][0] <= shift_in[side] | (older_valid[side][0] & ~pop_older[side]);
+        older_valid[side][1] <= shift_on[side] | (older_valid[side][1] & ~blk_written[side]);
       end
     end
   end
@@ -298,13 +322,17 @@ module rlp_regs (
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic        timer_clk;
     logic [15:0] timer;
+    logic        timer_1_clk;
+    logic [15:0] timer_1;
+    logic        timer_2_clk;
+    logic [15:0] timer_2;
     logic        measured_clk;
     logic [15:0] measured;
 
-    // timer clocked while it runs and below its ceiling
+    // timers clocked while they run and below their ceiling
     rlp_clock_gate u_cg_timer (
       .clk         (clk),
-      .enable      (blk_complete[side] | (timer_running[side] & ~blk_written[side] & (timer != 16'hFFFF))),
+      .enable      (blk_complete[side] | (timer_running[side] & (timer != 16'hFFFF))),
       .test_enable (test_mode),
       .gated_clk   (timer_clk)
     );
@@ -319,6 +347,40 @@ module rlp_regs (
       end
     end
 
+    rlp_clock_gate u_cg_timer_1 (
+      .clk         (clk),
+      .enable      (shift_in[side] | (older_valid[side][0] & (timer_1 != 16'hFFFF))),
+      .test_enable (test_mode),
+      .gated_clk   (timer_1_clk)
+    );
+
+    always_ff @(posedge timer_1_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timer_1 <= '0;
+      end else if (shift_in[side]) begin
+        timer_1 <= (timer == 16'hFFFF) ? timer : timer + 16'd1;
+      end else begin
+        timer_1 <= timer_1 + 16'd1;
+      end
+    end
+
+    rlp_clock_gate u_cg_timer_2 (
+      .clk         (clk),
+      .enable      (shift_on[side] | (older_valid[side][1] & (timer_2 != 16'hFFFF))),
+      .test_enable (test_mode),
+      .gated_clk   (timer_2_clk)
+    );
+
+    always_ff @(posedge timer_2_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timer_2 <= '0;
+      end else if (shift_on[side]) begin
+        timer_2 <= (timer_1 == 16'hFFFF) ? timer_1 : timer_1 + 16'd1;
+      end else begin
+        timer_2 <= timer_2 + 16'd1;
+      end
+    end
+
     rlp_clock_gate u_cg_measured (
       .clk         (clk),
       .enable      (blk_written[side]),
@@ -329,6 +391,10 @@ module rlp_regs (
     always_ff @(posedge measured_clk or negedge rst_n) begin
       if (!rst_n) begin
         measured <= '0;
+      end else if (older_valid[side][1]) begin
+        measured <= timer_2;
+      end else if (older_valid[side][0]) begin
+        measured <= timer_1;
       end else begin
         measured <= timer;
       end

@@ -26,6 +26,7 @@ module rlp_sample_in (
   output logic               ping_early,
   output logic               block_drop,
   output logic [1:0]         blk_complete,
+  output logic [1:0]         blk_unstaged,
   input  logic               bist_clk,
   input  logic [14:0]        bist_bus,
   output logic [1:0]         bist_fail
@@ -383,6 +384,7 @@ module rlp_sample_in (
       first_side <= 1'b0;
       block_drop <= 1'b0;
       blk_complete <= 2'b00;
+      blk_unstaged <= 2'b00;
     end else begin
       port_waiting <= port_waiting_next;
       stbd_waiting <= stbd_waiting_next;
@@ -394,6 +396,10 @@ module rlp_sample_in (
       end
       block_drop <= (port_end & port_waiting & ~port_taken) | (stbd_end & stbd_waiting & ~stbd_taken);
       blk_complete <= {stbd_end, port_end};
+      // a waiting block leaves staging unwritten when the next one of its
+      // side replaces it or a hold clears it
+      blk_unstaged <= {stbd_waiting & ~stbd_taken & (stbd_end | hold_req),
+                       port_waiting & ~port_taken & (port_end | hold_req)};
     end
   end
 

@@ -37,7 +37,7 @@ module rlp_tap (
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
   localparam logic [3:0] INSTRUCTION_SAMPLE = 4'b0010;
   localparam logic [3:0] INSTRUCTION_MBIST = 4'b1000;
-  localparam logic [31:0] IDCODE = 32'h1C1AB001;
+  localparam logic [31:0] IDCODE = 32'h2C1AB001;
 
   tap_state_t  state;
   tap_state_t  state_next;

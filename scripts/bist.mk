@@ -8,8 +8,9 @@ BIST_OUT ?= build/bist
 BIST_PYTHON ?= python3
 BIST_JOBS ?= 4
 
-# bench folder, and the RTL folder of the runs on the RTL
-BIST_TB ?= tb
+# bench folder, and the RTL folder of the runs on the RTL: release 1.5's
+# bench (scripts/bench.mk), whose ID and IDCODE are the RTL's
+BIST_TB ?= build/cinnabar_r15/tb
 BIST_RTL ?= rtl
 
 # final layout, and the SDF of each corner written from it

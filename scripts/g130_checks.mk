@@ -20,10 +20,15 @@ ifndef G130_RTL_STAMP
 G130_RTL_STAMP := $(G130_RTL_DIR)/rlp_tap.sv
 endif
 
-# the period as the grade's constraints set it, once
+# the period as the grade's constraints set it, once: the 130 MHz grade's
+# grade_period, or the 118 MHz grade's clk_period in its func mode
 G130_SDC_DIR := constraints/g130
-G130_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "grade_period" {print $$3}' $(G130_SDC_DIR)/period.sdc 2>/dev/null)
+G130_PERIOD_SDC := $(G130_SDC_DIR)/period.sdc
+G130_PERIOD_NS = $(shell awk '$$1 == "set" && ($$2 == "grade_period" || $$2 == "clk_period") \
+    && $$3 ~ /^[0-9]+\.[0-9]+$$/ {print $$3; exit}' $(G130_PERIOD_SDC) 2>/dev/null)
 G130_DESIGN := designs/cinnabar_g130.json
+G130_CONFIG ?= signoff/cinnabar_g130.toml
+G130_NAME := cinnabar_g130
 G130_SIGNOFF ?= build/signoff/cinnabar_g130
 
 # output folders
@@ -34,6 +39,7 @@ G130_BSCAN ?= build/bscan_g130
 G130_SCAN_OUT ?= build/scan_out_g130
 G130_DRC_OUT ?= build/signoff/drc-extra-g130
 G130_HANDOFF := $(G130_BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # placed layout and settings for the floorplan check, as the release's CI flow
 G130_PLACED_DEF ?= $(G130_BUILD)/placed.def
@@ -59,8 +65,8 @@ g130-inputs:
 	    || { echo "g130: no $$input, build the grade's layout and RTL folder first (make g130-gds g130-rtl)"; exit 1; }; done
 	$(MAKE) r15-tb r15-cases
 	echo "$(G130_PERIOD_NS)" | grep -q -x '[0-9]*\.[0-9]*' \
-	    || { echo "g130: $(G130_SDC_DIR)/period.sdc sets no grade_period"; exit 1; }
-	@echo "g130: clk period $(G130_PERIOD_NS) ns from $(G130_SDC_DIR)/period.sdc"
+	    || { echo "g130: $(G130_PERIOD_SDC) sets no period"; exit 1; }
+	@echo "g130: clk period $(G130_PERIOD_NS) ns from $(G130_PERIOD_SDC)"
 
 g130-own-checks: g130-inputs
 	status=0; $(MAKE) -k own-checks $(G130_CHECK_VARIABLES) || status=1; \
@@ -142,7 +148,7 @@ drc-extra-g130: g130-inputs
 	    > $(G130_BUILD)/cinnabar-extra-drc.common.toml
 	grep -q '^extra_rules = true$$' $(G130_BUILD)/cinnabar-extra-drc.common.toml
 	sed -e 's|signoff/cinnabar.common.toml|$(G130_BUILD)/cinnabar-extra-drc.common.toml|' \
-	    -e 's|^include = .*|&\nname = "cinnabar_g130"|' signoff/cinnabar_g130.toml > $(G130_BUILD)/cinnabar-extra-drc.toml
+	    -e 's|^include = .*|&\nname = "$(G130_NAME)"|' $(G130_CONFIG) > $(G130_BUILD)/cinnabar-extra-drc.toml
 	grep -q 'cinnabar-extra-drc.common.toml' $(G130_BUILD)/cinnabar-extra-drc.toml
 	signoff run $(G130_BUILD)/cinnabar-extra-drc.toml -D build=$(G130_BUILD) --only drc --out $(G130_DRC_OUT)
 

@@ -1,15 +1,18 @@
 include = ["signoff/cinnabar.limits.toml", "signoff/cinnabar.common.toml"]
 design = "design.json"
 
+# release 1.6, the 118 MHz grade: release 2.2's RTL on a layout of its own,
+# with release 1.5's bench built from its patches
 [vars]
-build = "build/cinnabar"
+build = "build/cinnabar_g118"
+r15 = "build/cinnabar_r15"
 
 [files]
 synth = "$build/synth/cinnabar.v"
 def = "$build/final/cinnabar.def"
 gds = "$build/final/cinnabar.gds"
 
-# release 1.3's four modes at 118 MHz, and the line port's output phase
+# the grade's four modes at 118 MHz, each from its own entry file
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -26,18 +29,20 @@ sdc = ["constraints/mbist.sdc"]
 name = "bscan"
 sdc = ["constraints/bscan.sdc"]
 
+# the line port's output phase, at clk / 4
 [[timing.clock]]
 name = "line_phase"
 modes = ["func", "mbist", "bscan"]
 period_ns = 33.896
 uncertainty_ns = [0.05, 0.25]
 
+# release 1.5's bench, which expects ID and IDCODE revision 2:
 # memory BIST through the TAP with one SRAM cell fault at a time, for the
 # collars' compare and fail logic, which fault-free memories never exercise;
 # the sign-off command counts it for coverage and mutants but not at a release
 [[extra_bench]]
 top = "bist_netlist_tb"
-files = ["tb/sram_fault_model.sv", "tb/jtag_master.sv", "tb/spi_master.sv", "tb/bist_netlist_tb.sv"]
+files = ["$r15/tb/sram_fault_model.sv", "$r15/tb/jtag_master.sv", "$r15/tb/spi_master.sv", "$r15/tb/bist_netlist_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+expect_fail=00000000000",

@@ -1,12 +1,18 @@
-# release 2.0, the 130 MHz grade: release 1.5's function synthesized,
-# placed, stitched and routed as a first layout, with the grade's own flow
-# scripts and constraints; every stage is stamped as release 1.3's are
+# The grade flow: the RTL synthesized, placed, stitched and routed as a
+# first layout, with the flow scripts of flow/g130/ and a grade's
+# constraints. The defaults build release 2.2, the 130 MHz grade;
+# flow/g118/g118.mk sets the variables of release 1.6, the 118 MHz grade.
+# Every stage is stamped with a hash of its inputs.
 
 G130_BUILD ?= build/cinnabar_g130
 G130_STAMPS := $(G130_BUILD)/stamps
 G130_FINAL := $(G130_BUILD)/final
 G130_NETLIST := $(G130_BUILD)/synth/cinnabar.v
 G130_SDC := constraints/g130/func.sdc
+G130_CONFIG := signoff/cinnabar_g130.toml
+G130_EARLY_OUT := build/signoff/g130-early
+BACKEND_SRAMS := 512x32,256x32,512x64,256x16
+SEALRING := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 G130_MODES := func shift mbist bscan
 
 # the grade's RTL: release 1.3's files, with the grade's own in place of
@@ -132,7 +138,7 @@ g130-constraints-check: $(G130_STAMP_scan_stitch)
 	    sed -e 's/8\.474/$$grade_period/' constraints/$$file.sdc | cmp -s - constraints/g130/$$file.sdc \
 	        || { echo "g130-constraints-check: constraints/g130/$$file.sdc differs from constraints/$$file.sdc beyond the period"; exit 1; }; done
 	for mode in $(G130_MODES); do \
-	    $(call place_and_route,flow/g130/check.tcl,$(G130_BUILD),$(G130_NETLIST),constraints/g130/$$mode.sdc,$(G130_BUILD)/check_$$mode.log) \
+	    $(call place_and_route,flow/g130/check.tcl,$(G130_BUILD),$(G130_NETLIST),$(dir $(G130_SDC))$$mode.sdc,$(G130_BUILD)/check_$$mode.log) \
 	        || { echo "g130-constraints-check: $$mode failed, see $(G130_BUILD)/check_$$mode.log"; exit 1; }; \
 	    if grep -E 'STA-0(36[0-9]|47[0-9])' $(G130_BUILD)/check_$$mode.log; then \
 	        echo "g130-constraints-check: $$mode names objects that do not exist"; exit 1; fi; \
@@ -148,7 +154,7 @@ g130-constraints-check-fails: $(G130_STAMP_scan_stitch)
 	grep -q 'misses setup by .* over 10% of 6.5' $(G130_BUILD)/check_fails.log
 
 g130-early: $(G130_STAMP_scan_stitch)
-	signoff run signoff/cinnabar_g130.toml --early $(G130_BUILD)/placed.def --out build/signoff/g130-early
+	signoff run $(G130_CONFIG) --early $(G130_BUILD)/placed.def --out $(G130_EARLY_OUT)
 
 # The floorplan stops when the die is too small: on a die of 2,100 um the
 # pads do not fit, on one of 2,200 um the core is narrower than the macro
@@ -176,8 +182,9 @@ g130-ci-flow: g130-constraints-check g130-constraints-check-fails g130-equivalen
 	$(MAKE) g130-pad-map-placed g130-pad-map-selftest
 
 # the small picture of the grade's final layout that the README shows
+G130_LAYOUT_PNG := doc/layout_g130.png
 g130-layout-picture: $(G130_STAMP_finish)
-	PICTURE_DEF=$(G130_FINAL)/cinnabar.def PICTURE_PNG=doc/layout_g130.png PICTURE_RESOLUTION=4.0 \
+	PICTURE_DEF=$(G130_FINAL)/cinnabar.def PICTURE_PNG=$(G130_LAYOUT_PNG) PICTURE_RESOLUTION=4.0 \
 	    QT_QPA_PLATFORM=offscreen FLOW_NETLIST= FLOW_SDC= FLOW_RESULTS=$(G130_BUILD) \
 	    openroad -exit flow/g130/picture.tcl > $(G130_BUILD)/layout_picture.log 2>&1
 
