@@ -9,7 +9,7 @@
     "rtl/rlp_clock_gate.sv",
     "rtl/rlp_clock_mux.sv",
     "rtl/rlp_cmul.sv",
-    "rtl/g130/rlp_core.sv",
+    "rtl/rlp_core.sv",
     "rtl/rlp_engine.sv",
     "rtl/rlp_engine_address.sv",
     "rtl/rlp_engine_bank_ports.sv",
@@ -17,24 +17,24 @@
     "rtl/rlp_engine_read_crossbar.sv",
     "rtl/rlp_engine_sequencer.sv",
     "rtl/rlp_line_out.sv",
-    "rtl/g130/rlp_magnitude.sv",
-    "rtl/g130/rlp_mbist.sv",
+    "rtl/rlp_magnitude.sv",
+    "rtl/rlp_mbist.sv",
     "rtl/rlp_pad_in.sv",
     "rtl/rlp_pad_out.sv",
     "rtl/rlp_pad_supply.sv",
     "rtl/rlp_pad_tri.sv",
-    "rtl/g130/rlp_regs.sv",
-    "rtl/g130/rlp_resampler.sv",
+    "rtl/rlp_regs.sv",
+    "rtl/rlp_resampler.sv",
     "rtl/rlp_reset_sync.sv",
-    "rtl/g130/rlp_sample_in.sv",
+    "rtl/rlp_sample_in.sv",
     "rtl/rlp_spi.sv",
     "rtl/rlp_sram_256x16.sv",
     "rtl/rlp_sram_256x32.sv",
     "rtl/rlp_sram_512x32.sv",
     "rtl/rlp_sram_512x64.sv",
     "rtl/rlp_sync.sv",
-    "rtl/g130/rlp_tap.sv",
-    "rtl/g130/rlp_tracker.sv"
+    "rtl/rlp_tap.sv",
+    "rtl/rlp_tracker.sv"
   ],
   "inc": [],
   "clocks": [

@@ -123,6 +123,7 @@ module rlp_core (
   logic signed [11:0] blk_base;
   logic               blk_last;
   logic               blk_ack;
+  logic               ping_taken;
   logic               stg_rd_req;
   logic               stg_rd_side;
   logic [8:0]         stg_rd_addr;
@@ -153,6 +154,7 @@ module rlp_core (
     .blk_base     (blk_base),
     .blk_last     (blk_last),
     .blk_ack      (blk_ack),
+    .ping_taken   (ping_taken),
     .stg_rd_req   (stg_rd_req),
     .stg_rd_side  (stg_rd_side),
     .stg_rd_addr  (stg_rd_addr),
@@ -180,6 +182,7 @@ module rlp_core (
   logic               engine_busy;
   logic               sat;
   logic               hm_active;
+  logic               window_busy;
   logic               hm_req;
   logic               hm_we;
   logic [15:0]        hm_addr;
@@ -255,6 +258,7 @@ module rlp_core (
     .out_last       (out_last),
     .out_side_last  (out_side_last),
     .sat            (sat),
+    .ping_taken     (ping_taken),
     .hm_active      (hm_active),
     .hm_req         (hm_req),
     .hm_we          (hm_we),
@@ -440,6 +444,7 @@ module rlp_core (
     .blk_written         (blk_written),
     .irq                 (irq),
     .hm_active           (hm_active),
+    .window_busy         (window_busy),
     .hm_req              (hm_req),
     .hm_we               (hm_we),
     .hm_addr             (hm_addr),
@@ -452,14 +457,15 @@ module rlp_core (
 
   // memory BIST and its hold
   logic units_idle;
+  logic hold_wanted;
 
-  assign units_idle = !blk_req && !engine_busy && !magnitude_busy && !tracker_busy && !resampler_busy;
+  assign units_idle = !blk_req && !engine_busy && !magnitude_busy && !tracker_busy && !resampler_busy && !window_busy;
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       hold_grant <= 1'b0;
     end else begin
-      hold_grant <= hold_req && (hold_grant || units_idle);
+      hold_grant <= hold_req && (hold_grant || (hold_wanted && units_idle));
     end
   end
 
@@ -470,6 +476,7 @@ module rlp_core (
     .clk_en       (bist_clk_en),
     .mbist_start  (mbist_start),
     .hold_req     (hold_req),
+    .hold_wanted  (hold_wanted),
     .hold_grant   (hold_grant),
     .bist_bus     (bist_bus),
     .bist_fail    (bist_fail),

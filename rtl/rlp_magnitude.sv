@@ -12,6 +12,7 @@ module rlp_magnitude (
   input  logic               out_last,
   input  logic               out_side_last,
   input  logic               sat,
+  input  logic               ping_taken,
   input  logic               hm_active,
   input  logic               hm_req,
   input  logic               hm_we,
@@ -440,7 +441,9 @@ module rlp_magnitude (
     end
   end
 
-  // saturation of the ping, closed at the starboard side's last output
+  // saturation of the ping, from its first block taken to the starboard
+  // side's last output; the engine is idle when it takes a block, so no clip
+  // of an earlier block is still to come
   logic saturated_since;
   logic ping_end_input;
 
@@ -456,6 +459,8 @@ module rlp_magnitude (
     end else begin
       if (ping_end_input) begin
         ping_saturated <= saturated_since | sat;
+        saturated_since <= 1'b0;
+      end else if (ping_taken) begin
         saturated_since <= 1'b0;
       end else if (sat) begin
         saturated_since <= 1'b1;

@@ -5,6 +5,7 @@ module rlp_mbist (
   output logic        clk_en,
   input  logic        mbist_start,
   output logic        hold_req,
+  output logic        hold_wanted,
   input  logic        hold_grant,
   output logic [14:0] bist_bus,
   input  logic [10:0] bist_fail,
@@ -69,6 +70,10 @@ module rlp_mbist (
   end
 
   assign start = request & armed & (state == IDLE);
+
+  // the hold is granted only while MBIST is still loaded, and not while a
+  // withdrawn request waits in LEAVE
+  assign hold_wanted = request & (state == HOLD);
   assign clk_en = start | (state != IDLE);
 
   // march c- elements: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0

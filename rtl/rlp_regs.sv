@@ -38,6 +38,7 @@ module rlp_regs (
   output logic        irq,
 
   output logic        hm_active,
+  output logic        window_busy,
   output logic        hm_req,
   output logic        hm_we,
   output logic [15:0] hm_addr,
@@ -183,6 +184,8 @@ module rlp_regs (
           end else if (window_space & (run | engine_busy)) begin
             access_error <= 1'b1;
             reply_data <= '0;
+          end else if (window_space & hold_grant) begin
+            reply_data <= '0;
           end else if (window_space) begin
             hm_active <= 1'b1;
             hm_req <= 1'b1;
@@ -220,6 +223,9 @@ module rlp_regs (
       endcase
     end
   end
+
+  // the BIST hold is granted only between window accesses
+  assign window_busy = hm_active | ((host_state == DECODE) & window_space);
 
   assign hm_we = access_write;
   assign hm_addr = access_address;

@@ -39,7 +39,8 @@ module rlp_resampler (
   localparam logic [11:0] PROLOGUE = 12'hFFF;
   localparam logic [15:0] LAST_SLANT = 16'd32752;
 
-  // line request waiting for the resampler
+  // line request waiting for the resampler; BIST overwrites the line
+  // memories, so a request still waiting when it starts is dropped
   logic        request_pending;
   logic [14:0] pending_altitude;
   logic [2:0]  pending_flags;
@@ -49,6 +50,8 @@ module rlp_resampler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_pending <= 1'b0;
+    end else if (bist_bus[14]) begin
       request_pending <= 1'b0;
     end else if (line_request) begin
       request_pending <= 1'b1;
@@ -563,14 +566,30 @@ module rlp_resampler (
     end
   end
 
-  // overrun: a block write to a line that is still owed and not yet passed
+  // overrun: a block write to a line that is still owed and not yet passed.
+  // The port line stays unconfirmed until the starboard side of its ping is
+  // done. A port write while it is unconfirmed belongs to a later ping, so the
+  // ping was ended by CTRL.RUN and its line is never sent.
   logic [1:0] owed;
+  logic       port_unconfirmed;
+  logic       port_released;
   logic       written_passed;
   logic       overrun;
 
   always_comb begin
+    port_released = group_end & write_req & ~write_side & port_unconfirmed;
     written_passed = iterate & (line_side == write_side) & ({1'b0, write_word} < slant[15:6]);
-    overrun = group_end & write_req & owed[write_side] & ~written_passed;
+    overrun = group_end & write_req & owed[write_side] & ~written_passed & ~(~write_side & port_unconfirmed);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_unconfirmed <= 1'b0;
+    end else if (side_done) begin
+      port_unconfirmed <= ~side_done_side;
+    end else if (bist_bus[14] | port_released) begin
+      port_unconfirmed <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -583,6 +602,8 @@ module rlp_resampler (
       for (int side = 0; side < 2; side++) begin
         if (side_done && side_done_side == side[0]) begin
           owed[side] <= 1'b1;
+        end else if (bist_bus[14] || (port_released && side == 0)) begin
+          owed[side] <= 1'b0;
         end else if (line_end && line_side == side[0]) begin
           owed[side] <= 1'b0;
         end

@@ -15,6 +15,7 @@ module rlp_sample_in (
   output logic signed [11:0] blk_base,
   output logic               blk_last,
   input  logic               blk_ack,
+  output logic               ping_taken,
   input  logic               stg_rd_req,
   input  logic               stg_rd_side,
   input  logic [8:0]         stg_rd_addr,
@@ -358,6 +359,10 @@ module rlp_sample_in (
   logic signed [11:0] stbd_base;
   logic               port_last;
   logic               stbd_last;
+  logic               port_current;
+  logic               stbd_current;
+  logic               blk_current;
+  logic               ping_fresh;
   logic               first_side;
   logic               port_taken;
   logic               stbd_taken;
@@ -371,6 +376,8 @@ module rlp_sample_in (
     blk_side = (port_waiting & stbd_waiting) ? first_side : stbd_waiting;
     blk_base = blk_side ? stbd_base : port_base;
     blk_last = blk_side ? stbd_last : port_last;
+    blk_current = blk_side ? stbd_current : port_current;
+    ping_taken = blk_ack & blk_current & ping_fresh;
     port_taken = blk_ack & ~blk_side;
     stbd_taken = blk_ack & blk_side;
     port_waiting_next = ~hold_req & (port_end | (port_waiting & ~port_taken));
@@ -434,6 +441,33 @@ module rlp_sample_in (
     end else begin
       stbd_base <= stbd_count - 12'd511;
       stbd_last <= (stbd_count == LAST_SAMPLE);
+    end
+  end
+
+  // the first block of each ping that the engine takes, so that per-ping
+  // state left by a ping that CTRL.RUN ended is cleared before the next one.
+  // A block of an earlier ping that still waits at the accept is not current.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_current <= 1'b0;
+      stbd_current <= 1'b0;
+      ping_fresh <= 1'b0;
+    end else begin
+      if (ping_accept) begin
+        port_current <= 1'b0;
+      end else if (port_end) begin
+        port_current <= 1'b1;
+      end
+      if (ping_accept) begin
+        stbd_current <= 1'b0;
+      end else if (stbd_end) begin
+        stbd_current <= 1'b1;
+      end
+      if (ping_accept) begin
+        ping_fresh <= 1'b1;
+      end else if (ping_taken) begin
+        ping_fresh <= 1'b0;
+      end
     end
   end
 

@@ -43,7 +43,8 @@ module rlp_tracker (
 
   state_t state;
 
-  // sides waiting for a search, port first
+  // sides waiting for a search, port first. BIST overwrites the line
+  // memories, so a side still waiting when it starts is dropped.
   logic [1:0] pending;
   logic       search_side;
   logic       take_side;
@@ -58,6 +59,8 @@ module rlp_tracker (
     if (!rst_n) begin
       pending <= 2'b00;
       search_side <= 1'b0;
+    end else if (bist_mode) begin
+      pending <= 2'b00;
     end else begin
       if (side_done && !side_done_side) begin
         pending[0] <= 1'b1;

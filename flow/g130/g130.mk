@@ -15,10 +15,8 @@ BACKEND_SRAMS := 512x32,256x32,512x64,256x16
 SEALRING := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 G130_MODES := func shift mbist bscan
 
-# the grade's RTL: release 1.3's files, with the grade's own in place of
-# their namesakes
-G130_OWN_RTL := $(sort $(wildcard rtl/g130/*.sv))
-G130_RTL := $(sort $(filter-out $(patsubst rtl/g130/%,rtl/%,$(G130_OWN_RTL)),$(RTL)) $(G130_OWN_RTL))
+# both grades' RTL
+G130_RTL := $(RTL)
 G130_CONSTRAINTS := $(sort $(wildcard constraints/g130/*.sdc)) $(CONSTRAINTS)
 
 # the grade's runs keep to cores of their own beside other work
