@@ -2,10 +2,10 @@ ifeq ($(filter tools/sim.mk,$(MAKEFILE_LIST)),)
 include tools/sim.mk
 endif
 
-# Pin rules of the 130 MHz grade: tb/pin_rules_tb.sv around the grade's RTL,
-# one simulator run a test, side by side. PIN_RULES_RTL is a folder of the
-# grade's sources, either flat or laid out as rtl/ with the grade's own files
-# in g130/ in place of their namesakes.
+# Pin rules of both grades: tb/pin_rules_tb.sv around the RTL, one
+# simulator run a test, side by side, at the 130 MHz grade's period unless
+# PIN_RULES_PERIOD_NS is set (make g118-pin-rules runs them at 8.474 ns).
+# PIN_RULES_RTL is a flat folder of sources.
 PIN_RULES_RTL ?= rtl
 PIN_RULES_OUT ?= build/pin_rules
 # a run takes up to two threads, so four at a time keep to eight
@@ -17,8 +17,7 @@ PIN_RULES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PIN_RULES_SRAMS := 512x32 256x32 512x64 256x16
 PIN_RULES_TB := tb/sample_source.sv tb/spi_master.sv tb/jtag_master.sv tb/line_monitor.sv tb/pin_rules_tb.sv
 
-pin_rules_sources = $(sort $(filter-out $(patsubst $(1)/g130/%,$(1)/%,$(wildcard $(1)/g130/*.sv)),\
-    $(wildcard $(1)/*.sv)) $(wildcard $(1)/g130/*.sv))
+pin_rules_sources = $(sort $(wildcard $(1)/*.sv))
 PIN_RULES_SOURCES = $(call pin_rules_sources,$(patsubst %/,%,$(PIN_RULES_RTL)))
 
 # bist_before_search also runs with the MBIST load moved from 5,517 clk
@@ -103,24 +102,24 @@ define pin_rules_expect
 	done; exit $$status
 endef
 
-# Release 2.1's RTL must fail each test with the line given here, as the
-# first error of its run. It is the tree's RTL with the mends taken out:
-# the grade's copies that release 2.2 added are removed and the patch in
-# the cases folder is applied in reverse. The moved loads are held to what
-# release 2.1 gives at each, so a change of the bench that hides the fault
-# at one of them is seen too. mbist_withdrawn is not run: release 2.1 keeps
-# the ping whole up to the grant, and where BIST starts at the end of the
-# sweep it sends the lines from the memories that BIST wrote, as its own
-# rule allows.
+# The RTL before the mends, release 1.5's (which releases 2.0 and 2.1
+# share), must fail each test with the line given here, as the first error
+# of its run, at either grade's period. It is the tree's RTL with the patch
+# in the cases folder applied in reverse. The moved loads are held to what
+# that RTL gives at each, so a change of the bench that hides the fault at
+# one of them is seen too. mbist_withdrawn is not run: release 1.5 keeps the
+# ping whole up to the grant, and where BIST starts at the end of the sweep
+# it sends the lines from the memories that BIST wrote, as its own rule
+# allows.
 PIN_RULES_BEFORE := build/pin_rules_before
 PIN_RULES_BEFORE_RUNS := $(filter-out mbist_withdrawn,$(PIN_RULES_RUNS))
-PIN_RULES_MENDS := $(PIN_RULES_CASES)/release_2_2_mends.patch
-PIN_RULES_MENDS_ADDED := rlp_mbist.sv rlp_resampler.sv rlp_tracker.sv
-PIN_RULES_MENDS_CHANGED := rlp_core.sv rlp_magnitude.sv rlp_regs.sv rlp_sample_in.sv
-PIN_RULES_MENDS_FROM := 14958ac
-PIN_RULES_MENDS_TO := 4bb86b5
+PIN_RULES_MENDS := $(PIN_RULES_CASES)/mends.patch
+PIN_RULES_MENDS_FILES := rlp_core.sv rlp_magnitude.sv rlp_mbist.sv rlp_regs.sv rlp_resampler.sv rlp_sample_in.sv \
+    rlp_tracker.sv
+PIN_RULES_MENDS_FROM := 257a151
+PIN_RULES_MENDS_TO := 136c4a4
 
-# run, first error line of release 2.1 or PASS
+# run, first error line of release 1.5's RTL or PASS
 PIN_RULES_BEFORE_EXPECT := \
     window_during_bist 'read of 0x[0-9a-f]* during BIST, done 0 returns 0x[0-9a-f]*, expected 0x00000000' \
     ended_ping_overrun 'irq rose: LINE_OVERRUN, the only enabled flag, set after a ping ended by clearing CTRL.RUN' \
@@ -134,11 +133,8 @@ PIN_RULES_BEFORE_EXPECT := \
     bist_before_search_21000 PASS
 
 g130-pin-rules-before:
-	rm -rf $(PIN_RULES_BEFORE)/rtl && mkdir -p $(PIN_RULES_BEFORE)/rtl/g130
-	cp rtl/*.sv $(PIN_RULES_BEFORE)/rtl/ && cp rtl/g130/*.sv $(PIN_RULES_BEFORE)/rtl/g130/
-	for file in $(PIN_RULES_MENDS_ADDED); do \
-	    test -e $(PIN_RULES_BEFORE)/rtl/g130/$$file || { echo "pin-rules: no rtl/g130/$$file to take out"; exit 1; }; \
-	    rm $(PIN_RULES_BEFORE)/rtl/g130/$$file; done
+	rm -rf $(PIN_RULES_BEFORE)/rtl && mkdir -p $(PIN_RULES_BEFORE)/rtl
+	cp rtl/*.sv $(PIN_RULES_BEFORE)/rtl/
 	patch -s -R -p1 -d $(PIN_RULES_BEFORE) < $(PIN_RULES_MENDS)
 	$(MAKE) --no-print-directory -j$(PIN_RULES_JOBS) pin-rules-runs PIN_RULES_RTL=$(PIN_RULES_BEFORE)/rtl \
 	    PIN_RULES_OUT=$(PIN_RULES_BEFORE) PIN_RULES_RUNS="$(PIN_RULES_BEFORE_RUNS)"
@@ -163,10 +159,10 @@ g130-pin-rules-review:
 g130-pin-rules-cases:
 	python3 $(PIN_RULES_CASES)/generate.py
 
-# the mends of release 2.2 in the files that release 2.1 already had, from
-# the commits before and after them
+# the mends in rtl/, from the commits before and after them
 g130-pin-rules-mends-patch:
-	{ echo "Release 2.2's mends in the grade's files of release 2.1, written by make g130-pin-rules-mends-patch"; \
-	    echo "from git diff $(PIN_RULES_MENDS_FROM) $(PIN_RULES_MENDS_TO); make g130-pin-rules-before applies it in reverse."; \
-	    echo; git diff $(PIN_RULES_MENDS_FROM) $(PIN_RULES_MENDS_TO) -- $(addprefix rtl/g130/,$(PIN_RULES_MENDS_CHANGED)); \
+	{ echo "The four mends in rtl/ (releases 1.6 and 2.2) against release 1.5's RTL, written by"; \
+	    echo "make g130-pin-rules-mends-patch from git diff $(PIN_RULES_MENDS_FROM) $(PIN_RULES_MENDS_TO);"; \
+	    echo "make g130-pin-rules-before applies it in reverse."; \
+	    echo; git diff $(PIN_RULES_MENDS_FROM) $(PIN_RULES_MENDS_TO) -- $(addprefix rtl/,$(PIN_RULES_MENDS_FILES)); \
 	} > $(PIN_RULES_MENDS)
