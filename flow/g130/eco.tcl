@@ -231,6 +231,28 @@ detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $t
 set_thread_count $threads
 set antennas [check_antennas -report_file $results/eco_antennas.rpt]
 
+# Antennas that the router's own repair left: diodes at the pins of the
+# routed nets, in row space that decap and fill give up for them, and the
+# router joins them. No other cell moves. A layout without such an antenna
+# skips this.
+if {$antennas > 0} {
+    set left $antennas
+    remove_fillers
+    set diodes [repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin]
+    detailed_placement
+    check_placement -verbose
+    filler_placement -prefix FILLER_ [concat $decap_cells $fill_cells]
+    global_connect
+    set_thread_count $route_threads
+    detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+        -output_drc $results/eco_antenna_drc.rpt -verbose 1
+    set_thread_count $threads
+    set antennas [check_antennas -report_file $results/eco_antennas.rpt]
+    set out [open $report a]
+    puts $out "eco: $left antenna violations after the eco route, $diodes diodes inserted on the routed nets"
+    close $out
+}
+
 write_db $results/eco.odb
 write_def $results/eco.def
 
