@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Workload run of the bench with the scan_out check on a final netlist.
 
-usage: scan_out_test.py NETLIST --bench FILE --out DIR --expect pass|fail [--timeout S]
+usage: scan_out_test.py NETLIST --bench FILE --out DIR --expect pass|fail
+                        [--design DESIGN] [--timeout S]
 
 FILE is the bench patched with eco/scan_out_zero.patch, which stands in for
-tb/cinnabar_tb.sv. With --expect pass the run must end with BENCH PASS and
+the cinnabar_tb.sv of the bench of DESIGN (design.json unless given). With --expect pass the run must end with BENCH PASS and
 no scan_out error. With --expect fail it must end with BENCH FAIL, every
 error line must be a scan_out one and each of the four bits must be named
 in them. The simulator command comes from SIM_RUN (tools/sim.mk), and the
@@ -24,7 +25,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 from activity_window import KIT, SRAMS  # noqa: E402
 
-BENCH_FILE = "tb/cinnabar_tb.sv"
+BENCH_NAME = "cinnabar_tb.sv"
 ARMED = re.compile(r"^scan_out check armed at ([\d.]+) ns\s*$", re.M)
 SCAN_OUT_ERROR = re.compile(r"^ERROR [\d.]+ ns: scan_out bits? .*$", re.M)
 ANY_ERROR = re.compile(r"^ERROR .*$", re.M)
@@ -42,6 +43,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--expect", choices=("pass", "fail"), required=True)
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--timeout", type=float, default=1800.0)
     args = parser.parse_args()
 
@@ -54,12 +56,18 @@ def main():
     patched = Path(args.bench).resolve()
     if not patched.is_file() or "scan_out check armed" not in patched.read_text():
         fail(f"{patched} is not the bench with the scan_out check")
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]
-    if BENCH_FILE not in bench["files"]:
-        fail(f"design.json's bench has no {BENCH_FILE}")
+    design = Path(args.design)
+    if not design.is_absolute():
+        design = ROOT / design
+    if not design.is_file():
+        fail(f"missing design file {design}")
+    bench = json.loads(design.read_text())["bench"]
+    replaced = [name for name in bench["files"] if Path(name).name == BENCH_NAME]
+    if len(replaced) != 1:
+        fail(f"{design.name}'s bench has no single {BENCH_NAME}")
     plusargs = [entry for entry in bench["plusargs"] if "workload" in entry]
     if len(plusargs) != 1:
-        fail("design.json has no single workload run")
+        fail(f"{design.name} has no single workload run")
     plusargs = plusargs[0].split()
 
     # netlist and models as for the activity windows
@@ -71,7 +79,7 @@ def main():
              KIT / "sg13g2_io/verilog/sg13g2_io.v",
              KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
              KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-             netlist, *[patched if name == BENCH_FILE else ROOT / name for name in bench["files"]]]
+             netlist, *[patched if name == replaced[0] else ROOT / name for name in bench["files"]]]
     listing = out / "bench.f"
     listing.write_text("".join(f"{name}\n" for name in files))
 

@@ -45,15 +45,15 @@ $(R15_CASES_STAMP):
 	    echo "r15-cases: $$(basename $$case) from $$case"; done
 	touch $@
 
-# the bench copy with the scan_out check, for the scan_out test of the
-# final netlist; the bench is locked, so the check goes into a copy of it
+# the copy of release 1.5's bench with the scan_out check, for the scan_out
+# test of the final netlist; it stands in for that bench's cinnabar_tb.sv
 ECO_TEST := build/eco_test
 ECO_TEST_BENCH := $(ECO_TEST)/bench/cinnabar_tb.sv
 ECO_TEST_PYTHON ?= python3
 ECO_TEST_TIMEOUT ?= 1800
 
-$(ECO_TEST_BENCH): tb/cinnabar_tb.sv eco/scan_out_zero.patch
+$(ECO_TEST_BENCH): $(R15_TB_STAMP) eco/scan_out_zero.patch
 	mkdir -p $(@D)
-	patch --batch --quiet --fuzz=0 --reject-file=- --output=- tb/cinnabar_tb.sv eco/scan_out_zero.patch > $@.new \
-	    || { rm -f $@.new; exit 1; }
+	patch --batch --quiet --fuzz=0 --reject-file=- --output=- $(R15_TB_DIR)/cinnabar_tb.sv eco/scan_out_zero.patch \
+	    > $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@

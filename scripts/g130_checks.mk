@@ -129,15 +129,15 @@ g130-final-simulations: g130-inputs
 	status=0; $(MAKE) -k $(FINAL_SIMULATIONS) $(G130_CHECK_VARIABLES) || status=1; \
 	    $(MAKE) g130-scan-out-test || status=1; exit $$status
 
-# scan_out stays 0 in functional mode, on the bench copy that release 1.5's
-# run uses. The script takes the workload's plusargs from design.json, so the
-# grade's period goes in through the simulator command, and the run must show
-# it on its command line.
+# scan_out stays 0 in functional mode, on the copy of release 1.5's bench
+# with the scan_out check. The script takes the workload's plusargs from the
+# grade's design file, so the grade's period goes in through the simulator
+# command, and the run must show it on its command line.
 g130-scan-out-test: g130-inputs $(ECO_TEST_BENCH)
 	grep -q 'value$$plusargs("period_ns=' $(ECO_TEST_BENCH)
 	mkdir -p $(G130_SCAN_OUT)
 	SIM_RUN='$(SIM_RUN) +period_ns=$(G130_PERIOD_NS)' $(ECO_TEST_PYTHON) eco/scan_out_test.py $(G130_FINAL)/cinnabar.v \
-	    --bench $(ECO_TEST_BENCH) --out $(G130_SCAN_OUT) --expect pass --timeout $(ECO_TEST_TIMEOUT) \
+	    --bench $(ECO_TEST_BENCH) --design $(G130_DESIGN) --out $(G130_SCAN_OUT) --expect pass --timeout $(ECO_TEST_TIMEOUT) \
 	    > $(G130_SCAN_OUT)/run.log 2>&1; status=$$?; cat $(G130_SCAN_OUT)/run.log; \
 	    grep -q -e '^scan_out_test: .* +period_ns=$(G130_PERIOD_NS) ' $(G130_SCAN_OUT)/run.log \
 	        || { echo "g130-scan-out-test: the run was not at $(G130_PERIOD_NS) ns"; exit 1; }; exit $$status
