@@ -4,19 +4,19 @@ cinnabar,bench_full_end_ns,1.00489e+07
 cinnabar,bench_full_start_ns,1.00129e+07
 cinnabar,bench_idle_end_ns,9.03703e+06
 cinnabar,bench_idle_start_ns,8.88523e+06
-cinnabar,cell_area_um2,651613
-cinnabar,core_area_um2,2.77892e+06
+cinnabar,cell_area_um2,642762
+cinnabar,core_area_um2,2.77972e+06
 cinnabar,die_area_um2,5.65488e+06
-cinnabar,excepted_endpoints,11966
+cinnabar,excepted_endpoints,12100
 cinnabar,exceptions,50
-cinnabar,hold_slack_ns,0.061937
+cinnabar,hold_slack_ns,0.059972
 cinnabar,max_delays_ns,178.474
 cinnabar,period_ns,8.474
-cinnabar,power_mw,43.2082
-cinnabar,setup_slack_ns,0.930434
-cinnabar,synth_cells,27100
-cinnabar,timed_endpoints,63958
-cinnabar,wire_length_um,2.53308e+06
+cinnabar,power_mw,42.0776
+cinnabar,setup_slack_ns,1.10991
+cinnabar,synth_cells,27331
+cinnabar,timed_endpoints,64933
+cinnabar,wire_length_um,2.57992e+06
 cinnabar_eco1,bench_block_cycles,5573
 cinnabar_eco1,bench_full_end_ns,1.00489e+07
 cinnabar_eco1,bench_full_start_ns,1.00129e+07
