@@ -41,3 +41,6 @@ R039,4bb86b5 (first form and final form of the mends; separate checkout of the R
 R040,b0e5cf2 (fresh clone; locked limits beside it),make signoff --record of release 2.2: SIGNOFF PASS; two final-netlist steps failed,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 29; 42.68 mW; IR 0.410%/0.331%; own checks pass; boundary-register run with slow SDF failed on a setup violation 10 ps short at the clk pad's own cell while the core clock ran; BIST timing self-test at 6.8 ns met no setup violation; CI dry run on 7f168c5 beside it passed in 27 min"
 R041,0ef6ed8 (fresh clone; locked limits beside it; layout of b0e5cf2),make signoff --record: release 2.2 built and signed off in one piece,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 29; 42.68 mW; IR 0.410%/0.331%; own checks at 7.692 ns pass (clock slew 0.278 ns, idle 2.323 mW, 9.4%; pad map equal to release 1.5's); final-netlist BIST and boundary-register simulations pass; DEF 13eefafc (R040's); extra DRC rules pass (863 and density); exit 0 in 2 h 39 min"
 R042,0ef6ed8 (R041's clone),release run of release 2.2 and its hand-off views,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20 (55 min, beside R041's own checks and extra DRC rules); make handoff-g130 wrote every view, pad map equal to release 1.5's"
+R043,257a151 to 76b4437 (working tree; build folder under /var/cache),release 1.6: the mends in rtl/ for both grades; pin-rules bench at 8.474 ns; first layouts of the 118 MHz grade; trial sign-off,+1.110,0.000,+0.060,0,DRC pass,642762,"pin-rules 11 runs pass at 8.474 ns, release 1.5's RTL fails its four faults (1.3 and 1.4 alike, by hand); release 2.2 rebuilt to the same netlist and DEF 13eefafc; trial sign-off 28 pass, failed antenna (one net, Metal5 ratio 458 of 200; two diodes by the ECO stage since 56b54da) and record (release 1.3's figures); scan_out run stopped on the bench path (mended in 76b4437)"
+R044,76b4437 (fresh clone; locked limits beside it),make signoff-g118 --record: release 1.6 built and signed off in one piece,+1.110,0.000,+0.060,0,DRC pass,642762,"SIGNOFF PASS cinnabar 29; 42.08 mW; IR 0.435%/0.290%; own checks at 8.474 ns pass (clock slew 0.329 ns, idle 2.477 mW, 10.1%; pad map equal to release 1.5's); final-netlist BIST, boundary-register and scan_out runs pass; extra DRC rules pass (863 and density); DEF 5f4df016; exit 0 in 2 h 38 min"
+R045,8c8d06a (R044's clone),release run of release 1.6 and its hand-off views; CI dry runs,+1.110,0.000,+0.060,0,DRC pass,642762,"SIGNOFF PASS cinnabar 30, record 20 of 20 (1 h 12 min); make handoff-g118 wrote every view, pad map equal to release 1.5's; CI dry runs on ebc8d58 exit 0 in 31 min 48 s and 31 min 49 s (project interpreter; distribution interpreter with its packages)"
