@@ -10,7 +10,8 @@ reading and R2-1 to R2-4 from a second reading of the revised plan; DR-16
 to DR-19 come from the review of the 130 MHz grade's plan, R7-1 to R7-6
 from the grade's layouts and runs, R8-1 and R8-2 from release 2.1's, and
 R9-1 to R9-7 from four faults found at the pins of release 2.1 and the
-review of their mends in release 2.2. Every fix is part of the Specification
+review of their mends in release 2.2, R10-1 from the same faults in the
+118 MHz grade and R10-2 from release 1.6's layout. Every fix is part of the Specification
 chapter or of the chapter that its row names. The column "covered by" names the bench
 runs of the Verification chapter, unit tests, the own checks and the run
 records that cover each fix.
@@ -644,6 +645,31 @@ there were fixed in the plan. Each has a row of its own.
        grant. Holding a started search back would change the line timing
        that the locked overrun case relies on.
      - Pin-rules bench, a ``bist_before_search`` load inside the search
+   * - R10-1
+     - The 118 MHz grade, releases 1.0 to 1.5, has the four causes of R9-1
+       to R9-4 in its RTL, which the tree built apart from release 2.2's
+       copies: at 8.474 ns the pin-rules runs fail on release 1.5's RTL and
+       on release 1.3's and 1.4's with the first errors of release 2.1.
+     - high
+     - Release 1.6: both grades build from ``rtl/``, which holds release
+       1.5's function with the four mends (release 2.2's copies moved in),
+       and the 118 MHz grade is laid out anew with the grade flow at
+       8.474 ns. Releases 1.3 to 1.5 are rebuilt at commit 158dff2 only.
+     - Pin-rules bench at 8.474 ns, ``make g118-pin-rules`` and ``make
+       g118-pin-rules-before`` (run R043); release 1.6's sign-off (run
+       R044)
+   * - R10-2
+     - Release 1.6's first layout left one net breaking the cumulative
+       antenna rule on Metal5 (the ``scan_in[0]`` pad's net, ratio 458
+       against 200): the router's own repair gave up on it, and the trial
+       sign-off's antenna check failed (run R043).
+     - high
+     - The ECO stage runs ``repair_antennas`` on the routed database
+       whenever an antenna is left and lets the router join the diodes,
+       moving no other cell; two diodes clear the net. A layout without
+       one skips the step (release 2.2's DEF unchanged).
+     - Sign-off antenna check, run R044 (0 nets); run R043 (release 2.2's
+       DEF rebuilt identical)
 
 The review also recomputed the following and found them sound:
 

@@ -270,7 +270,8 @@ Functional change of release 1.5
 Release 1.5 carries an RTL change into the release 1.4 layout: three block
 timers a side, the header's ping number also taken at port block 0, and the
 ``ID`` and IDCODE revision 2 (Interface chapter). The RTL change is the patch
-``eco/r15_rtl.patch``, applied by make to a copy of ``rtl/``.
+``eco/r15_rtl.patch``, applied by make to a copy of ``rtl/`` up to commit
+158dff2; from commit 257a151 on, ``rtl/`` holds the patched files.
 
 The netlist change is derived from the RTL difference. The patched RTL is
 synthesized with the release settings (``make r15-synth``), and

@@ -106,8 +106,11 @@ stable.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/cinnabar/handoff`` from
-the final layout, after ``make signoff`` has passed on it. None of them is
+``make handoff-g118`` (release 1.6, 118 MHz) and ``make handoff-g130``
+(release 2.2, 130 MHz) write the views below into
+``build/cinnabar_g118/handoff`` and ``build/cinnabar_g130/handoff`` from the
+grade's final layout, after ``make signoff-g118`` or ``make signoff`` has
+passed on it. None of them is
 committed: each is rebuilt by make from the committed sources. The timing models and the constraints cover the die as it
 was routed, with the clocks propagated through the built tree.
 
@@ -215,11 +218,11 @@ The integrator constrains the chip's pins with the clocks and budgets below.
      - period
      - source and use
    * - ``clk``
-     - 8.474 ns in releases 1.0 to 1.5, 7.692 ns in releases 2.0 to 2.2 (the
+     - 8.474 ns in releases 1.0 to 1.6, 7.692 ns in releases 2.0 to 2.2 (the
        130 MHz grade); 40 ns in ``shift``
      - pad ``clk``, the core clock
    * - ``line_clk``
-     - 33.896 ns in releases 1.0 to 1.5, 30.768 ns in releases 2.0 to 2.2
+     - 33.896 ns in releases 1.0 to 1.6, 30.768 ns in releases 2.0 to 2.2
      - ``clk`` / 4, generated on the output port ``line_clk`` and forwarded
        with the line port
    * - ``smp_clk``
@@ -380,7 +383,7 @@ Known limitations
   overrun (``LINE_OVERRUN``), a block that waited for the engine is computed
   from partly overwritten samples without a flag, and a ping can give no
   lines and leave the tracker as it was.
-* In releases 1.0 to 2.1 ``CTRL.RUN`` is cleared only while no ping is in
+* In releases 1.0 to 1.5, 2.0 and 2.1 ``CTRL.RUN`` is cleared only while no ping is in
   progress, as in the reload sequence above, because a ping that the clear
   ends can flag the next ping's lines.
 * The replica, twiddle and gain memories can be read and written only while

@@ -12,14 +12,14 @@ The chip comes in two speed grades of one part. The 130 MHz grade has release
 host software and a board cannot tell it from a release 1.5 part. A part's
 grade is told only by its marking and by the production test program that
 screened it. Releases 2.0 and 2.1 have release 1.5's function at the pins,
-cycle for cycle. Release 2.2 has it too, except in the rules that this chapter
-gives separately for releases 1.0 to 2.1.
+cycle for cycle. Releases 1.6 and 2.2 have it too, except in the rules that
+this chapter gives separately for releases 1.0 to 1.5, 2.0 and 2.1.
 
 ==========  ==========  ========  =========  ===============  ==========  ==========
 grade       releases    clk       line_clk   samples a side   ID          IDCODE
 ==========  ==========  ========  =========  ===============  ==========  ==========
 118 MHz     1.0 to 1.4  8.474 ns  33.896 ns  up to 2.5 MS/s   0x524C5001  0x1C1AB001
-118 MHz     1.5         8.474 ns  33.896 ns  up to 2.5 MS/s   0x524C5002  0x2C1AB001
+118 MHz     1.5, 1.6    8.474 ns  33.896 ns  up to 2.5 MS/s   0x524C5002  0x2C1AB001
 130 MHz     2.0 to 2.2  7.692 ns  30.768 ns  up to 2.75 MS/s  0x524C5002  0x2C1AB001
 ==========  ==========  ========  =========  ===============  ==========  ==========
 
@@ -92,7 +92,7 @@ written to the line memory, but its lines are not sent and the tracker is not
 updated. Nothing of an ended ping carries into later pings. Its unsent lines
 cause no ``LINE_OVERRUN`` and no overrun bit in a later header, and its clips
 set the sticky ``FLAGS.SAT`` but not the saturation bit of a later ping's
-headers. In releases 1.0 to 2.1 the next ping after an ended one can set
+headers. In releases 1.0 to 1.5, 2.0 and 2.1 the next ping after an ended one can set
 ``LINE_OVERRUN`` and header bit 6 on its port line, and header bit 3 from the
 ended ping's clips.
 
@@ -428,7 +428,7 @@ host access to a memory window during BIST     from the grant (``STATUS`` bit 3)
                                                all
 =============================================  ==============================================
 
-In releases 1.0 to 2.1 a memory-window access during BIST with ``CTRL.RUN`` = 0
+In releases 1.0 to 1.5, 2.0 and 2.1 a memory-window access during BIST with ``CTRL.RUN`` = 0
 is served and returns the memory's or the BIST's data, and a search or a line
 that still waits at the grant is made after the hold is released, from the data
 that BIST wrote.

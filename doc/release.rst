@@ -1,22 +1,140 @@
 Releases
 ========
 
-Each release is a commit from which ``make signoff`` rebuilds its layout.
-From release 2.0 on, ``make signoff`` builds and judges the 130 MHz grade
-alone (release 2.2's layout from commit b0e5cf2 on), and ``make signoff-r15`` rebuilds releases 1.3 to 1.5 and runs their
-three configurations (``signoff/cinnabar.toml``,
-``signoff/cinnabar_eco1.toml`` and ``signoff/cinnabar_eco2.toml``) as run
-R027 did. At the commit of an earlier release the lock check (``signoff
-lock``, and the ``lock`` check of ``signoff run``) now fails on the files
-locked after that commit, the grade's limits
+Each release is a commit from which make rebuilds its layout. From commit
+257a151 on, both grades build from ``rtl/`` with the grade flow:
+``make signoff`` builds and judges release 2.2 (130 MHz) and ``make
+signoff-g118`` release 1.6 (118 MHz). Release 1.3's flow (``flow/*.tcl``),
+the ECOs of releases 1.4 and 1.5 (``eco/``) and ``make signoff-r15`` stay in
+the tree but are outside the build and CI; they run at commit 158dff2, where
+``make signoff-r15`` rebuilds releases 1.3 to 1.5 and runs their three
+configurations as run R027 did. At the commit of a release before 2.0 the
+lock check (``signoff lock``, and the ``lock`` check of ``signoff run``)
+fails on the files locked after that commit, the grade's limits
 ``signoff/cinnabar_g130.limits.toml`` among them, so a rebuild there gives
-no SIGNOFF PASS. Releases 1.3 to 1.5 are therefore rebuilt and judged by
-``make signoff-r15`` at the commit of release 2.0 or later.
+no SIGNOFF PASS; releases 1.3 to 1.5 are therefore rebuilt and judged at
+commit 158dff2. Release 1.3 was last judged whole in run R038 (commit
+43fc3f2), and releases 1.4 and 1.5 in runs R027 and R028 at release 1.5's
+commit; run R038 stopped before them. The sections of releases 1.0 to 1.5
+name the targets of their own commits, which run at commit 158dff2 at the
+latest.
 
-Release 2.2 is the release for new parts. Releases 1.0 to 2.1 are kept to be
-rebuilt at their commits, and every one of them breaks the four rules that
-release 2.2 mends (section Release 2.2), which stand among their known
-limits.
+Releases 1.6 and 2.2 are the releases for new parts, one for each grade.
+Releases 1.0 to 1.5, 2.0 and 2.1 are kept to be rebuilt at their commits,
+and every one of them breaks the four rules that releases 1.6 and 2.2 mend
+(section Release 2.2), which stand among their known limits.
+
+Release 1.6
+-----------
+
+Release 1.6 is the 118 MHz grade with release 2.2's four mends at the pins,
+on a new layout of release 1.5's die, pads and bond pads. Its RTL is
+``rtl/``, the one RTL of both grades: release 1.5's function as plain source
+with the mends of section Release 2.2 (Interface chapter, sections Sample
+port and Collisions; design review R9-1 to R9-7 and R10-1). Releases 1.0 to
+1.5 break those rules; release 1.6 keeps them.
+
+``ID`` (0x524C5002), IDCODE (0x2C1AB001), constraints (``constraints/*.sdc``,
+``clk`` 8.474 ns, ``line_clk`` 33.896 ns), locked limits
+(``signoff/cinnabar.limits.toml``), the bench and every target are release
+1.5's, so releases 1.5 and 1.6 are told apart only by marking. The layout
+is new: the grade flow (``flow/g130/``) at 8.474 ns, on release 1.5's die
+side (2,378 um) and pad coordinates, with the pad map equal to release
+1.5's, checked on the placed layout in ``make ci`` and on the final one in
+``make signoff-g118``. The ECO stage adds diodes on routed nets where the
+router's own antenna repair leaves a net (two diodes on the ``scan_in[0]``
+pad's net, run R043). Each fault has a run of the pin-rules bench that fails
+on release 1.5's RTL at 8.474 ns (``make g118-pin-rules-before``) and passes
+on ``rtl/`` (``make g118-pin-rules``), both in ``make ci``.
+
+Before and after, release 1.5 from runs R027 and R028 and release 1.6 from
+runs R044 and R045:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - setup slack, func, slow (mbist, bscan alike)
+     - +0.660 ns (block timer)
+     - +1.110 ns (scan path from a lockup latch into the butterfly's
+       ``result_low[13]``)
+   * - setup slack, func, typical and fast
+     - +2.043 and +2.459 ns
+     - +1.911 and +2.408 ns
+   * - setup slack, shift, slow (40 ns)
+     - +5.621 ns
+     - +6.068 ns
+   * - hold slack, slow, typical, fast
+     - +0.215, +0.125, +0.062 ns
+     - +0.251, +0.122, +0.060 ns
+   * - recovery slack, func and shift, slow
+     - +3.301 and +2.935 ns
+     - +3.364 and +3.560 ns
+   * - power, full load, typical
+     - 42.59 mW
+     - 42.08 mW
+   * - of which SRAMs, pads, clock tree
+     - .
+     - 11.38, 6.75 and 5.96 mW
+   * - idle standard-cell power
+     - 2.534 mW, 10.2% of 24.840 mW
+     - 2.477 mW, 10.1% of 24.470 mW
+   * - cells (synthesis; placed, with fill and decap out)
+     - 27,293; .
+     - 27,331; 39,296
+   * - cell area, die
+     - 663,098 um2; 5,654,884 um2 (2,378 um)
+     - 642,762 um2; 5,654,884 um2 (2,378 um)
+   * - utilization, placed
+     - 52.1% at release 1.3's placement, plus the change's cells
+     - 52.3%
+   * - scan chains
+     - 1,087, 1,088, 1,088, 1,088 flops
+     - 1,089, 1,089, 1,088, 1,089 flops, 412 lockup latches
+   * - worst clock pin, slow
+     - 0.296 ns
+     - 0.329 ns
+   * - static IR drop, VDD and VSS
+     - 0.561% and 0.336%
+     - 0.435% and 0.290%
+   * - spares, farthest and share of cell area
+     - 133.1 um
+     - 127.8 um, 1.48%
+   * - DRC, LVS, extra rules
+     - pass, 26 of 26, pass (863 rules and density)
+     - pass, 26 of 26, pass (863 rules and density)
+   * - block cycles in the workload; mutants; coverage
+     - 5,573; 26 of 30, 14 of 20; 99.5% and 98.9%
+     - 5,573; 26 of 30, 14 of 20; 99.4% and 98.8%
+
+A dot marks a figure that release 1.5's records do not give. Release 1.5's
+layout was release 1.3's with an ECO; release 1.6's is placed and routed
+anew, so no path is carried over. Its worst functional-mode path is a scan
+path (``SCD`` of a butterfly register from a lockup latch), timed in func
+as every scan flop's ``SCD`` is.
+
+Known limits of release 1.6: a BIST request that arrives while a complete
+ping's starboard search runs lets the search end and update the tracker,
+while the ping's lines, not yet started, are dropped (design review R9-7);
+the reference model has no rule for a ping ended by ``CTRL.RUN`` or for
+BIST, so the pin-rules bench checks those rules itself; a ping that loses
+both of its block 0s carries an earlier ping's number in its line headers;
+the BIST read path from ``A_BIST_CLK`` is checked only by the final-netlist
+BIST simulation with SDF; the IDCODE manufacturer field is 0x000; the
+sign-off command's RTL check rests 364 of its 15,564 compare points, in the
+second butterfly multiplier, on 20,000 random cycles, and compares the
+outputs with ``scan_en`` at 0 and without ``scan_out``. Release 1.5's ECO
+limits (its section) do not apply, the layout being new.
+
+Release 1.6 is built by ``make g118-gds`` and judged by ``make
+signoff-g118`` (run R044 from a fresh clone of commit 76b4437, 2 h 38 min,
+SIGNOFF PASS with 29 checks, every own check and final-netlist simulation
+passing, the kit's extra DRC rules clean; the release run R045 in the same
+clone, SIGNOFF PASS with 30 checks, record 20 of 20); ``make handoff-g118`` writes its views after the sign-off.
+The layout's DEF has SHA-256 ``5f4df016...``.
 
 Release 2.2
 -----------
@@ -38,12 +156,12 @@ break these rules of the Interface chapter; release 2.2 keeps them:
 
 ``ID`` (0x524C5002), IDCODE (0x2C1AB001), constraints, flow, locked limits
 and every target are release 2.1's, so releases 2.1 and 2.2 are told apart
-only by marking. The mends are in the grade's own RTL copies
-(``rtl/g130/``: ``rlp_regs``, ``rlp_core``, ``rlp_sample_in``,
-``rlp_magnitude``, and new copies of ``rlp_mbist``, ``rlp_resampler`` and
-``rlp_tracker``), so releases 1.3 to 1.5 rebuild unchanged. Each fault has
-a run of the pin-rules bench that fails on release 2.1's RTL (Verification
-chapter, section Release 2.2; design review R9-1 to R9-7). The locked bench
+only by marking. The mends are in ``rlp_regs``, ``rlp_core``,
+``rlp_sample_in``, ``rlp_magnitude``, ``rlp_mbist``, ``rlp_resampler`` and
+``rlp_tracker``, in ``rtl/``, from which release 1.6 builds too. Each fault
+has a run of the pin-rules bench that fails on release 1.5's RTL, which is
+release 2.1's (Verification chapter, section Releases 1.6 and 2.2: the
+pin-rules bench; design review R9-1 to R9-7). The locked bench
 passes unchanged, with the same mutant draw and survivors.
 
 Before and after, release 2.1 from runs R036 and R037 and release 2.2 from
@@ -120,12 +238,18 @@ buffer's net (now 0.278 ns at worst), and a BIST request that arrives while
 a complete ping's starboard search runs, which lets the search end and
 update the tracker while the ping's lines are dropped (design review R9-7).
 The reference model has no rule for a ping ended by ``CTRL.RUN`` or for
-BIST, and no 118 MHz release has the mends.
+BIST. The sign-off command's RTL check rests 361 of its 15,564 compare
+points, in the second butterfly multiplier, on 20,000 random cycles (run
+R041).
 
 Release 2.2 is built by ``make g130-gds`` and judged by ``make signoff``
 (run R041 from a fresh clone of commit 0ef6ed8, whose layout is that of
 b0e5cf2, run R040); ``make handoff-g130`` writes its views after the
-sign-off. Release 2.1 stays buildable at commit 14958ac.
+sign-off. From commit 136c4a4 its RTL is ``rtl/`` alone (the grade's copies
+moved in), and the build at that commit and later gives the same
+synthesized netlist and the same DEF (SHA-256 ``13eefafc...``, run R043);
+the whole sign-off was not run again on it. Release 2.1 stays buildable at
+commit 14958ac.
 
 Release 2.1
 -----------

@@ -60,19 +60,25 @@ simulator command of the simulations is in ``tools/sim.mk``.
      - ``scan_out[3:0]`` at 0 at every ``clk`` edge after reset in the
        workload run on the final netlist
      - ``eco/scan_out_test.py``
-     - ``eco-scan-out-test``, ``eco-scan-out-test-release``
+     - ``g130-scan-out-test``, ``g118-scan-out-test``
    * - masks of a metal-only change
      - no layer of the GDS differs from release 1.3 outside the change's
        listed layers
      - ``eco/mask_diff.py``
-     - ``eco-mask-diff``, ``eco-mask-diff-selftest``
+     - ``eco-mask-diff``, ``eco-mask-diff-selftest`` (releases 1.4 and
+       1.5, at commit 158dff2)
 
 ``make own-checks`` runs all of them on the final views, and
 ``make own-selftest`` runs every check on its bad inputs and on matching good
 inputs. The self-test fails unless each check fails on its bad input with the
 expected reason and passes on its good input, and it needs about ten seconds.
 
-The final views are taken from ``build/cinnabar/final`` (``cinnabar.gds``,
+``make g130-own-checks`` and ``make g118-own-checks`` run them on a grade's
+final views, ``make g130-final-simulations`` and ``make
+g118-final-simulations`` the final-netlist simulations, each at the grade's
+period and into the grade's own folders (``build/own_g130``,
+``build/own_g118`` and the like). Run alone, ``make own-checks`` takes the
+final views from ``build/cinnabar/final`` (``cinnabar.gds``,
 ``cinnabar.def``, ``cinnabar.v`` and ``cinnabar_CORNER.spef`` for each
 corner). Each path can be set on the make command line (``OWN_GDS``,
 ``OWN_DEF``, ``OWN_NETLIST``, ``OWN_FINAL``, ``OWN_TECH_LEF``,
@@ -756,3 +762,47 @@ clock ran, which samples a free-running clock; such violations are now
 printed and not counted (Verification chapter, section Boundary register).
 The BIST timing self-test no longer failed at a 6.8 ns period, since the
 layout's slow SRAM reads fit it, and now runs at 6.4 ns.
+
+Release 1.6: the mended 118 MHz grade
+-------------------------------------
+
+``make g118-own-checks`` and ``make g118-final-simulations`` run the same
+scripts and simulations on release 1.6's layout in
+``build/cinnabar_g118/final``, with release 1.5's constraints
+(``constraints/``) and ``clk`` at 8.474 ns, which the make include reads
+from ``constraints/func.sdc``; the activity windows and the final-netlist
+BIST, boundary-register and ``scan_out`` runs take release 1.5's bench at
+that period. Results of run R044 (``make signoff-g118`` from a fresh clone
+of commit 76b4437):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - placed utilization
+     - 52.3% of a 1,667.5 x 1,667.0 um core
+   * - spare cells
+     - 544 in 68 groups, farthest cell 127.8 um, 1.48% of cell area
+   * - decap
+     - 95.3% of the free row space
+   * - TopMetal2 spacing
+     - 0 violations
+   * - clock-path slew
+     - pass in every mode and corner, worst 0.329 ns (slow), 0.278 ns
+       typical, 0.238 ns fast
+   * - reset to known outputs
+     - pass
+   * - idle power
+     - 2.477 mW, 10.1% of 24.470 mW, under the bound of 3.0 mW
+   * - scan shift
+     - 4 chains of 1,088 to 1,089 flops
+   * - ``scan_out`` at 0 in a functional run
+     - pass, workload at 8.474 ns
+   * - BIST on the final netlist
+     - 63 runs without delays, 2 with the slow and 2 with the fast SDF, pass
+   * - boundary register on the final netlist
+     - 277 records without delays and with both SDF files, pass
+   * - pad map and its selftest
+     - equal to release 1.5's; the moved pad fails the comparison

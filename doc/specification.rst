@@ -8,10 +8,11 @@ each line from slant range to ground range, and sends one 8-bit line per side
 per ping to the host. The host configures the chip over SPI, and production
 tests the towfish board through the TAP. The chip is one level, ``cinnabar``,
 laid out flat with 74 pads, eleven single-port SRAMs and about 31,000 standard
-cells. Its core clock runs at 118 MHz in releases 1.0 to 1.5 and at 130 MHz
+cells. Its core clock runs at 118 MHz in releases 1.0 to 1.6 and at 130 MHz
 in the 130 MHz grade (releases 2.0, 2.1 and 2.2), which has release 1.5's
-function, apart from a few rules of release 2.2, on a layout of its own
-(section Clocking, subsection The 130 MHz grade).
+function on a layout of its own (section Clocking, subsection The 130 MHz
+grade). Releases 1.6 and 2.2 build from one RTL, release 1.5's function with
+a few rules mended, each grade on a layout of its own.
 
 What is seen at the pins and registers is specified in the Interface chapter,
 and the arithmetic is fixed to the bit in the Signal processing chapter. This
@@ -346,7 +347,7 @@ replica product.
    * - 9
      - bank write
 
-At 8.474 ns (releases 1.0 to 1.5) a 256-deep macro leaves about 2.3 ns of the
+At 8.474 ns (releases 1.0 to 1.6) a 256-deep macro leaves about 2.3 ns of the
 period after its 5.3 ns clock-to-output time, and a 512-deep macro (staging,
 replica, line memories) leaves 1.1 ns or less after up to 6.4 ns. At the 130
 MHz grade's 7.692 ns these margins shrink to about 1.6 ns and 0.25 ns (section
@@ -554,7 +555,7 @@ it with ``clk``, so the output registers shift like the other scanned flops.
 The constraints give the phase clock as ``line_phase``, generated from
 ``clk`` with that waveform at the mux output.
 
-At 118 MHz (releases 1.0 to 1.5) data then change one ``clk`` period after
+At 118 MHz (releases 1.0 to 1.6) data then change one ``clk`` period after
 ``line_clk`` rises and have 33.896 - 8.474 = 25.4 ns, less the difference
 between the phase clock's path to the data pads and the divider's path to the
 ``line_clk`` pad, before the next rising edge. The host needs 15 ns, which
@@ -628,7 +629,7 @@ Clocking
 
    * - clock
      - source
-     - period, releases 1.0 to 1.5
+     - period, releases 1.0 to 1.6
      - period, 130 MHz grade
      - use
    * - ``clk``
@@ -820,7 +821,7 @@ The 130 MHz grade is a second speed grade for front ends that deliver up to
 2.75 MS/s a side, on a layout of its own. Releases 2.0 and 2.1 have release
 1.5's function at the pins, cycle for cycle, and release 2.2 has it except in
 the few rules that the Interface chapter gives separately for releases 1.0 to
-2.1. The grade is closed at 7.692 ns at ``slow_1p08V_125C`` with 5% OCV and
+1.5, 2.0 and 2.1; release 1.6 is the 118 MHz grade on the same RTL. The grade is closed at 7.692 ns at ``slow_1p08V_125C`` with 5% OCV and
 0.25 ns of setup uncertainty, and for hold at slow and fast with 0.05 ns. Its
 clocks are those of the table above, and the ``shift`` mode keeps ``clk`` at
 40 ns. The bounds that the constraints tie to the ``clk`` period follow it. The
@@ -1028,7 +1029,7 @@ against 8.474 ns (run R028). The same paths would have +4.839 ns and
 Bench and simulation periods
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The bench of releases 1.0 to 1.5 and their final-netlist BIST and
+The bench of releases 1.0 to 1.6 and their final-netlist BIST and
 boundary-register simulations run ``clk`` at 8.474 ns. The grade's bench runs
 at 7.692 ns in every run except ``overrun``, which runs at 8.474 ns, the period
 that its locked case was planned for. That case places its MBIST holds and its
@@ -1158,7 +1159,7 @@ memory-window access is in progress, and only while MBIST is still loaded.
 That is at a block boundary, after at most one block, a search and a line that
 are in progress. The grant does not wait for a search or line that has not
 started, which is dropped when BIST starts (Interface chapter, section
-Collisions, which also gives releases 1.0 to 2.1).
+Collisions, which also gives releases 1.0 to 1.5, 2.0 and 2.1).
 
 The BIST bus is broadcast from the controller, and each wrapper's collar
 registers it beside the macro and compares the wrapper's own registered read
@@ -1275,7 +1276,7 @@ Targets
      - value
      - judged by
    * - core clock
-     - 118 MHz in releases 1.0 to 1.5, 130 MHz in the 130 MHz grade, at slow
+     - 118 MHz in releases 1.0 to 1.6, 130 MHz in the 130 MHz grade, at slow
        with OCV, hold at slow and fast
      - sign-off timing, every mode
    * - throughput

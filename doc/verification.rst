@@ -790,11 +790,11 @@ Release 2.1 keeps the grade's RTL, bench, design file and draw: run R036
 gives 26 of 30 and 14 of 20 mutants caught, coverage 99.5% of lines and
 98.9% of branches, and the block at 5,572 cycles, the same as run R030.
 
-Release 2.2: the pin-rules bench
---------------------------------
+Releases 1.6 and 2.2: the pin-rules bench
+-----------------------------------------
 
-Release 2.2 mends four rules of the Interface chapter that releases 1.0 to
-2.1 break (design review R9-1 to R9-4). The locked bench stays as it is, so
+Releases 1.6 and 2.2 mend four rules of the Interface chapter that releases
+1.0 to 1.5, 2.0 and 2.1 break (design review R9-1 to R9-4, R10-1). The locked bench stays as it is, so
 the rules have a bench of their own, ``pin_rules_tb``, written from the
 Interface chapter around the grade's ``cinnabar`` with the locked bench's
 sample source, SPI and JTAG masters and line monitor. A run is selected by
@@ -805,31 +805,31 @@ port and 862 starboard, detected at 854 and 856) and ``quiet`` (amplitude 200,
 no clip and no detection). Every run loads the twiddle, replica and gain
 tables as the Integration chapter's bring-up does.
 
-=========================  ===================================================
-run                        what it checks
-=========================  ===================================================
-``window_during_bist``     window reads while BIST runs and after ``done``
-                           return 0, a write is lost, ``ACCESS_ERR`` stays 0,
-                           and with ``CTRL.RUN`` = 1 an access sets it
-``ended_ping_overrun``     ``CTRL.RUN`` cleared at x[2330], after port block 7
-                           is written, then a whole ping: no ``LINE_OVERRUN``,
-                           no ``irq``, header bit 6 clear, no line and no
-                           ``ALTITUDE`` change from the ended ping
-``ended_ping_saturation``  a clipping ping ended at x[900], then a quiet ping
-                           with ``FLAGS`` cleared: headers 0x10 and 0x90,
-                           ``FLAGS.SAT`` set by the first
-``ended_pings_saturation`` as above with three pings ended before any block
-                           between the two
-``bist_before_search``     MBIST loaded 5,517 clk cycles after starboard block
-                           8 completes, and at 3,000, 5,600 (inside the
-                           starboard search), 6,600, 14,000 and 21,000: no
-                           line starts after the grant, the tracker changes
-                           only by the ping's own search, nothing after the
-                           hold is released
-``mbist_withdrawn``        MBIST withdrawn in steps of one clk round the point
-                           where the hold would be granted: the ping keeps
-                           both exact lines and its update until BIST starts
-=========================  ===================================================
+==========================  ===================================================
+run                         what it checks
+==========================  ===================================================
+``window_during_bist``      window reads while BIST runs and after ``done``
+                            return 0, a write is lost, ``ACCESS_ERR`` stays 0,
+                            and with ``CTRL.RUN`` = 1 an access sets it
+``ended_ping_overrun``      ``CTRL.RUN`` cleared at x[2330], after port block 7
+                            is written, then a whole ping: no ``LINE_OVERRUN``,
+                            no ``irq``, header bit 6 clear, no line and no
+                            ``ALTITUDE`` change from the ended ping
+``ended_ping_saturation``   a clipping ping ended at x[900], then a quiet ping
+                            with ``FLAGS`` cleared: headers 0x10 and 0x90,
+                            ``FLAGS.SAT`` set by the first
+``ended_pings_saturation``  as above with three pings ended before any block
+                            between the two
+``bist_before_search``      MBIST loaded 5,517 clk cycles after starboard block
+                            8 completes, and at 3,000, 5,600 (inside the
+                            starboard search), 6,600, 14,000 and 21,000: no
+                            line starts after the grant, the tracker changes
+                            only by the ping's own search, nothing after the
+                            hold is released
+``mbist_withdrawn``         MBIST withdrawn in steps of one clk round the point
+                            where the hold would be granted: the ping keeps
+                            both exact lines and its update until BIST starts
+==========================  ===================================================
 
 ``mbist_withdrawn`` moves the TAP pins by a delay of a fraction of a ``tck``
 period, so that Update-IR steps by one ``clk``. Each point is a fresh first
@@ -837,11 +837,14 @@ ping after ``rst_n``, placed from the end of starboard block 8 that
 ``BLOCK_CYCLES`` gives.
 
 ``make g130-pin-rules`` runs the eleven runs four at a time (about 45 s) on
-the tree's RTL. ``make g130-pin-rules-before`` takes the mends out of the
-tree's RTL (the grade's copies that release 2.2 added are removed and
-``tests/cases/pin_rules/release_2_2_mends.patch`` is applied in reverse) and
-passes only if each run fails with its expected first error, which is
-release 2.1's fault:
+the tree's RTL at 7.692 ns, and ``make g118-pin-rules`` runs them at
+8.474 ns, the 118 MHz grade's period (release 1.6). ``make
+g130-pin-rules-before`` and ``make g118-pin-rules-before`` take the mends out
+of the tree's RTL (``tests/cases/pin_rules/mends.patch``, written by ``make
+g130-pin-rules-mends-patch`` from the commits before and after the mends, is
+applied in reverse, which gives release 1.5's RTL, the RTL of releases 2.0 and
+2.1 too) and pass only if each run fails at that grade's period with its
+expected first error, which is release 1.5's fault:
 
 ::
 
@@ -851,10 +854,14 @@ release 2.1's fault:
     ended_pings_saturation: ping 4 port header byte 0 reads 0x18, expected 0x10
     bist_before_search: line_start with header byte 0x30, after the hold was granted
 
-The loads at 3,000 and 5,600 fail on release 2.1 as the first does, and those
-at 6,600, 14,000 and 21,000 pass there, since the lines have started by then.
-``mbist_withdrawn`` is left out: release 2.1 keeps the ping whole up to the
-grant. Both targets are in ``make ci``. ``make g130-pin-rules-review`` holds
+The loads at 3,000 and 5,600 fail on release 1.5's RTL as the first does, at
+both periods, and those at 6,600, 14,000 and 21,000 pass there, since the
+lines have started by then. ``mbist_withdrawn`` is left out: release 1.5 keeps
+the ping whole up to the grant. The four targets are in ``make ci``.
+Releases 1.3 and 1.4 have the same four causes in their RTL: in run R043
+the five runs, made by hand at 8.474 ns on release 1.5's RTL with
+``eco/r15_rtl.patch`` taken out again, failed with the same first errors; no
+target repeats that. ``make g130-pin-rules-review`` holds
 ``mbist_withdrawn`` and ``ended_pings_saturation`` to their failure on a
 first form of the mends (design review R9-5 and R9-6), given by hand as
 ``PIN_RULES_REVIEW_RTL`` and run in run R039.

@@ -8,106 +8,121 @@ time-varied gain, tracks the bottom, resamples each line from slant to
 ground range and sends one 8-bit line per side per ping. The host
 configures it over SPI, and boundary scan, four scan chains and memory BIST
 serve production test. The part has one function in two speed grades,
-118 MHz (releases 1.0 to 1.5) and 130 MHz (releases 2.0 to 2.2). The specification is in [doc/](doc/index.rst), starting with
+118 MHz (releases 1.0 to 1.6) and 130 MHz (releases 2.0 to 2.2). The specification is in [doc/](doc/index.rst), starting with
 the Interface chapter.
 
-<img src="doc/layout_g130.png" width="420" alt="final layout of the 130 MHz grade">
+<img src="doc/layout.png" width="420" alt="final layout of the 118 MHz grade, release 1.6">
 
-The final layout of release 2.2 (`make g130-layout-picture`, from the DEF that runs R040 and R041 built, the layout of commit b0e5cf2).
+The final layout of release 1.6 (`make g118-layout-picture`, from the DEF
+that run R044 built, SHA-256 5f4df016).
 
 ## Status
 
-**Release 2.2 (130 MHz grade): SIGNOFF PASS on the layout of commit
-b0e5cf2**, which later commits rebuild unchanged, from a fresh clone of
-commit 0ef6ed8 in run R041 (`make signoff SIGNOFF_FLAGS=--record`, every own
-check and final-netlist simulation passing at 7.692 ns, the kit's extra DRC
-rules clean) and in the release run R042. Run R040, from a fresh clone of
-b0e5cf2, passed the sign-off command but two final-netlist checks, which
-0ef6ed8 mends (the `clk` pad's boundary cell sampling a running clock, and
-the BIST timing self-test's period). Release 2.2
-mends four faults at the pins that releases 1.0 to 2.1 have: a memory-window
-access during BIST was served, a ping ended by clearing `CTRL.RUN` could
-flag the next ping's port line as overrun and carry its clips into the next
-ping's headers, and a BIST hold granted while a complete ping waited for its
-search or lines let them run from the data that BIST wrote (Interface
-chapter, sections Sample port and Collisions; design review R9-1 to R9-7).
-The mends are in the grade's RTL (`rtl/*.sv` with `rtl/g130/*.sv` in place
-of their namesakes), each with a run of the pin-rules bench that fails on
-release 2.1's RTL. The layout is new, on release 1.5's die, pads and bond
-pads (2,378 um), closed at 130 MHz (`clk` 7.692 ns, `line_clk` 30.768 ns);
-`ID` (0x524C5002), IDCODE (0x2C1AB001), constraints, flow and locked limits
-are release 2.1's. At the block budget of 6,000 cycles it takes 2.75 MS/s a
-side (Specification chapter, section Clocking, subsection The 130 MHz
-grade). It has its own constraints (`constraints/g130/`), layout flow
-(`flow/g130/`, included by `flow/g130/g130.mk`), design file
-(`designs/cinnabar_g130.json`) and sign-off configuration
-(`signoff/cinnabar_g130.toml` with the locked limits
-`signoff/cinnabar_g130.limits.toml`).
+Both grades build from one RTL (`rtl/`) with one layout flow
+(`flow/g130/`, named after the grade it was first written for), each on
+release 1.5's die, pads and bond pads (2,378 um), with its own constraints,
+build folder and sign-off configuration. Releases 1.6 and 2.2 are the
+releases for new parts:
 
-Release 2.2 is the release for new parts. It is signed off at 130 MHz only,
-and no 118 MHz release has the mends. Releases 1.0 to 2.1 are kept to be
-rebuilt at their commits and keep the four faults among their known limits:
-release 2.1 (commit 3e50cb0, runs R034 to R037), 2.0 (060e61a), 1.5
-(118 MHz, 3e0a231, runs R027 and R028, whose RTL releases 1.3 to 1.5 rebuild
-at this commit with `make signoff-r15`), and 1.0, 1.3 and 1.4, as the
+- **Release 1.6 (118 MHz grade): SIGNOFF PASS** from a fresh clone of commit
+  76b4437 in run R044 (`make signoff-g118 SIGNOFF_FLAGS=--record`, every
+  own check and final-netlist simulation passing at 8.474 ns, the kit's
+  extra DRC rules clean) and in the release run R045. It is a new layout of
+  the mended RTL at `clk` 8.474 ns and `line_clk` 33.896 ns, with release
+  1.5's constraints (`constraints/*.sdc`), locked limits
+  (`signoff/cinnabar.limits.toml`), `ID` (0x524C5002) and IDCODE
+  (0x2C1AB001); design file `design.json`, configuration
+  `signoff/cinnabar.toml`, targets in `flow/g118/g118.mk`.
+- **Release 2.2 (130 MHz grade): SIGNOFF PASS** from a fresh clone of commit
+  0ef6ed8 in run R041 (`make signoff SIGNOFF_FLAGS=--record`, every own check
+  and final-netlist simulation passing at 7.692 ns, extra DRC rules clean)
+  and in the release run R042, on the layout of commit b0e5cf2. From commit
+  136c4a4 on, its RTL is `rtl/` alone, and the build gives the same
+  synthesized netlist and the same DEF (SHA-256 13eefafc, run R043); its
+  whole sign-off was not run again after R041. It has its own constraints
+  (`constraints/g130/`), design file (`designs/cinnabar_g130.json`) and
+  configuration (`signoff/cinnabar_g130.toml` with the locked limits
+  `signoff/cinnabar_g130.limits.toml`). At the block budget of 6,000 cycles
+  it takes 2.75 MS/s a side (Specification chapter, section Clocking,
+  subsection The 130 MHz grade).
+
+Both mend four faults at the pins that releases 1.0 to 1.5, 2.0 and 2.1
+have: a memory-window access during BIST was served, a ping ended by
+clearing `CTRL.RUN` could flag the next ping's port line as overrun and
+carry its clips into the next ping's headers, and a BIST hold granted while
+a complete ping waited for its search or lines let them run from the data
+that BIST wrote (Interface chapter, sections Sample port and Collisions;
+design review R9-1 to R9-7 and R10-1). Each fault has a run of the
+pin-rules bench that fails on release 1.5's RTL at either grade's period.
+
+Releases 1.0 to 1.5, 2.0 and 2.1 are kept to be rebuilt at their commits
+and keep the four faults among their known limits, as the
 [Releases](doc/release.rst) chapter gives with the figures, runs and known
-limits of each. Releases 1.1 and 1.2 are not signed off, on the mutant bar.
+limits of each. Release 1.3's flow (`flow/*.tcl`), the ECO scripts and
+patches of releases 1.4 and 1.5 (`eco/`) and `make signoff-r15` stay in the
+tree, outside the build and CI, and run at commit 158dff2. There, releases
+1.3 to 1.5 were last judged whole: release 1.3 in run R038 (commit 43fc3f2,
+which has release 2.1's files), releases 1.4 and 1.5 in runs R027 and R028
+at release 1.5's commit; run R038 stopped before them. Releases 1.1 and 1.2
+are not signed off, on the mutant bar.
 
 ## Targets and results
 
-The release 2.2 column gives run R041 (fresh clone of commit 0ef6ed8, `make
-signoff SIGNOFF_FLAGS=--record`) and the release run R042 in the same
-clone; the release 2.1 column runs R036 and R037 (commit 3e50cb0), and the
-release 1.5 column runs R027 and R028 (118 MHz).
+The release 1.6 column gives run R044 (fresh clone of commit 76b4437,
+`make signoff-g118 SIGNOFF_FLAGS=--record`) and the release run R045 in the
+same clone; the release 2.2 column runs R041 and R042 (commit 0ef6ed8, at
+7.692 ns), and the release 1.5 column runs R027 and R028 (118 MHz).
 
-| target | release 2.2 measured | release 2.1 | release 1.5 |
+| target | release 1.6 measured (118 MHz) | release 2.2 (130 MHz) | release 1.5 (118 MHz) |
 |---|---|---|---|
-| SIGNOFF PASS, every mode and corner | SIGNOFF PASS, 29 checks; release run 30, record 20 of 20 | SIGNOFF PASS, 29; release run 30 | SIGNOFF PASS, 30; release run 31 |
-| setup at 7.692 ns, slow corner, 5% OCV | +0.434 ns (shift +5.178 ns) | +0.475 ns | +0.660 ns at 8.474 ns |
-| hold at fast | +0.052 ns | +0.063 ns | +0.062 ns |
-| port budgets as release 1.5 | met (sdc 41 of 41, clocks 53 of 53) | met | met |
-| block at most 6,000 cycles | 5,572 cycles in the 2.5 MS/s workload | 5,572 | 5,573 |
-| power at most 48.0 mW, full load, typical | 42.68 mW | 42.00 mW | 42.59 mW |
-| power at 2.75 MS/s (estimate) | about 42.8 mW; at most 47.0 mW if every unit rose with the rate | about 42.1 mW | not applicable |
-| idle power at most 15% of full load and 3.0 mW | 2.323 mW, 9.4% of 24.730 mW | 2.161 mW, 9.0% | 2.534 mW, 10.2% |
-| static IR drop under 1.6% | 0.410% on VDD, 0.331% on VSS | 0.321%, 0.263% | 0.561%, 0.336% |
-| spares within 150 um, about 1.5% of cell area | 130.1 um, 1.49% | 129.0 um, 1.52% | met |
-| decap in at least half the free row space | 95.2% | 95.3% | met |
-| clock-path transition 0.35 ns, every corner | worst 0.278 ns | 0.3496 ns | met |
-| four chains balanced within one flop | 1,088 to 1,089 flops | 1,087 to 1,088 | 1,087 to 1,088 |
+| SIGNOFF PASS, every mode and corner | SIGNOFF PASS, 29 checks; release run 30, record 20 of 20 | SIGNOFF PASS, 29 checks; release run 30, record 20 of 20 | SIGNOFF PASS, 30; release run 31 |
+| setup at the grade's period (8.474 or 7.692 ns), slow corner, 5% OCV | +1.110 ns (shift +6.068 ns) | +0.434 ns (shift +5.178 ns) | +0.660 ns |
+| hold at fast | +0.060 ns | +0.052 ns | +0.062 ns |
+| port budgets as release 1.5 | met (sdc 41 of 41, clocks 53 of 53) | met (sdc 41 of 41, clocks 53 of 53) | met |
+| block at most 6,000 cycles | 5,573 cycles in the 2.5 MS/s workload | 5,572 cycles in the 2.5 MS/s workload | 5,573 |
+| power at most 48.0 mW, full load, typical | 42.08 mW | 42.68 mW | 42.59 mW |
+| idle power at most 15% of full load and 3.0 mW | 2.477 mW, 10.1% of 24.470 mW | 2.323 mW, 9.4% of 24.730 mW | 2.534 mW, 10.2% |
+| static IR drop under 1.6% | 0.435% on VDD, 0.290% on VSS | 0.410% on VDD, 0.331% on VSS | 0.561%, 0.336% |
+| spares within 150 um, about 1.5% of cell area | 127.8 um, 1.48% | 130.1 um, 1.49% | met |
+| decap in at least half the free row space | 95.3% | 95.2% | met |
+| clock-path transition 0.35 ns, every corner | worst 0.329 ns (slow) | worst 0.278 ns | met |
+| four chains balanced within one flop | 1,088 to 1,089 flops | 1,088 to 1,089 flops | 1,087 to 1,088 |
 | `scan_out` 0 in a functional run | pass | pass | pass |
-| signals on Metal1 to Metal5 | met, nothing above Metal5 | met | met |
+| signals on Metal1 to Metal5 | met, nothing above Metal5 | met, nothing above Metal5 | met |
 | seal ring and fill | present | present | present |
-| DRC, LVS, the kit's extra rules clean | pass, LVS 26 of 26, extra rules pass (863 rules and density) | pass, LVS 26 of 26, extra rules pass | all pass |
-| die 5,654,884 um2 (2,378 um square), release 1.5's pad map | 5,654,884 um2; pad map equal to release 1.5's | the same | 5,654,884 um2 |
-| core utilization 52%, as placed | 52.4% | 52.4% | 52.1% at release 1.3's placement |
+| DRC, LVS, the kit's extra rules clean | pass, LVS 26 of 26, extra rules pass (863 rules and density) | pass, LVS 26 of 26, extra rules pass (863 rules and density) | all pass |
+| die 5,654,884 um2 (2,378 um square), release 1.5's pad map | 5,654,884 um2; pad map equal to release 1.5's | 5,654,884 um2; pad map equal to release 1.5's | 5,654,884 um2 |
+| core utilization 52%, as placed | 52.3% | 52.4% | 52.1% at release 1.3's placement |
 | mutants 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 |
-| coverage 90% of lines and branches | 99.4%, 98.8% | 99.5%, 98.9% | 99.5%, 98.9% |
-| own checks and final-netlist simulations | every one passes at 7.692 ns (four-state at its harness's clock) | every one passes | every one passes |
-| the Interface chapter's rules at the pins | pin-rules bench, 11 runs pass; release 2.1 fails its four faults | four faults (R9-1 to R9-4) | the same four faults |
+| coverage 90% of lines and branches | 99.4%, 98.8% | 99.4%, 98.8% | 99.5%, 98.9% |
+| own checks and final-netlist simulations | every one passes at 8.474 ns | every one passes at 7.692 ns (four-state at its harness's clock) | every one passes |
+| the Interface chapter's rules at the pins | pin-rules bench at 8.474 ns, 11 runs pass; release 1.5's RTL fails its four faults | the same at 7.692 ns | four faults (R9-1 to R9-4, R10-1) |
 
 ## Open items and known limits
 
-- Releases 1.0 to 2.1: a memory-window access during BIST with `CTRL.RUN`
-  = 0 is served, a ping ended by clearing `CTRL.RUN` can set `LINE_OVERRUN`
-  and header bits 6 and 3 of the next ping's lines, and a search or line
-  still waiting at the BIST grant runs after the hold from the data that
-  BIST wrote (Interface chapter, sections Sample port and Collisions). No
-  118 MHz release has the mends.
+- Releases 1.0 to 1.5, 2.0 and 2.1: a memory-window access during BIST with
+  `CTRL.RUN` = 0 is served, a ping ended by clearing `CTRL.RUN` can set
+  `LINE_OVERRUN` and header bits 6 and 3 of the next ping's lines, and a
+  search or line still waiting at the BIST grant runs after the hold from
+  the data that BIST wrote (Interface chapter, sections Sample port and
+  Collisions).
 - Releases 2.0 to 2.2: the locked `overrun` case was planned for the 118 MHz ratio
   of `clk` to the sample clock and runs at 8.474 ns; at 7.692 ns it fails
   (`make g130-overrun-at-grade-period`), so overrun, BIST holds against a
   busy engine and the `BLOCK_CYCLES` walk above 2.5 MS/s are not simulated at
   the grade's ratio, and no run supplies samples at 2.75 MS/s. The power at
   2.75 MS/s is an estimate (Releases chapter, section Release 2.0).
-- Release 2.2: a BIST request that arrives while a complete ping's
+- Releases 1.6 and 2.2: a BIST request that arrives while a complete ping's
   starboard search runs lets the search end and update the tracker, and the
   ping's lines, not yet started, are dropped when BIST starts (design review
   R9-7). The reference model has no rule for a ping ended by `CTRL.RUN` or
   for BIST, so the pin-rules bench checks those rules itself.
-- The grade's four-state reset check runs the locked harness, whose clock
+- Release 2.2's four-state reset check runs the locked harness, whose clock
   is its own (8.474 ns, without delays); every other own check and
-  final-netlist simulation runs at 7.692 ns.
+  final-netlist simulation of that release runs at 7.692 ns.
+- Releases 1.6 and 2.2: the sign-off command's RTL check rests 364 (1.6,
+  run R044) and 361 (2.2, run R041) of its 15,564 compare points, in the
+  second butterfly multiplier, on 20,000 random cycles rather than a proof.
 - A ping that loses both of its block 0s carries an earlier ping's number in
   its line headers (Interface chapter, section Line port).
 - The BIST read path from `A_BIST_CLK` is timed by nothing, since the SRAM
@@ -116,8 +131,8 @@ release 1.5 column runs R027 and R028 (118 MHz).
   only check.
 - The IDCODE manufacturer field is 0x000 until the customer's JEDEC code is
   known, in the RTL and the BSDL together. The BSDL has been parsed only by
-  the project's own reader and simulation. Releases 2.1 and 2.2 have the same
-  `ID` and IDCODE and are told apart by marking.
+  the project's own reader and simulation. Releases 1.5, 1.6 and 2.0 to 2.2
+  have the same `ID` and IDCODE and are told apart by marking.
 - The hand-off Liberty and LEF of a padded die have the limits listed in the
   Integration chapter. The LVS netlist omits the bond pads, which have no
   CDL.
@@ -136,66 +151,63 @@ holds everything specific to them.
 
 The test command is `make ci`. It runs the reference model's tests, the
 sign-off command's lock, design, bench, coverage and mutant checks of the
-130 MHz grade, the flows of release 1.3 and of the grade from synthesis
-through stitched global placement with their constraint and equivalence
-checks and early sign-off runs (release 1.3's floorplan check too), the own
-checks' self-tests, the memory BIST check's self-test on the RTL, the mask
-comparison's self-test, the grade's placed pad map against release 1.5's
-with its self-test, the grade's floorplan stopping on three dies or
-densities that cannot hold it, and the pin-rules bench on the grade's RTL and
-on release 2.1's, where each of its four faults must fail (20 minutes on
-commit fe4c98a, `.ci/run` in a fresh clone with no HOME, beside run R041's
-extra DRC rules). The self-tests of the final-netlist
-simulations need a layout and run in `make signoff`. `.ci/run` installs what
-it needs and calls it.
+130 MHz grade and its lock, design and bench checks of the 118 MHz grade
+(the same RTL, at 8.474 ns), both grades' flows from synthesis through
+stitched global placement with their constraint and equivalence checks,
+early sign-off runs, placed pad maps against release 1.5's (with the
+comparison's self-test) and floorplans stopping on three dies or densities
+that cannot hold them, the own checks' self-tests, the memory BIST check's
+self-test on the RTL, and the pin-rules bench on the RTL and on release
+1.5's RTL at both grades' periods, where each of the four faults must fail
+(31 min 48 s in run R045, beside a sign-off run, `.ci/run` in a fresh clone with no HOME). The self-tests of the
+final-netlist simulations need a layout and run in the sign-off targets.
+`.ci/run` installs what it needs and calls it.
 
-`make signoff` builds and judges the grade alone, release 2.2 from commit
-b0e5cf2 on: its GDS, `signoff run signoff/cinnabar_g130.toml`, the grade's
-own checks (the pad map comparison with release 1.5 among them) and
-final-netlist simulations at 7.692 ns and the kit's extra DRC rules
-(2 h 39 min from a fresh clone in run R041, beside other runs; the extra DRC rules take 65 min). `make signoff-r15` rebuilds releases 1.3 to 1.5 and runs their
-three configurations, own checks and final-netlist simulations one after the
-other, as run R027 did in 4 h 19 min from a fresh clone. Both take
-`SIGNOFF_FLAGS=--record` or `--release`.
+`make signoff-g118` builds and judges release 1.6: its GDS, `signoff run
+signoff/cinnabar.toml`, the own checks (the pad map comparison with release
+1.5 among them) and final-netlist simulations at 8.474 ns, and the kit's
+extra DRC rules (2 h 38 min from a fresh clone in run R044). `make signoff`
+does the same for release 2.2 at 7.692 ns with `signoff/cinnabar_g130.toml`
+(2 h 39 min in run R041). Both take `SIGNOFF_FLAGS=--record` or
+`--release`; one runs at a time.
 
 | release | commit | runs | signed off | rebuilt by |
 |---|---|---|---|---|
+| 1.6 (118 MHz) | 76b4437 | R043 to R045 | yes | `make signoff-g118` |
 | 2.2 (130 MHz) | b0e5cf2 | R039 to R042 | yes | `make signoff` |
 | 2.1 (130 MHz) | 3e50cb0 | R034 to R038 | yes, with four faults at the pins | `git checkout 14958ac && make signoff` |
 | 2.0 (130 MHz) | 060e61a | R029 to R033 | yes, on a die 7 um wider than release 1.5's; four faults | `git checkout 060e61a && make signoff` |
-| 1.5 | 3e0a231 | R027, R028 | yes | `git checkout 3e0a231 && make signoff` (builds 1.3 and 1.4 on the way) |
-| 1.4 | fd29b24 | R021 to R023 | yes | `git checkout fd29b24 && make signoff` (builds 1.3 on the way) |
-| 1.3 | 4948b5b | R019, R020 | yes | `git checkout 4948b5b && make signoff` |
+| 1.5 | 3e0a231 | R027, R028 | yes; four faults | `git checkout 158dff2 && make signoff-r15` (builds 1.3 and 1.4 on the way) |
+| 1.4 | fd29b24 | R021 to R023 | yes; four faults | `git checkout 158dff2 && make signoff-r15` |
+| 1.3 | 4948b5b | R019, R020, R038 | yes; four faults | `git checkout 158dff2 && make signoff-r15` |
 | 1.2 | 4fdf972 | R017, R018 | no, mutant bar | `git checkout 4fdf972 && make signoff` |
 | 1.1 | 06ea8d2 | R013 to R015 | no, mutant bar | `git checkout 06ea8d2 && make signoff` |
-| 1.0 | 19e45a1 | R010, R011 | yes | `git checkout 19e45a1 && make signoff` |
+| 1.0 | 19e45a1 | R010, R011 | yes; four faults | `git checkout 19e45a1 && make signoff` |
 
 At the commit of a release before 2.0 the lock check (`signoff lock`, and the
 `lock` check of `signoff run`) now fails on the files locked after that
 commit, the grade's limits `signoff/cinnabar_g130.limits.toml` among them, so
-a rebuild there gives no SIGNOFF PASS. Releases 1.3 to 1.5 are rebuilt and
-judged at this commit by `make signoff-r15`.
+a rebuild there gives no SIGNOFF PASS; releases 1.3 to 1.5 are rebuilt and
+judged at commit 158dff2.
 
 | command | result |
 |---|---|
-| `make g130-gds` | the grade's layout to GDS with seal ring and fill, in `build/cinnabar_g130/` |
-| `make g130-ci-flow` | constraint check, equivalence proof, early sign-off and pad map on the grade's stitched placement |
-| `make g130-own-checks`, `make g130-final-simulations`, `make drc-extra-g130` | the steps of `make signoff` after the sign-off command |
-| `make g130-pin-rules`, `make g130-pin-rules-before` | the pin-rules bench on the grade's RTL, and on release 2.1's RTL, where each fault's run must fail |
+| `make g118-gds`, `make g130-gds` | a grade's layout to GDS with seal ring and fill, in `build/cinnabar_g118/` or `build/cinnabar_g130/` |
+| `make g118-ci-flow`, `make g130-ci-flow` | constraint check, equivalence proof, early sign-off and pad map on a grade's stitched placement |
+| `make g118-own-checks`, `make g118-final-simulations`, `make drc-extra-g118` | the steps of `make signoff-g118` after the sign-off command (`g130-` and `drc-extra-g130` for release 2.2) |
+| `make g118-pin-rules`, `make g118-pin-rules-before` | the pin-rules bench on the RTL at 8.474 ns, and on release 1.5's RTL, where each fault's run must fail (`g130-` at 7.692 ns) |
 | `make g130-overrun-at-grade-period` | the `overrun` run at 7.692 ns, which must fail on its first hold's `STATUS` check while the other runs pass |
-| `make g130-layout-picture` | the picture above, from the grade's final DEF |
-| `make gds`, `make eco-gds`, `make eco2-gds` | the layouts of releases 1.3, 1.4 and 1.5 in `build/cinnabar/`, `build/cinnabar_eco/` and `build/cinnabar_eco2/` |
-| `make handoff-g130`, `make handoff-eco2` | the hand-off views of the grade and of release 1.5, after their sign-off |
-| `make g130-pad-map-placed`, `make g130-pad-map-selftest` | the placed layout's pad map against release 1.5's, and that comparison failing on a pad moved by 1 um |
+| `make g118-layout-picture`, `make g130-layout-picture` | the pictures `doc/layout.png` (above) and `doc/layout_g130.png` from a grade's final DEF |
+| `make handoff-g118`, `make handoff-g130` | the hand-off views of a grade, after its sign-off |
+| `make g130-pad-map-placed`, `make g130-pad-map-selftest` | the placed layout's pad map against release 1.5's, and that comparison failing on a pad moved by 1 um (`g118-` alike) |
 | `python3 -m model.gen_cases` | the testbench's cases in `tests/cases/` (`overrun` and `block_time` have their own `make_case.py`) |
 
-`make handoff-g130` writes the grade's GDS, netlist, LVS netlist (from its
+`make handoff-g118` writes release 1.6's GDS, netlist, LVS netlist (from its
 sign-off run on the same GDS), LEF, CDL, Liberty and SPEF per corner, SDC per
-mode, pad map and BSDL in `build/cinnabar_g130/handoff/`, and `make signoff`
-runs the final-netlist BIST and boundary-register simulations. The
-Integration chapter lists each view and its limits. A stage is redone when
-the content of its inputs changes. `build/` holds every result, and no view
-is committed.
+mode, pad map and BSDL in `build/cinnabar_g118/handoff/` (release 2.2's go to
+`build/cinnabar_g130/handoff/`). The Integration chapter lists each view and
+its limits. A stage is redone when the content of its inputs changes.
+`build/` holds every result, and no view is committed.
 
 ## Records
 
