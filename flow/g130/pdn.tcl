@@ -280,6 +280,80 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $removed TopVia2 arrays removed from bond pads"
 
+# The same connection drops a TopVia2 array onto the vdd rail of each VDD pad,
+# where the pin has a TopMetal1 and a TopMetal2 shape one over the other. The
+# pad cell joins the shapes of one pin itself, with TopVia2 cuts of its own
+# that its LEF does not show; the grid's cuts fall beside and over them, and
+# the merged cuts break the kit's TopVia2 width and space rules (TV2.a,
+# TV2.b). A via of the supply nets that lies within one pin's shapes on both
+# of its layers, in a pad cell, is therefore taken out: it joins nothing that
+# the cell does not join. A via onto a shape of the flow's own, such as the
+# TopMetal1 patch under a VSS strap, stays.
+proc pin_covers {inst layer box} {
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        set covered 0
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $layer} continue
+                set rect [odb::Rect]
+                $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $rect
+                if {[$rect xMin] <= [$box xMin] && [$rect yMin] <= [$box yMin]
+                    && [$rect xMax] >= [$box xMax] && [$rect yMax] >= [$box yMax]} {
+                    set covered 1
+                }
+            }
+        }
+        if {$covered} {
+            lappend found [$mterm getName]
+        }
+    }
+    if {[info exists found]} {
+        return $found
+    }
+    return {}
+}
+set pads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {PAD PAD_POWER PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_SPACER PAD_AREAIO}} {
+        lappend pads $inst
+    }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            foreach inst $pads {
+                set pad [$inst getBBox]
+                if {[$box xMin] < [$pad xMin] || [$box xMax] > [$pad xMax]
+                    || [$box yMin] < [$pad yMin] || [$box yMax] > [$pad yMax]} continue
+                set below [pin_covers $inst [$via getBottomLayer] $box]
+                set above [pin_covers $inst [$via getTopLayer] $box]
+                set same 0
+                foreach name $below {
+                    if {$name in $above} {
+                        set same 1
+                    }
+                }
+                if {$same} {
+                    puts "pdn: [[$via getTopLayer] getName] via array of $net_name removed from\
+                        [plain_name $inst] ([expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}])"
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+                break
+            }
+        }
+    }
+}
+puts "pdn: $removed via arrays removed from pad pins"
+
 # every supply pin on a net that reaches the pads
 check_power_grid -net VDD -error_file $results/pdn_vdd.rpt
 check_power_grid -net VSS -error_file $results/pdn_vss.rpt
