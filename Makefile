@@ -28,7 +28,7 @@ include scripts/pin_rules.mk
 include scripts/g130_checks.mk
 
 # continuous integration: the README's test command
-ci: model-test bench-check g118-bench-check g130-ci-flow g118-ci-flow own-selftest own-fourstate bist-selftest \
+ci: model-test bench-check g118-bench-check g130-ci-flow g118-ci-flow own-selftest own-pad-ring-selftest own-fourstate bist-selftest \
     g130-pin-rules g130-pin-rules-before g118-pin-rules g118-pin-rules-before
 
 # the BIST check's self-test reads release 1.5's bench

@@ -51,9 +51,9 @@ own_liberty = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
 
 .PHONY: own-checks own-tm2-spacing own-spares own-decap own-clock-slew own-fourstate \
     own-fourstate-netlist own-activity own-idle-power own-scan-shift own-selftest own-power-breakdown \
-    own-power-period
+    own-power-period own-pad-ring-drc own-pad-ring-selftest
 
-own-checks: own-tm2-spacing own-spares own-decap own-fourstate-netlist \
+own-checks: own-tm2-spacing own-pad-ring-drc own-spares own-decap own-fourstate-netlist \
     own-idle-power own-power-breakdown own-scan-shift own-clock-slew
 
 own-tm2-spacing:
@@ -196,3 +196,34 @@ own_activity_case = $(OWN_PYTHON) scripts/activity_window.py $(OWN)/selftest/act
 
 own_scan_case = $(OWN_PYTHON) scripts/scan_shift.py $(OWN)/selftest/scan/$(1).v --top scan_case \
     --out $(OWN)/selftest/scan/$(1)
+
+# the kit's DRC decks on the pad ring, with the cuts inside the pads that the
+# sign-off's DRC does not read (scripts/check_pad_ring_drc.py)
+own-pad-ring-drc:
+	$(OWN_LAYOUT_PYTHON) scripts/check_pad_ring_drc.py $(OWN_GDS) cinnabar $(OWN)/pad_ring_drc --mp 4
+
+# the same check on two small rings of the kit's corner and VDD pad cells:
+# with a TopVia2 array over the pad's own cuts, as the power grid once drew
+# it, it must fail on TV2.a and TV2.b; without it, it must pass, the kit's
+# cells' own markers not counted; and a missing GDS fails
+OWN_PAD_RING_SELFTEST := $(OWN)/pad_ring_selftest
+own-pad-ring-selftest:
+	rm -rf $(OWN_PAD_RING_SELFTEST) && mkdir -p $(OWN_PAD_RING_SELFTEST)
+	$(OWN_LAYOUT_PYTHON) tests/cases/bad_pad_ring/make_gds.py $(OWN_PAD_RING_SELFTEST)
+	for case in bad good none; do \
+	    ( $(OWN_LAYOUT_PYTHON) scripts/check_pad_ring_drc.py $(OWN_PAD_RING_SELFTEST)/$$case.gds pad_ring_case \
+	        $(OWN_PAD_RING_SELFTEST)/$$case --mp 2 > $(OWN_PAD_RING_SELFTEST)/$$case.log 2>&1; \
+	        echo $$? > $(OWN_PAD_RING_SELFTEST)/$$case.status ) & done; wait
+	for case in bad good none; do cat $(OWN_PAD_RING_SELFTEST)/$$case.log; done
+	test "$$(cat $(OWN_PAD_RING_SELFTEST)/bad.status)" = 1 \
+	    && grep -q '^check_pad_ring_drc: TV2\.a: [1-9][0-9]* counted' $(OWN_PAD_RING_SELFTEST)/bad.log \
+	    && grep -q '^check_pad_ring_drc: TV2\.b: [1-9][0-9]* counted' $(OWN_PAD_RING_SELFTEST)/bad.log \
+	    && grep -q '^check_pad_ring_drc: FAIL [0-9]* markers in the pad ring' $(OWN_PAD_RING_SELFTEST)/bad.log \
+	    || { echo "own-pad-ring-selftest: the TopVia2 array over the pad's cuts should fail on TV2.a and TV2.b"; exit 1; }
+	test "$$(cat $(OWN_PAD_RING_SELFTEST)/good.status)" = 0 \
+	    && grep -q '^check_pad_ring_drc: PASS' $(OWN_PAD_RING_SELFTEST)/good.log \
+	    || { echo "own-pad-ring-selftest: the ring without the array should pass"; exit 1; }
+	test "$$(cat $(OWN_PAD_RING_SELFTEST)/none.status)" = 1 \
+	    && grep -q '^check_pad_ring_drc: FAIL cannot read' $(OWN_PAD_RING_SELFTEST)/none.log \
+	    || { echo "own-pad-ring-selftest: a missing GDS should fail"; exit 1; }
+	@echo "own-pad-ring-selftest: the array failed, the ring without it passed and a missing GDS failed, as expected"
