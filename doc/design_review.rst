@@ -11,7 +11,8 @@ to DR-19 come from the review of the 130 MHz grade's plan, R7-1 to R7-6
 from the grade's layouts and runs, R8-1 and R8-2 from release 2.1's, and
 R9-1 to R9-7 from four faults found at the pins of release 2.1 and the
 review of their mends in release 2.2, R10-1 from the same faults in the
-118 MHz grade and R10-2 from release 1.6's layout. Every fix is part of the Specification
+118 MHz grade, R10-2 from release 1.6's layout and R11-1 from a run of
+the kit's DRC decks on the pad ring of both grades' GDS. Every fix is part of the Specification
 chapter or of the chapter that its row names. The column "covered by" names the bench
 runs of the Verification chapter, unit tests, the own checks and the run
 records that cover each fix.
@@ -670,6 +671,25 @@ there were fixed in the plan. Each has a row of its own.
        one skips the step (release 2.2's DEF unchanged).
      - Sign-off antenna check, run R044 (0 nets); run R043 (release 2.2's
        DEF rebuilt identical)
+   * - R11-1
+     - Both grades' GDS as signed off in runs R041 and R044 break the kit's
+       TopVia2 width and space rules (TV2.a, TV2.b) on the ``vdd`` rail of
+       each of the six VDD pads, the first at (283.060, 1785.820) um: the
+       power grid's TopMetal1-TopMetal2 connection drew an array of 33 by 7
+       cuts there, over the pad cell's own TopVia2 cuts, which the pad's LEF
+       does not show. The kit's decks on a cut of the pad ring find 2,184
+       TV2.a and 3,500 TV2.b markers; the sign-off command's DRC reads no
+       cut inside a pad and passed both GDS files (run R046).
+     - high
+     - The power-grid stage takes out every via of the supply nets that
+       lies within one pad pin's shapes on both of its layers, which the pad
+       cell joins itself (six arrays; the VSS straps' vias onto the flow's
+       own TopMetal1 patches stay). The layouts differ from the earlier ones
+       in their special nets alone.
+     - Own check ``own-pad-ring-drc`` (the kit's main and extra rules on
+       the pad ring, cuts in the pads included) in both grades' sign-off,
+       failing on the GDS of commit 9aa4c82 (run R046); its self-test
+       ``own-pad-ring-selftest`` in ``make ci``
 
 The review also recomputed the following and found them sound:
 

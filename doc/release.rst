@@ -251,6 +251,22 @@ synthesized netlist and the same DEF (SHA-256 ``13eefafc...``, run R043);
 the whole sign-off was not run again on it. Release 2.1 stays buildable at
 commit 14958ac.
 
+The GDS that runs R041 and R042 signed off breaks the kit's TopVia2 width
+and space rules (TV2.a, TV2.b) on the ``vdd`` rail of each of the six VDD
+pads, where the power grid drew a TopVia2 array over the pad cell's own
+cuts; the sign-off command's DRC reads no cut inside a pad and did not see
+it (design review R11-1, run R046). That GDS is not release 2.2's any more.
+From commit a5b38c3 the power-grid stage leaves those arrays out, and the
+layout differs from the earlier one in its special nets alone (DEF
+``c27e1c9d...``; cells and signal routing byte for byte the same).
+Release 2.2 on this layout is signed off by run R047 (``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 8f4eb08): SIGNOFF
+PASS with 30 checks, record 20 of 20 against run R041's figures, every own
+check and final-netlist simulation at 7.692 ns passing, the pad-ring check
+with the kit's main and extra rules among them, and the kit's extra rules on
+the whole die. Every figure is run R041's but the IR drop on VDD, 0.406%
+(0.410% before).
+
 Release 2.1
 -----------
 

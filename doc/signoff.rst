@@ -23,6 +23,12 @@ simulator command of the simulations is in ``tools/sim.mk``.
        run side by side for more than 50 um
      - ``check_tm2_spacing.py``
      - ``own-tm2-spacing``
+   * - the kit's DRC in the pad ring
+     - no marker of the kit's main or extra rules in the pad ring, cuts
+       inside the pads included, but those that the kit's ring cells make by
+       themselves
+     - ``check_pad_ring_drc.py``
+     - ``own-pad-ring-drc``
    * - spare cells
      - every cell centre within 150 um of a spare cell, spare area 1.0% to
        2.5% of the cell area, every spare input tied, and a spare cell given
@@ -72,6 +78,9 @@ simulator command of the simulations is in ``tools/sim.mk``.
 ``make own-selftest`` runs every check on its bad inputs and on matching good
 inputs. The self-test fails unless each check fails on its bad input with the
 expected reason and passes on its good input, and it needs about ten seconds.
+The pad-ring check has a self-test of its own, ``make own-pad-ring-selftest``
+(about five minutes, since it runs the kit's decks four times); both are in
+``make ci``.
 
 ``make g130-own-checks`` and ``make g118-own-checks`` run them on a grade's
 final views, ``make g130-final-simulations`` and ``make
@@ -154,6 +163,53 @@ apart over exactly 50 um, and a wide line drawn as two abutting halves.
 Not covered: the edges are judged without regard to what lies between them,
 so a short shape between two long ones does not shield them. Inductor
 regions are not excluded, since the chip has none.
+
+Pad ring DRC
+------------
+
+The sign-off command's DRC reads no cut inside a pad cell, so a via of the
+layout that lands on a pad's own cuts passes it. ``check_pad_ring_drc.py
+GDS TOPCELL OUTDIR`` cuts the pad ring out of the GDS and runs the kit's DRC
+runner (``run_drc.py`` of the kit's KLayout set-up) on it with its main rules
+and its extra rules (``sg13g2_maximal.drc``); density is left out, since the
+cut holds only part of each density window, and the sign-off command judges
+density on the whole die. The band runs from the die's edge to 10 um inside
+the corner cells' inner edges, which takes in the pad straps and the outer
+part of the core ring. Two cuts are judged side by side:
+
+- ``design.gds``: the kit's ring cells (pads, corners, I/O fillers, bond
+  pads) as whole instances, and every other shape of the layout in the band
+  (seal ring, power grid, wires, vias, fill) cut to the band and flattened;
+- ``kit.gds``: the same ring cells in the same places, and nothing else.
+
+A marker that the second cut has too, for the same rule in the same cell,
+orientation and place in that cell (or at the same place in the top cell),
+is one that the kit's cells make by themselves where they stand, such as
+Pad.fR where a bond pad meets its I/O cell, Pad.kR and Pad.d1R at the bond
+pads, and TM1.b and TM2.b in the VDD pad; it is listed and not counted. A
+marker within 1 um of the cut's inner edge comes from the cut (a via or fill
+shape cut in two) and is listed and not counted; that edge lies 10 um
+outside the pads, where the sign-off's DRC reads the layout. Every other
+marker counts, and the check prints each rule's counts with up to three
+places. It fails when either run does not finish, when the runner's exit is
+other than 0 or 1 (1 with its line that violations were found), when a
+rule table's run has no closing line, when the extra rules did not run, or
+when the two runs ran different tables. The two runs take about ten
+minutes on the full die, with four processes each.
+
+The self-test (``tests/cases/bad_pad_ring/make_gds.py``) builds two rings of
+442.48 um from the kit's four corner cells and one VDD pad, with a TopMetal2
+strap of 20 um from the pad's ``vdd`` rail into the core. The bad ring adds
+the TopVia2 array of 33 by 7 cuts with its TopMetal1 and TopMetal2 plates on
+that rail, as the power grid drew it before commit a5b38c3, and must fail
+with TV2.a and TV2.b counted (364 and 1,000 markers); the good ring must
+pass, with the VDD pad's own TM1.b and TM2.b listed as the kit's; a missing
+GDS must fail.
+
+Not covered: the band ends 10 um inside the corners, so the check does not
+look at the core, where the sign-off command reads every layer; a marker of
+the layout that coincides exactly with one of the kit's cells' own markers
+is not counted; markers are compared by their boxes.
 
 Spare cells
 -----------
@@ -722,7 +778,10 @@ Release 2.2: the mended grade
 -----------------------------
 
 The same checks and simulations run on release 2.2's layout. Results of run
-R041 (``make signoff`` from a fresh clone of commit 0ef6ed8):
+R047 (``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+8f4eb08, on the layout without the TopVia2 arrays over the VDD pads' cuts);
+run R041, on the layout of commit 0ef6ed8, gave the same results but for the
+pad-ring check, which did not exist then and fails on that GDS (run R046):
 
 .. list-table::
    :header-rows: 1
@@ -738,6 +797,9 @@ R041 (``make signoff`` from a fresh clone of commit 0ef6ed8):
      - 95.2% of the free row space
    * - TopMetal2 spacing
      - 0 violations
+   * - the kit's DRC in the pad ring
+     - pass: no marker counted; the kit's cells' own (Pad.fR, Pad.kR,
+       Pad.d1R) and 148 TV2.a and other markers at the cut listed
    * - clock-path slew
      - pass in every mode and corner, worst 0.278 ns (func, slow)
    * - reset to known outputs

@@ -44,3 +44,5 @@ R042,0ef6ed8 (R041's clone),release run of release 2.2 and its hand-off views,+0
 R043,257a151 to 76b4437 (working tree; build folder under /var/cache),release 1.6: the mends in rtl/ for both grades; pin-rules bench at 8.474 ns; first layouts of the 118 MHz grade; trial sign-off,+1.110,0.000,+0.060,0,DRC pass,642762,"pin-rules 11 runs pass at 8.474 ns, release 1.5's RTL fails its four faults (1.3 and 1.4 alike, by hand); release 2.2 rebuilt to the same netlist and DEF 13eefafc; trial sign-off 28 pass, failed antenna (one net, Metal5 ratio 458 of 200; two diodes by the ECO stage since 56b54da) and record (release 1.3's figures); scan_out run stopped on the bench path (mended in 76b4437)"
 R044,76b4437 (fresh clone; locked limits beside it),make signoff-g118 --record: release 1.6 built and signed off in one piece,+1.110,0.000,+0.060,0,DRC pass,642762,"SIGNOFF PASS cinnabar 29; 42.08 mW; IR 0.435%/0.290%; own checks at 8.474 ns pass (clock slew 0.329 ns, idle 2.477 mW, 10.1%; pad map equal to release 1.5's); final-netlist BIST, boundary-register and scan_out runs pass; extra DRC rules pass (863 and density); DEF 5f4df016; exit 0 in 2 h 38 min"
 R045,8c8d06a (R044's clone),release run of release 1.6 and its hand-off views; CI dry runs,+1.110,0.000,+0.060,0,DRC pass,642762,"SIGNOFF PASS cinnabar 30, record 20 of 20 (1 h 12 min); make handoff-g118 wrote every view, pad map equal to release 1.5's; CI dry runs on ebc8d58 exit 0 in 31 min 48 s and 31 min 49 s (project interpreter; distribution interpreter with its packages)"
+R046,9aa4c82 to 8f4eb08 (working tree; build folder under /var/cache),TopVia2 faults in the VDD pads: both grades rebuilt at 9aa4c82; the power-grid mend; the pad-ring check,+0.434,0.000,+0.052,0,TV2.a 2184 and TV2.b 3500 at 9aa4c82; 0 after,636450,"DEFs at 9aa4c82 = runs R041 and R044's (13eefafc, 5f4df016); six TopVia2 arrays of 33 by 7 cuts over the VDD pads' own cuts; with the mend only SPECIALNETS differ (c27e1c9d, e23f0ff4); pad-ring check fails on both grades' GDS of 9aa4c82 and passes after; one run stopped by a KLayout crash (signal 11) in the extra rules and failed as it should; self-test passes"
+R047,8f4eb08 (fresh clone; locked limits beside it),make signoff --release: release 2.2 without the arrays built and signed off in one piece,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20; 42.68 mW; IR 0.406%/0.331%; own checks at 7.692 ns pass, pad-ring check among them; final-netlist runs pass; extra DRC rules pass (863 and density); DEF c27e1c9d; exit 0 in 1 h 32 min; CI dry run exit 0 in 21 min 41 s"
