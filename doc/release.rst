@@ -134,7 +134,19 @@ signoff-g118`` (run R044 from a fresh clone of commit 76b4437, 2 h 38 min,
 SIGNOFF PASS with 29 checks, every own check and final-netlist simulation
 passing, the kit's extra DRC rules clean; the release run R045 in the same
 clone, SIGNOFF PASS with 30 checks, record 20 of 20); ``make handoff-g118`` writes its views after the sign-off.
-The layout's DEF has SHA-256 ``5f4df016...``.
+
+The GDS of runs R044 and R045 breaks the kit's TopVia2 width and space
+rules (TV2.a, TV2.b) on the ``vdd`` rail of each of the six VDD pads, as
+release 2.2's did (section Release 2.2; design review R11-1, run R046), and
+is withdrawn. From commit a5b38c3 the layout leaves those arrays out and
+differs from the earlier one in its special nets alone (DEF
+``e23f0ff4...``; cells and signal routing byte for byte the same). Release
+1.6 on this layout is signed off by run R048 (``make signoff-g118
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 8f4eb08): SIGNOFF
+PASS with 30 checks, record 20 of 20 against run R044's figures, every own
+check and final-netlist simulation at 8.474 ns passing, the pad-ring check
+among them, and the kit's extra rules on the whole die. Every figure is
+run R044's but the IR drop on VDD, 0.429% (0.435% before).
 
 Release 2.2
 -----------

@@ -834,8 +834,11 @@ scripts and simulations on release 1.6's layout in
 (``constraints/``) and ``clk`` at 8.474 ns, which the make include reads
 from ``constraints/func.sdc``; the activity windows and the final-netlist
 BIST, boundary-register and ``scan_out`` runs take release 1.5's bench at
-that period. Results of run R044 (``make signoff-g118`` from a fresh clone
-of commit 76b4437):
+that period. Results of run R048 (``make signoff-g118
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 8f4eb08, on the
+layout without the TopVia2 arrays over the VDD pads' cuts); run R044, on the
+layout of commit 76b4437, gave the same results but for the pad-ring check,
+which did not exist then and fails on that layout's GDS (run R046):
 
 .. list-table::
    :header-rows: 1
@@ -851,6 +854,9 @@ of commit 76b4437):
      - 95.3% of the free row space
    * - TopMetal2 spacing
      - 0 violations
+   * - the kit's DRC in the pad ring
+     - pass: no marker counted; the kit's cells' own (Pad.fR, Pad.kR,
+       Pad.d1R) and the markers at the cut listed
    * - clock-path slew
      - pass in every mode and corner, worst 0.329 ns (slow), 0.278 ns
        typical, 0.238 ns fast

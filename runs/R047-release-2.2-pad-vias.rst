@@ -62,3 +62,11 @@ CI dry run
 ``env -u HOME CI=true bash .ci/run`` in a fresh clone of commit 8f4eb08,
 beside this run and run R048: exit 0 in 21 min 41 s, the pad-ring check's
 self-test among its steps.
+
+Hand-off
+--------
+
+``make handoff-g130`` in the same clone then wrote every hand-off view
+(GDS, the judged file byte for byte, LEF, CDL, netlist, LVS netlist,
+Liberty and SPEF of each corner, SDC of each mode, pad map and BSDL) in
+``build/cinnabar_g130/handoff``, with the pad map equal to release 1.5's.

@@ -46,3 +46,4 @@ R044,76b4437 (fresh clone; locked limits beside it),make signoff-g118 --record: 
 R045,8c8d06a (R044's clone),release run of release 1.6 and its hand-off views; CI dry runs,+1.110,0.000,+0.060,0,DRC pass,642762,"SIGNOFF PASS cinnabar 30, record 20 of 20 (1 h 12 min); make handoff-g118 wrote every view, pad map equal to release 1.5's; CI dry runs on ebc8d58 exit 0 in 31 min 48 s and 31 min 49 s (project interpreter; distribution interpreter with its packages)"
 R046,9aa4c82 to 8f4eb08 (working tree; build folder under /var/cache),TopVia2 faults in the VDD pads: both grades rebuilt at 9aa4c82; the power-grid mend; the pad-ring check,+0.434,0.000,+0.052,0,TV2.a 2184 and TV2.b 3500 at 9aa4c82; 0 after,636450,"DEFs at 9aa4c82 = runs R041 and R044's (13eefafc, 5f4df016); six TopVia2 arrays of 33 by 7 cuts over the VDD pads' own cuts; with the mend only SPECIALNETS differ (c27e1c9d, e23f0ff4); pad-ring check fails on both grades' GDS of 9aa4c82 and passes after; one run stopped by a KLayout crash (signal 11) in the extra rules and failed as it should; self-test passes"
 R047,8f4eb08 (fresh clone; locked limits beside it),make signoff --release: release 2.2 without the arrays built and signed off in one piece,+0.434,0.000,+0.052,0,DRC pass,636450,"SIGNOFF PASS cinnabar_g130 30, record 20 of 20; 42.68 mW; IR 0.406%/0.331%; own checks at 7.692 ns pass, pad-ring check among them; final-netlist runs pass; extra DRC rules pass (863 and density); DEF c27e1c9d; exit 0 in 1 h 32 min; CI dry run exit 0 in 21 min 41 s"
+R048,8f4eb08 (fresh clone; locked limits beside it),make signoff-g118 --release: release 1.6 without the arrays built and signed off in one piece,+1.110,0.000,+0.060,0,DRC pass,642762,"SIGNOFF PASS cinnabar 30, record 20 of 20; 42.08 mW; IR 0.429%/0.290%; own checks at 8.474 ns pass, pad-ring check among them; final-netlist runs pass; extra DRC rules pass (863 and density); DEF e23f0ff4; exit 0 in 1 h 33 min"

@@ -14,7 +14,8 @@ the Interface chapter.
 <img src="doc/layout.png" width="420" alt="final layout of the 118 MHz grade, release 1.6">
 
 The final layout of release 1.6 (`make g118-layout-picture`, from the DEF
-that run R044 built, SHA-256 5f4df016).
+that run R048 built, SHA-256 e23f0ff4; the picture is the same as from run
+R044's DEF, 5f4df016, since the two differ by six via arrays in the pads).
 
 ## Status
 
@@ -25,9 +26,14 @@ build folder and sign-off configuration. Releases 1.6 and 2.2 are the
 releases for new parts:
 
 - **Release 1.6 (118 MHz grade): SIGNOFF PASS** from a fresh clone of commit
-  76b4437 in run R044 (`make signoff-g118 SIGNOFF_FLAGS=--record`, every
-  own check and final-netlist simulation passing at 8.474 ns, the kit's
-  extra DRC rules clean) and in the release run R045. It is a new layout of
+  8f4eb08 in run R048 (`make signoff-g118 SIGNOFF_FLAGS=--release`: the
+  release run with 30 checks and record 20 of 20, every own check and
+  final-netlist simulation passing at 8.474 ns, the pad-ring check among
+  them, and the kit's extra DRC rules on the whole die). The layout (DEF
+  SHA-256 e23f0ff4) is that of runs R044 and R045 without the TopVia2
+  arrays over the VDD pads' own cuts (design review R11-1), with the same
+  cells, signal routing and recorded figures; the GDS of runs R044 and R045
+  breaks the kit's TopVia2 rules there and is withdrawn. It is a new layout of
   the mended RTL at `clk` 8.474 ns and `line_clk` 33.896 ns, with release
   1.5's constraints (`constraints/*.sdc`), locked limits
   (`signoff/cinnabar.limits.toml`), `ID` (0x524C5002) and IDCODE
@@ -71,21 +77,21 @@ are not signed off, on the mutant bar.
 
 ## Targets and results
 
-The release 1.6 column gives run R044 (fresh clone of commit 76b4437,
-`make signoff-g118 SIGNOFF_FLAGS=--record`) and the release run R045 in the
-same clone; the release 2.2 column run R047 (commit 8f4eb08, at 7.692 ns;
+The release 1.6 column gives run R048 (fresh clone of commit 8f4eb08,
+`make signoff-g118 SIGNOFF_FLAGS=--release`; its figures equal runs R044
+and R045's but the IR drop); the release 2.2 column run R047 (commit 8f4eb08, at 7.692 ns;
 its figures equal runs R041 and R042's but the IR drop), and the release 1.5 column runs R027 and R028 (118 MHz).
 
 | target | release 1.6 measured (118 MHz) | release 2.2 (130 MHz) | release 1.5 (118 MHz) |
 |---|---|---|---|
-| SIGNOFF PASS, every mode and corner | SIGNOFF PASS, 29 checks; release run 30, record 20 of 20 | SIGNOFF PASS, 29 checks; release run 30, record 20 of 20 | SIGNOFF PASS, 30; release run 31 |
+| SIGNOFF PASS, every mode and corner | release run SIGNOFF PASS, 30 checks, record 20 of 20 | release run SIGNOFF PASS, 30 checks, record 20 of 20 | SIGNOFF PASS, 30; release run 31 |
 | setup at the grade's period (8.474 or 7.692 ns), slow corner, 5% OCV | +1.110 ns (shift +6.068 ns) | +0.434 ns (shift +5.178 ns) | +0.660 ns |
 | hold at fast | +0.060 ns | +0.052 ns | +0.062 ns |
 | port budgets as release 1.5 | met (sdc 41 of 41, clocks 53 of 53) | met (sdc 41 of 41, clocks 53 of 53) | met |
 | block at most 6,000 cycles | 5,573 cycles in the 2.5 MS/s workload | 5,572 cycles in the 2.5 MS/s workload | 5,573 |
 | power at most 48.0 mW, full load, typical | 42.08 mW | 42.68 mW | 42.59 mW |
 | idle power at most 15% of full load and 3.0 mW | 2.477 mW, 10.1% of 24.470 mW | 2.323 mW, 9.4% of 24.730 mW | 2.534 mW, 10.2% |
-| static IR drop under 1.6% | 0.435% on VDD, 0.290% on VSS | 0.406% on VDD, 0.331% on VSS | 0.561%, 0.336% |
+| static IR drop under 1.6% | 0.429% on VDD, 0.290% on VSS | 0.406% on VDD, 0.331% on VSS | 0.561%, 0.336% |
 | spares within 150 um, about 1.5% of cell area | 127.8 um, 1.48% | 130.1 um, 1.49% | met |
 | decap in at least half the free row space | 95.3% | 95.2% | met |
 | clock-path transition 0.35 ns, every corner | worst 0.329 ns (slow) | worst 0.278 ns | met |
@@ -93,11 +99,11 @@ its figures equal runs R041 and R042's but the IR drop), and the release 1.5 col
 | `scan_out` 0 in a functional run | pass | pass | pass |
 | signals on Metal1 to Metal5 | met, nothing above Metal5 | met, nothing above Metal5 | met |
 | seal ring and fill | present | present | present |
-| DRC, LVS, the kit's extra rules clean | pass, LVS 26 of 26, extra rules pass (863 rules and density) | pass, LVS 26 of 26, extra rules pass (863 rules and density) | all pass |
+| DRC, LVS, the kit's extra rules clean, the pad ring too | pass, LVS 26 of 26, extra rules pass (863 rules and density), pad ring with the kit's main and extra rules pass | the same | DRC, LVS and extra rules pass; pad ring not checked |
 | die 5,654,884 um2 (2,378 um square), release 1.5's pad map | 5,654,884 um2; pad map equal to release 1.5's | 5,654,884 um2; pad map equal to release 1.5's | 5,654,884 um2 |
 | core utilization 52%, as placed | 52.3% | 52.4% | 52.1% at release 1.3's placement |
 | mutants 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 |
-| coverage 90% of lines and branches | 99.4%, 98.8% | 99.3%, 98.7% | 99.5%, 98.9% |
+| coverage 90% of lines and branches | 99.3%, 98.7% | 99.3%, 98.7% | 99.5%, 98.9% |
 | own checks and final-netlist simulations | every one passes at 8.474 ns | every one passes at 7.692 ns (four-state at its harness's clock) | every one passes |
 | the Interface chapter's rules at the pins | pin-rules bench at 8.474 ns, 11 runs pass; release 1.5's RTL fails its four faults | the same at 7.692 ns | four faults (R9-1 to R9-4, R10-1) |
 
@@ -137,7 +143,7 @@ its figures equal runs R041 and R042's but the IR drop), and the release 1.5 col
   is its own (8.474 ns, without delays); every other own check and
   final-netlist simulation of that release runs at 7.692 ns.
 - Releases 1.6 and 2.2: the sign-off command's RTL check rests 364 (1.6,
-  run R044) and 361 (2.2, run R047) of its 15,564 compare points, in the
+  run R048) and 361 (2.2, run R047) of its 15,564 compare points, in the
   second butterfly multiplier, on 20,000 random cycles rather than a proof.
 - A ping that loses both of its block 0s carries an earlier ping's number in
   its line headers (Interface chapter, section Line port).
@@ -174,23 +180,25 @@ early sign-off runs, placed pad maps against release 1.5's (with the
 comparison's self-test) and floorplans stopping on three dies or densities
 that cannot hold them, the own checks' self-tests, the memory BIST check's
 self-test on the RTL, and the pin-rules bench on the RTL and on release
-1.5's RTL at both grades' periods, where each of the four faults must fail
-(31 min 48 s in run R045, beside a sign-off run, `.ci/run` in a fresh clone with no HOME). The self-tests of the
+1.5's RTL at both grades' periods, where each of the four faults must fail,
+and the pad-ring DRC check's self-test on two small rings of the kit's cells
+(21 min 41 s in run R047, beside two sign-off runs, `.ci/run` in a fresh
+clone with no HOME). The self-tests of the
 final-netlist simulations need a layout and run in the sign-off targets.
 `.ci/run` installs what it needs and calls it.
 
 `make signoff-g118` builds and judges release 1.6: its GDS, `signoff run
 signoff/cinnabar.toml`, the own checks (the pad map comparison with release
-1.5 among them) and final-netlist simulations at 8.474 ns, and the kit's
-extra DRC rules (2 h 38 min from a fresh clone in run R044). `make signoff`
-does the same for release 2.2 at 7.692 ns with `signoff/cinnabar_g130.toml`
-(2 h 39 min in run R041). Both take `SIGNOFF_FLAGS=--record` or
+1.5 and the pad-ring DRC check among them) and final-netlist simulations at
+8.474 ns, and the kit's extra DRC rules (1 h 33 min from a fresh clone in run
+R048). `make signoff` does the same for release 2.2 at 7.692 ns with
+`signoff/cinnabar_g130.toml` (1 h 32 min in run R047). Both take `SIGNOFF_FLAGS=--record` or
 `--release`; one runs at a time.
 
 | release | commit | runs | signed off | rebuilt by |
 |---|---|---|---|---|
-| 1.6 (118 MHz) | 76b4437 | R043 to R045 | yes | `make signoff-g118` |
-| 2.2 (130 MHz) | b0e5cf2 | R039 to R042 | yes | `make signoff` |
+| 1.6 (118 MHz) | 8f4eb08 | R043 to R046, R048 | yes | `make signoff-g118` |
+| 2.2 (130 MHz) | 8f4eb08 | R039 to R043, R046, R047 | yes | `make signoff` |
 | 2.1 (130 MHz) | 3e50cb0 | R034 to R038 | yes, with four faults at the pins | `git checkout 14958ac && make signoff` |
 | 2.0 (130 MHz) | 060e61a | R029 to R033 | yes, on a die 7 um wider than release 1.5's; four faults | `git checkout 060e61a && make signoff` |
 | 1.5 | 3e0a231 | R027, R028 | yes; four faults | `git checkout 158dff2 && make signoff-r15` (builds 1.3 and 1.4 on the way) |
