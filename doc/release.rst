@@ -48,7 +48,9 @@ on release 1.5's RTL at 8.474 ns (``make g118-pin-rules-before``) and passes
 on ``rtl/`` (``make g118-pin-rules``), both in ``make ci``.
 
 Before and after, release 1.5 from runs R027 and R028 and release 1.6 from
-runs R044 and R045:
+run R048 (on the layout without the TopVia2 arrays; runs R044 and R045 gave
+the same figures but an IR drop of 0.435% on VDD and coverage of 99.4% and
+98.8%):
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +101,7 @@ runs R044 and R045:
      - 0.329 ns
    * - static IR drop, VDD and VSS
      - 0.561% and 0.336%
-     - 0.435% and 0.290%
+     - 0.429% and 0.290%
    * - spares, farthest and share of cell area
      - 133.1 um
      - 127.8 um, 1.48%
@@ -108,7 +110,7 @@ runs R044 and R045:
      - pass, 26 of 26, pass (863 rules and density)
    * - block cycles in the workload; mutants; coverage
      - 5,573; 26 of 30, 14 of 20; 99.5% and 98.9%
-     - 5,573; 26 of 30, 14 of 20; 99.4% and 98.8%
+     - 5,573; 26 of 30, 14 of 20; 99.3% and 98.7%
 
 A dot marks a figure that release 1.5's records do not give. Release 1.5's
 layout was release 1.3's with an ECO; release 1.6's is placed and routed
@@ -146,7 +148,9 @@ SIGNOFF_FLAGS=--release`` from a fresh clone of commit 8f4eb08): SIGNOFF
 PASS with 30 checks, record 20 of 20 against run R044's figures, every own
 check and final-netlist simulation at 8.474 ns passing, the pad-ring check
 among them, and the kit's extra rules on the whole die. Every figure is
-run R044's but the IR drop on VDD, 0.429% (0.435% before).
+run R044's but the IR drop on VDD, 0.429% (0.435% before), and the
+coverage, 99.3% of lines and 98.7% of branches (99.4% and 98.8% in run
+R044).
 
 Release 2.2
 -----------
@@ -177,7 +181,9 @@ pin-rules bench; design review R9-1 to R9-7). The locked bench
 passes unchanged, with the same mutant draw and survivors.
 
 Before and after, release 2.1 from runs R036 and R037 and release 2.2 from
-runs R041 and R042:
+run R047 (on the layout without the TopVia2 arrays; runs R041 and R042 gave
+the same figures but an IR drop of 0.410% on VDD and coverage of 99.4% and
+98.8%):
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +233,7 @@ runs R041 and R042:
      - 0.278 ns
    * - static IR drop, VDD and VSS
      - 0.321% and 0.263%
-     - 0.410% and 0.331%
+     - 0.406% and 0.331%
    * - spares, farthest and share of cell area
      - 129.0 um, 1.52%
      - 130.1 um, 1.49%
@@ -236,7 +242,7 @@ runs R041 and R042:
      - pass, 26 of 26, pass (863 rules and density)
    * - block cycles in the workload; mutants; coverage
      - 5,572; 26 of 30, 14 of 20; 99.5% and 98.9%
-     - 5,572; 26 of 30, 14 of 20; 99.4% and 98.8%
+     - 5,572; 26 of 30, 14 of 20; 99.3% and 98.7%
 
 The worst path moved from a lockup latch's scan path to the first
 multiplier, whose logic the mends do not touch; the mended units keep at
@@ -277,7 +283,8 @@ PASS with 30 checks, record 20 of 20 against run R041's figures, every own
 check and final-netlist simulation at 7.692 ns passing, the pad-ring check
 with the kit's main and extra rules among them, and the kit's extra rules on
 the whole die. Every figure is run R041's but the IR drop on VDD, 0.406%
-(0.410% before).
+(0.410% before), and the coverage, 99.3% of lines and 98.7% of branches
+(99.4% and 98.8% in run R041, on the grade's RTL copies of that commit).
 
 Release 2.1
 -----------
