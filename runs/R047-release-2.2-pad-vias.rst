@@ -61,7 +61,9 @@ CI dry run
 
 ``env -u HOME CI=true bash .ci/run`` in a fresh clone of commit 8f4eb08,
 beside this run and run R048: exit 0 in 21 min 41 s, the pad-ring check's
-self-test among its steps.
+self-test among its steps. The same in a fresh clone of commit cd660cd (the
+records and documents of runs R046 to R048 on top), on a quiet machine:
+exit 0 in 12 min 15 s.
 
 Hand-off
 --------
