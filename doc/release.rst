@@ -47,6 +47,16 @@ pad's net, run R043). Each fault has a run of the pin-rules bench that fails
 on release 1.5's RTL at 8.474 ns (``make g118-pin-rules-before``) and passes
 on ``rtl/`` (``make g118-pin-rules``), both in ``make ci``.
 
+.. figure:: layout.png
+   :width: 420
+
+   The routed layout of release 1.6, ``make g118-layout-picture``.
+
+The staging SRAMs stand on the west edge, the four engine banks around the
+butterfly channel in the middle, the replica memory on the south edge, and
+the line memories and the gain memory on the north and east edges, inside
+the 74-pad ring.
+
 Before and after, release 1.5 from runs R027 and R028 and release 1.6 from
 run R048 (on the layout without the TopVia2 arrays; runs R044 and R045 gave
 the same figures but an IR drop of 0.435% on VDD and coverage of 99.4% and
@@ -156,13 +166,15 @@ Release 2.2
 -----------
 
 Release 2.2 is the 130 MHz grade with four faults at the pins mended, on a
-new layout of release 2.1's die, pads and bond pads. Releases 1.0 to 2.1
-break these rules of the Interface chapter; release 2.2 keeps them:
+new layout of release 2.1's die, pads and bond pads. Releases 1.0 to 1.5,
+2.0 and 2.1 break these rules of the Interface chapter; releases 1.6 and 2.2
+keep them:
 
 * From the BIST grant until the hold is released a memory-window access is
   not served: a write is lost and a read returns 0, with ``ACCESS_ERR`` only
   under ``CTRL.RUN``, and the grant waits for an access in progress.
-  Releases up to 2.1 served it from the macro or from the BIST's read data.
+  Releases 1.0 to 1.5, 2.0 and 2.1 served it from the macro or from the
+  BIST's read data.
 * A ping ended by clearing ``CTRL.RUN`` leaves nothing behind: the next
   ping's port line is not flagged as overrun, and the ended ping's clips do
   not set bit 3 of the next ping's headers.
@@ -1255,17 +1267,6 @@ that its wrapper already holds (Specification chapter, sections Register
 clock gates and RTL freeze). The layout is the one that ``make signoff``
 builds from commit 06ea8d2 (run R013); later commits add the overrun bench
 and change no RTL, constraint or flow file.
-
-.. figure:: layout.png
-   :width: 420
-
-   The routed layout of releases 1.1 to 1.4 (runs R013, R017, R019 and R021,
-   ``make layout-picture``).
-
-The staging SRAMs stand on the west edge, the four engine banks around the
-butterfly channel in the middle, the replica memory on the south edge, and
-the line memories and the gain memory on the north and east edges, inside
-the 74-pad ring.
 
 .. list-table::
    :header-rows: 1

@@ -207,7 +207,8 @@ pass, with the VDD pad's own TM1.b and TM2.b listed as the kit's; a missing
 GDS must fail.
 
 Not covered: the band ends 10 um inside the corners, so the check does not
-look at the core, where the sign-off command reads every layer; a marker of
+look at the core, where the sign-off command reads every layer but the
+insides of the kit's SRAM macros, which it takes as black boxes; a marker of
 the layout that coincides exactly with one of the kit's cells' own markers
 is not counted; markers are compared by their boxes.
 
